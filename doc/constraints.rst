@@ -192,15 +192,25 @@ so the output delay is 40 - 12 = 28 ns.
      - see below
    * - ``scan_out[3:0]``
      - ``core_clk`` rising
+     - 0.0, and at most 20 ns by ``set_max_delay``
      - 0.0
-     - 0.0
-     - not read in func; timed as a core path
+     - not read in func; bounded like ``irq``
+
+``scan_out`` carries the last flop of each chain in func and nothing reads it
+(doc/interface.rst). Held to one core cycle from the clock pad, it missed by
+up to 1.93 ns in run top-final-1b: the core tree's latency (3.9 ns at the
+hub, 2.8 ns at a lane's clock pin) and the output pad into 10 pF (4.6 to
+4.8 ns at the slow corner) leave no cycle for the wire. It is bounded like
+``irq`` instead.
 
 In ``shift`` the tester drives every data input like the host bus (18 ns,
-hold 2 ns) and strobes every output 10 ns before the next rising edge of
-``test_clk``. The 10 ns leaves a flop on the falling edge, such as the MISO
-register, 20 - 10 - 1.2 = 8.8 ns to reach its pad, of which the output pad
-takes about 4.6 ns into 10 pF at the slow corner.
+hold 2 ns) and strobes ``scan_out`` 10 ns before the next rising edge of
+``test_clk``. It masks the functional outputs through shift, since they
+follow the shifted bits; they keep an output delay of 2 ns so that they stay
+constrained ports. The MISO register, on the falling edge, then has
+20 - 2 - 1.2 = 16.8 ns to reach its pad, of which the output pad takes about
+4.6 ns into 10 pF at the slow corner. With 10 ns it missed by 1.24 ns in run
+top-final-1b, once the test clock's tree latency was counted.
 
 Asynchronous pins
 -----------------
@@ -311,6 +321,9 @@ own.
    * - ``set_max_delay 20`` to ``irq``
      - func
      - level read without a clock
+   * - ``set_max_delay 20`` to ``scan_out[3:0]``
+     - func
+     - not read in func
 
 Lane boundary
 -------------

@@ -100,8 +100,9 @@ Ports
 In normal operation ``test_mode``, ``scan_en`` and ``scan_in`` are tied low and
 ``test_clk`` may stop. ``scan_out`` then carries the last flop of each chain and
 has no meaning. In scan shift the tester drives every input with 18 ns input
-delay and 2 ns hold on ``test_clk`` and strobes every output 10 ns before the
-next rising edge of ``test_clk``.
+delay and 2 ns hold on ``test_clk`` and strobes ``scan_out`` 10 ns before the
+next rising edge of ``test_clk``. The functional outputs follow the shifted
+bits through shift and are masked; they settle 2 ns before each rising edge.
 
 Pads
 ----

@@ -29,9 +29,16 @@ modes = ["shift"]
 input_ns = [2.0, 18.0]
 
 [[timing.port]]
-name = ["scan_out*", "host_ready", "tdm_hwy*", "spi_miso", "irq"]
+name = ["scan_out*"]
 modes = ["shift"]
 output_ns = [0.0, 10.0]
+
+# the tester masks the functional outputs through shift; a 2 ns margin keeps
+# them constrained
+[[timing.port]]
+name = ["host_ready", "tdm_hwy*", "spi_miso", "irq"]
+modes = ["shift"]
+output_ns = [0.0, 2.0]
 
 # in function the scan outputs carry the chains' last flops, which nothing reads
 [[timing.port]]

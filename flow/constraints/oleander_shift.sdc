@@ -28,12 +28,15 @@ set_timing_derate -late 1.05 -net_delay
 # The chip's budgets are pin timing: each counts from its clock's edge at
 # the clock pad, and the tree's latency is the chip's own.
 
-# The tester drives every input like the host bus and strobes every output
-# 10 ns before the next rising edge, which also leaves a flop on the falling
-# edge 8.8 ns to reach its pad.
+# The tester drives every input like the host bus and strobes scan_out
+# 10 ns before the next rising edge. It masks the functional outputs through
+# shift, since they follow the shifted bits: they keep a 2 ns strobe margin so
+# that they stay constrained ports. That leaves the MISO register, on the
+# falling edge, 20 - 2 - 1.2 = 16.8 ns to reach its pad.
 set tester {-clock test_clk}
 set inputs [get_ports {scan_in* host_data* host_start host_valid tdm_fsync spi_mosi spi_cs_n}]
 set_input_delay {*}$tester -max 18.0 $inputs
 set_input_delay {*}$tester -min 2.0 $inputs
-set_output_delay {*}$tester -max 10.0 [all_outputs]
+set_output_delay {*}$tester -max 10.0 [get_ports scan_out*]
+set_output_delay {*}$tester -max 2.0 [get_ports {host_ready tdm_hwy* spi_miso irq}]
 set_output_delay {*}$tester -min 0.0 [all_outputs]

@@ -59,6 +59,7 @@ define eco_round
 	cp $(call REPORTS_OF,$(1))/scan_order.txt $(call REPORTS_OF,$(2))/scan_order.txt
 	echo "# the ECO reads the constraints again after the parasitics" > $(call RESULTS_OF,$(2))/5_9_eco_in.sdc
 	$(ORFS) FLOW_VARIANT=$(2) --quiet run RUN_SCRIPT=$(ROOT)/flow/oleander/$(3) > $(call LOGS_OF,$(2))/5_9_eco.log 2>&1
+	$(ORFS) FLOW_VARIANT=$(2) --quiet run RUN_SCRIPT=$(ROOT)/flow/oleander/eco_route.tcl > $(call LOGS_OF,$(2))/5_9_eco_route.log 2>&1
 	$(ORFS) FLOW_VARIANT=$(2) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 endef
 

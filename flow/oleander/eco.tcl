@@ -102,7 +102,12 @@ close $file
 # stands hundreds of um away: rerouting those nets stalled detailed routing.
 set_dont_use [get_lib_cells */sg13g2_sdfrb*]
 
+# test_mode is constant in the functional SDC, which hid its net from
+# repair: it reached the clock muxes' selects and the reset bypasses with a
+# slew of 4.7 ns. Free here, it is buffered like any other net.
+unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports test_mode]
 
 # Without estimates the resizer can only resize: every buffering move fails
 # (RSZ-0075) on extracted wires, and a net that the ECO rebuilt has no
@@ -113,6 +118,7 @@ repair_design -slew_margin 10 -cap_margin 10
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 20
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
+eco_hold_delays func
 eco_summary after
 
 # Shift hold, on the shift constraints read over the functional ones: their
@@ -123,6 +129,8 @@ eco_summary after
 read_sdc [string map {_func.sdc _shift.sdc} $::env(OLEANDER_SDC)]
 set_propagated_clock [all_clocks]
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
+# only scan inputs, which no functional path reaches
+eco_hold_delays shift */SCD
 eco_summary shift
 
 eco_finish

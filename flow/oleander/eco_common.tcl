@@ -57,6 +57,17 @@ proc eco_snapshot {} {
   remove_fillers
   source $::env(FASTROUTE_TCL)
 
+  # In the incremental route the routed wires hold their tracks already, and
+  # the flow's derating on top made the corridors between the banks read
+  # full: in the sixth try four new nets went round through the west pad
+  # ring (143 Metal3 shorts against the pads' supply rings), while the
+  # rest of the reroute was clean. Less derating leaves the corridors' free
+  # tracks to the new nets.
+  set_global_routing_layer_adjustment Metal2 0.3
+  set_global_routing_layer_adjustment Metal3 0.15
+  set_global_routing_layer_adjustment Metal4 0.05
+  set_global_routing_layer_adjustment Metal5 0.05
+
   # The pad ring holds the I/O cells' supply rings on Metal3 to Metal5,
   # which are pins to the global router and cost it no capacity, so the
   # reroute sent bank and hub nets through the pads (1,514 router shorts with
@@ -116,23 +127,72 @@ proc eco_finish {} {
   puts "ECO: $rerouted nets to route again"
   # ten congestion passes, as in the full global route; the default fifty
   # kept one round's reroute of 5,268 nets busy for over half an hour
-  global_route -end_incremental -allow_congestion -congestion_iterations 10 \
-    -congestion_report_file $reports/5_9_eco_congestion.rpt
+  global_route -end_incremental -allow_congestion -congestion_iterations 10
   orfs_write_db $::env(RESULTS_DIR)/5_9_eco_grt.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/5_9_eco_grt.sdc
+  eco_ring_nets $reports/5_9_eco_ring_nets.rpt
+}
 
-  set_thread_count $::env(NUM_CORES)
-  set arguments [list -output_drc $reports/5_9_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/5_9_maze.log \
-    -drc_report_iter_step 5 -verbose 1]
-  detailed_route {*}$arguments
-  if {[repair_antennas]} {
-    detailed_route {*}$arguments
+# Core nets whose global route runs within 300 um of the die's edge, into the
+# pad ring: each one gives the detailed router shorts with the pads' supply
+# rings that it cannot remove. Listed, so that the reroute's result is read
+# before the detailed route's.
+proc eco_ring_nets {out} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set low [expr {300 * $dbu}]
+  set high_x [expr {[$die xMax] - 300 * $dbu}]
+  set high_y [expr {[$die yMax] - 300 * $dbu}]
+  set lines {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [llength [$net getBTerms]]} continue
+    set edge 0
+    foreach iterm [$net getITerms] {
+      lassign [[$iterm getInst] getLocation] x y
+      if {$x < $low || $y < $low || $x > $high_x || $y > $high_y} { set edge 1 }
+    }
+    if {$edge} continue
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      if {[$box xMin] < $low || [$box yMin] < $low || [$box xMax] > $high_x || [$box yMax] > $high_y} {
+        lappend lines [format "%s %s %.1f %.1f" [$net getName] [[$guide getLayer] getName] \
+          [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+        break
+      }
+    }
   }
-  check_antennas -report_file $reports/5_9_eco_antennas.log
+  set file [open $out w]
+  puts $file "core nets with a global route in the pad ring: [llength $lines]"
+  foreach line $lines { puts $file $line }
+  close $file
+  puts "ECO: [llength $lines] core nets routed into the pad ring ($out)"
+}
 
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  check_placement -verbose
-
-  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-  orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+# Hold endpoints that repair_timing leaves (RSZ-0064) and that have setup
+# slack to spare get a delay cell in front of the pin, placed beside it.
+proc eco_hold_delays {tag {pins *}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set ends {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max 0.0] {
+    lappend ends [list [get_property $path endpoint] [get_property $path slack]]
+  }
+  set count 0
+  foreach end $ends {
+    lassign $end pin slack
+    if {[get_property $pin is_port] || ![string match $pins [get_full_name $pin]]} continue
+    set setup [get_property $pin slack_max]
+    if {$setup < 1.0} {
+      puts "ECO: hold [format %.3f $slack] at [get_full_name $pin] left, setup slack [format %.3f $setup]"
+      continue
+    }
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    if {!$found} { error "ECO: no location for [get_full_name $pin]" }
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin \
+      -location [list [expr {$x / double($dbu) - 4.0}] [expr {$y / double($dbu)}]] \
+      -buffer_name eco_hold_${tag}_$count -net_name eco_hold_net_${tag}_$count
+    incr count
+  }
+  puts "ECO: $count delay cells for hold ($tag)"
 }

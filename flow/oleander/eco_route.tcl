@@ -1,0 +1,27 @@
+# Post-route ECO: detailed routing of the rerouted nets, antennas and fill cells
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_9_eco_grt.odb 5_9_eco_grt.sdc
+set ::clock_tree_built 1
+source $::env(OLEANDER_SDC)
+set reports $::env(REPORTS_DIR)
+set_thread_count $::env(NUM_CORES)
+
+# The seventh try fell from 437 markers to 27 by iteration 36 and stayed
+# there, so the router stops at 40 rather than the default 64.
+set arguments [list -output_drc $reports/5_9_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/5_9_maze.log \
+  -drc_report_iter_step 5 -verbose 1 -droute_end_iter 40]
+detailed_route {*}$arguments
+orfs_write_db $::env(RESULTS_DIR)/5_9_eco_drt.odb
+
+# antennas of the new nets
+if {[repair_antennas]} {
+  detailed_route {*}$arguments
+}
+check_antennas -report_file $reports/5_9_eco_antennas.log
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
