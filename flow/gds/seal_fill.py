@@ -53,20 +53,32 @@ class Metal:
 # tiles: width, height, x pitch, y pitch (um), largest first. The first
 # tile is 69% dense and the top metals' 58%, below the kit's 75% limit for
 # any 800 um window, so open ground such as the notch can carry the routed
-# areas, where little fill fits.
-LOWER_TILES = [(4.0, 4.0, 4.8, 4.8), (2.0, 2.0, 2.6, 2.6), (1.0, 1.0, 1.5, 1.5)]
+# areas, where little fill fits. Strips 1 um wide run along each metal's
+# routing direction (Metal1 and Metal3 horizontal, Metal2 and Metal4
+# vertical), where they cover more of a channel between two parallel wires
+# than 1 um squares do.
+SQUARES = [(4.0, 4.0, 4.8, 4.8), (2.0, 2.0, 2.6, 2.6)]
+HORIZONTAL_TILES = SQUARES + [(4.0, 1.0, 4.5, 1.5), (1.0, 4.0, 1.5, 4.5), (2.0, 1.0, 2.5, 1.5),
+                              (1.0, 2.0, 1.5, 2.5), (1.0, 1.0, 1.5, 1.5)]
+VERTICAL_TILES = SQUARES + [(1.0, 4.0, 1.5, 4.5), (4.0, 1.0, 4.5, 1.5), (1.0, 2.0, 1.5, 2.5),
+                            (2.0, 1.0, 2.5, 1.5), (1.0, 1.0, 1.5, 1.5)]
+LOWER_TILES = SQUARES + [(1.0, 1.0, 1.5, 1.5)]
 TOP_TILES = [(10.0, 10.0, 13.1, 13.1), (5.0, 10.0, 8.1, 13.1), (10.0, 5.0, 13.1, 8.1), (5.0, 5.0, 8.1, 8.1)]
 
-# Fill keeps 0.8 um from signal wires, about twice the rule, to limit the
-# coupling that extraction does not see. Metal1 carries no routing and keeps
-# 0.6 um, so that fill fits between the rails of filler cells. The top metals
-# keep 3.1 um rather than the rule's 3.0, which the kit reports as giving
-# stray markers. The gap is the least space between two fill shapes.
+# Fill keeps 0.8 um from signal wires on Metal4 and Metal5, about twice the
+# rule, to limit the coupling that extraction does not see. Metal1 keeps
+# 0.6 um, so that fill fits between the rails of filler cells. Metal2 and
+# Metal3 keep 0.6 um as well, because the lanes and the hub route them so
+# densely that the 800 um windows over them stay below 25% at 0.8 um.
+# Metal5 takes squares only, which holds the chip's Metal5, filled over the
+# SRAMs too, below the kit's 60% global maximum. The top metals keep 3.1 um
+# rather than the rule's 3.0, which the kit reports as giving stray
+# markers. The gap is the least space between two fill shapes.
 METALS = {
-    "Metal1": Metal(8, 0.6, 1.1, 0.5, LOWER_TILES),
-    "Metal2": Metal(10, 0.8, 1.1, 0.5, LOWER_TILES),
-    "Metal3": Metal(30, 0.8, 1.1, 0.5, LOWER_TILES),
-    "Metal4": Metal(50, 0.8, 1.1, 0.5, LOWER_TILES),
+    "Metal1": Metal(8, 0.6, 1.1, 0.5, HORIZONTAL_TILES),
+    "Metal2": Metal(10, 0.6, 1.1, 0.5, VERTICAL_TILES),
+    "Metal3": Metal(30, 0.6, 1.1, 0.5, HORIZONTAL_TILES),
+    "Metal4": Metal(50, 0.8, 1.1, 0.5, VERTICAL_TILES),
     "Metal5": Metal(67, 0.8, 1.1, 0.5, LOWER_TILES),
     "TopMetal1": Metal(126, 3.1, 5.0, 3.1, TOP_TILES),
     "TopMetal2": Metal(134, 3.1, 5.0, 3.1, TOP_TILES),
@@ -142,11 +154,15 @@ def run_tiles(region, tiles, layers, origin):
         pattern = layout.create_cell(f"TILE{order}")
         for number, box in tile["shapes"].items():
             pattern.shapes(targets[number]).insert(db.DBox(*box).to_itype(layout.dbu))
+        # fill_region returns the polygons that took no tile apart from the
+        # remainder of those that did. Both go on to the next size, or the
+        # narrow gaps between wires, where no large tile fits, stay empty.
         left = db.Region()
+        untouched = db.Region()
         holder.fill_region(remaining, pattern.cell_index(), db.DBox(*tile["box"]).to_itype(layout.dbu),
                            db.Vector(um(tile["pitch"][0]), 0), db.Vector(0, um(tile["pitch"][1])),
-                           origin if order == 0 else None, left, tile["spread"], None)
-        remaining = left
+                           origin if order == 0 else None, left, tile["spread"], untouched)
+        remaining = left + untouched
 
     # Tiles that the fill placed on a grid of its own choosing go down and
     # left onto the manufacturing grid. They move by 4 nm at most, well
