@@ -208,3 +208,23 @@ taken.
      - -
      - -
      - top_eco.rst
+   * - top-eco-try7
+     - post-route ECO: less derating in the reroute, test_mode buffered, delay cells for leftover hold; detailed routing and antennas in a session of their own
+     - routed, 37 router markers at the 40-iteration bound, one antenna round (468 diodes)
+     - -0.06 ns (placement estimate)
+     - -
+     - -0.03 ns (placement estimate)
+     - 2,201 nets rerouted
+     - -
+     - -
+     - top_eco.rst
+   * - top-eco-7
+     - fill, extraction, GDS, seal ring and fill, whole ``signoff run --record`` of the ECO's chip
+     - sign-off, FAIL (equiv, crossings, sdc, grid, IR, power, density, gatesim pass)
+     - -8.51 ns (extracted)
+     - 633.6 ns
+     - -0.81 ns (slow), -0.72 ns (fast)
+     - 10 shorts by sign-off
+     - 260 NW.b1 (tool row)
+     - 50.75% utilization
+     - top_eco.rst

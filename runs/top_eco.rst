@@ -213,7 +213,11 @@ for the ECO's repairs), so that no tie net is routed again.
    * - eco, try 6
      - as try 5, with setup, hold and shift hold repair, and the pad ring closed to the reroute
      - 2,204
-     - 751 at iteration 5, 383 at 13, 133 at 23, 135 to 180 from 30 to 37, still routing
+     - 751 at iteration 5, 383 at 13, 133 at 23, 131 to 209 to the stop, 161 at 35
+   * - eco, try 7
+     - as try 6, less derating in the reroute, test_mode buffered, delay cells for leftover hold
+     - 2,201
+     - 437 at iteration 0, 56 at 20, 27 from 36 to 40; then 468 diodes and a second route
 
 The fifth try's router put most of its 1,514 violations at the west edge
 (x under 400 um), as shorts with IOVSS, IOVDD and the I/O fillers: bank and
@@ -225,10 +229,99 @@ also repairs timing in the same round, on placement estimates, since those
 see the new gate buffers (setup -2.64 ns on 34 endpoints before repair and
 -2.20 ns after, hold -0.68 ns; the extracted figures will differ).
 
-The sixth try's router still had violations near the west pads (x under
-400 um) at iteration 5, fewer than before, and fell more slowly than the full
-route of top-route-1 had. From iteration 23 on it stayed between 133 and 180 violations, and it was
-still routing when this record was written, after 37 iterations. Its final
-database, extraction and sign-off are the next step. If it does not converge,
-the next try keeps the repair buffers out of the west channels, where most of
-the remaining violations lie.
+The sixth try's router stayed between 131 and 209 violations from
+iteration 14 until the session stopped it. Its last report (iteration 35)
+held 161 markers, 143 of them Metal3 shorts, and all but a few came from four
+nets: two new wires from ``repair_design`` to ``bank_req_wdata`` registers in
+the west corridor, a hub net and lane 0's reset. Their global route ran out
+to x = 0 through the pad ring and north along it, so the detailed router
+could only short them against IOVSS, IOVDD and the I/O fillers. The rest of
+the reroute was clean.
+
+The corridors between the banks are full after the full route, and the
+incremental route counts the routed wires as usage on top of the flow's
+derating (0.5 on Metal2, 0.3 on Metal3), so they read as overflowed and the
+router moved the overflow to the ring, whose closed capacity costs it no
+more. The seventh try derates less in the reroute (0.3, 0.15, 0.05 and 0.05
+on Metal2 to Metal5). It also frees test_mode for ``repair_design``, since
+the functional SDC's case analysis had hidden its net (4.7 ns of slew at the
+clock muxes' selects), and puts a delay cell in front of each hold endpoint
+that repair leaves with setup slack to spare.
+
+Five core nets of the seventh try still touch the ring's inner 8 um
+(``5_9_eco_ring_nets.rpt``, x from 288 um), clear of the pads' supply rings,
+and the router went from 437 markers to 27 by iteration 36, none near the
+pads. In the same session, ``repair_antennas`` then stopped with ODB-0269
+(it could not write markers to the results folder); the global route's
+congestion report setting from earlier in the session seems to be the cause,
+since the same database routed and repaired in a session of its own
+(``eco_route.tcl``, as the flow's own detailed routing does) ran through.
+That cost one detailed route (46 minutes).
+
+Run top-eco-7: sign-off of the ECO's chip
+-----------------------------------------
+
+The seventh try's database went through the flow's fill, extraction, final
+report and GDS steps, the chip's own seal ring and fill, and a whole
+``signoff run signoff/oleander.toml -D variant=eco --record``
+(runs/excerpts/top_signoff_eco7.txt). Verdict FAIL, with 23 checks passed.
+
+.. list-table:: top-final-1 against top-eco-7
+   :header-rows: 1
+
+   * - Item
+     - top-final-1
+     - top-eco-7
+   * - func setup, slow
+     - -8.73 ns
+     - -8.51 ns (bank 3's ``rsp_valid`` to ``u_hub/rsp_data[108]``)
+   * - func hold, slow / fast
+     - -2.34 / -0.78 ns
+     - -0.81 / -0.72 ns (bank 0's ``mem_wdata`` to the SRAM's ``A_DIN``)
+   * - shift hold, slow
+     - -2.34 ns
+     - -1.31 ns (``scan_in[1]`` to ``u_tdm/hwy[3]`` SCD)
+   * - slew / capacitance pins, slow
+     - 6,541 / 406
+     - 1,338 / 427
+   * - clock pin slew, typical
+     - 894 ps
+     - 821 ps (``u_hub/bank_req_wdata[298]``)
+   * - test_clk port skew
+     - 2.74 ns
+     - 2.52 ns (``u_spi_slave/shift_in[0]``)
+   * - fill density windows
+     - 32 under 25%
+     - all pass
+   * - routing shorts, LVS
+     - 0, clean
+     - 10 shorts, 5 LVS short groups
+   * - antenna nets
+     - 0
+     - 14 (worst ratio 510, ``bank_req_addr[21]``)
+   * - IR drop, power
+     - 0.466%, 48.05 mW
+     - 0.468%, 48.24 mW
+
+The ECO cut hold and slew where it was aimed: the bank clock gates'
+buffers brought hold from -2.34 to -0.81 ns, and slew pins fell by four
+fifths. Setup did not move. The worst paths now run from the banks' response
+registers to the hub, so the banks' clock, which the gate buffers made
+earlier, is the next cause to read. The placement estimates that the ECO
+repaired on had read -0.06 ns, so they miss the extracted wires of the
+corridors by far, and the remaining slew and capacitance misses sit on the
+hub's rebuffered wires (``wire10695`` 9.4 ns). The ECO's detailed routing
+stopped at its bound with 37 markers, of which sign-off's checker keeps 10
+shorts (six in the west corridor near x = 340 um, four on Metal5 by the
+hub), and one antenna round left 14 nets over the ratio. Each stands in
+``signoff/pending``. The two 'tool:' rows were tried again with signoff
+1.6d and fail as before.
+
+Own checks on the ECO's chip: the scan shift simulation passes with the
+ECO's scan order (13,256 cycles, no changed bit), the four-state run passes,
+utilization is 50.75%, and ``scripts/signal_layers.py`` passes. Flat timing
+reads func setup -7.10 ns and hold -0.74 ns at the slow corner, shift hold
+-1.09 ns.
+
+Not done in this run: a second ECO round on this extraction, and a second
+antenna round on the ECO's routing.

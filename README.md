@@ -16,19 +16,21 @@ pins on the west edge. The picture is the flow's final routing view.*
 
 ![Routed chip](runs/images/oleander_routed.png)
 
-*The routed chip (run top-final-1), 3,720 um square: banks 0 to 5 on the west
+*The routed chip after the post-route ECO (run top-eco-7), 3,720 um square: banks 0 to 5 on the west
 edge, the east pair under the empty notch, the playout macros on the south
 edge, the four lane blocks in cyan and the buses in the corridors between
-them. The white crosses at the west pads are router markers. The picture is
+them. The white crosses are the router's remaining markers. The picture is
 the flow's final routing view.*
 
 **Status: not signed off.** The lane is signed off: `signoff run
 signoff/lane.toml` gives `SIGNOFF PASS` (run lane-route-3). The chip is
-routed, filled and sealed on a 3,720 um die and has been through a whole
-sign-off run (top-final-1): LVS, antennas, the power grid, IR drop, power and
-the gate-level runs pass, while timing, slew, clock skew and DRC do not. A
-post-route ECO stage repairs the chip on its extracted database
-(runs/top_eco.rst). Every open item stands in `signoff/pending`.
+routed, filled and sealed on a 3,720 um die. A post-route ECO stage
+repaired it on its extracted database (runs/top_eco.rst), and the ECO's
+database has been through a whole sign-off run (top-eco-7). The constraints,
+equivalence, crossings, the power grid, IR drop, power, density and the
+gate-level runs pass. Setup, hold, slew, clock skew and antennas do not, and
+the ECO's routing left 10 shorts, which LVS also finds. Every open item
+stands in `signoff/pending`.
 
 **RTL freeze** is declared at commit 3d69ea0, the RTL of every routed
 database here. The routed chip places 32,154 standard cells at the top and
@@ -52,18 +54,18 @@ Later RTL changes need a reason from a report, a review or a failing test.
 | Mutants caught, lane (all, control) | 85%, 70% | 86.7%, 80.0% | lane-route-3 |
 | Mutants caught, top (all, control) | 85%, 70% | 29 of 30, 18 of 20 (three survivors that the pins cannot show, doc/testbench.rst) | mutants-3 |
 | Top global route | no overflow | 1,367 overflowed edges (miss) | top-route-1 |
-| Chip setup and hold, func, slow corner, extracted, 5% OCV | at least 0 | -8.73 ns, -2.34 ns (miss) | top-final-1 |
-| Chip setup, shift, slow corner | at least 0 | -1.24 ns at spi_miso (miss) | top-final-1b |
-| Chip equivalence with the RTL, crossings, structure, constraints | pass | pass | top-final-1b |
-| Chip LVS, antennas, power grid | clean | clean | top-final-1 |
-| Chip DRC | clean | 292 markers (miss): 32 metal fill windows, of which 18 on Metal1 to Metal3 stay under 25% once filled over the lanes and banks; 260 NW.b1 inside black-boxed SRAMs, a tool row, whose own GDS pass the kit's well rules | top-final-1 |
-| IR drop, chip (2% share) and both levels (3%) | 2%, 3% | 0.466%, 0.532% | top-final-1 |
-| Supply current against the LEF's DC limits | at most 100% | worst 41% (Metal3 by the west pads) | top-final-1 |
-| Power on the bench workload | - | 48.05 mW | top-final-1 |
-| Utilization (SRAMs and cells of both levels over core less notch) | 52% | 50.56% routed | top-final-1 |
+| Chip setup and hold, func, slow corner, extracted, 5% OCV | at least 0 | -8.51 ns, -0.81 ns (miss); -8.73 ns, -2.34 ns before the ECO | top-eco-7, top-final-1 |
+| Chip setup and hold, shift, slow corner | at least 0 | setup met, hold -1.31 ns at scan_in[1] (miss) | top-eco-7 |
+| Chip equivalence with the RTL, crossings, structure, constraints | pass | pass | top-eco-7 |
+| Chip LVS, antennas, power grid | clean | grid clean; 5 LVS shorts and 14 antenna nets from the ECO's routing (miss); all clean before the ECO | top-eco-7, top-final-1 |
+| Chip DRC | clean | 260 NW.b1 markers inside black-boxed SRAMs, a tool row, whose own GDS pass the kit's well rules; every fill density window passes | top-eco-7 |
+| IR drop, chip (2% share) and both levels (3%) | 2%, 3% | 0.468%, 0.535% | top-eco-7 |
+| Supply current against the LEF's DC limits | at most 100% | worst 41% (Metal3 by the west pads) | top-eco-7 |
+| Power on the bench workload | - | 48.24 mW | top-eco-7 |
+| Utilization (SRAMs and cells of both levels over core less notch) | 52% | 50.75% after the ECO | top-eco-7 |
 | Cell count, both levels | about 31,000 | 51,017 at LANES = 4 (miss) | cell-count-1 |
-| Scan shift through every chain, final netlists | no changed bit | 13,256 shift cycles, no changed bit | top-final-1 |
-| No unknown control output after reset (four-state Icarus) | none | none in 31,057 samples, RTL and final netlists | four-state-1, top-final-1 |
+| Scan shift through every chain, final netlists | no changed bit | 13,256 shift cycles, no changed bit | top-eco-7 |
+| No unknown control output after reset (four-state Icarus) | none | none, RTL and final netlists | four-state-1, top-eco-7 |
 
 Each run is recorded in `runs/runs.rst`.
 
