@@ -258,6 +258,24 @@ since the same database routed and repaired in a session of its own
 (``eco_route.tcl``, as the flow's own detailed routing does) ran through.
 That cost one detailed route (46 minutes).
 
+Chip fill density
+-----------------
+
+The 800 um windows over the lanes and the hub fell short of 25% on Metal1 to
+Metal3 (M2Fil.h at 17.35%). The fill script dropped every free polygon that
+took no 4 um tile, because KLayout's ``fill_region`` hands those back apart
+from the leftovers of polygons that did, so the narrow channels between wires
+never saw the smaller tiles. Both now go on to the next tile size, 1 um strips
+run along each metal's routing direction after the 2 um squares, and fill
+keeps 0.6 um from drawn Metal2 and Metal3. On the refilled base GDS the kit's
+density deck passes every window (worst Metal1 39.8%, Metal2 27.1%, Metal3
+27.7%, Metal4 28.7%), with Metal5 at 59.76% against its 60% maximum. The fill
+rules MxFil.a1, b and d were checked with the kit's deck on a 300 um
+cut-out and with a tiled script over the whole chip, with no marker apart
+from tiles clipped at the cut-out's edge. The fill's coupling to the wires,
+which extraction does not see, was not measured. Sign-off's DRC on the
+ECO's chip (top-eco-7) passes every density window too.
+
 Run top-eco-7: sign-off of the ECO's chip
 -----------------------------------------
 
