@@ -15,7 +15,7 @@ LOGS := $(WORK)/logs/ihp-sg13g2/oleander/base
 REPORTS := $(WORK)/reports/ihp-sg13g2/oleander/base
 LANE_VIEWS ?= $(ROOT)/build/lane/results/ihp-sg13g2/lane/base
 
-.PHONY: synth floorplan global-place place cts route final eco reports image check pads-doc ci clean
+.PHONY: synth floorplan global-place place cts route final eco eco2 reports image check pads-doc ci clean
 
 synth:
 	$(ORFS) synth
@@ -57,14 +57,20 @@ define eco_round
 	cp $(call RESULTS_OF,$(1))/6_final.spef $(call RESULTS_OF,$(2))/5_9_eco_in.spef
 	cp $(call REPORTS_OF,$(1))/scan_order.txt $(call RESULTS_OF,$(2))/5_9_scan_order_in.txt
 	cp $(call REPORTS_OF,$(1))/scan_order.txt $(call REPORTS_OF,$(2))/scan_order.txt
+	$(if $(4),cp $(call REPORTS_OF,$(1))/$(4) $(call RESULTS_OF,$(2))/5_9_eco_in_drc.rpt)
 	echo "# the ECO reads the constraints again after the parasitics" > $(call RESULTS_OF,$(2))/5_9_eco_in.sdc
 	$(ORFS) FLOW_VARIANT=$(2) --quiet run RUN_SCRIPT=$(ROOT)/flow/oleander/$(3) > $(call LOGS_OF,$(2))/5_9_eco.log 2>&1
-	$(ORFS) FLOW_VARIANT=$(2) --quiet run RUN_SCRIPT=$(ROOT)/flow/oleander/eco_route.tcl > $(call LOGS_OF,$(2))/5_9_eco_route.log 2>&1
+	$(ORFS) FLOW_VARIANT=$(2) ECO_ANTENNA_ROUNDS=$(or $(5),1) --quiet run RUN_SCRIPT=$(ROOT)/flow/oleander/eco_route.tcl > $(call LOGS_OF,$(2))/5_9_eco_route.log 2>&1
 	$(ORFS) FLOW_VARIANT=$(2) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 endef
 
 eco: final
 	$(call eco_round,base,eco,eco.tcl)
+
+# the second round, on the first's extraction; it also routes again the nets
+# in the first round's final shorts (eco2.tcl)
+eco2: eco
+	$(call eco_round,eco,eco2,eco2.tcl,5_9_eco_drc.rpt,3)
 
 # slack, paths and cells by unit after global placement, resizing and detailed
 # placement, and the global router's congestion after detailed placement

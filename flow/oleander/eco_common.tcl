@@ -43,7 +43,9 @@ proc eco_net_signature {net} {
   return [lsort $items]
 }
 
-proc eco_snapshot {} {
+# fresh: route every net globally in this session first (a later round), so
+# that the resizer reads the routed detours and can buffer along them
+proc eco_snapshot {{fresh 0}} {
   set block [ord::get_db_block]
   set ::eco_nets {}
   foreach net [$block getNets] {
@@ -84,12 +86,26 @@ proc eco_snapshot {} {
       set_global_routing_region_adjustment $box -layer $layer -adjustment 1.0
     }
   }
-  global_route -start_incremental
+  if {$fresh} {
+    # Round two. The first round repaired on placement estimates, which
+    # read +0.1 ns where the extraction then read -8.5 ns: the crossings
+    # between the hub, the banks and the lanes run round the lanes, far
+    # longer than their Steiner trees. The global router takes the guides
+    # that the database holds for its routes (it routes no net that has
+    # wires), and the resizer estimates every wire from them. A net whose
+    # guides miss one of its pins gives the resizer no tree (RSZ-0074,
+    # which stops it), so such nets are left as they are and listed.
+    global_route -start_incremental -allow_congestion
+    eco_guard_unguided $::env(REPORTS_DIR)/5_9_eco_unguided.rpt
+  } else {
+    global_route -start_incremental
+  }
 }
 
 # Only new and resized cells are legalized; the rest stay locked in place.
 # Every net whose pins changed or moved loses its wires and is routed again.
-proc eco_finish {} {
+# extra: nets routed again though their pins did not change (shorts)
+proc eco_finish {{extra {}}} {
   set block [ord::get_db_block]
   set reports $::env(REPORTS_DIR)
 
@@ -119,12 +135,16 @@ proc eco_finish {} {
   foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set name [$net getName]
-    if {[dict exists $::eco_nets $name] && [dict get $::eco_nets $name] eq [eco_net_signature $net]} continue
+    if {[dict exists $::eco_nets $name] && [dict get $::eco_nets $name] eq [eco_net_signature $net]
+        && $name ni $extra} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     incr rerouted
   }
-  puts "ECO: $rerouted nets to route again"
+  foreach name $extra {
+    if {[$block findNet $name] eq "NULL"} { error "ECO: no net $name to route again" }
+  }
+  puts "ECO: $rerouted nets to route again, [llength $extra] of them for shorts"
   # ten congestion passes, as in the full global route; the default fifty
   # kept one round's reroute of 5,268 nets busy for over half an hour
   global_route -end_incremental -allow_congestion -congestion_iterations 10
@@ -195,4 +215,70 @@ proc eco_hold_delays {tag {pins *}} {
     incr count
   }
   puts "ECO: $count delay cells for hold ($tag)"
+}
+
+# Signal nets in a short in a detailed router's report ("violation type:
+# Short" with its "srcs:" line). Their wires are destroyed in eco_finish so
+# that the next detailed route lays them again. A report that cannot be read
+# stops the round: a missing one is never read as "no shorts".
+proc eco_shorted_nets {report} {
+  set file [open $report]
+  set lines [split [read $file] "\n"]
+  close $file
+  set nets {}
+  set short 0
+  set seen 0
+  foreach line $lines {
+    if {[regexp {^violation type: (.*)$} $line -> type]} {
+      set short [expr {[string trim $type] eq "Short"}]
+      incr seen
+      continue
+    }
+    if {!$short || ![regexp {^\s*srcs:(.*)$} $line -> srcs]} continue
+    foreach src $srcs {
+      if {![string match net:* $src]} continue
+      set name [string map {\\ {}} [string range $src 4 end]]
+      if {$name in {VDD VSS}} continue
+      if {$name ni $nets} { lappend nets $name }
+    }
+    set short 0
+  }
+  if {$seen == 0 && [string trim [join $lines ""]] ne ""} {
+    error "eco_shorted_nets: no violation found in the non-empty $report"
+  }
+  puts "ECO: [llength $nets] signal nets in shorts in $report"
+  return $nets
+}
+
+# Signal nets whose global-route guides miss one of their pins: set
+# dont_touch, so that the resizer leaves them, and listed.
+proc eco_guard_unguided {out} {
+  set block [ord::get_db_block]
+  set names {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    set boxes {}
+    foreach guide [$net getGuides] { lappend boxes [$guide getBox] }
+    set miss 0
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+      set hit 0
+      foreach box $boxes {
+        if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} { set hit 1; break }
+      }
+      if {!$hit} { set miss 1; break }
+    }
+    if {$miss} { lappend names [$net getName] }
+  }
+  foreach name $names { set_dont_touch [get_nets $name] }
+  set file [open $out w]
+  puts $file "nets whose guides miss a pin, left to the resizer untouched: [llength $names]"
+  foreach name $names { puts $file $name }
+  close $file
+  puts "ECO: [llength $names] nets whose guides miss a pin ($out)"
 }

@@ -13,8 +13,12 @@ set arguments [list -output_drc $reports/5_9_eco_drc.rpt -output_maze $::env(RES
 detailed_route {*}$arguments
 orfs_write_db $::env(RESULTS_DIR)/5_9_eco_drt.odb
 
-# antennas of the new nets
-if {[repair_antennas]} {
+# antennas of the new nets: one round in the first ECO, which left 14 nets
+# over the ratio in top-eco-7; ECO_ANTENNA_ROUNDS sets more
+set rounds [expr {[info exists ::env(ECO_ANTENNA_ROUNDS)] ? $::env(ECO_ANTENNA_ROUNDS) : 1}]
+for {set round 1} {$round <= $rounds} {incr round} {
+  if {![repair_antennas]} break
+  puts "ECO: antenna round $round"
   detailed_route {*}$arguments
 }
 check_antennas -report_file $reports/5_9_eco_antennas.log

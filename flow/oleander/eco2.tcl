@@ -1,0 +1,45 @@
+# Post-route ECO, round two, on the first round's extracted database.
+#
+# Run top-eco-7 (the first round's chip) read setup -8.51 ns, recovery
+# -2.46 ns and 1,338 slew pins after extraction, where the first round's
+# repair on placement estimates had read every path met: the crossings
+# between the hub, the banks and the lanes run round the lanes, far longer
+# than their Steiner trees, and are driven by single-strength gates (a bank's
+# rsp_valid register into 750 fF, a nand4_1 into 462 fF, a buf_1 on the
+# reset tree into 557 fF). This round estimates the wires from the global
+# routes that the database holds (the guides that detailed routing
+# followed) and repairs on them, so that the resizer sees the detours and
+# buffers along them; the nets that it changes are routed again. Its detailed route also lays again the nets that
+# the first round left in shorts.
+source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] eco_common.tcl]
+eco_load
+eco_summary before
+set shorted [eco_shorted_nets $::env(RESULTS_DIR)/5_9_eco_in_drc.rpt]
+eco_snapshot 1
+estimate_parasitics -global_routing
+eco_summary groute
+
+# Registers keep their size, as in the first round: a resized flop takes
+# every net on it into routing again.
+set_dont_use [get_lib_cells */sg13g2_sdfrb*]
+
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports test_mode]
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 20
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
+eco_hold_delays func
+eco_summary after
+
+# Shift hold, on the shift constraints read over the functional ones (see
+# eco.tcl). One delay cell was not enough at scan_in[1]'s first register
+# in top-eco-7 (-1.31 ns), so the delay cells go in twice.
+read_sdc [string map {_func.sdc _shift.sdc} $::env(OLEANDER_SDC)]
+set_propagated_clock [all_clocks]
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
+eco_hold_delays shift */SCD
+eco_hold_delays shift2 */SCD
+eco_summary shift
+
+eco_finish $shorted
