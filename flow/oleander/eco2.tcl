@@ -24,11 +24,15 @@ eco_summary groute
 # every net on it into routing again.
 set_dont_use [get_lib_cells */sg13g2_sdfrb*]
 
+# nets that the resizer cannot tree from their guides, left as they are
+set untreed $::env(REPORTS_DIR)/5_9_eco_untreed.rpt
+close [open $untreed w]
+
 unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin 10 -cap_margin 10
+eco_resize $untreed repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports test_mode]
-repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 20
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
+eco_resize $untreed repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 20
+eco_resize $untreed repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
 eco_hold_delays func
 eco_summary after
 
@@ -37,7 +41,7 @@ eco_summary after
 # in top-eco-7 (-1.31 ns), so the delay cells go in twice.
 read_sdc [string map {_func.sdc _shift.sdc} $::env(OLEANDER_SDC)]
 set_propagated_clock [all_clocks]
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
+eco_resize $untreed repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
 eco_hold_delays shift */SCD
 eco_hold_delays shift2 */SCD
 eco_summary shift

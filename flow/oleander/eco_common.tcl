@@ -92,11 +92,8 @@ proc eco_snapshot {{fresh 0}} {
     # between the hub, the banks and the lanes run round the lanes, far
     # longer than their Steiner trees. The global router takes the guides
     # that the database holds for its routes (it routes no net that has
-    # wires), and the resizer estimates every wire from them. A net whose
-    # guides miss one of its pins gives the resizer no tree (RSZ-0074,
-    # which stops it), so such nets are left as they are and listed.
+    # wires), and the resizer estimates every wire from them.
     global_route -start_incremental -allow_congestion
-    eco_guard_unguided $::env(REPORTS_DIR)/5_9_eco_unguided.rpt
   } else {
     global_route -start_incremental
   }
@@ -250,35 +247,27 @@ proc eco_shorted_nets {report} {
   return $nets
 }
 
-# Signal nets whose global-route guides miss one of their pins: set
-# dont_touch, so that the resizer leaves them, and listed.
-proc eco_guard_unguided {out} {
-  set block [ord::get_db_block]
-  set names {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-    set boxes {}
-    foreach guide [$net getGuides] { lappend boxes [$guide getBox] }
-    set miss 0
-    foreach iterm [$net getITerms] {
-      lassign [$iterm getAvgXY] found x y
-      if {!$found} {
-        set box [[$iterm getInst] getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-      }
-      set hit 0
-      foreach box $boxes {
-        if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} { set hit 1; break }
-      }
-      if {!$hit} { set miss 1; break }
+# Run a resizer command. Where the guides of a net, read back as global
+# routes, do not reach every pin at the router's own pin positions, the
+# resizer cannot make a tree of the net (RSZ-0074) and stops. Such a net is
+# set dont_touch, written to the report, and the command runs again; any
+# other error stops the round.
+proc eco_resize {report args} {
+  for {set try 0} {$try < 100} {incr try} {
+    utl::teeStringBegin
+    set failed [catch {uplevel #0 $args} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} { return }
+    if {![regexp {RSZ-0074\][^\n]* net '([^']+)'} $output -> name]} {
+      error "ECO: $args: $message"
     }
-    if {$miss} { lappend names [$net getName] }
+    set nets [get_nets -quiet $name]
+    if {[llength $nets] != 1} { error "ECO: no single net $name after RSZ-0074" }
+    set_dont_touch $nets
+    set file [open $report a]
+    puts $file "$name ([lindex $args 0])"
+    close $file
+    puts "ECO: $name has no tree in its global route; left as it is"
   }
-  foreach name $names { set_dont_touch [get_nets $name] }
-  set file [open $out w]
-  puts $file "nets whose guides miss a pin, left to the resizer untouched: [llength $names]"
-  foreach name $names { puts $file $name }
-  close $file
-  puts "ECO: [llength $names] nets whose guides miss a pin ($out)"
+  error "ECO: $args: 100 nets without a tree"
 }
