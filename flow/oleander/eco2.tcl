@@ -16,9 +16,37 @@ source [file join [file dirname [info script]] eco_common.tcl]
 eco_load
 eco_summary before
 set shorted [eco_shorted_nets $::env(RESULTS_DIR)/5_9_eco_in_drc.rpt]
+
+# Clock pin slew: 255 register clock pins were over 150 ps at the typical
+# corner in top-eco-7 (820 ps worst), where a tree buffer drives registers
+# hundreds of um away (the bank trees' last level, and core registers that
+# the core tree's seventh level drives directly). Read on the extracted
+# wires at the slow corner, whose slews on these wire-bound nets are a few
+# per cent above the typical corner's.
+set clock_groups [eco_clock_slew_groups 0.15 40.0]
 eco_snapshot 1
+# the routes are read from the guides while every net has them, before the
+# new buffers' nets, which the resizer routes incrementally
 estimate_parasitics -global_routing
 eco_summary groute
+eco_clock_slew_buffers $clock_groups sg13g2_buf_8
+
+# In shift the SPI slave's 17 port registers still took test_clk 2.52 ns
+# before the mean of the port registers at the slow corner (4.36 against
+# 6.88 ns), 1.50 ns at the typical and 0.90 ns at the fast, after the
+# first round's three delay gates (1.8 ns slow, 0.8 ns fast). Four more on
+# the SPI clock mux's test input add about 2.4 ns slow and 1.1 ns fast,
+# which leaves its registers within about 0.2 ns of the mean at each corner.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set mux [$block findInst u_core/u_clock_reset/u_spi_clk_mux/u_cell]
+if {$mux eq "NULL"} { error "no SPI clock mux" }
+lassign [$mux getLocation] x y
+for {set stage 0} {$stage < 4} {incr stage} {
+  insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins u_core/u_clock_reset/u_spi_clk_mux/u_cell/A1] \
+    -location [list [expr {$x / double($dbu) - 6.0 * ($stage + 4)}] [expr {$y / double($dbu) + 4.0}]] \
+    -buffer_name eco2_test_delay_spi_$stage -net_name eco2_test_clk_spi_$stage
+}
 
 # Registers keep their size, as in the first round: a resized flop takes
 # every net on it into routing again.

@@ -271,3 +271,69 @@ proc eco_resize {report args} {
   }
   error "ECO: $args: 100 nets without a tree"
 }
+
+# Register clock pins whose slew at the slow corner, on the wires as read
+# now, is over the limit: grouped by net and by place (within radius um of
+# the group's first pin, at most eight to a group). Call before
+# eco_snapshot's reroute changes the estimates.
+proc eco_clock_slew_groups {limit radius} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set by_net {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $limit} continue
+    set net [get_nets -of_objects $pin]
+    if {$net eq ""} continue
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    if {!$found} { error "ECO: no location for [get_full_name $pin]" }
+    # the pin object itself: a name with brackets is a pattern to get_pins
+    dict lappend by_net [get_full_name $net] [list $pin [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  }
+  set groups {}
+  dict for {net pins} $by_net {
+    set left $pins
+    while {[llength $left]} {
+      lassign [lindex $left 0] first x0 y0
+      set group {}
+      set rest {}
+      foreach item $left {
+        lassign $item name x y
+        if {[llength $group] < 8 && abs($x - $x0) + abs($y - $y0) <= $radius} {
+          lappend group $item
+        } else {
+          lappend rest $item
+        }
+      }
+      lappend groups [list $net $group]
+      set left $rest
+    }
+  }
+  puts "ECO: [dict size $by_net] clock nets with register pins over [format %.3f $limit] ns, [llength $groups] groups"
+  return $groups
+}
+
+# A buffer at the middle of each group drives its registers' clock pins, so
+# that the tree's long wire ends on one buffer input instead of on the
+# registers.
+proc eco_clock_slew_buffers {groups cell} {
+  set count 0
+  foreach item $groups {
+    lassign $item net group
+    set pins {}
+    set sx 0.0
+    set sy 0.0
+    foreach member $group {
+      lassign $member pin x y
+      lappend pins $pin
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+    }
+    set n [llength $group]
+    insert_buffer -buffer_cell $cell -load_pins $pins \
+      -location [list [expr {$sx / $n}] [expr {$sy / $n}]] \
+      -buffer_name eco_clk_slew_$count -net_name eco_clk_slew_net_$count
+    incr count
+  }
+  puts "ECO: $count clock buffers for register pin slew"
+}
