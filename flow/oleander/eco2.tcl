@@ -29,6 +29,10 @@ eco_snapshot 1
 # new buffers' nets, which the resizer routes incrementally
 estimate_parasitics -global_routing
 eco_summary groute
+# With routes as the parasitics' source, insert_buffer legalizes each new
+# buffer, and the legalizer's grid is built by check_placement; without it
+# the first insertion stopped with a floating-point exception.
+check_placement
 eco_clock_slew_buffers $clock_groups sg13g2_buf_8
 
 # In shift the SPI slave's 17 port registers still took test_clk 2.52 ns
