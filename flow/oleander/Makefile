@@ -70,7 +70,7 @@ eco: final
 # the second round, on the first's extraction; it also routes again the nets
 # in the first round's final shorts (eco2.tcl)
 eco2: eco
-	$(call eco_round,eco,eco2,eco2.tcl,5_9_eco_drc.rpt,3)
+	$(call eco_round,eco,eco2,eco2.tcl,5_9_eco_drc.rpt,2)
 
 # slack, paths and cells by unit after global placement, resizing and detailed
 # placement, and the global router's congestion after detailed placement

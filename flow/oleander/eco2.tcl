@@ -64,7 +64,15 @@ unset_case_analysis [get_ports test_mode]
 eco_resize $untreed repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports test_mode]
 eco_resize $untreed repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 20
-eco_resize $untreed repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
+eco_summary setup
+
+# Hold is repaired on placement estimates, as in the first round: on the
+# global routes each delay cell had the router route its nets again through
+# the congested corridors, and hold repair had not placed its first batch
+# after 20 minutes. For hold the estimates are short of the routed wires,
+# so they ask for more delay than the routes would.
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
 eco_hold_delays func
 eco_summary after
 
@@ -73,7 +81,7 @@ eco_summary after
 # in top-eco-7 (-1.31 ns), so the delay cells go in twice.
 read_sdc [string map {_func.sdc _shift.sdc} $::env(OLEANDER_SDC)]
 set_propagated_clock [all_clocks]
-eco_resize $untreed repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
 eco_hold_delays shift */SCD
 eco_hold_delays shift2 */SCD
 eco_summary shift
