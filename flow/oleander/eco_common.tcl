@@ -232,10 +232,17 @@ proc eco_shorted_nets {report} {
       continue
     }
     if {!$short || ![regexp {^\s*srcs:(.*)$} $line -> srcs]} continue
-    foreach src $srcs {
+    foreach src [regexp -all -inline {\S+} $srcs] {
       if {![string match net:* $src]} continue
-      set name [string map {\\ {}} [string range $src 4 end]]
-      if {$name in {VDD VSS}} continue
+      # the report writes the database's name, escapes and all; some
+      # hierarchy separators come escaped as well
+      set raw [string range $src 4 end]
+      if {$raw in {VDD VSS}} continue
+      set name ""
+      foreach candidate [list $raw [string map {\\/ /} $raw] [string map {\\ {}} $raw]] {
+        if {[[ord::get_db_block] findNet $candidate] ne "NULL"} { set name $candidate; break }
+      }
+      if {$name eq ""} { error "eco_shorted_nets: no net $raw in the database" }
       if {$name ni $nets} { lappend nets $name }
     }
     set short 0
