@@ -228,3 +228,33 @@ taken.
      - 260 NW.b1 (tool row)
      - 50.75% utilization
      - top_eco.rst
+   * - ci-early-1
+     - CI on the top-eco-7 commits: ``signoff run --early`` on the synthesized netlist
+     - FAIL: the func SDC's ``set_max_delay`` to ``scan_out`` matched no path (``scan_out`` is a constant before scan insertion); now an output delay, and CI passes in a clean clone
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - doc/constraints.rst
+   * - top-eco2-try1 to try5
+     - second ECO round on top-eco-7's extraction, repair on global routes; stopped: RSZ-0074, a fresh global route that routed nothing, a guard on 4,208 nets, a legalizer exception, hold repair rerouting per delay cell, a shorted net's name read without its escapes
+     - repair (stopped)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top_eco.rst
+   * - top-eco2-try6
+     - second ECO round: repair on global routes, 230 clock-pin buffers, SPI test clock delay, 19 shorted nets rerouted, hold on placement estimates
+     - repaired; 1,498 cells new or changed, 1,647 nets to route again
+     - -0.92 ns (global routes, ``spi_miso``); -0.06 ns (placement estimate)
+     - -
+     - +0.05 ns (placement estimate)
+     - 0 nets into the pad ring
+     - -
+     - -
+     - top_eco.rst

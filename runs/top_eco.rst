@@ -343,3 +343,65 @@ reads func setup -7.10 ns and hold -0.74 ns at the slow corner, shift hold
 
 Not done in this run: a second ECO round on this extraction, and a second
 antenna round on the ECO's routing.
+
+Second ECO round (variant eco2): repair on the global routes
+------------------------------------------------------------
+
+Cause read from top-eco-7. The worst setup path ran from bank 3's
+``rsp_valid`` register into the hub: the register drove 750 fF (slew
+1.85 ns), a ``nand4_1`` in the hub's response mux drove 462 fF (slew
+8.2 ns, 6.1 ns of delay) and a ``buf_1`` from the first flow's long-wire
+repair drove the rest. The launching bank register took its clock 1.5 ns
+after the capturing hub register (5.19 against 3.67 ns), since the bank's
+tree hangs below its gate and the gate's buffer. The recovery miss was the
+same kind: the reset net from the power-on synchronizer ran through
+``buf_1`` and ``buf_2`` repair buffers into 557 fF with a 3.5 ns slew. The
+first round had repaired on placement estimates, on which every one of
+these paths met (setup -0.06 ns after repair); its own report before
+repair, on the extracted wires, read -7.12 ns. The crossings between the
+hub, the banks and the lanes run round the lane blocks, far longer than
+their Steiner trees, so the estimates hid them.
+
+``flow/oleander/eco2.tcl`` therefore estimates every wire from the global
+routes that the database holds (the guides that detailed routing followed)
+and repairs slew, capacitance and setup on them. On these estimates the
+input database read setup -5.63 ns and hold -0.87 ns, against -6.96 and
+-0.82 ns on its extraction in the same session. The round also puts a
+``buf_8`` in front of each group of register clock pins over 150 ps at the
+slow corner (86 nets, 230 groups), four more delay gates on the SPI clock
+mux's test input for the shift port skew, and routes again the 19 signal
+nets in the first round's final shorts.
+
+Tries that were stopped, each on its first error:
+
+- The resizer stopped with RSZ-0074 ("found route to 1 pins, expected 2")
+  on a net whose guides, read back as routes, do not reach a pin at the
+  router's own pin position.
+- A fresh global route in the session instead routed no net at all: the
+  global router leaves every net that has wires.
+- A guard that set dont_touch on nets whose guides miss a pin's centre
+  flagged 4,208 nets, among them bank responses, and still missed the lane
+  pin of ``lat_max[5]``; it was dropped. Each RSZ-0074 net is now set
+  dont_touch when the resizer names it, listed in
+  ``5_9_eco_untreed.rpt``, and the command runs again: five nets, the same
+  that the parasitics estimate warns of (EST-0026).
+- The first clock buffer stopped the session with a floating-point
+  exception in the legalizer, whose grid had not been built; check_placement
+  builds it now.
+- Hold repair on the global routes had the router route the corridors again
+  for each delay cell and placed no batch in 20 minutes. Hold is repaired on
+  placement estimates, as in the first round.
+- The reroute list stopped on a shorted net that the database did not
+  know: the router's report writes names with their escapes
+  (``gen_bank\[0\]``), and reading its line as a Tcl list had dropped
+  them. The names are now split on white space and looked up as written.
+
+The sixth try ran through repair. Repair of slew and capacitance on the
+global routes inserted the bulk of the buffers; the five nets without a
+tree were left untouched. On the global routes setup went from -5.63 ns to
+-0.92 ns (``spi_miso``, whose pad nets the guides serve worst), and the
+slew and capacitance report fell from about 1,490 lines to 77. Hold, then
+repaired on placement estimates, read +0.05 ns in function and in shift;
+no func endpoint needed a delay cell, and shift took two. In all, 1,498
+cells were new or changed and 1,647 nets went to be routed again, none of
+them through the pad ring.
