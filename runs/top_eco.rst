@@ -401,7 +401,11 @@ global routes inserted the bulk of the buffers; the five nets without a
 tree were left untouched. On the global routes setup went from -5.63 ns to
 -0.92 ns (``spi_miso``, whose pad nets the guides serve worst), and the
 slew and capacitance report fell from about 1,490 lines to 77. Hold, then
-repaired on placement estimates, read +0.05 ns in function and in shift;
-no func endpoint needed a delay cell, and shift took two. In all, 1,498
+repaired on placement estimates, went from -0.08 to +0.05 ns in function
+with 44 buffers. The global routes had read -1.94 ns there (a scan input of
+the hub), so the two estimates disagree on hold by almost 2 ns, and only
+extraction decides. In shift, the SPI clock's new delay made the path into
+the SPI slave's first register -2.46 ns; five buffers and two delay cells
+brought it to +0.05 ns. In all, 1,498
 cells were new or changed and 1,647 nets went to be routed again, none of
 them through the pad ring.
