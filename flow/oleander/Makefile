@@ -68,9 +68,11 @@ eco: final
 	$(call eco_round,base,eco,eco.tcl)
 
 # the second round, on the first's extraction; it also routes again the nets
-# in the first round's final shorts (eco2.tcl)
+# in the first round's final shorts (eco2.tcl). It has no antenna round: its
+# detailed route took 40 iterations at about 4 minutes each, and a repair
+# round with a second detailed route did not fit the time of run top-eco2-6.
 eco2: eco
-	$(call eco_round,eco,eco2,eco2.tcl,5_9_eco_drc.rpt,2)
+	$(call eco_round,eco,eco2,eco2.tcl,5_9_eco_drc.rpt,0)
 
 # slack, paths and cells by unit after global placement, resizing and detailed
 # placement, and the global router's congestion after detailed placement
