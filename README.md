@@ -103,8 +103,9 @@ check and `--early` sign-off, the lane's abstract, the top's synthesis and its
 check.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS (`make
-lane-final`; `make top-final`, which routes the chip and runs the post-route
-ECO of `flow/oleander/eco.tcl`; `make chip-gds`), runs `signoff run` at the
+lane-final`; `make top-final`, which routes the chip and runs the two
+post-route ECO rounds of `flow/oleander/eco.tcl` and `eco2.tcl`; `make
+chip-gds`), runs `signoff run` at the
 lane and at the top, and then the project's own checks (`make own-checks`).
 It takes hours and runs outside CI. A failing step does not stop the others,
 and the target fails at the end if any step failed.
