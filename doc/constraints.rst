@@ -192,20 +192,23 @@ so the output delay is 40 - 12 = 28 ns.
      - see below
    * - ``scan_out[3:0]``
      - ``core_clk`` rising
-     - -10.234375 (20 ns from the clock edge)
+     - 0.0, and at most 20 ns by ``set_max_delay``
      - 0.0
-     - not read in func; 20 ns like ``irq``
+     - not read in func; bounded like ``irq``
 
 ``scan_out`` carries the last flop of each chain in func and nothing reads it
 (doc/interface.rst). Held to one core cycle from the clock pad, it missed by
 up to 1.93 ns in run top-final-1b: the core tree's latency (3.9 ns at the
 hub, 2.8 ns at a lane's clock pin) and the output pad into 10 pF (4.6 to
-4.8 ns at the slow corner) leave no cycle for the wire. Its setup output
-delay is -10.234375 ns instead, which leaves 20 ns from the clock edge at the
-pad, as ``irq``'s bound does. It is an output delay rather than a
-``set_max_delay``: before scan insertion ``scan_out`` is a constant, and an
-exception on it matched no path in the early sign-off run on the synthesized
-netlist.
+4.8 ns at the slow corner) leave no cycle for the wire. It is bounded like
+``irq`` instead. Before the chains are stitched after placement,
+``scan_out`` is tied low, so in the early sign-off run on the synthesized
+netlist this bound matches no path; that item stands as an ``early/`` row in
+``signoff/pending``, and the whole run judges it on the stitched chip. A
+negative output delay in its place (-10.234375 ns, the same 20 ns) was tried
+in run top-eco2-6 and failed the whole run's sdc check, which asks every
+output delay for a port entry with ``output_ns``, and an entry's maximum
+cannot be below its minimum.
 
 In ``shift`` the tester drives every data input like the host bus (18 ns,
 hold 2 ns) and strobes ``scan_out`` 10 ns before the next rising edge of
@@ -325,6 +328,9 @@ own.
    * - ``set_max_delay 20`` to ``irq``
      - func
      - level read without a clock
+   * - ``set_max_delay 20`` to ``scan_out[3:0]``
+     - func
+     - not read in func
 
 Lane boundary
 -------------

@@ -230,7 +230,7 @@ taken.
      - top_eco.rst
    * - ci-early-1
      - CI on the top-eco-7 commits: ``signoff run --early`` on the synthesized netlist
-     - FAIL: the func SDC's ``set_max_delay`` to ``scan_out`` matched no path (``scan_out`` is a constant before scan insertion); now an output delay, and CI passes in a clean clone
+     - FAIL: the func SDC's ``set_max_delay`` to ``scan_out`` matched no path (``scan_out`` is tied low before the chains are stitched); it stands as an ``early/`` pending row, and ``make early`` gives SIGNOFF PARTIAL
      - -
      - -
      - -

@@ -40,8 +40,11 @@ name = ["host_ready", "tdm_hwy*", "spi_miso", "irq"]
 modes = ["shift"]
 output_ns = [0.0, 2.0]
 
-# In function nothing reads scan_out, so it has no entry here: the func SDC
-# gives it 20 ns from the clock edge by its output delay (doc/constraints.rst).
+# in function the scan outputs carry the chains' last flops, which nothing reads
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.0]
 
 # clock-domain crossings, as in the specification's crossing table
 [[crossing]]

@@ -66,15 +66,13 @@ set_output_delay {*}$core -min 0.0 [get_ports irq]
 set_max_delay 20.0 -ignore_clock_latency -to [get_ports irq]
 
 # Nothing reads scan_out in function: it carries the last flop of each
-# chain and has no meaning (doc/interface.rst). It keeps an output delay on
-# core_clk, so that it is a constrained port with a hold check. The setup
-# budget is negative: -10.234375 ns gives the path 20 ns from the clock edge
-# (two core periods), like irq's bound, in place of one core cycle, which
-# the output pad alone takes half of into 10 pF. An output delay, not an
-# exception, because before scan insertion scan_out is a constant and an
-# exception on it would match no path.
-set_output_delay {*}$core -max -10.234375 [get_ports scan_out*]
+# chain and has no meaning (doc/interface.rst). Like irq it keeps an output
+# delay on core_clk, so that it is a constrained port with a hold check, and
+# is bounded to 20 ns from the register's clock pin to the pad in place of a
+# core cycle, which the output pad alone takes half of into 10 pF.
+set_output_delay {*}$core -max 0.0 [get_ports scan_out*]
 set_output_delay {*}$core -min 0.0 [get_ports scan_out*]
+set_max_delay 20.0 -ignore_clock_latency -to [get_ports scan_out*]
 
 # rst_n asserts every domain asynchronously and is released through each
 # domain's synchronizer, or into the SPI slave while spi_sclk is stopped.
