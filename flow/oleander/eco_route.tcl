@@ -24,9 +24,6 @@ if {!$from_drt} {
 
 # antennas of the new nets: one round in the first ECO, which left 14 nets
 # over the ratio in top-eco-7; ECO_ANTENNA_ROUNDS sets the number (0: none)
-# Started from the saved detailed route, antenna repair builds the global
-# router's grid anew, and its congested corridors stopped it (GRT-0232).
-grt::set_allow_congestion 1
 set rounds [expr {[info exists ::env(ECO_ANTENNA_ROUNDS)] ? $::env(ECO_ANTENNA_ROUNDS) : 1}]
 for {set round 1} {$round <= $rounds} {incr round} {
   if {![repair_antennas]} break
