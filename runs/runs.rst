@@ -258,3 +258,33 @@ taken.
      - -
      - -
      - top_eco.rst
+   * - top-eco2a-try1
+     - antenna repair on the second round's saved detailed route, a variant of its own
+     - stopped: 144 diodes for 79 nets, then GRT-0232 (congestion), with and without allow-congestion
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top_eco.rst
+   * - top-eco2-6
+     - fill, extraction, GDS, seal ring and fill, whole ``signoff run --record`` of the second round's chip
+     - sign-off, FAIL (sdc, from the negative output delay on ``scan_out``); equiv, crossings, grid, IR, power, gatesim, mutants pass
+     - -1.85 ns (extracted)
+     - 98.4 ns
+     - -0.71 ns (slow), -0.98 ns (fast)
+     - 14 shorts by sign-off
+     - 260 NW.b1 (tool row)
+     - 50.97% utilization
+     - top_eco.rst
+   * - top-eco2-6b
+     - the top-eco2-6 layout with ``set_max_delay`` on ``scan_out`` again, ``signoff run --only`` sdc, constrained, exceptions, slack, clocks, electrical
+     - sdc, constrained, exceptions pass; slack, clocks, electrical open with top-eco2-6's figures
+     - -1.85 ns
+     - 98.4 ns
+     - -0.98 ns
+     - -
+     - -
+     - -
+     - top_eco.rst

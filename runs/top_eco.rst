@@ -409,3 +409,106 @@ the SPI slave's first register -2.46 ns; five buffers and two delay cells
 brought it to +0.05 ns. In all, 1,498
 cells were new or changed and 1,647 nets went to be routed again, none of
 them through the pad ring.
+
+Its detailed routing (40 iterations, about 4 minutes each towards the end)
+went from 36,000 markers after the first pass to 14 at the bound, all
+shorts. Ten of them lie at the core's west edge (x 331 to 360 um, y 911 to
+915 um), on Metal3 against VDD and VSS, where bank response nets turn from
+one corridor into the next over the core ring: the first round's shorts
+sat at the same place, and routing those nets again did not move them, so
+the cause is the nets' path round the west end of the banks, not the
+router's luck. The next round should keep the global route out of the strip
+west of the bank macros.
+
+Antennas: the round's antenna repair did not fit the session's time, so
+``eco2`` has none (the Makefile runs it with ``ECO_ANTENNA_ROUNDS=0``). A
+repair started from the saved detailed route in a variant of its own
+(top-eco2a-try1) inserted 144 diodes for 79 nets and then stopped with
+GRT-0232 (congestion too high), with the router's allow-congestion setting
+and without it. In the first round the repair ran in the routing session
+itself, which is where the next round should run it.
+
+Run top-eco2-6: whole sign-off of the second round's chip
+---------------------------------------------------------
+
+Fill, extraction, the final netlist, the flow's GDS and ``make -C flow/gds
+chip TOP_VARIANT=eco2`` ran on the routed database, then ``signoff run
+signoff/oleander.toml -D variant=eco2 --record``. Verdict FAIL: 22 checks
+passed; sdc failed; slack, clocks, electrical, routing, antenna, LVS and DRC
+are open. The DRC's only rule left is NW.b1 inside the SRAMs (the tool row),
+260 markers as before. Excerpts: ``runs/excerpts/top_signoff_eco2_6.txt``.
+
+The sdc failure came from the constraint on ``scan_out`` in function. To
+clear an early-run miss in CI, its ``set_max_delay 20`` had been replaced by
+a negative output delay (-10.234375 ns, the same 20 ns); the whole run's sdc
+check asks every output delay for a port entry with ``output_ns``, and an
+entry cannot have its maximum below its minimum. The ``set_max_delay`` is
+back, and the early run's unmatched exception on the unstitched ``scan_out``
+stands as an ``early/`` row in ``signoff/pending``. Run top-eco2-6b, ``signoff
+run --only sdc,constrained,exceptions,slack,clocks,electrical`` on the same
+layout with that SDC, passes sdc, constrained and exceptions, and gives the
+same slack, clocks and electrical figures. The record in
+``runs/signoff.csv`` is top-eco2-6's, so its exceptions (21) and excepted
+endpoints (429) are those of the negative output delay; the committed SDC
+gives 22 and 433.
+
+.. list-table:: top-eco-7 against top-eco2-6 (timing from top-eco2-6b)
+   :header-rows: 1
+
+   * - Item
+     - top-eco-7
+     - top-eco2-6
+   * - func setup, slow
+     - -8.51 ns, 633 endpoints
+     - -1.85 ns, 237 endpoints (bank 3's ``rsp_valid`` to ``u_hub/rsp_data[16]``)
+   * - func hold, slow / fast
+     - -0.81 / -0.72 ns
+     - -0.71 ns (bank 0's ``mem_wdata`` to ``A_DIN``) / -0.98 ns (hub scan inputs, 402 endpoints)
+   * - recovery, slow
+     - -2.46 ns
+     - -0.72 ns, 14 endpoints
+   * - shift hold, slow
+     - -1.31 ns
+     - -0.80 ns (``scan_in[2]`` to the SPI slave)
+   * - slew / capacitance pins, slow
+     - 1,338 / 427
+     - 100 / 155
+   * - clock pin slew, typical
+     - 821 ps, 255 pins
+     - 161 ps, 3 pins
+   * - test_clk port skew, slow
+     - 2.52 ns (SPI registers early)
+     - 1.83 ns (SPI ``shift_out[7]`` late), 1 of 85
+   * - routing shorts, LVS
+     - 10, 5 short groups
+     - 14, 6 short groups
+   * - antenna nets
+     - 14
+     - 79 (no antenna round)
+   * - IR drop, power
+     - 0.468%, 48.24 mW
+     - 0.472%, 48.59 mW
+
+The repair on the global routes did what the first round could not: setup
+went from -8.51 to -1.85 ns, recovery from -2.46 to -0.72 ns, and slew pins
+fell from 1,338 to 100. The clock-pin buffers cleared 252 of the 255 slow
+clock pins. Hold at the fast corner got worse: on the global routes the
+hub's scan inputs had read -1.94 ns, but hold was repaired on placement
+estimates, which read them at -0.08 ns; extraction sides with the global
+routes. The next round should repair hold on the global routes too, with a
+reroute cheap enough to allow it (fewer congestion passes per update). The
+SPI delay overshot for the falling-edge ``shift_out[7]``; the other 16 SPI
+port registers are within the limit. The worst setup path is still bank 3's
+``rsp_valid`` into the hub's response mux.
+
+Own checks on the second round's chip (``make own-checks
+TOP_VARIANT=eco2``, ``runs/excerpts/top_own_checks_eco2_6.txt``): the scan
+shift simulation passes on both levels (13,256 cycles, no changed bit), the
+four-state run passes, utilization is 50.97%, current density is at most
+41.65% of a DC limit, the summed IR drop is 0.538% against 3%,
+``scripts/signal_layers.py`` and both SRAM well checks pass. Flat timing
+reads func setup -1.16 ns and hold -0.65 ns at the slow corner, -1.14 ns
+at the fast one, shift hold -0.75 ns. The clock report fails one item: bank
+0's SRAM clock pin arrives at 4.870 ns, after the earliest of its read
+registers (4.746 ns), since the clock-pin buffers moved bank 0's registers
+earlier.

@@ -70,7 +70,8 @@ eco: final
 # the second round, on the first's extraction; it also routes again the nets
 # in the first round's final shorts (eco2.tcl). It has no antenna round: its
 # detailed route took 40 iterations at about 4 minutes each, and a repair
-# round with a second detailed route did not fit the time of run top-eco2-try6.
+# round with a second detailed route did not fit the time of run top-eco2-try6,
+# and a repair started from the saved route stopped with GRT-0232 (top-eco2a-try1).
 eco2: eco
 	$(call eco_round,eco,eco2,eco2.tcl,5_9_eco_drc.rpt,0)
 

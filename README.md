@@ -16,7 +16,7 @@ pins on the west edge. The picture is the flow's final routing view.*
 
 ![Routed chip](runs/images/oleander_routed.png)
 
-*The routed chip after the post-route ECO (run top-eco-7), 3,720 um square: banks 0 to 5 on the west
+*The routed chip after the second post-route ECO round (run top-eco2-6), 3,720 um square: banks 0 to 5 on the west
 edge, the east pair under the empty notch, the playout macros on the south
 edge, the four lane blocks in cyan and the buses in the corridors between
 them. The white crosses are the router's remaining markers. The picture is
@@ -24,13 +24,15 @@ the flow's final routing view.*
 
 **Status: not signed off.** The lane is signed off: `signoff run
 signoff/lane.toml` gives `SIGNOFF PASS` (run lane-route-3). The chip is
-routed, filled and sealed on a 3,720 um die. A post-route ECO stage
-repaired it on its extracted database (runs/top_eco.rst), and the ECO's
-database has been through a whole sign-off run (top-eco-7). The constraints,
-equivalence, crossings, the power grid, IR drop, power, density and the
+routed, filled and sealed on a 3,720 um die. Two post-route ECO rounds
+repaired it (runs/top_eco.rst); the second, which repairs on the global
+routes rather than on placement estimates, brought setup from -8.51 to
+-1.85 ns and slew pins from 1,338 to 100, and its database has been through
+a whole sign-off run (top-eco2-6, timing re-run top-eco2-6b). Equivalence,
+crossings, structure, the power grid, IR drop, power, density and the
 gate-level runs pass. Setup, hold, slew, clock skew and antennas do not, and
-the ECO's routing left 10 shorts, which LVS also finds. Every open item
-stands in `signoff/pending`.
+the routing left 14 shorts, which LVS also finds. Every open item stands in
+`signoff/pending`.
 
 **RTL freeze** is declared at commit 3d69ea0, the RTL of every routed
 database here. The routed chip places 32,154 standard cells at the top and
@@ -54,18 +56,18 @@ Later RTL changes need a reason from a report, a review or a failing test.
 | Mutants caught, lane (all, control) | 85%, 70% | 86.7%, 80.0% | lane-route-3 |
 | Mutants caught, top (all, control) | 85%, 70% | 29 of 30, 18 of 20 (three survivors that the pins cannot show, doc/testbench.rst) | mutants-3 |
 | Top global route | no overflow | 1,367 overflowed edges (miss) | top-route-1 |
-| Chip setup and hold, func, slow corner, extracted, 5% OCV | at least 0 | -8.51 ns, -0.81 ns (miss); -8.73 ns, -2.34 ns before the ECO | top-eco-7, top-final-1 |
-| Chip setup and hold, shift, slow corner | at least 0 | setup met, hold -1.31 ns at scan_in[1] (miss) | top-eco-7 |
-| Chip equivalence with the RTL, crossings, structure, constraints | pass | pass | top-eco-7 |
-| Chip LVS, antennas, power grid | clean | grid clean; 5 LVS shorts and 14 antenna nets from the ECO's routing (miss); all clean before the ECO | top-eco-7, top-final-1 |
-| Chip DRC | clean | 260 NW.b1 markers inside black-boxed SRAMs, a tool row, whose own GDS pass the kit's well rules; every fill density window passes | top-eco-7 |
-| IR drop, chip (2% share) and both levels (3%) | 2%, 3% | 0.468%, 0.535% | top-eco-7 |
-| Supply current against the LEF's DC limits | at most 100% | worst 41% (Metal3 by the west pads) | top-eco-7 |
-| Power on the bench workload | - | 48.24 mW | top-eco-7 |
-| Utilization (SRAMs and cells of both levels over core less notch) | 52% | 50.75% after the ECO | top-eco-7 |
+| Chip setup and hold, func, extracted, 5% OCV | at least 0 | setup -1.85 ns slow, hold -0.71 ns slow and -0.98 ns fast, recovery -0.72 ns (miss); -8.51 ns, -0.81 ns after the first ECO round; -8.73 ns, -2.34 ns before it | top-eco2-6b, top-eco-7, top-final-1 |
+| Chip setup and hold, shift, slow corner | at least 0 | setup met, hold -0.80 ns at scan_in[2] (miss) | top-eco2-6b |
+| Chip equivalence with the RTL, crossings, structure, constraints | pass | pass (constraints in top-eco2-6b; top-eco2-6's sdc failed on an SDC since changed back) | top-eco2-6, top-eco2-6b |
+| Chip LVS, antennas, power grid | clean | grid clean; 6 LVS short groups and 79 antenna nets from the second ECO round's routing, which had no antenna round (miss); all clean before the ECO | top-eco2-6, top-final-1 |
+| Chip DRC | clean | 260 NW.b1 markers inside black-boxed SRAMs, a tool row, whose own GDS pass the kit's well rules; every fill density window passes | top-eco2-6 |
+| IR drop, chip (2% share) and both levels (3%) | 2%, 3% | 0.472%, 0.538% | top-eco2-6 |
+| Supply current against the LEF's DC limits | at most 100% | worst 41.65% | top-eco2-6 |
+| Power on the bench workload | - | 48.59 mW | top-eco2-6 |
+| Utilization (SRAMs and cells of both levels over core less notch) | 52% | 50.97% after both ECO rounds | top-eco2-6 |
 | Cell count, both levels | about 31,000 | 51,017 at LANES = 4 (miss) | cell-count-1 |
-| Scan shift through every chain, final netlists | no changed bit | 13,256 shift cycles, no changed bit | top-eco-7 |
-| No unknown control output after reset (four-state Icarus) | none | none, RTL and final netlists | four-state-1, top-eco-7 |
+| Scan shift through every chain, final netlists | no changed bit | 13,256 shift cycles, no changed bit | top-eco2-6 |
+| No unknown control output after reset (four-state Icarus) | none | none, RTL and final netlists | four-state-1, top-eco2-6 |
 
 Each run is recorded in `runs/runs.rst`.
 
@@ -100,7 +102,10 @@ It runs the model's unit tests, `signoff run --only lock,design,bench,coverage`,
 the mutants at both levels, the lane flow through global placement with its log
 check and `--early` sign-off, the lane's abstract, the top's synthesis and its
 `--early` sign-off, and the top through global placement with the floorplan
-check.
+check. The top's early run gives SIGNOFF PARTIAL with one open item, an
+`early/` row in `signoff/pending`: before the scan chains are stitched,
+`scan_out` is tied low, so the func bound on it matches no path there; the
+whole run judges it on the stitched chip.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS (`make
 lane-final`; `make top-final`, which routes the chip and runs the two
