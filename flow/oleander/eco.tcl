@@ -117,20 +117,6 @@ set_case_analysis 0 [get_ports test_mode]
 # and the lanes.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 20
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
-eco_hold_delays func
-eco_summary after
-
-# Shift hold, on the shift constraints read over the functional ones: their
-# case analysis switches every clock mux to test_clk, so the functional
-# clocks reach no register. In shift every input counts from test_clk's pad
-# edge, which reaches the core's registers about 4.5 ns later at the slow
-# corner.
-read_sdc [string map {_func.sdc _shift.sdc} $::env(OLEANDER_SDC)]
-set_propagated_clock [all_clocks]
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
-# only scan inputs, which no functional path reaches
-eco_hold_delays shift */SCD
-eco_summary shift
+eco_hold shift
 
 eco_finish

@@ -72,18 +72,8 @@ eco_summary setup
 # after 20 minutes. For hold the estimates are short of the routed wires,
 # so they ask for more delay than the routes would.
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
-eco_hold_delays func
-eco_summary after
-
-# Shift hold, on the shift constraints read over the functional ones (see
-# eco.tcl). One delay cell was not enough at scan_in[1]'s first register
-# in top-eco-7 (-1.31 ns), so the delay cells go in twice.
-read_sdc [string map {_func.sdc _shift.sdc} $::env(OLEANDER_SDC)]
-set_propagated_clock [all_clocks]
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
-eco_hold_delays shift */SCD
-eco_hold_delays shift2 */SCD
-eco_summary shift
+# Shift hold as in eco.tcl. One delay cell was not enough at scan_in[1]'s
+# first register in top-eco-7 (-1.31 ns), so the delay cells go in twice.
+eco_hold {shift shift2}
 
 eco_finish $shorted
