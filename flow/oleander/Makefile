@@ -15,7 +15,7 @@ LOGS := $(WORK)/logs/ihp-sg13g2/oleander/base
 REPORTS := $(WORK)/reports/ihp-sg13g2/oleander/base
 LANE_VIEWS ?= $(ROOT)/build/lane/results/ihp-sg13g2/lane/base
 
-.PHONY: synth floorplan global-place place cts route final eco eco2 reports image check pads-doc ci clean
+.PHONY: synth floorplan global-place place cts route final eco eco2 eco3 reports image check pads-doc ci clean
 
 synth:
 	$(ORFS) synth
@@ -74,6 +74,11 @@ eco: final
 # and a repair started from the saved route stopped with GRT-0232 (top-eco2a-try1).
 eco2: eco
 	$(call eco_round,eco,eco2,eco2.tcl,5_9_eco_drc.rpt,0)
+
+# the third round, on the second's extraction with each corner's wire
+# capacitance (eco3.tcl); one antenna round in its routing session
+eco3: eco2
+	$(call eco_round,eco2,eco3,eco3.tcl,5_9_eco_drc.rpt,1)
 
 # slack, paths and cells by unit after global placement, resizing and detailed
 # placement, and the global router's congestion after detailed placement

@@ -2,10 +2,21 @@
 
 # load with the extracted wires at both corners, then the constraints again
 # with the tree built, so that the port budgets count from this layout
-proc eco_load {} {
+proc eco_load {{corner_rc 0}} {
   load_design 5_9_eco_in.odb 5_9_eco_in.sdc
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/5_9_eco_in.spef
+  if {$corner_rc} {
+    # Each corner with its own wire capacitance, as sign-off times it: the
+    # extraction's capacitance unit scaled to the slow corner's maximum and
+    # the fast corner's minimum RC (see eco_corner_spef).
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+      set spef $::env(RESULTS_DIR)/5_9_eco_in_$corner.spef
+      eco_corner_spef $::env(RESULTS_DIR)/5_9_eco_in.spef $scale $spef
+      read_spef -corner $corner $spef
+    }
+  } else {
+    foreach corner {slow fast} {
+      read_spef -corner $corner $::env(RESULTS_DIR)/5_9_eco_in.spef
+    }
   }
   set ::clock_tree_built 1
   source $::env(OLEANDER_SDC)
@@ -16,7 +27,31 @@ proc eco_load {} {
   unset_case_analysis [get_ports scan_en]
   foreach port [get_ports scan_in*] { unset_case_analysis $port }
 }
-
+# A copy of an extraction with its capacitance unit scaled. Sign-off's slow
+# and fast corners take the flow's extraction rules with capacitance 12% above
+# and below nominal (max and min RC) and the resistance as extracted; its
+# slow and fast SPEFs of run top-eco2-6 differ from the flow's 6_final.spef
+# only in the '*C_UNIT' line (1.12 PF and 0.88 PF against 1 PF).
+proc eco_corner_spef {source scale target} {
+  set in [open $source]
+  set out [open $target w]
+  set done 0
+  while {[gets $in line] >= 0} {
+    if {!$done && [string match {\*C_UNIT *} $line]} {
+      if {![regexp {^\*C_UNIT\s+1\s+PF\s*$} $line]} {
+        error "eco_corner_spef: $source has '$line', not '*C_UNIT 1 PF'"
+      }
+      set line "*C_UNIT $scale PF"
+      set done 1
+    }
+    puts $out $line
+    if {!$done && [string match {\*D_NET *} $line]} break
+  }
+  if {!$done} { error "eco_corner_spef: no '*C_UNIT' line in the header of $source" }
+  fcopy $in $out
+  close $in
+  close $out
+}
 proc eco_summary {tag} {
   set out $::env(REPORTS_DIR)/5_9_eco_$tag.rpt
   set file [open $out w]
@@ -45,7 +80,7 @@ proc eco_net_signature {net} {
 
 # fresh: route every net globally in this session first (a later round), so
 # that the resizer reads the routed detours and can buffer along them
-proc eco_snapshot {{fresh 0}} {
+proc eco_snapshot {{fresh 0} {closed {}}} {
   set block [ord::get_db_block]
   set ::eco_nets {}
   foreach net [$block getNets] {
@@ -86,6 +121,11 @@ proc eco_snapshot {{fresh 0}} {
       set_global_routing_region_adjustment $box -layer $layer -adjustment 1.0
     }
   }
+  # further boxes closed to the global router: {layer x0 y0 x1 y1} in um
+  foreach item $closed {
+    lassign $item layer x0 y0 x1 y1
+    set_global_routing_region_adjustment [list $x0 $y0 $x1 $y1] -layer $layer -adjustment 1.0
+  }
   if {$fresh} {
     # Round two. The first round repaired on placement estimates, which
     # read +0.1 ns where the extraction then read -8.5 ns: the crossings
@@ -102,7 +142,7 @@ proc eco_snapshot {{fresh 0}} {
 # Only new and resized cells are legalized; the rest stay locked in place.
 # Every net whose pins changed or moved loses its wires and is routed again.
 # extra: nets routed again though their pins did not change (shorts)
-proc eco_finish {{extra {}}} {
+proc eco_finish {{extra {}} {reroute_extra 0}} {
   set block [ord::get_db_block]
   set reports $::env(REPORTS_DIR)
 
@@ -139,7 +179,19 @@ proc eco_finish {{extra {}}} {
     incr rerouted
   }
   foreach name $extra {
-    if {[$block findNet $name] eq "NULL"} { error "ECO: no net $name to route again" }
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "ECO: no net $name to route again" }
+    if {$reroute_extra} {
+      # A net whose wires are destroyed is routed again by the global router
+      # only if its connections changed; without this its old guides stay,
+      # and the detailed route laid the second round's shorted nets in the
+      # same place again. Taking off and putting back its driver marks it.
+      set driver ""
+      foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+      if {$driver eq ""} { error "ECO: net $name has no driver" }
+      $driver disconnect
+      $driver connect $net
+    }
   }
   puts "ECO: $rerouted nets to route again, [llength $extra] of them for shorts"
   # ten congestion passes, as in the full global route; the default fifty
