@@ -288,3 +288,23 @@ taken.
      - -
      - -
      - top_eco.rst
+   * - top-eco2-probe1
+     - the top-eco2-6 layout: wire delay of every clock net on sign-off's SPEFs, then the 40 clock nets over 0.1 ns (fast) routed again alone by the global router
+     - probe; the same routes but for banks 1 and 5's gated clocks, so the clock nets are left as they are
+     - -
+     - -
+     - -0.98 ns (fast)
+     - -
+     - -
+     - -
+     - top_eco.rst
+   * - top-eco3-1
+     - third ECO round (``eco3.tcl``) on the extraction with each corner's wire capacitance, detailed route with one antenna round, fill, GDS, seal ring and fill, whole ``signoff run --record``
+     - sign-off, SIGNOFF OPEN, 23 passed; routing, antenna, drc (tool row), lvs, slack, clocks, electrical open
+     - -2.29 ns (extracted), 19 endpoints
+     - 9.77 ns
+     - met (slow), -0.22 ns (fast); shift -1.07 ns
+     - 9 shorts by sign-off
+     - 260 NW.b1 (tool row)
+     - 51.17% utilization
+     - top_eco.rst

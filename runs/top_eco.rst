@@ -512,3 +512,143 @@ at the fast one, shift hold -0.75 ns. The clock report fails one item: bank
 0's SRAM clock pin arrives at 4.870 ns, after the earliest of its read
 registers (4.746 ns), since the clock-pin buffers moved bank 0's registers
 earlier.
+
+Round three: repair on the extraction (top-eco3-1)
+---------------------------------------------------
+
+``flow/oleander/eco3.tcl`` (``make -C flow/oleander eco3``) starts from the
+second round's extracted database. Sign-off's slow and fast SPEFs of
+top-eco2-6 differ from the flow's ``6_final.spef`` only in their capacitance
+unit (1.12 and 0.88 PF against 1 PF), so the round reads the flow's
+extraction once a corner with that unit scaled (``eco_corner_spef``, with
+tests in ``tests/test_eco_spef.py``). In the session it read setup -1.845 ns
+and hold -0.984 ns, sign-off's figures for top-eco2-6 to the picosecond.
+
+Causes read in top-eco2-6's reports and in probes on its layout:
+
+- The hold miss at the hub's scan inputs (-0.98 ns fast) is clock skew. The
+  core tree's ``clknet_7_47_0`` carries 838 fF and reaches
+  ``clkbuf_leaf_79`` 1.15 ns (fast) and 1.64 ns (slow) after its driver;
+  40 clock nets add over 0.1 ns of wire delay at the fast corner. The second
+  round's clock-pin buffers changed these nets, and its reroute laid them on
+  detours round the corridors (the one above runs some 360 um east, 600 um
+  north and back west to loads 200 to 400 um from its driver).
+- Routed again alone in a probe (wires destroyed and the driver taken off
+  and put back, so that the global router takes the net as changed), those
+  nets got the same routes, apart from the gated clocks of banks 1 and 5.
+  So this round leaves the clock nets as they are and repairs the data
+  paths against the clock arrivals that the layout has.
+- The setup miss (-1.85 ns, bank 3's ``rsp_valid`` into
+  ``u_hub/rsp_data[16]``) has a launch clock 2 ns later than the capture
+  clock through two such detoured clock nets, a net of 652 fF after
+  ``rebuffer12787``, a chain of ``buf_1`` fanout buffers at 1.1 ns of slew
+  and a ``nand4_1`` into 174 fF.
+
+What the round does, in order: slew and capacitance repair (140 buffers,
+18 resized cells), setup by resizing and pin swaps only (165 cells up, 38
+swaps; a new buffer's net has no extracted wire, so it would read short),
+hold in function (797 delay cells) and in shift (13), and the detailed
+placement of the new and changed cells alone. The 18 nets in top-eco2-6's
+shorts are marked for the global router, and Metal3 is closed to it in the
+west core margin (x 295 to 360 um). 2,052 nets were routed again. In the
+session the round ended at setup -0.805 ns (one endpoint, ``rsp_data[16]``)
+and hold +0.050 ns in both modes. The session took under two minutes.
+
+A global-route estimate of the result (every net from its guides, the
+flow's single RC) read setup -1.15 ns on two endpoints and hold -0.91 ns
+at ``u_hub/rsp_data[93]``; the guides read the detoured clock nets longer
+than the extraction does (``clknet_7_47_0``: 1.94 ns fast on the guides,
+1.15 ns extracted), so the hold figure there is not the layout's.
+
+Detailed routing: 40 iterations, ending at 22 violations (from 1,818 at
+the second); the antenna round then found 139 violations and inserted 236
+diodes, and its detailed route, again to 40 iterations, ended at 31
+(the flow's antenna check then found 7 nets). The shorts that
+stay lie where they were in top-eco2-6:
+
+- on Metal2 to Metal4 in the west core margin (x 331 to 354 um) at
+  y 911, 915, 1262, 1655, 2154 and 2547 um, where the power straps' via
+  stacks cross the margin: a probe counted 384 core nets whose global route
+  runs inside x 295 to 360 um, from the first rounds. Closing Metal3 there
+  changed only the nets that this round routed again;
+- on Metal5 by the hub (x 1198 to 1237 um, y 1129 to 1219 um), between bank
+  response nets, ``rsp_data[33]`` and ``clknet_7_10_0``.
+
+Run top-eco3-1 is the whole ``signoff run signoff/oleander.toml -D
+variant=eco3 --record`` of the round's chip, after fill, extraction, the
+flow's GDS and ``make -C flow/gds chip`` (``runs/excerpts/top_signoff_eco3_1.txt``).
+Its verdict is ``SIGNOFF OPEN``: 23 checks pass, and routing, antenna, drc
+(the NW.b1 tool row alone), lvs, slack, clocks and electrical stay open with
+rows in ``signoff/pending``.
+
+.. list-table:: top-eco2-6 (timing from top-eco2-6b) against top-eco3-1
+   :header-rows: 1
+
+   * - Item
+     - top-eco2-6
+     - top-eco3-1
+   * - func setup, slow
+     - -1.85 ns, 237 endpoints, 98.4 ns in all
+     - -2.29 ns, 19 endpoints, 9.77 ns in all (lane 1's ``mem_req_bank[1]`` to ``u_hub/bank_req_wdata[244]``)
+   * - func hold, slow / fast
+     - -0.71 / -0.98 ns (402 endpoints)
+     - met / -0.22 ns, 4 endpoints (``u_hub/rsp_data[40]`` SCD)
+   * - recovery, removal
+     - -0.72 ns, -0.03 ns
+     - met, met
+   * - shift hold, slow
+     - -0.80 ns
+     - -1.07 ns, 12 endpoints (``scan_in[1]`` to ``u_tdm/hwy[3]`` SCD)
+   * - slew / capacitance pins, slow
+     - 100 / 155
+     - 122 / 146
+   * - clock pin slew, typical; test_clk port skew
+     - 161 ps on 3 pins; 1.83 ns
+     - 162 ps on 3 pins; passes
+   * - routing shorts, LVS
+     - 14, 6 short groups
+     - 9, 3 short groups
+   * - antenna nets
+     - 79 (no antenna round)
+     - 7, worst ratio 213.9 against 200
+   * - IR drop, power
+     - 0.472%, 48.59 mW
+     - 0.461%, 48.52 mW
+
+The repair on the extraction cleared what it could see: fast-corner hold
+went from -0.98 ns on 402 endpoints to -0.22 ns on 4, recovery and
+slow-corner hold pass, and setup's total fell from 98.4 to 9.8 ns. Three
+misses come from what such a repair cannot see:
+
+- A new buffer's net carries no extracted wire, so the slew repair reads its
+  load as pins alone and takes the smallest buffer. ``wire13006``, a buf_1
+  that it put on ``test_clk``'s way to the clock muxes, drives 399 fF once
+  routed (2.5 ns of slew), which makes the TDM tree 1.8 ns later in shift
+  than the round had timed: shift hold -1.07 ns at ``u_tdm/hwy[3]``.
+  ``wire10608`` (buf_1, from the second round) drives 1,044 fF after its
+  net was routed again, which is the worst setup path.
+- Nets routed again can take detours: ``u_hub/rsp_data[59]`` to
+  ``rsp_data[40]``'s scan input now carries 225 fF, against the skew of the
+  hub's late leaf clocks.
+- The delay cells at the hub's scan inputs balance the clock skew of the
+  detoured clock nets; if a later round shortens those nets, the cells then
+  cost setup.
+
+The routing shorts fell from 14 to 9, and LVS from 6 short groups to 3.
+Eight of the nine lie in the west core margin, where the power straps' via
+stacks cross it. The 18 nets of top-eco2-6's shorts were routed again with
+Metal3 closed there, yet some of them short there again (``net8201``,
+``bank_rsp_data[77]``): the global router kept them in the margin on Metal2
+and Metal4, and the detailed router crossed the straps on Metal3. Closing
+the margin on every signal layer, and routing again the 384 core nets that
+run inside it, is the next step.
+
+Own checks on the third round's chip (``make own-checks TOP_VARIANT=eco3``,
+``runs/excerpts/top_own_checks_eco3_1.txt``): the scan shift simulation
+passes on both levels (13,256 cycles, no changed bit), the four-state run
+passes, utilization is 51.17%, current density is at most 41.58% of a DC
+limit, the summed IR drop is 0.527% against 3%, ``scripts/signal_layers.py``
+and both SRAM well checks pass. Flat timing reads func setup -1.82 ns at the
+slow corner and hold -0.27 ns at the fast one, shift hold -0.89 ns slow. The
+clock report fails one item: bank 0's SRAM clock pin arrives at 4.881 ns,
+after the earliest of its read registers (4.740 ns).

@@ -15,7 +15,7 @@ LOGS := $(WORK)/logs/ihp-sg13g2/oleander/base
 REPORTS := $(WORK)/reports/ihp-sg13g2/oleander/base
 LANE_VIEWS ?= $(ROOT)/build/lane/results/ihp-sg13g2/lane/base
 
-.PHONY: synth floorplan global-place place cts route final eco eco2 eco3 reports image check pads-doc ci clean
+.PHONY: synth floorplan global-place place cts route final eco eco2 eco3 eco4 reports image check pads-doc ci clean
 
 synth:
 	$(ORFS) synth
@@ -79,6 +79,13 @@ eco2: eco
 # capacitance (eco3.tcl); one antenna round in its routing session
 eco3: eco2
 	$(call eco_round,eco2,eco3,eco3.tcl,5_9_eco_drc.rpt,1)
+
+# the fourth round, the third's steps again on its extraction, with buf_1
+# and buf_2 barred from the slew repair and 20 routing iterations a pass
+eco4: export ECO_REPAIR_DONT_USE = sg13g2_buf_1 sg13g2_buf_2
+eco4: export ECO_DRT_ITERS = 20
+eco4: eco3
+	$(call eco_round,eco3,eco4,eco3.tcl,5_9_eco_drc.rpt,1)
 
 # slack, paths and cells by unit after global placement, resizing and detailed
 # placement, and the global router's congestion after detailed placement

@@ -43,9 +43,24 @@ check_placement
 # Registers keep their size, as in the earlier rounds.
 set_dont_use [get_lib_cells */sg13g2_sdfrb*]
 
+# ECO_REPAIR_DONT_USE bars cells from the slew and capacitance repair. A new
+# buffer's net has no extracted wire, so the repair reads its load as pins
+# alone and takes the smallest buffer: in top-eco3-1 a buf_1 that it put on
+# the test clock's way to the clock muxes drove 399 fF once routed (2.5 ns
+# of slew, shift hold -1.07 ns). The next round bars buf_1 and buf_2.
+set barred {}
+if {[info exists ::env(ECO_REPAIR_DONT_USE)]} {
+  foreach name $::env(ECO_REPAIR_DONT_USE) {
+    set cells [get_lib_cells */$name]
+    if {[llength $cells] == 0} { error "ECO_REPAIR_DONT_USE: no cell $name" }
+    lappend barred {*}$cells
+  }
+  set_dont_use $barred
+}
 unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports test_mode]
+if {[llength $barred]} { unset_dont_use $barred }
 eco_summary design
 
 # Setup by resizing and pin swaps only: a new buffer's net has no extracted

@@ -14,9 +14,12 @@ set reports $::env(REPORTS_DIR)
 set_thread_count $::env(NUM_CORES)
 
 # The seventh try fell from 437 markers to 27 by iteration 36 and stayed
-# there, so the router stops at 40 rather than the default 64.
+# there, so the router stops at 40 rather than the default 64. ECO_DRT_ITERS
+# sets another bound: in top-eco3-1 the markers fell from 1,818 to 35 by
+# iteration 10 and to 22 by 40, all of them shorts that no iteration cleared.
+set iterations [expr {[info exists ::env(ECO_DRT_ITERS)] ? $::env(ECO_DRT_ITERS) : 40}]
 set arguments [list -output_drc $reports/5_9_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/5_9_maze.log \
-  -drc_report_iter_step 5 -verbose 1 -droute_end_iter 40]
+  -drc_report_iter_step 5 -verbose 1 -droute_end_iter $iterations]
 if {!$from_drt} {
   detailed_route {*}$arguments
   orfs_write_db $::env(RESULTS_DIR)/5_9_eco_drt.odb

@@ -16,7 +16,7 @@ pins on the west edge. The picture is the flow's final routing view.*
 
 ![Routed chip](runs/images/oleander_routed.png)
 
-*The routed chip after the second post-route ECO round (run top-eco2-6), 3,720 um square: banks 0 to 5 on the west
+*The routed chip after the third post-route ECO round (run top-eco3-1), 3,720 um square: banks 0 to 5 on the west
 edge, the east pair under the empty notch, the playout macros on the south
 edge, the four lane blocks in cyan and the buses in the corridors between
 them. The white crosses are the router's remaining markers. The picture is
@@ -24,14 +24,16 @@ the flow's final routing view.*
 
 **Status: not signed off.** The lane is signed off: `signoff run
 signoff/lane.toml` gives `SIGNOFF PASS` (run lane-route-3). The chip is
-routed, filled and sealed on a 3,720 um die. Two post-route ECO rounds
-repaired it (runs/top_eco.rst); the second, which repairs on the global
-routes rather than on placement estimates, brought setup from -8.51 to
--1.85 ns and slew pins from 1,338 to 100, and its database has been through
-a whole sign-off run (top-eco2-6, timing re-run top-eco2-6b). Equivalence,
-crossings, structure, the power grid, IR drop, power, density and the
-gate-level runs pass. Setup, hold, slew, clock skew and antennas do not, and
-the routing left 14 shorts, which LVS also finds. Every open item stands in
+routed, filled and sealed on a 3,720 um die. Three post-route ECO rounds
+repaired it (runs/top_eco.rst). The third repairs on the extraction itself,
+each corner with its own wire capacitance, and its database has been through
+a whole sign-off run (top-eco3-1), which gives `SIGNOFF OPEN` with 23 checks
+passed: equivalence, crossings, structure, constraints, the power grid, IR
+drop, power and the gate-level runs pass, and recovery, removal, slow-corner
+hold and the test clock's port skew now pass too. Setup (-2.29 ns, 19
+endpoints), fast-corner hold (-0.22 ns, 4 endpoints), shift hold (-1.07 ns,
+12 endpoints), slew and capacitance, three clock pins' slew, 7 antenna nets
+and 9 routing shorts (3 LVS short groups) do not. Every open item stands in
 `signoff/pending`.
 
 **RTL freeze** is declared at commit 3d69ea0, the RTL of every routed
@@ -56,18 +58,18 @@ Later RTL changes need a reason from a report, a review or a failing test.
 | Mutants caught, lane (all, control) | 85%, 70% | 86.7%, 80.0% | lane-route-3 |
 | Mutants caught, top (all, control) | 85%, 70% | 29 of 30, 18 of 20 (three survivors that the pins cannot show, doc/testbench.rst) | mutants-3 |
 | Top global route | no overflow | 1,367 overflowed edges (miss) | top-route-1 |
-| Chip setup and hold, func, extracted, 5% OCV | at least 0 | setup -1.85 ns slow, hold -0.71 ns slow and -0.98 ns fast, recovery -0.72 ns (miss); -8.51 ns, -0.81 ns after the first ECO round; -8.73 ns, -2.34 ns before it | top-eco2-6b, top-eco-7, top-final-1 |
-| Chip setup and hold, shift, slow corner | at least 0 | setup met, hold -0.80 ns at scan_in[2] (miss) | top-eco2-6b |
-| Chip equivalence with the RTL, crossings, structure, constraints | pass | pass (constraints in top-eco2-6b; top-eco2-6's sdc failed on an SDC since changed back) | top-eco2-6, top-eco2-6b |
-| Chip LVS, antennas, power grid | clean | grid clean; 6 LVS short groups and 79 antenna nets from the second ECO round's routing, which had no antenna round (miss); all clean before the ECO | top-eco2-6, top-final-1 |
-| Chip DRC | clean | 260 NW.b1 markers inside black-boxed SRAMs, a tool row, whose own GDS pass the kit's well rules; every fill density window passes | top-eco2-6 |
-| IR drop, chip (2% share) and both levels (3%) | 2%, 3% | 0.472%, 0.538% | top-eco2-6 |
-| Supply current against the LEF's DC limits | at most 100% | worst 41.65% | top-eco2-6 |
-| Power on the bench workload | - | 48.59 mW | top-eco2-6 |
-| Utilization (SRAMs and cells of both levels over core less notch) | 52% | 50.97% after both ECO rounds | top-eco2-6 |
+| Chip setup and hold, func, extracted, 5% OCV | at least 0 | setup -2.29 ns slow on 19 endpoints (9.77 ns in all), hold met slow and -0.22 ns fast on 4, recovery and removal met (miss); -1.85 ns on 237 endpoints (98.4 ns), -0.98 ns fast after the second ECO round; -8.51 ns after the first; -8.73 ns, -2.34 ns before them | top-eco3-1, top-eco2-6b, top-eco-7, top-final-1 |
+| Chip setup and hold, shift, slow corner | at least 0 | setup met, hold -1.07 ns at scan_in[1] on 12 endpoints (miss); -0.80 ns after the second ECO round | top-eco3-1, top-eco2-6b |
+| Chip equivalence with the RTL, crossings, structure, constraints | pass | pass | top-eco3-1 |
+| Chip LVS, antennas, power grid | clean | grid clean; 3 LVS short groups from 9 routing shorts and 7 antenna nets, worst ratio 213.9 against 200 (miss); 6 groups and 79 nets after the second ECO round; all clean before the ECO rounds | top-eco3-1, top-eco2-6, top-final-1 |
+| Chip DRC | clean | 260 NW.b1 markers inside black-boxed SRAMs, a tool row, whose own GDS pass the kit's well rules; every fill density window passes | top-eco3-1 |
+| IR drop, chip (2% share) and both levels (3%) | 2%, 3% | 0.461%, 0.527% | top-eco3-1 |
+| Supply current against the LEF's DC limits | at most 100% | worst 41.58% | top-eco3-1 |
+| Power on the bench workload | - | 48.52 mW | top-eco3-1 |
+| Utilization (SRAMs and cells of both levels over core less notch) | 52% | 51.17% after three ECO rounds | top-eco3-1 |
 | Cell count, both levels | about 31,000 | 51,017 at LANES = 4 (miss) | cell-count-1 |
-| Scan shift through every chain, final netlists | no changed bit | 13,256 shift cycles, no changed bit | top-eco2-6 |
-| No unknown control output after reset (four-state Icarus) | none | none, RTL and final netlists | four-state-1, top-eco2-6 |
+| Scan shift through every chain, final netlists | no changed bit | 13,256 shift cycles, no changed bit | top-eco3-1 |
+| No unknown control output after reset (four-state Icarus) | none | none, RTL and final netlists | four-state-1, top-eco3-1 |
 
 Each run is recorded in `runs/runs.rst`.
 
@@ -108,8 +110,8 @@ check. The top's early run gives SIGNOFF PARTIAL with one open item, an
 whole run judges it on the stitched chip.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS (`make
-lane-final`; `make top-final`, which routes the chip and runs the two
-post-route ECO rounds of `flow/oleander/eco.tcl` and `eco2.tcl`; `make
+lane-final`; `make top-final`, which routes the chip and runs the three
+post-route ECO rounds of `flow/oleander/eco.tcl`, `eco2.tcl` and `eco3.tcl`; `make
 chip-gds`), runs `signoff run` at the
 lane and at the top, and then the project's own checks (`make own-checks`).
 It takes hours and runs outside CI. A failing step does not stop the others,
