@@ -308,3 +308,13 @@ taken.
      - 260 NW.b1 (tool row)
      - 51.17% utilization
      - top_eco.rst
+   * - top-eco4-1
+     - fourth ECO round (``make -C flow/oleander eco4``: ``eco3.tcl`` again on top-eco3-1's extraction, buf_1 and buf_2 barred from the slew repair, 20 routing iterations a pass, one antenna round), fill, GDS, ``signoff run --only`` slack, electrical, clocks, antenna, routing
+     - partial sign-off, not adopted: hold met at every mode and corner and no antenna net, but recovery -1.80 ns (73 endpoints), test_clk port skew 2.58 ns and 18 shorts
+     - -0.99 ns, 8 endpoints
+     - 1.86 ns
+     - met
+     - 18 shorts by sign-off
+     - not run
+     - -
+     - top_eco.rst

@@ -652,3 +652,29 @@ and both SRAM well checks pass. Flat timing reads func setup -1.82 ns at the
 slow corner and hold -0.27 ns at the fast one, shift hold -0.89 ns slow. The
 clock report fails one item: bank 0's SRAM clock pin arrives at 4.881 ns,
 after the earliest of its read registers (4.740 ns).
+
+Round four, tried and not adopted (top-eco4-1)
+----------------------------------------------
+
+``make -C flow/oleander eco4`` runs ``eco3.tcl`` again on top-eco3-1's
+extraction, with buf_1 and buf_2 barred from the slew repair
+(``ECO_REPAIR_DONT_USE``) and 20 detailed-routing iterations a pass
+(``ECO_DRT_ITERS``). In the session it read top-eco3-1's setup and hold to
+the picosecond (-2.286 and -0.215 ns) and ended at setup -0.268 ns and hold
++0.050 ns in both modes; 231 nets were routed again. Detailed routing ended
+at 21 markers, the antenna round inserted 53 diodes for 17 violations, and
+the second pass ended at 40 markers, all shorts; the flow's antenna check
+then found none.
+
+Only ``signoff run --only slack,electrical,clocks,antenna,routing`` ran on
+it (``runs/excerpts/top_signoff_eco4_1.txt``), for time; drc, lvs and the
+rest did not. Hold passes at every mode and corner and no net breaks an
+antenna rule. But recovery fails by 1.80 ns on 73 endpoints and setup by
+0.99 ns on 8, all from the power-on reset synchronizer to the dispatcher and
+the lanes' ``rst_n``; the test clock's port skew in shift is back at
+2.58 ns (the SPI slave's ``shift_out[7]`` late, 17 of 85 port registers),
+and the shorts rose from 9 to 18, in the same west margin and by the hub.
+The reset tree's nets were among those routed again, and the new routes are
+the likely cause; they were not read in this session. The chip stays at
+top-eco3-1 (``TOP_VARIANT = eco3``); ``make signoff`` does not run this
+round.
