@@ -15,7 +15,7 @@ LOGS := $(WORK)/logs/ihp-sg13g2/oleander/base
 REPORTS := $(WORK)/reports/ihp-sg13g2/oleander/base
 LANE_VIEWS ?= $(ROOT)/build/lane/results/ihp-sg13g2/lane/base
 
-.PHONY: synth floorplan global-place place cts route final eco eco2 eco3 eco4 reports image check pads-doc ci clean
+.PHONY: synth floorplan global-place place cts route final eco eco2 eco3 eco4 eco5 reports image check pads-doc ci clean
 
 synth:
 	$(ORFS) synth
@@ -86,6 +86,13 @@ eco4: export ECO_REPAIR_DONT_USE = sg13g2_buf_1 sg13g2_buf_2
 eco4: export ECO_DRT_ITERS = 20
 eco4: eco3
 	$(call eco_round,eco3,eco4,eco3.tcl,5_9_eco_drc.rpt,1)
+
+# the fifth round, on the third's extraction: repair by resizing, delay cells
+# at hold endpoints, the test clock's buffer and the SPI test clock's delay
+# cells, and the margins beside the core closed to the reroute (eco5.tcl);
+# up to two antenna rounds
+eco5: eco3
+	$(call eco_round,eco3,eco5,eco5.tcl,5_9_eco_drc.rpt,2)
 
 # slack, paths and cells by unit after global placement, resizing and detailed
 # placement, and the global router's congestion after detailed placement

@@ -1,0 +1,236 @@
+# Sizing steps of the fifth ECO round (eco5.tcl): repairs that change a
+# driver's size rather than add a net, on the extracted wires.
+
+# Output pin capacitance limits of the slow Liberty's cells, with the
+# library's default where a cell gives none: dict cell -> pF
+proc eco_cap_limits {lib} {
+  set file [open $lib]
+  set default 0.0
+  set limits {}
+  set cell ""
+  set direction ""
+  set limit ""
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s*default_max_capacitance\s*:\s*([0-9.]+)} $line -> value]} { set default $value }
+    if {[regexp {^\s*cell\s*\(\s*"?([^")]+)"?\s*\)} $line -> name]} {
+      set cell $name
+      set direction ""
+      set limit ""
+      continue
+    }
+    if {[regexp {^\s*pin\s*\(} $line]} {
+      set direction ""
+      set limit ""
+      continue
+    }
+    if {[regexp {^\s*direction\s*:\s*"?(\w+)"?} $line -> value]} { set direction $value }
+    if {[regexp {^\s*max_capacitance\s*:\s*([0-9.]+)} $line -> value]} { set limit $value }
+    if {$cell ne "" && $direction eq "output" && $limit ne "" && ![dict exists $limits $cell]} {
+      dict set limits $cell $limit
+    }
+  }
+  close $file
+  if {$default == 0.0 || [dict size $limits] == 0} { error "eco_cap_limits: no limits read from $lib" }
+  return [list $default $limits]
+}
+
+# The sizes of a cell's family (same name up to the drive suffix), smallest
+# area first, without the cells that the flow or this round bars.
+proc eco_family {master} {
+  if {![regexp {^(.*)_([0-9]+)$} $master -> base]} { return {} }
+  set sizes {}
+  foreach cell [get_lib_cells */${base}_*] {
+    set name [get_name $cell]
+    if {![regexp "^[string map {. \\.} $base]_\[0-9\]+\$" $name]} continue
+    if {[get_property $cell dont_use]} continue
+    lappend sizes [list $name [get_property $cell area]]
+  }
+  return [lmap item [lsort -real -index 1 -unique $sizes] { lindex $item 0 }]
+}
+
+# Drivers whose net is over its limits at the slow corner, or within the
+# margin of them: capacitance above margin times the driver's limit, a load
+# pin's slew above margin times the library's 2.5074 ns, or a register clock
+# pin's slew above clock_slew ns (sign-off's 150 ps at the typical corner is
+# about 0.2 ns at the slow one). Returns a dict driver instance -> reason.
+proc eco_electrical_offenders {limits margin clock_slew} {
+  lassign $limits default caps
+  set block [ord::get_db_block]
+  set offenders {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm; break }
+    }
+    if {$driver eq ""} continue
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![string match sg13g2_* $master] || [string match sg13g2_IOPad* $master]} continue
+    # a tie cell's net is constant: it has no slew, and sign-off leaves it out
+    if {[string match sg13g2_tie* $master]} continue
+    # a pad's net crosses the closed margins: it keeps its route
+    set pad 0
+    foreach iterm [$net getITerms] {
+      if {[string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} { set pad 1 }
+    }
+    if {$pad || [llength [$net getBTerms]]} continue
+    set sta_net [sta::find_net [$net getName]]
+    if {$sta_net eq "NULL" || $sta_net eq ""} continue
+    set cap [expr {[$sta_net capacitance [lindex [sta::scenes] 0] max] * 1e12}]
+    set limit [expr {[dict exists $caps $master] ? [dict get $caps $master] : $default}]
+    set reason ""
+    if {$cap > $margin * $limit} { set reason [format "cap %.0f fF of %.0f" [expr {$cap * 1000}] [expr {$limit * 1000}]] }
+    if {$reason eq ""} {
+      foreach iterm [$net getITerms] {
+        set pin [sta::find_pin [$iterm getName]]
+        if {$pin eq "NULL" || $pin eq ""} continue
+        set slew [get_property $pin slew_max]
+        if {$slew eq ""} continue
+        if {$slew > $margin * 2.5074} { set reason [format "slew %.2f ns at %s" $slew [$iterm getName]]; break }
+        if {[[$iterm getMTerm] getName] eq "CLK" && $slew > $clock_slew} {
+          set reason [format "clock slew %.3f ns at %s" $slew [$iterm getName]]
+          break
+        }
+      }
+    }
+    if {$reason ne ""} { dict set offenders [$inst getName] $reason }
+  }
+  return $offenders
+}
+
+# Each offender takes the next larger size of its family, pass by pass,
+# until none is left or none can grow. A register, a delay cell or a gate
+# whose family has no larger size gets a buffer right behind it instead
+# (eco_buffer_after), and is not looked at again: its net keeps its
+# extracted wire in this session while the buffer's reads as pins alone, so
+# both read wrong until the routes are extracted again. Registers are not
+# resized, since a resized register's clock, scan and reset nets would be
+# routed again. A clock net's driver is only resized, and so is a buffer of
+# the largest size, behind which another buffer would only add its delay.
+# Returns the offenders that nothing cleared.
+proc eco_size_electrical {limits margin clock_slew passes report} {
+  global eco_size_done
+  if {![info exists eco_size_done]} { set eco_size_done {} }
+  set file [open $report w]
+  set left {}
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    set offenders [eco_electrical_offenders $limits $margin $clock_slew]
+    foreach name $eco_size_done { dict unset offenders $name }
+    # drivers of clock nets: only resized, a buffer would change the tree
+    set clock_drivers {}
+    foreach net [sta::find_all_clk_nets] {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { dict set clock_drivers [[$iterm getInst] getName] 1 }
+      }
+    }
+    puts "ECO: sizing pass $pass, [dict size $offenders] drivers over the limits"
+    puts $file "pass $pass: [dict size $offenders] drivers"
+    if {[dict size $offenders] == 0} break
+    set left {}
+    set changed 0
+    dict for {name reason} $offenders {
+      set inst [sta::find_instance $name]
+      if {$inst eq "NULL" || $inst eq ""} { error "eco_size_electrical: no instance $name" }
+      set master [get_property $inst ref_name]
+      set family [eco_family $master]
+      set at [lsearch -exact $family $master]
+      set clock [expr {[string match "clock slew*" $reason] || [dict exists $clock_drivers $name]}]
+      set largest [expr {$at < 0 || $at == [llength $family] - 1}]
+      # a buffer behind the largest buffer would only add its delay
+      if {!$clock && ([string match sg13g2_sdfrb* $master] || ($largest && ![string match sg13g2_buf_* $master]))} {
+        set cell [eco_buffer_after $name]
+        lappend eco_size_done $name
+        puts $file "  $name $master: $reason; $cell behind it"
+        incr changed
+        continue
+      }
+      if {$at < 0 || $at == [llength $family] - 1} {
+        lappend left "$name $master: $reason"
+        continue
+      }
+      set bigger [lindex $family [expr {$at + 1}]]
+      replace_cell $inst [lindex [get_lib_cells */$bigger] 0]
+      puts $file "  $name $master -> $bigger: $reason"
+      incr changed
+    }
+    if {$changed == 0} break
+  }
+  foreach item $left { puts $file "  left: $item" }
+  close $file
+  puts "ECO: [llength $left] drivers left over the limits ($report)"
+  return $left
+}
+
+# A buffer beside a driver, taking over all its loads: the driver's own net
+# becomes a short stub, and the buffer drives the wire; a buf_8 over 0.5 pF
+# of load, a buf_4 below. Returns the buffer's cell.
+proc eco_buffer_after {name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { error "eco_buffer_after: no instance $name" }
+  set loads {}
+  set cap 0.0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    set cap [expr {[[sta::find_net [$net getName]] capacitance [lindex [sta::scenes] 0] max] * 1e12}]
+    foreach other [$net getITerms] {
+      if {[$other isInputSignal]} { lappend loads [sta::find_pin [$other getName]] }
+    }
+  }
+  if {![llength $loads]} { error "eco_buffer_after: $name drives no load" }
+  set cell [expr {$cap > 0.5 ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
+  lassign [$inst getLocation] x y
+  global eco_buffer_after_count
+  if {![info exists eco_buffer_after_count]} { set eco_buffer_after_count 0 }
+  set n [incr eco_buffer_after_count]
+  insert_buffer -buffer_cell $cell -load_pins $loads \
+    -location [list [expr {$x / double($dbu) + 6.0}] [expr {$y / double($dbu)}]] \
+    -buffer_name eco5_drive_$n -net_name eco5_drive_net_$n
+  return $cell
+}
+
+# Registers on port paths in the constraints read now: endpoints of paths
+# from input ports and startpoints of paths to output ports, clock ports
+# aside. Sign-off's port skew compares their clock arrivals.
+proc eco_port_registers {clock_ports} {
+  set regs {}
+  set inputs [lmap port [all_inputs] { if {[get_full_name $port] in $clock_ports} continue; set port }]
+  foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 2000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin is_port]} continue
+    lappend regs [get_full_name [get_cells -of_objects $pin]]
+  }
+  foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 2000 -endpoint_path_count 1] {
+    set pin [get_property $path startpoint]
+    if {[get_property $pin is_port]} continue
+    lappend regs [get_full_name [get_cells -of_objects $pin]]
+  }
+  set found {}
+  foreach reg [lsort -unique $regs] {
+    set clock [sta::find_pin $reg/CLK]
+    if {$clock ne "NULL" && $clock ne ""} { lappend found $clock }
+  }
+  return $found
+}
+
+# The largest distance of a port register's clock arrival from their mean,
+# in ns, at the slow corner (the latest arrivals, the closest to sign-off's
+# limit in top-eco3-1). A register clocked on the falling edge counts from
+# that edge (half of the period).
+proc eco_port_skew {clocks half} {
+  set values {}
+  foreach pin $clocks {
+    set rise [get_property $pin arrival_max_rise]
+    if {$rise eq ""} continue
+    if {$rise > $half} { set rise [expr {$rise - $half}] }
+    lappend values $rise
+  }
+  if {![llength $values]} { error "eco_port_skew: no arrivals" }
+  set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+  set worst 0.0
+  foreach value $values { set worst [expr {max($worst, abs($value - $mean))}] }
+  return [list $worst $mean]
+}
