@@ -7,7 +7,7 @@ PYTHON ?= python3
 
 # the chip's synthesis and placement are the base variant; its final
 # database is the last post-route ECO round's
-TOP_VARIANT ?= eco3
+TOP_VARIANT ?= eco8
 SYNTH_RESULTS := build/oleander/results/ihp-sg13g2/oleander/base
 TOP_RESULTS := build/oleander/results/ihp-sg13g2/oleander/$(TOP_VARIANT)
 

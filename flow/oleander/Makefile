@@ -15,7 +15,7 @@ LOGS := $(WORK)/logs/ihp-sg13g2/oleander/base
 REPORTS := $(WORK)/reports/ihp-sg13g2/oleander/base
 LANE_VIEWS ?= $(ROOT)/build/lane/results/ihp-sg13g2/lane/base
 
-.PHONY: synth floorplan global-place place cts route final eco eco2 eco3 eco4 eco5 reports image check pads-doc ci clean
+.PHONY: synth floorplan global-place place cts route final eco eco2 eco3 eco4 eco5 eco6 eco7 eco8 eco9 reports image check pads-doc ci clean
 
 synth:
 	$(ORFS) synth
@@ -93,6 +93,24 @@ eco4: eco3
 # up to two antenna rounds
 eco5: eco3
 	$(call eco_round,eco3,eco5,eco5.tcl,5_9_eco_drc.rpt,2)
+
+# rounds six to eight, each on the previous one's extraction: the timer's
+# violators added to the sizing and delay cells at macro inputs (eco6.tcl),
+# buffers behind slow gates on the near-critical paths (eco7.tcl), and hold
+# with a 0.02 ns margin and the last short routed again away from the lane
+# that it crossed (eco8.tcl)
+eco6: eco5
+	$(call eco_round,eco5,eco6,eco6.tcl,5_9_eco_drc.rpt,2)
+
+eco7: eco6
+	$(call eco_round,eco6,eco7,eco7.tcl,5_9_eco_drc.rpt,2)
+
+eco8: eco7
+	$(call eco_round,eco7,eco8,eco8.tcl,5_9_eco_drc.rpt,2)
+
+# round nine, tried and stopped before routing (eco9.tcl); not in the chain
+eco9: eco8
+	$(call eco_round,eco8,eco9,eco9.tcl,5_9_eco_drc.rpt,2)
 
 # slack, paths and cells by unit after global placement, resizing and detailed
 # placement, and the global router's congestion after detailed placement

@@ -96,14 +96,42 @@ eco_free_margin 320 360
 # signal nets in the third round's final shorts; a clock net in a short
 # with a signal net keeps its route, and the signal net is routed again
 set shorted [lsearch -all -inline -not -glob $shorted clknet_*]
-eco_snapshot 1
+
+# The SRAMs block Metal1 to Metal4, and Metal5 runs east-west, so no route
+# crosses a bank north-south: the routes from the banks to the hub run in
+# the west margin or east of the banks. The global router counts free tracks
+# over the SRAMs' obstructions, drawn shape by shape, and a region
+# adjustment did not keep it off them. In the first two tries of this round
+# it sent the new buffers' nets over the banks on Metal3 and Metal4, and
+# detailed routing stood at 2,177 and 753 shorts with the SRAMs after eight
+# and eleven iterations (runs/top_eco.rst). Routing blockages over the SRAMs
+# on Metal2 to Metal4 hold for this session's global route, and go before
+# the database is written.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set tech [[ord::get_db] getTech]
+set blockages {}
+foreach inst [$block getInsts] {
+  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+  set box [$inst getBBox]
+  foreach layer {Metal2 Metal3 Metal4} {
+    # 10 um short of the top and bottom edges, where the pins lie
+    lappend blockages [odb::dbObstruction_create $block [$tech findLayer $layer] \
+      [$box xMin] [expr {[$box yMin] + 10 * $dbu}] [$box xMax] [expr {[$box yMax] - 10 * $dbu}]]
+  }
+}
+puts "ECO: [expr {[llength $blockages] / 3}] SRAMs blocked below Metal5 for the reroute"
+# With the earlier rounds' derating the routed chip already fills the
+# router's capacity round the banks, so a net routed again there finds only
+# overflow. The routed nets hold real tracks, so this round derates no layer.
+eco_snapshot 1 {} {Metal2 0 Metal3 0 Metal4 0 Metal5 0}
 
 # The legalizer's grid, for insert_buffer (see eco2.tcl)
 check_placement
 
-# 1. Slew, capacitance and clock-pin slew by resizing, with a 10% margin
+# 1. Slew, capacitance and clock-pin slew by resizing, with a 5% margin
 set limits [eco_cap_limits [lindex $::env(LIB_FILES) 0]]
-set left [eco_size_electrical $limits 0.9 0.19 6 $::env(REPORTS_DIR)/5_9_eco_sizing.rpt]
+set left [eco_size_electrical $limits 0.95 0.19 6 $::env(REPORTS_DIR)/5_9_eco_sizing.rpt]
 eco_summary design
 
 # 2. Setup by resizing and pin swaps only, registers keeping their size
@@ -111,7 +139,7 @@ set_dont_use [get_lib_cells */sg13g2_sdfrb*]
 repair_timing -setup -setup_margin 0.1 -skip_buffering -skip_gate_cloning -skip_buffer_removal \
   -repair_tns 100 -max_passes 20
 unset_dont_use [get_lib_cells */sg13g2_sdfrb*]
-set left [eco_size_electrical $limits 0.9 0.19 2 $::env(REPORTS_DIR)/5_9_eco_sizing2.rpt]
+set left [eco_size_electrical $limits 0.95 0.19 2 $::env(REPORTS_DIR)/5_9_eco_sizing2.rpt]
 eco_summary setup
 
 # 3. Func hold: delay cells at the endpoints only. repair_timing -hold puts
@@ -169,4 +197,11 @@ eco_hold_delays shift */SCD
 eco_hold_delays shift2 */SCD
 eco_summary shift
 
+# the blockages go before the database is written (eco_finish writes it
+# after the reroute)
+proc eco_finish_hook {} {
+  foreach obstruction $::blockages { odb::dbObstruction_destroy $obstruction }
+  puts "ECO: [llength $::blockages] SRAM blockages removed"
+  eco_restore_guides
+}
 eco_finish $shorted 1

@@ -80,7 +80,9 @@ proc eco_net_signature {net} {
 
 # fresh: route every net globally in this session first (a later round), so
 # that the resizer reads the routed detours and can buffer along them
-proc eco_snapshot {{fresh 0} {closed {}}} {
+# adjustments: the global router's derating by layer (the earlier rounds'
+# values by default)
+proc eco_snapshot {{fresh 0} {closed {}} {adjustments {Metal2 0.3 Metal3 0.15 Metal4 0.05 Metal5 0.05}}} {
   set block [ord::get_db_block]
   set ::eco_nets {}
   foreach net [$block getNets] {
@@ -100,10 +102,9 @@ proc eco_snapshot {{fresh 0} {closed {}}} {
   # ring (143 Metal3 shorts against the pads' supply rings), while the
   # rest of the reroute was clean. Less derating leaves the corridors' free
   # tracks to the new nets.
-  set_global_routing_layer_adjustment Metal2 0.3
-  set_global_routing_layer_adjustment Metal3 0.15
-  set_global_routing_layer_adjustment Metal4 0.05
-  set_global_routing_layer_adjustment Metal5 0.05
+  foreach {layer adjustment} $adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
 
   # The pad ring holds the I/O cells' supply rings on Metal3 to Metal5,
   # which are pins to the global router and cost it no capacity, so the
@@ -197,6 +198,8 @@ proc eco_finish {{extra {}} {reroute_extra 0}} {
   # ten congestion passes, as in the full global route; the default fifty
   # kept one round's reroute of 5,268 nets busy for over half an hour
   global_route -end_incremental -allow_congestion -congestion_iterations 10
+  # a round may undo its own session-only changes here (eco5.tcl)
+  if {[llength [info procs ::eco_finish_hook]]} { ::eco_finish_hook }
   orfs_write_db $::env(RESULTS_DIR)/5_9_eco_grt.odb
   orfs_write_sdc $::env(RESULTS_DIR)/5_9_eco_grt.sdc
   eco_ring_nets $reports/5_9_eco_ring_nets.rpt
@@ -240,11 +243,12 @@ proc eco_ring_nets {out} {
 
 # Hold endpoints that repair_timing leaves (RSZ-0064) and that have setup
 # slack to spare get a delay cell in front of the pin, placed beside it.
-proc eco_hold_delays {tag {pins *}} {
+# margin: endpoints under this slack (ns) count, 0 in the earlier rounds
+proc eco_hold_delays {tag {pins *} {margin 0.0}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set ends {}
-  foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max 0.0] {
+  foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max $margin] {
     lappend ends [list [get_property $path endpoint] [get_property $path slack]]
   }
   set count 0

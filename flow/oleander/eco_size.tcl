@@ -109,13 +109,18 @@ proc eco_electrical_offenders {limits margin clock_slew} {
 # routed again. A clock net's driver is only resized, and so is a buffer of
 # the largest size, behind which another buffer would only add its delay.
 # Returns the offenders that nothing cleared.
-proc eco_size_electrical {limits margin clock_slew passes report} {
+proc eco_size_electrical {limits margin clock_slew passes report {violators 0}} {
   global eco_size_done
   if {![info exists eco_size_done]} { set eco_size_done {} }
   set file [open $report w]
   set left {}
   for {set pass 1} {$pass <= $passes} {incr pass} {
     set offenders [eco_electrical_offenders $limits $margin $clock_slew]
+    if {$violators} {
+      dict for {name reason} [eco_violating_drivers [file rootname $report]_$pass.rpt] {
+        if {![dict exists $offenders $name]} { dict set offenders $name $reason }
+      }
+    }
     foreach name $eco_size_done { dict unset offenders $name }
     # drivers of clock nets: only resized, a buffer would change the tree
     set clock_drivers {}
@@ -130,6 +135,17 @@ proc eco_size_electrical {limits margin clock_slew passes report} {
     set left {}
     set changed 0
     dict for {name reason} $offenders {
+      if {[string match net:* $name]} {
+        # a macro's output: a buffer by its pin
+        set ::eco_buffer_net [string range $name 4 end]
+        set macro [dict get $::eco_macro_driver $::eco_buffer_net]
+        set cell [eco_buffer_after $macro]
+        unset ::eco_buffer_net
+        lappend eco_size_done $name
+        puts $file "  $macro ($name): $reason; $cell behind it"
+        incr changed
+        continue
+      }
       set inst [sta::find_instance $name]
       if {$inst eq "NULL" || $inst eq ""} { error "eco_size_electrical: no instance $name" }
       set master [get_property $inst ref_name]
@@ -172,8 +188,15 @@ proc eco_buffer_after {name} {
   if {$inst eq "NULL"} { error "eco_buffer_after: no instance $name" }
   set loads {}
   set cap 0.0
+  set driver_box [$inst getBBox]
   foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal]} continue
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    if {[[$inst getMaster] isBlock]} {
+      # a macro's output: the buffer goes by the pin whose net the caller
+      # names (::eco_buffer_net)
+      if {[info exists ::eco_buffer_net] && [[$iterm getNet] getName] ne $::eco_buffer_net} continue
+      set driver_box [$iterm getBBox]
+    }
     set net [$iterm getNet]
     set cap [expr {[[sta::find_net [$net getName]] capacitance [lindex [sta::scenes] 0] max] * 1e12}]
     foreach other [$net getITerms] {
@@ -181,15 +204,78 @@ proc eco_buffer_after {name} {
     }
   }
   if {![llength $loads]} { error "eco_buffer_after: $name drives no load" }
+  # the wire's global route, for eco_restore_guides
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set via [$guide getViaLayer]
+    lappend guides [list [[$guide getLayer] getName] [$via getName] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isConnectedToTerm]]
+  }
   set cell [expr {$cap > 0.5 ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
   lassign [$inst getLocation] x y
+  if {[[$inst getMaster] isBlock]} {
+    set x [expr {([$driver_box xMin] + [$driver_box xMax]) / 2 - 6 * $dbu}]
+    set y [expr {([$driver_box yMin] + [$driver_box yMax]) / 2}]
+  }
   global eco_buffer_after_count
   if {![info exists eco_buffer_after_count]} { set eco_buffer_after_count 0 }
   set n [incr eco_buffer_after_count]
   insert_buffer -buffer_cell $cell -load_pins $loads \
     -location [list [expr {$x / double($dbu) + 6.0}] [expr {$y / double($dbu)}]] \
     -buffer_name eco5_drive_$n -net_name eco5_drive_net_$n
+  set load [sta::sta_to_db_pin [lindex $loads 0]]
+  global eco_kept_guides
+  dict set eco_kept_guides [[$load getNet] getName] [list $name $guides \
+    [list [$driver_box xMin] [$driver_box yMin] [$driver_box xMax] [$driver_box yMax]]]
   return $cell
+}
+
+# The wire that a buffer behind a driver takes over keeps the global route
+# that it had: the buffer stands beside the driver, and the loads have not
+# moved. Routed again by the global router, such nets from the banks found
+# the corridors full in the router's count and went over the SRAMs (runs
+# top-eco5-try1 to try3 in runs/top_eco.rst). After the incremental global
+# route, each such net gets its old guides back, with a box on Metal1 to
+# Metal3 over the driver and the buffer, one grid cell (7.2 um) round them.
+proc eco_restore_guides {} {
+  global eco_kept_guides
+  if {![info exists eco_kept_guides]} { return }
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set dbu [$block getDbUnitsPerMicron]
+  set margin [expr {round(7.2 * $dbu)}]
+  set count 0
+  dict for {name item} $eco_kept_guides {
+    lassign $item driver guides driver_box
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "eco_restore_guides: no net $name" }
+    if {![llength $guides]} { error "eco_restore_guides: $name had no guides" }
+    foreach guide [$net getGuides] { odb::dbGuide_destroy $guide }
+    foreach guide $guides {
+      lassign $guide layer via x0 y0 x1 y1 term
+      set box [odb::new_Rect $x0 $y0 $x1 $y1]
+      set created [odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] $box 0]
+      if {$term} { $created setIsConnectedToTerm 1 }
+    }
+    set buffer ""
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set buffer [$iterm getInst] } }
+    if {$buffer eq ""} { error "eco_restore_guides: $name has no driver" }
+    # the driver's box: a cell's outline, or a macro's output pin
+    lassign $driver_box ax0 ay0 ax1 ay1
+    set b [$buffer getBBox]
+    set x0 [expr {min($ax0, [$b xMin]) - $margin}]
+    set y0 [expr {min($ay0, [$b yMin]) - $margin}]
+    set x1 [expr {max($ax1, [$b xMax]) + $margin}]
+    set y1 [expr {max($ay1, [$b yMax]) + $margin}]
+    # a guide's via layer is the layer above for a via, its own for a wire
+    # (a null via layer crashes the database)
+    foreach {layer via} {Metal1 Metal2 Metal2 Metal3 Metal3 Metal3} {
+      odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] [odb::new_Rect $x0 $y0 $x1 $y1] 0
+    }
+    incr count
+  }
+  puts "ECO: $count nets behind new buffers keep their global routes"
 }
 
 # Registers on port paths in the constraints read now: endpoints of paths
@@ -233,4 +319,65 @@ proc eco_port_skew {clocks half} {
   set worst 0.0
   foreach value $values { set worst [expr {max($worst, abs($value - $mean))}] }
   return [list $worst $mean]
+}
+
+# Drivers of the nets that the timer reports over a slew or capacitance
+# limit at the slow corner, macros' outputs among them (a macro's input
+# limit counts too, as sign-off reads it); pads' own pins aside, which
+# sign-off holds to their tables. Returns a dict driver instance -> reason.
+proc eco_violating_drivers {report} {
+  report_check_types -max_slew -max_capacitance -violators -scene slow > $report
+  set file [open $report]
+  set drivers {}
+  set lines 0
+  while {[gets $file line] >= 0} {
+    if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+) \(VIOLATED\)} $line -> name limit value slack]} continue
+    incr lines
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} { error "eco_violating_drivers: no pin $name in $report" }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} continue
+    if {[string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+    set pad 0
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[string match sg13g2_IOPad* [[[$other getInst] getMaster] getName]]} { set pad 1 }
+      if {[$other isOutputSignal]} { set driver $other }
+    }
+    if {$pad || $driver eq ""} continue
+    set inst [[$driver getInst] getName]
+    # a macro drives many nets: each is a case of its own
+    if {[[[$driver getInst] getMaster] isBlock]} {
+      set key "net:[$net getName]"
+      dict set ::eco_macro_driver [$net getName] $inst
+    } else {
+      set key $inst
+    }
+    if {![dict exists $drivers $key]} { dict set drivers $key "reported: $name $value (at most $limit)" }
+  }
+  close $file
+  puts "ECO: $lines pins over a limit, [dict size $drivers] drivers ($report)"
+  return $drivers
+}
+
+# Routing blockages over the SRAMs on Metal2 to Metal4, 10 um short of
+# their top and bottom edges where the pins lie, for a session's global
+# route (see eco5.tcl); returns them, for eco_unblock.
+proc eco_block_srams {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set tech [[ord::get_db] getTech]
+  set blockages {}
+  foreach inst [$block getInsts] {
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    foreach layer {Metal2 Metal3 Metal4} {
+      lappend blockages [odb::dbObstruction_create $block [$tech findLayer $layer] \
+        [$box xMin] [expr {[$box yMin] + 10 * $dbu}] [$box xMax] [expr {[$box yMax] - 10 * $dbu}]]
+    }
+  }
+  puts "ECO: [expr {[llength $blockages] / 3}] SRAMs blocked below Metal5 for the reroute"
+  return $blockages
 }
