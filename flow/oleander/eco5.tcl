@@ -78,9 +78,7 @@ proc eco_free_margin {x0 x1} {
   puts "ECO: $rails rails into the strip keep a via to the grid outside it"
 }
 
-eco_load 1
-eco_summary before
-set shorted [eco_shorted_nets $::env(RESULTS_DIR)/5_9_eco_in_drc.rpt]
+set shorted [eco_round_open]
 
 # The west core margin: Metal1 rails that reach the core ring join it by a
 # via stack from Metal1 to TopMetal1, 12 um long on every metal, every
@@ -93,41 +91,21 @@ set shorted [eco_shorted_nets $::env(RESULTS_DIR)/5_9_eco_in_drc.rpt]
 # its TopMetal2 joints stay. The nets routed again may then use the margin.
 eco_free_margin 320 360
 
-# signal nets in the third round's final shorts; a clock net in a short
-# with a signal net keeps its route, and the signal net is routed again
-set shorted [lsearch -all -inline -not -glob $shorted clknet_*]
-
 # The SRAMs block Metal1 to Metal4, and Metal5 runs east-west, so no route
 # crosses a bank north-south: the routes from the banks to the hub run in
 # the west margin or east of the banks. The global router counts free tracks
-# over the SRAMs' obstructions, drawn shape by shape, and a region
-# adjustment did not keep it off them. In the first two tries of this round
-# it sent the new buffers' nets over the banks on Metal3 and Metal4, and
-# detailed routing stood at 2,177 and 753 shorts with the SRAMs after eight
-# and eleven iterations (runs/top_eco.rst). Routing blockages over the SRAMs
-# on Metal2 to Metal4 hold for this session's global route, and go before
-# the database is written.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set tech [[ord::get_db] getTech]
-set blockages {}
-foreach inst [$block getInsts] {
-  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
-  set box [$inst getBBox]
-  foreach layer {Metal2 Metal3 Metal4} {
-    # 10 um short of the top and bottom edges, where the pins lie
-    lappend blockages [odb::dbObstruction_create $block [$tech findLayer $layer] \
-      [$box xMin] [expr {[$box yMin] + 10 * $dbu}] [$box xMax] [expr {[$box yMax] - 10 * $dbu}]]
-  }
-}
-puts "ECO: [expr {[llength $blockages] / 3}] SRAMs blocked below Metal5 for the reroute"
-# With the earlier rounds' derating the routed chip already fills the
-# router's capacity round the banks, so a net routed again there finds only
-# overflow. The routed nets hold real tracks, so this round derates no layer.
-eco_snapshot 1 {} {Metal2 0 Metal3 0 Metal4 0 Metal5 0}
-
-# The legalizer's grid, for insert_buffer (see eco2.tcl)
-check_placement
+# over the SRAMs' obstructions, drawn shape by shape. In this round's second
+# try it sent the new buffers' nets over the banks on Metal3 and Metal4, and
+# detailed routing stood at 2,177 shorts with the SRAMs after eight
+# iterations. A region adjustment over the SRAMs, no derating, and these
+# routing blockages (held for this session's global route only) each left
+# the guides as they were, since the reroute ends with congestion and then
+# routes through closed regions; what cured it is that a net taken over by
+# a new buffer keeps its old global route (eco_restore_guides, in the hook
+# below). The blockages and the zero derating stay as the round ran
+# (runs/top_eco.rst, tries 3 to 7).
+set blockages [eco_block_srams]
+eco_round_route
 
 # 1. Slew, capacitance and clock-pin slew by resizing, with a 5% margin
 set limits [eco_cap_limits [lindex $::env(LIB_FILES) 0]]
@@ -193,15 +171,6 @@ foreach name $chain {
 }
 
 # 5. Shift hold at scan inputs, as in the earlier rounds
-eco_hold_delays shift */SCD
-eco_hold_delays shift2 */SCD
-eco_summary shift
+eco_shift_hold {shift shift2}
 
-# the blockages go before the database is written (eco_finish writes it
-# after the reroute)
-proc eco_finish_hook {} {
-  foreach obstruction $::blockages { odb::dbObstruction_destroy $obstruction }
-  puts "ECO: [llength $::blockages] SRAM blockages removed"
-  eco_restore_guides
-}
 eco_finish $shorted 1

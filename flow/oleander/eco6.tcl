@@ -19,16 +19,12 @@ set here [file dirname [info script]]
 source [file join $here eco_common.tcl]
 source [file join $here eco_size.tcl]
 
-eco_load 1
-eco_summary before
-set shorted [eco_shorted_nets $::env(RESULTS_DIR)/5_9_eco_in_drc.rpt]
-set shorted [lsearch -all -inline -not -glob $shorted clknet_*]
+set shorted [eco_round_open]
 
 # the fifth round's global route settings: SRAMs blocked below Metal5 for
 # the session, no derating (see eco5.tcl)
 set blockages [eco_block_srams]
-eco_snapshot 1 {} {Metal2 0 Metal3 0 Metal4 0 Metal5 0}
-check_placement
+eco_round_route
 
 # 1. Slew and capacitance: the margin scan and the timer's violators
 set limits [eco_cap_limits [lindex $::env(LIB_FILES) 0]]
@@ -48,14 +44,6 @@ eco_hold_delays func2
 eco_summary after
 
 # 4. Shift hold at scan inputs
-read_sdc [string map {_func.sdc _shift.sdc} $::env(OLEANDER_SDC)]
-set_propagated_clock [all_clocks]
-eco_hold_delays shift */SCD
-eco_summary shift
+eco_shift_hold shift
 
-proc eco_finish_hook {} {
-  foreach obstruction $::blockages { odb::dbObstruction_destroy $obstruction }
-  puts "ECO: [llength $::blockages] SRAM blockages removed"
-  eco_restore_guides
-}
 eco_finish $shorted 1

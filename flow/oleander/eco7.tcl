@@ -17,13 +17,9 @@ set here [file dirname [info script]]
 source [file join $here eco_common.tcl]
 source [file join $here eco_size.tcl]
 
-eco_load 1
-eco_summary before
-set shorted [eco_shorted_nets $::env(RESULTS_DIR)/5_9_eco_in_drc.rpt]
-set shorted [lsearch -all -inline -not -glob $shorted clknet_*]
+set shorted [eco_round_open]
 set blockages [eco_block_srams]
-eco_snapshot 1 {} {Metal2 0 Metal3 0 Metal4 0 Metal5 0}
-check_placement
+eco_round_route
 
 # Gates on the near-critical paths that drive a slow, loaded net and have
 # no larger size: read from the timer's path report at the slow corner.
@@ -56,14 +52,6 @@ eco_summary setup
 # hold and shift hold as in the sixth round
 eco_hold_delays func
 eco_summary after
-read_sdc [string map {_func.sdc _shift.sdc} $::env(OLEANDER_SDC)]
-set_propagated_clock [all_clocks]
-eco_hold_delays shift */SCD
-eco_summary shift
+eco_shift_hold shift
 
-proc eco_finish_hook {} {
-  foreach obstruction $::blockages { odb::dbObstruction_destroy $obstruction }
-  puts "ECO: [llength $::blockages] SRAM blockages removed"
-  eco_restore_guides
-}
 eco_finish $shorted 1

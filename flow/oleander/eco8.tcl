@@ -14,11 +14,8 @@ set here [file dirname [info script]]
 source [file join $here eco_common.tcl]
 source [file join $here eco_size.tcl]
 
-eco_load 1
-eco_summary before
+set shorted [eco_round_open]
 set report $::env(RESULTS_DIR)/5_9_eco_in_drc.rpt
-set shorted [eco_shorted_nets $report]
-set shorted [lsearch -all -inline -not -glob $shorted clknet_*]
 set blockages [eco_block_srams]
 
 # Metal5 round each short of the previous detailed route
@@ -56,20 +53,11 @@ foreach inst [$block getInsts] {
     [expr {[$box xMax] - $edge}] [expr {[$box yMax] - $edge}]]
   puts "ECO: Metal5 over [$inst getName] blocked for the reroute"
 }
-eco_snapshot 1 {} {Metal2 0 Metal3 0 Metal4 0 Metal5 0}
-check_placement
+eco_round_route
 
 # hold with a margin of 0.02 ns, both modes
 eco_hold_delays func * 0.02
 eco_summary after
-read_sdc [string map {_func.sdc _shift.sdc} $::env(OLEANDER_SDC)]
-set_propagated_clock [all_clocks]
-eco_hold_delays shift */SCD 0.02
-eco_summary shift
+eco_shift_hold shift 0.02
 
-proc eco_finish_hook {} {
-  foreach obstruction $::blockages { odb::dbObstruction_destroy $obstruction }
-  puts "ECO: [llength $::blockages] blockages removed"
-  eco_restore_guides
-}
 eco_finish $shorted 1

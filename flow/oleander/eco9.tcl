@@ -25,8 +25,7 @@ eco_load 1
 eco_summary before
 set groups [eco_clock_slew_groups 0.185 40]
 set blockages [eco_block_srams]
-eco_snapshot 1 {} {Metal2 0 Metal3 0 Metal4 0 Metal5 0}
-check_placement
+eco_round_route
 
 # the far leaves of clknet_7_47_0: every load more than 300 um from its driver
 set block [ord::get_db_block]
@@ -60,14 +59,6 @@ eco_summary design
 
 eco_hold_delays func * 0.02
 eco_summary after
-read_sdc [string map {_func.sdc _shift.sdc} $::env(OLEANDER_SDC)]
-set_propagated_clock [all_clocks]
-eco_hold_delays shift */SCD 0.02
-eco_summary shift
+eco_shift_hold shift 0.02
 
-proc eco_finish_hook {} {
-  foreach obstruction $::blockages { odb::dbObstruction_destroy $obstruction }
-  puts "ECO: [llength $::blockages] blockages removed"
-  eco_restore_guides
-}
 eco_finish {} 0

@@ -381,3 +381,38 @@ proc eco_block_srams {} {
   puts "ECO: [expr {[llength $blockages] / 3}] SRAMs blocked below Metal5 for the reroute"
   return $blockages
 }
+
+# The opening of rounds five on: the extraction read at both corners, the
+# summary, and the signal nets in the last detailed route's shorts, to be
+# routed again (a clock net in a short with a signal net keeps its route).
+proc eco_round_open {} {
+  eco_load 1
+  eco_summary before
+  set shorted [eco_shorted_nets $::env(RESULTS_DIR)/5_9_eco_in_drc.rpt]
+  return [lsearch -all -inline -not -glob $shorted clknet_*]
+}
+
+# Round five's global route: no layer derated (see eco5.tcl), then the
+# legalizer's grid, for insert_buffer (see eco2.tcl).
+proc eco_round_route {} {
+  eco_snapshot 1 {} {Metal2 0 Metal3 0 Metal4 0 Metal5 0}
+  check_placement
+}
+
+# Shift hold at scan inputs: the shift constraints read over the functional
+# ones (see eco_hold), a delay cell round for each tag.
+proc eco_shift_hold {tags {margin 0.0}} {
+  read_sdc [string map {_func.sdc _shift.sdc} $::env(OLEANDER_SDC)]
+  set_propagated_clock [all_clocks]
+  foreach tag $tags { eco_hold_delays $tag */SCD $margin }
+  eco_summary shift
+}
+
+# Called by eco_finish after the reroute, before the database is written:
+# the session's blockages (::blockages) go, and the nets taken over by new
+# buffers get their old global routes back.
+proc eco_finish_hook {} {
+  foreach obstruction $::blockages { odb::dbObstruction_destroy $obstruction }
+  puts "ECO: [llength $::blockages] blockages removed"
+  eco_restore_guides
+}
