@@ -318,3 +318,133 @@ taken.
      - not run
      - -
      - top_eco.rst
+   * - top-eco5-try1
+     - fifth ECO round (``eco5.tcl``) on top-eco3-1's extraction, first try: resizing, buffers behind registers and gates that cannot grow, the margins beside the core closed to the global router on every metal
+     - stopped after the incremental global route: 34 of the new buffers' nets routed through the pad ring
+     - -
+     - -
+     - -
+     - 34 nets in the pad ring
+     - -
+     - -
+     - top_eco.rst
+   * - top-eco5-try2
+     - round five with the rails' via stacks in the west margin removed and the margins open
+     - stopped in detailed routing: 2,177 markers after 8 iterations, Metal4 shorts with the SRAMs (the bank registers' new nets routed north-south over the banks)
+     - -
+     - -
+     - -
+     - congestion at the end of the reroute
+     - 2,177 markers
+     - -
+     - top_eco.rst
+   * - top-eco5-try3 to try5
+     - round five with the SRAMs closed to the global router by a region adjustment, then no layer derated, then routing blockages below Metal5
+     - stopped: the same 2,513, 2,482 and 2,438 markers at iterations 5 to 7; 753 after 11; the blockages left the guides as in try 4
+     - -
+     - -
+     - -
+     - congestion at the end of each reroute
+     - 753 to 2,438 markers
+     - -
+     - top_eco.rst
+   * - top-eco5-try6
+     - round five with the old global routes put back on nets taken over by new buffers
+     - stopped at once: ``odb::dbGuide_create`` with a null via layer crashes
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top_eco.rst
+   * - top-eco5-try7
+     - round five as committed: nets taken over by new buffers keep their global routes; detailed route, two antenna rounds (42 diodes), fill, GDS
+     - routed: 9 shorts on Metal5 by the hub, no antenna violation
+     - +0.101 ns in the session
+     - 0
+     - +0.007 ns in the session
+     - -
+     - 9 shorts
+     - -
+     - top_eco.rst
+   * - top-eco5-1
+     - ``signoff run --record`` on round five's chip, stopped after 22 minutes once round eight was ready; drc and lvs did not finish
+     - partial sign-off: antenna, grid, IR, power, gate-level runs pass
+     - -0.012 ns, 1 endpoint
+     - 0.012 ns
+     - -0.15 ns slow, -0.20 ns fast at SRAM inputs (34 endpoints)
+     - 3 shorts by sign-off, none in the west margin
+     - not run
+     - -
+     - top_eco.rst
+   * - top-eco5-probe1
+     - round five's extraction, read at sign-off's corner scaling with the flow's constraints (slack, electrical, port skew)
+     - probe
+     - -0.01 ns
+     - 0.01 ns
+     - -0.20 ns (fast)
+     - -
+     - -
+     - -
+     - top_eco.rst
+   * - top-eco6-probe1
+     - sixth ECO round (``eco6.tcl``: the timer's violators and macro outputs in the sizing, 35 delay cells at hold endpoints), routed to 1 short, then the same probe
+     - probe
+     - -0.18 ns, 1 endpoint
+     - 0.18 ns
+     - met
+     - -
+     - 1 short
+     - -
+     - top_eco.rst
+   * - top-eco7-probe1
+     - seventh ECO round (``eco7.tcl``: buffers behind 4 slow gates on the near-critical paths), routed to 1 short, then the same probe
+     - probe
+     - +0.11 ns
+     - 0
+     - 0.00 ns
+     - -
+     - 1 short
+     - -
+     - top_eco.rst
+   * - top-eco8-try1
+     - eighth ECO round, first try: 4 delay cells for a 0.02 ns hold margin, the short's two nets routed again with Metal5 blocked 20 um round it
+     - routed: the short came back 37 um east, over lane 0
+     - -
+     - -
+     - -
+     - -
+     - 1 short
+     - -
+     - top_eco.rst
+   * - top-eco8-probe1
+     - eighth ECO round (``eco8.tcl``, Metal5 over lane 0 blocked as well), routed to 1 short, fill, GDS, then the same probe
+     - probe; the chip of top-eco8-1
+     - +0.11 ns
+     - 0
+     - +0.03 ns
+     - -
+     - 1 short
+     - -
+     - top_eco.rst
+   * - top-eco9-try1
+     - ninth ECO round (``eco9.tcl``): a buf_16 halfway to clknet_7_47_0's far leaves and buffers by three clock-pin groups
+     - stopped in the session: the hub's registers clocked up to 1.5 ns earlier, setup -1.477 ns
+     - -1.477 ns in the session
+     - 3.58 ns
+     - -
+     - -
+     - -
+     - -
+     - top_eco.rst
+   * - top-eco10-try1
+     - a round to route again every net with a wire within 30 um of the last short (script not kept)
+     - stopped: only the two shorted nets have wires there
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top_eco.rst

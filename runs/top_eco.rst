@@ -678,3 +678,129 @@ The reset tree's nets were among those routed again, and the new routes are
 the likely cause; they were not read in this session. The chip stays at
 top-eco3-1 (``TOP_VARIANT = eco3``); ``make signoff`` does not run this
 round.
+
+Rounds five to eight: repair by resizing, routes kept (top-eco8-1)
+------------------------------------------------------------------
+
+Four rounds, each on the previous one's extraction read at sign-off's
+corner scaling (``eco_corner_spef``), each a scripted stage on the routed
+database: ``make -C flow/oleander eco5`` to ``eco8`` (``eco5.tcl`` to
+``eco8.tcl``, with the sizing steps in ``eco_size.tcl``). The chip is now
+``TOP_VARIANT = eco8``.
+
+Round five (``eco5.tcl``), on top-eco3-1's chip:
+
+- Slew and capacitance by resizing: every driver whose net is within 5% of
+  its capacitance limit or whose load pins are within 5% of the 2.507 ns
+  slew limit takes the next size of its family, pass by pass. Registers,
+  delay cells and gates with no larger size get a buf_4 or buf_8 right
+  beside them that takes over all their loads (``eco_buffer_after``): 133
+  such buffers, 112 of them behind bank and hub registers whose outputs
+  drove 300 to 490 fF; 65 drivers were resized. Clock-net drivers are only
+  resized.
+- Setup by resizing only (registers keep their size), then hold by delay
+  cells at the endpoints only: ``repair_timing -hold`` had put buffers at
+  drivers, where they took over long nets (``hold13536`` into 652 fF).
+- Shift: ``wire13006`` on test_clk's way to the core, host and TDM muxes
+  grows to a buf_4, and the SPI slave's test clock loses four of its seven
+  delay cells, taken out one at a time while the port registers' clock
+  arrivals came closer to their mean. In the session the 85 port registers'
+  largest distance from the mean was 2.06 ns at the slow corner once the
+  sizing had made ``wire13006`` a buf_2, 2.49 ns with the buf_4, and 0.47 ns
+  without the four cells; shift hold was then met with no delay cell.
+- The west core margin: rails that reach the core ring joined it by a via
+  stack from Metal1 to TopMetal1, 12 um long on every metal, every 3.78 um,
+  at x 329 to 341 (VDD) and 344 to 356 um (VSS); eight of top-eco3-1's nine
+  shorts were signal wires across them. The round removes those stacks
+  below TopMetal1 (1,518 vias and fill shapes) and checks that each of the
+  253 rails keeps a via to the grid's first TopMetal1 strap inside the
+  core; the ring and its TopMetal2 joints stay. ``pdn.tcl`` is unchanged,
+  so the full flow builds the stacks again and each rebuild's round five
+  takes them out.
+
+Its tries, each stopped on what it showed (``build/oleander/logs/.../eco5``):
+
+- try 1: the margins beside the core closed to the global router on every
+  metal. 34 of the new buffers' nets were routed through the pad ring at
+  x = 0 (``5_9_eco_ring_nets.rpt``); not routed further.
+- try 2: via stacks removed, margins open. Detailed routing stood at 2,177
+  markers after eight iterations, shorts on Metal4 with the SRAMs and their
+  supply pins: the bank registers' new nets ran north-south over the banks.
+  The SRAMs block Metal1 to Metal4 and Metal5 runs east-west, so nothing can
+  cross a bank north-south, but the global router counts free tracks over
+  the SRAMs' obstructions, which are drawn shape by shape.
+- tries 3 to 5: the SRAMs closed to the global router by a region
+  adjustment, then also no layer derated, then routing blockages on
+  Metal2 to Metal4 over them. Detailed routing read the same 2,513, 2,482
+  and 2,438 markers at iterations 5 to 7 as try 2 with the region
+  adjustment, and 753 after eleven iterations without derating; with the
+  blockages the new nets' guides came out as in try 4 (16,640 boxes, the
+  same count over the SRAMs), so that try was not routed. The incremental
+  global route ended with congestion each time, and with overflow it routes
+  through closed regions.
+- try 6 stopped at once: ``odb::dbGuide_create`` with a null via layer
+  crashes the database (segmentation fault); a guide's via layer is the
+  layer above for a via, its own for a wire.
+- try 7, the round as it stands: a net that a new buffer takes over gets
+  back the global route it had (``eco_restore_guides``), with a box over the
+  driver and the buffer. The buffer stands 6 um from the driver and the
+  loads have not moved. Detailed routing fell from 10,779 markers to 5 by
+  its eighth iteration and to 3 at the end of its pass; the antenna rounds
+  added 42 diodes and left no violation; 9 markers remained, all shorts on
+  Metal5 among five nets by the hub.
+
+Partial sign-off of round five (top-eco5-1, ``signoff run --record``,
+stopped after 20 minutes once round eight was ready; drc and lvs did not
+finish): antenna, grid, IR, power and the gate-level runs pass; setup
+-0.012 ns (1 endpoint); hold -0.15 ns slow, -0.19 ns typical and -0.20 ns
+fast at the SRAM inputs of banks 0 and 5 (34 endpoints); 26 slew and 4
+capacitance pins at the slow corner; 3 clock pins at 160 ps; 3 shorts, all
+on Metal5 by the hub, none in the west margin.
+
+Rounds six to eight each read the last chip with the corner-scaled
+extraction first (probes top-eco5-probe1 to top-eco7-probe1: the same
+reports as sign-off's slack and electrical checks, which matched
+top-eco5-1's figures to 0.01 ns):
+
+- Round six (``eco6.tcl``): the timer's own list of violators joins the
+  sizing, so that macros' outputs (the playout SRAM's B_DOUT pins over
+  their 0.06 pF, lane outputs into the hub at 2.7 ns) get a buffer by the
+  pin; 35 delay cells at hold endpoints, SRAM inputs among them. Its chip
+  read hold met, only two clock-net pins over the slew limit, and setup
+  -0.18 ns at ``u_hub/bank_req_addr[60]``, where a nor3_2 drove 223 fF at
+  2.2 ns of slew and a nand3_1 111 fF at 1.8 ns (top-eco6-probe1).
+- Round seven (``eco7.tcl``): a buffer behind each gate on the paths under
+  0.1 ns of setup slack that drives over 80 fF at over 1 ns of slew and
+  cannot grow (four). Setup +0.11 ns, hold 0.00 ns (top-eco7-probe1).
+- Round eight (``eco8.tcl``): delay cells at the four endpoints under
+  0.02 ns of hold slack, and the last short's two nets routed again with
+  Metal5 blocked round the short and over lane 0. Setup +0.11 ns, hold
+  +0.03 ns, port skew 0.47 ns (top-eco8-probe1). The short came back at
+  the same place, (1269.04, 1219.16) um: over lane 0, whose abstract holds
+  Metal5 obstructions every 7.56 um, between ``u_hub/net8191`` and
+  ``eco5_drive_net_10713923``; a probe found no other net with a wire within
+  30 um of it (top-eco10-try1, not kept). Rounds six to eight each left this
+  one short; the global router gave the two nets the same guides each time.
+
+Round nine (``eco9.tcl``, ``make -C flow/oleander eco9``) was tried and
+stopped before routing (top-eco9-try1). It put a buf_16 halfway to the four
+far leaves of ``clknet_7_47_0`` (3.03 ns of slew at ``clkbuf_leaf_79``) and
+buffers by the three bank clock-pin groups still over 0.185 ns. In the
+session the hub registers under those leaves were then clocked up to 1.5 ns
+earlier and setup read -1.477 ns (``u_hub/bank_req_wdata[231]``), against
++0.108 ns before: the data paths and delay cells of the earlier rounds are
+sized against that late clock. The chip stays at eco8.
+
+Weaknesses of these rounds, found by reasoning and by the probes:
+
+- A buffer behind a driver is read wrong in its own session: the driver's
+  net keeps its extracted wire and the buffer's net has none. Its effect is
+  known only from the next extraction, hence one round more each time.
+- The incremental global route ignored region adjustments and routing
+  blockages wherever it ended with congestion (tries 3 to 5, round eight).
+- Removing the rails' via stacks in the west margin is an ECO on the power
+  grid that the floorplan's ``pdn.tcl`` does not make; the rails near the
+  west edge are fed from 13.6 um inside the core instead.
+- The hold slack is thin (+0.03 ns in the probe), and ``clknet_7_47_0``'s
+  detour sets the hub's clock; shortening it needs the data paths balanced
+  again (round nine).
