@@ -448,3 +448,23 @@ taken.
      - -
      - -
      - top_eco.rst
+   * - top-eco8-1
+     - eighth ECO round's chip (``TOP_VARIANT = eco8``), GDS, seal ring and fill, whole ``signoff run --record``; ``make own-checks``
+     - sign-off, SIGNOFF FAIL, 23 passed: antenna and slack failed only on their stale pending rows; routing (1 short, tool row), drc (tool row), lvs (1 short group), clocks (3 pins at 160 ps), electrical (2 pins of clknet_7_47_0) open; own checks: flat timing hold -0.069 ns fast and clock report (bank 0 A_CLK) fail, the rest pass
+     - met at every mode and corner
+     - 0
+     - met at every mode and corner
+     - 1 short by sign-off
+     - 260 NW.b1 (tool row)
+     - 51.21% utilization
+     - top_eco.rst
+   * - top-eco8-1b
+     - ``signoff run --only antenna,slack`` on the top-eco8-1 layout with the slack and antenna rows removed from ``signoff/pending``
+     - antenna and slack pass
+     - met
+     - 0
+     - met
+     - -
+     - -
+     - -
+     - top_eco.rst

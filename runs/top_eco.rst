@@ -804,3 +804,74 @@ Weaknesses of these rounds, found by reasoning and by the probes:
 - The hold slack is thin (+0.03 ns in the probe), and ``clknet_7_47_0``'s
   detour sets the hub's clock; shortening it needs the data paths balanced
   again (round nine).
+
+Whole sign-off of the eighth round's chip (top-eco8-1)
+------------------------------------------------------
+
+``signoff run signoff/oleander.toml -D variant=eco8 -j 12 --record`` on the
+GDS of ``make -C flow/gds chip TOP_VARIANT=eco8``
+(``runs/excerpts/top_signoff_eco8_1.txt``). Verdict ``SIGNOFF FAIL`` with 23
+checks passed. The antenna and slack checks failed only with "nothing
+fails under the pending row: remove the row": the run read
+``signoff/pending`` as it stood before this round, with top-eco3-1's slack
+and antenna rows. With the rows removed, ``signoff run --only
+antenna,slack`` passes both (top-eco8-1b): setup and hold met in both modes
+at every corner, recovery and removal met, no net over an antenna ratio.
+The whole run was not repeated.
+
+Against top-eco3-1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - top-eco3-1
+     - top-eco8-1
+   * - Setup, func, slow
+     - -2.29 ns, 19 endpoints
+     - met
+   * - Hold, func, fast
+     - -0.22 ns, 4 endpoints
+     - met
+   * - Hold, shift, slow
+     - -1.07 ns, 12 endpoints
+     - met
+   * - Slew and capacitance pins, slow
+     - 122 and 146
+     - 2 and 0 (one clock net)
+   * - Clock-pin slew, typical
+     - 162 ps, 3 pins
+     - 160 ps, 3 pins
+   * - test_clk port skew, slow
+     - 1.05 ns (at most 1.2)
+     - 0.65 ns
+   * - Antenna nets
+     - 7
+     - 0
+   * - Routing shorts
+     - 9
+     - 1
+   * - LVS short groups
+     - 3
+     - 1
+   * - DRC
+     - NW.b1 tool row only
+     - NW.b1 tool row only
+   * - IR drop
+     - 0.461%
+     - 0.468%
+   * - Power
+     - 48.52 mW
+     - 48.52 mW
+
+Removing the rails' via stacks in the west margin left the grid check, IR
+drop and DRC passing. Own checks on the same chip (``make own-checks
+TOP_VARIANT=eco8``, ``runs/excerpts/top_own_checks_eco8_1.txt``): scan
+shift (13,256 cycles, no changed bit) and four-state pass, utilization is
+51.21%, current density at most 40.76% of a DC limit, the summed IR drop
+0.534% against 3%, signal layers and both SRAM well checks pass. Flat
+timing meets setup (+0.324 ns slow) and reads hold -0.069 ns at the fast
+corner at bank 0's ``A_DIN[20]`` in both modes, where sign-off's run with
+the lane's Liberty views reads hold as met; the clock report still finds
+bank 0's SRAM clock pin (4.861 ns) later than its earliest read register
+(4.725 ns).

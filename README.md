@@ -16,25 +16,31 @@ pins on the west edge. The picture is the flow's final routing view.*
 
 ![Routed chip](runs/images/oleander_routed.png)
 
-*The routed chip after the third post-route ECO round (run top-eco3-1), 3,720 um square: banks 0 to 5 on the west
+*The routed chip after the eighth post-route ECO round (run top-eco8-1), 3,720 um square: banks 0 to 5 on the west
 edge, the east pair under the empty notch, the playout macros on the south
 edge, the four lane blocks in cyan and the buses in the corridors between
-them. The white crosses are the router's remaining markers. The picture is
-the flow's final routing view.*
+them. The one white cross, over lane 0, is the router's remaining marker.
+The picture is the flow's final routing view.*
 
 **Status: not signed off.** The lane is signed off: `signoff run
 signoff/lane.toml` gives `SIGNOFF PASS` (run lane-route-3). The chip is
-routed, filled and sealed on a 3,720 um die. Three post-route ECO rounds
-repaired it (runs/top_eco.rst). The third repairs on the extraction itself,
-each corner with its own wire capacitance, and its database has been through
-a whole sign-off run (top-eco3-1), which gives `SIGNOFF OPEN` with 23 checks
-passed: equivalence, crossings, structure, constraints, the power grid, IR
-drop, power and the gate-level runs pass, and recovery, removal, slow-corner
-hold and the test clock's port skew now pass too. Setup (-2.29 ns, 19
-endpoints), fast-corner hold (-0.22 ns, 4 endpoints), shift hold (-1.07 ns,
-12 endpoints), slew and capacitance, three clock pins' slew, 7 antenna nets
-and 9 routing shorts (3 LVS short groups) do not. Every open item stands in
-`signoff/pending`.
+routed, filled and sealed on a 3,720 um die. Seven post-route ECO rounds
+repaired it (rounds one to three and five to eight; round four and round
+nine were tried and not adopted; runs/top_eco.rst). The last four repair on
+the extraction by resizing, keep the global routes of the nets that new
+buffers take over, and take the rails' via stacks out of the west core
+margin. The eighth round's
+database has been through a whole sign-off run (top-eco8-1). It gives
+`SIGNOFF FAIL` with 23 checks passed: its antenna and slack checks failed
+only because `signoff/pending` still held their rows while nothing failed
+under them. With those rows removed, `signoff run --only antenna,slack`
+passes both (top-eco8-1b); the whole run was not repeated. Setup, hold, recovery and removal
+are met at every mode and corner, no net breaks an antenna rule, and
+equivalence, crossings, structure, constraints, the power grid, IR drop,
+power and the gate-level runs pass. Open: one routing short on Metal5 over
+lane 0 and the one LVS short group that it makes, two pins of one clock net over the slew limit (3.03 ns at
+`clkbuf_leaf_79`), three register clock pins at 160 ps against 150 ps, and
+the two tool rows. Every open item stands in `signoff/pending`.
 
 **RTL freeze** is declared at commit 3d69ea0, the RTL of every routed
 database here. The routed chip places 32,154 standard cells at the top and
@@ -58,18 +64,20 @@ Later RTL changes need a reason from a report, a review or a failing test.
 | Mutants caught, lane (all, control) | 85%, 70% | 86.7%, 80.0% | lane-route-3 |
 | Mutants caught, top (all, control) | 85%, 70% | 29 of 30, 18 of 20 (three survivors that the pins cannot show, doc/testbench.rst) | mutants-3 |
 | Top global route | no overflow | 1,367 overflowed edges (miss) | top-route-1 |
-| Chip setup and hold, func, extracted, 5% OCV | at least 0 | setup -2.29 ns slow on 19 endpoints (9.77 ns in all), hold met slow and -0.22 ns fast on 4, recovery and removal met (miss); -1.85 ns on 237 endpoints (98.4 ns), -0.98 ns fast after the second ECO round; -8.51 ns after the first; -8.73 ns, -2.34 ns before them | top-eco3-1, top-eco2-6b, top-eco-7, top-final-1 |
-| Chip setup and hold, shift, slow corner | at least 0 | setup met, hold -1.07 ns at scan_in[1] on 12 endpoints (miss); -0.80 ns after the second ECO round | top-eco3-1, top-eco2-6b |
-| Chip equivalence with the RTL, crossings, structure, constraints | pass | pass | top-eco3-1 |
-| Chip LVS, antennas, power grid | clean | grid clean; 3 LVS short groups from 9 routing shorts and 7 antenna nets, worst ratio 213.9 against 200 (miss); 6 groups and 79 nets after the second ECO round; all clean before the ECO rounds | top-eco3-1, top-eco2-6, top-final-1 |
-| Chip DRC | clean | 260 NW.b1 markers inside black-boxed SRAMs, a tool row, whose own GDS pass the kit's well rules; every fill density window passes | top-eco3-1 |
-| IR drop, chip (2% share) and both levels (3%) | 2%, 3% | 0.461%, 0.527% | top-eco3-1 |
-| Supply current against the LEF's DC limits | at most 100% | worst 41.58% | top-eco3-1 |
-| Power on the bench workload | - | 48.52 mW | top-eco3-1 |
-| Utilization (SRAMs and cells of both levels over core less notch) | 52% | 51.17% after three ECO rounds | top-eco3-1 |
+| Chip setup and hold, func, extracted, 5% OCV | at least 0 | met at every corner, recovery and removal met; -2.29 ns setup and -0.22 ns fast hold after the third ECO round; -8.73 ns, -2.34 ns before the ECO rounds | top-eco8-1, top-eco3-1, top-final-1 |
+| Chip setup and hold, shift | at least 0 | met at every corner; hold -1.07 ns after the third ECO round | top-eco8-1, top-eco3-1 |
+| Chip slew, capacitance, clock-pin slew | Liberty's limits, 150 ps | 2 pins of clknet_7_47_0 over the slew limit (3.03 ns against 2.507), 3 clock pins at 160 ps (miss); 122 slew and 146 capacitance pins after the third ECO round | top-eco8-1, top-eco3-1 |
+| Chip equivalence with the RTL, crossings, structure, constraints | pass | pass | top-eco8-1 |
+| Chip LVS, antennas, power grid | clean | grid clean, no antenna net; 1 LVS short group from the 1 routing short (miss); 3 groups, 9 shorts and 7 antenna nets after the third ECO round; all clean before the ECO rounds | top-eco8-1, top-eco3-1, top-final-1 |
+| Chip DRC | clean | 260 NW.b1 markers inside black-boxed SRAMs, a tool row, whose own GDS pass the kit's well rules; nothing else, every fill density window passing | top-eco8-1 |
+| IR drop, chip (2% share) and both levels (3%) | 2%, 3% | 0.468%, 0.534% | top-eco8-1 |
+| Supply current against the LEF's DC limits | at most 100% | worst 40.76% | top-eco8-1 |
+| Power on the bench workload | - | 48.52 mW | top-eco8-1 |
+| Utilization (SRAMs and cells of both levels over core less notch) | 52% | 51.21% after the ECO rounds | top-eco8-1 |
 | Cell count, both levels | about 31,000 | 51,017 at LANES = 4 (miss) | cell-count-1 |
-| Scan shift through every chain, final netlists | no changed bit | 13,256 shift cycles, no changed bit | top-eco3-1 |
-| No unknown control output after reset (four-state Icarus) | none | none, RTL and final netlists | four-state-1, top-eco3-1 |
+| Scan shift through every chain, final netlists | no changed bit | 13,256 shift cycles, no changed bit | top-eco8-1 |
+| No unknown control output after reset (four-state Icarus) | none | none, RTL and final netlists | four-state-1, top-eco8-1 |
+| Flat timing across the hierarchy, both modes, slow and fast | at least 0 | setup met (+0.324 ns), hold -0.069 ns fast at bank 0's A_DIN[20] (miss) | top-eco8-1 |
 
 Each run is recorded in `runs/runs.rst`.
 
@@ -111,7 +119,8 @@ whole run judges it on the stitched chip.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS (`make
 lane-final`; `make top-final`, which routes the chip and runs the three
-post-route ECO rounds of `flow/oleander/eco.tcl`, `eco2.tcl` and `eco3.tcl`; `make
+post-route ECO rounds of `flow/oleander/eco.tcl`, `eco2.tcl`, `eco3.tcl` and
+`eco5.tcl` to `eco8.tcl`; `make
 chip-gds`), runs `signoff run` at the
 lane and at the top, and then the project's own checks (`make own-checks`).
 It takes hours and runs outside CI. A failing step does not stop the others,
