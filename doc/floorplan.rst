@@ -399,9 +399,19 @@ supply next to the pin row is only 38.8 um tall, so the Metal5 pitch of 20 um
 crosses it at least once in either orientation. ``VDDARRAY!`` joins VDD. The
 lane blocks have their own rails and TopMetal1 straps, which are their supply
 pins, and the core's TopMetal2 straps cross them with vias. The pad ring's
-IOVDD and IOVSS are joined by abutment of the pad cells and fillers. The grid
-has not yet been held to the IR-drop limit of 2% or to the technology LEF's
-current density limits: that comes with the first routed database.
+IOVDD and IOVSS are joined by abutment of the pad cells and fillers.
+
+The Metal1 rails that reach the core ring join it by a via stack from Metal1
+to TopMetal1, 12 um long on every metal. On the west edge these stacks stand
+every 3.78 um in the 40 um gap, where the routes between the west banks and
+the hub run, and the routes shorted against them. The fifth post-route ECO
+round (``flow/oleander/eco5.tcl``) takes out the stacks below TopMetal1 on
+the west ring and checks that each of the 253 rails there keeps its via
+stacks to the TopMetal1 straps, the first 13.6 um inside the core;
+``pdn.tcl`` still builds them, so every rebuild's fifth round takes them out
+again. On the eighth round's chip the grid, IR drop (0.468% against the 2%
+share) and current density (at most 40.76% of a DC limit) pass (run
+top-eco8-1, runs/top_eco.rst).
 
 Flow
 ----
