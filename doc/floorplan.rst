@@ -406,8 +406,9 @@ to TopMetal1, 12 um long on every metal. On the west edge these stacks stand
 every 3.78 um in the 40 um gap, where the routes between the west banks and
 the hub run, and the routes shorted against them. The fifth post-route ECO
 round (``flow/oleander/eco5.tcl``) takes out the stacks below TopMetal1 on
-the west ring and checks that each of the 253 rails there keeps its via
-stacks to the TopMetal1 straps, the first 13.6 um inside the core;
+the west ring and checks that each of the 253 rails there keeps a Via1 to
+the grid outside the strip (the rails' stacks to the TopMetal1 straps, the
+first 13.6 um inside the core);
 ``pdn.tcl`` still builds them, so every rebuild's fifth round takes them out
 again. On the eighth round's chip the grid, IR drop (0.468% against the 2%
 share) and current density (at most 40.76% of a DC limit) pass (run
