@@ -713,8 +713,9 @@ Round five (``eco5.tcl``), on top-eco3-1's chip:
   at x 329 to 341 (VDD) and 344 to 356 um (VSS); eight of top-eco3-1's nine
   shorts were signal wires across them. The round removes those stacks
   below TopMetal1 (1,518 vias and fill shapes) and checks that each of the
-  253 rails keeps a via to the grid's first TopMetal1 strap inside the
-  core; the ring and its TopMetal2 joints stay. ``pdn.tcl`` is unchanged,
+  253 rails keeps a Via1 to the grid outside the strip (its stacks to the
+  TopMetal1 straps, the first 13.6 um inside the core); the ring and its
+  TopMetal2 joints stay. ``pdn.tcl`` is unchanged,
   so the full flow builds the stacks again and each rebuild's round five
   takes them out.
 
