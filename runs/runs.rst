@@ -430,7 +430,7 @@ taken.
      - top_eco.rst
    * - top-eco9-try1
      - ninth ECO round (``eco9.tcl``): a buf_16 halfway to clknet_7_47_0's far leaves and buffers by three clock-pin groups
-     - stopped in the session: the hub's registers clocked up to 1.5 ns earlier, setup -1.477 ns
+     - stopped in the session: setup -1.477 ns into the hub registers under those leaves, read without the new nets' wires
      - -1.477 ns in the session
      - 3.58 ns
      - -

@@ -751,7 +751,7 @@ Its tries, each stopped on what it showed (``build/oleander/logs/.../eco5``):
   Metal5 among five nets by the hub.
 
 Partial sign-off of round five (top-eco5-1, ``signoff run --record``,
-stopped after 20 minutes once round eight was ready; drc and lvs did not
+stopped after 22 minutes once round eight was ready; drc and lvs did not
 finish): antenna, grid, IR, power and the gate-level runs pass; setup
 -0.012 ns (1 endpoint); hold -0.15 ns slow, -0.19 ns typical and -0.20 ns
 fast at the SRAM inputs of banks 0 and 5 (34 endpoints); 26 slew and 4
@@ -780,17 +780,20 @@ top-eco5-1's figures to 0.01 ns):
   the same place, (1269.04, 1219.16) um: over lane 0, whose abstract holds
   Metal5 obstructions every 7.56 um, between ``u_hub/net8191`` and
   ``eco5_drive_net_10713923``; a probe found no other net with a wire within
-  30 um of it (top-eco10-try1, not kept). Rounds six to eight each left this
-  one short; the global router gave the two nets the same guides each time.
+  30 um of it (top-eco10-try1, not kept). Rounds six to eight each left a
+  short between these two nets on Metal5 over lane 0: at (1232.56,
+  1225.88) um after round seven, at (1269.04, 1219.16) um after both tries
+  of round eight.
 
 Round nine (``eco9.tcl``, ``make -C flow/oleander eco9``) was tried and
 stopped before routing (top-eco9-try1). It put a buf_16 halfway to the four
 far leaves of ``clknet_7_47_0`` (3.03 ns of slew at ``clkbuf_leaf_79``) and
 buffers by the three bank clock-pin groups still over 0.185 ns. In the
-session the hub registers under those leaves were then clocked up to 1.5 ns
-earlier and setup read -1.477 ns (``u_hub/bank_req_wdata[231]``), against
-+0.108 ns before: the data paths and delay cells of the earlier rounds are
-sized against that late clock. The chip stays at eco8.
+session setup then read -1.477 ns at the hub's
+``u_hub/bank_req_wdata[231]``, against +0.108 ns before: with the detour's
+slew gone, the hub registers under those leaves are clocked earlier (read
+without the new nets' wires), and the data paths and delay cells of the
+earlier rounds are sized against the late clock. The chip stays at eco8.
 
 Weaknesses of these rounds, found by reasoning and by the probes:
 

@@ -12,8 +12,9 @@
 # effect on skew is read only after extraction.
 #
 # Tried once (top-eco9-try1) and stopped before routing: with the repeater
-# the hub registers under the far leaves are clocked up to 1.5 ns earlier
-# in the session, and setup into them read -1.477 ns (bank_req_wdata[231])
+# the hub registers under the far leaves are clocked earlier in the session
+# (the new nets read without wires), and setup into them read -1.477 ns
+# (bank_req_wdata[231])
 # against +0.108 ns before; the earlier rounds' data paths and delay cells
 # were sized against that late clock. The chip stays at eco8.
 source $::env(SCRIPTS_DIR)/load.tcl
