@@ -468,3 +468,13 @@ taken.
      - -
      - -
      - top_eco.rst
+   * - top-eco8-2
+     - whole ``signoff run --record`` on the top-eco8-1 layout with the updated ``signoff/pending``
+     - sign-off, SIGNOFF OPEN, 25 passed; routing, drc (tool rows), lvs, clocks, electrical open
+     - met at every mode and corner
+     - 0
+     - met at every mode and corner
+     - 1 short by sign-off
+     - 260 NW.b1 (tool row)
+     - 51.21% utilization
+     - top_eco.rst

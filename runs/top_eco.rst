@@ -821,7 +821,11 @@ fails under the pending row: remove the row": the run read
 and antenna rows. With the rows removed, ``signoff run --only
 antenna,slack`` passes both (top-eco8-1b): setup and hold met in both modes
 at every corner, recovery and removal met, no net over an antenna ratio.
-The whole run was not repeated.
+The whole run on the same layout with the updated pending file (top-eco8-2,
+``runs/excerpts/top_signoff_eco8_2.txt``) gives ``SIGNOFF OPEN`` with 25
+checks passed; open: routing (the short and the top_layer tool row), drc
+(the NW.b1 tool row), lvs (one short group), clocks and electrical, with the
+figures below.
 
 Against top-eco3-1:
 

@@ -16,7 +16,7 @@ pins on the west edge. The picture is the flow's final routing view.*
 
 ![Routed chip](runs/images/oleander_routed.png)
 
-*The routed chip after the eighth post-route ECO round (run top-eco8-1), 3,720 um square: banks 0 to 5 on the west
+*The routed chip after the eighth post-route ECO round (runs top-eco8-1 and top-eco8-2), 3,720 um square: banks 0 to 5 on the west
 edge, the east pair under the empty notch, the playout macros on the south
 edge, the four lane blocks in cyan and the buses in the corridors between
 them. The one white cross, over lane 0, is the router's remaining marker.
@@ -30,11 +30,10 @@ nine were tried and not adopted; runs/top_eco.rst). The last four repair on
 the extraction by resizing, keep the global routes of the nets that new
 buffers take over, and take the rails' via stacks out of the west core
 margin. The eighth round's
-database has been through a whole sign-off run (top-eco8-1). It gives
-`SIGNOFF FAIL` with 23 checks passed: its antenna and slack checks failed
-only because `signoff/pending` still held their rows while nothing failed
-under them. With those rows removed, `signoff run --only antenna,slack`
-passes both (top-eco8-1b); the whole run was not repeated. Setup, hold, recovery and removal
+database has been through a whole sign-off run with the current
+`signoff/pending` (top-eco8-2), which gives `SIGNOFF OPEN` with 25 checks
+passed (the first run on it, top-eco8-1, read the old pending file and
+failed the slack and antenna checks only on their stale rows). Setup, hold, recovery and removal
 are met at every mode and corner, no net breaks an antenna rule, and
 equivalence, crossings, structure, constraints, the power grid, IR drop,
 power and the gate-level runs pass. Open: one routing short on Metal5 over
