@@ -73,6 +73,56 @@ shifts the octets out on the highways.
 LANES is a package parameter (``oleander_pkg::LANES``) between 4 and 6. The
 crossbar has LANES + 1 masters. The loader is master LANES.
 
+Size
+----
+
+The first plan put the chip at about 31,000 cells. The first synthesis by unit
+(run cell-count-1, runs/cell_count.rst) counted 51,017 logic cells at LANES = 4,
+without buffers and ties, and that count is now the planned size. The lane and
+the hub carry the difference: the lane's registered boundary, its 256-bit
+record window and two filter threads, and the hub's 5:1 request and 8:1 return
+multiplexers, 64 bits wide. LANES = 4 is the setting nearest the first plan.
+
+.. list-table:: Planned size by unit, logic cells
+   :header-rows: 1
+
+   * - Unit
+     - First estimate
+     - First synthesis
+   * - lane (each)
+     - 6,000
+     - 9,531
+   * - ``xbar_hub``
+     - 4,500
+     - 6,376
+   * - ``dispatcher``
+     - 600
+     - 990
+   * - ``spi_regs`` and ``spi_slave``
+     - 900
+     - 881
+   * - ``playout_writer``
+     - 500
+     - 483
+   * - ``tdm_tx``
+     - 400
+     - 481
+   * - ``table_loader``
+     - 500
+     - 422
+   * - ``host_if`` and the host FIFO
+     - 400
+     - 1,581
+   * - ``bank_slice`` (each of 8)
+     - 450
+     - 177
+   * - top level, everything but the lanes
+     - 10,500
+     - 12,894
+   * - chip, LANES = 4
+     - 31,000
+     - 51,017
+
 Call record
 -----------
 

@@ -109,3 +109,8 @@ max = 480
 [[goal]]
 figure = "bench_bank_read_latency_cycles"
 max = 6
+
+# the outline at RTL freeze: a 2,955 um core at 52% utilization, 3,675 um die
+[[goal]]
+figure = "die_area_um2"
+max = 13505625

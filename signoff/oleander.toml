@@ -3,9 +3,9 @@ design = "design.json"
 # a 3.7 mm chip with four lane blocks: every tool gets four times its time-out
 patience = 4
 
-# the chip's final database is the second post-route ECO round's
+# the chip's final database, the Makefile's TOP_VARIANT
 [vars]
-variant = "eco2"
+variant = "eco8"
 
 # the flow's synthesis and routed database; the GDS with seal ring and fill
 [files]
