@@ -47,6 +47,32 @@ class InputError(Exception):
     pass
 
 
+PATH_FIELD = re.compile(r"^(Startpoint|Endpoint|Path Group|Path Type): (\S+)")
+PATH_SLACK = re.compile(r"^\s+(-?\d+\.\d+)\s+slack \((?:MET|VIOLATED)\)$")
+
+
+def path_list(report):
+    """Slack, group, startpoint and endpoint of every path in a report_checks report, worst first."""
+    if not report.is_file():
+        raise InputError(f"{report}: not written")
+    paths = []
+    fields = {}
+    for line in report.read_text().splitlines():
+        match = PATH_FIELD.match(line)
+        if match:
+            fields[match.group(1)] = match.group(2)
+            continue
+        match = PATH_SLACK.match(line)
+        if match:
+            if len(fields) != 4:
+                raise InputError(f"{report}: a slack without its path's start, end, group and type")
+            paths.append((float(match.group(1)), fields["Path Group"], fields["Startpoint"], fields["Endpoint"]))
+            fields = {}
+    if fields or not paths:
+        raise InputError(f"{report}: no complete path")
+    return sorted(paths, key=lambda path: path[0])
+
+
 def stop(message):
     print(f"FLAT TIMING ERROR: {message}", file=sys.stderr)
     sys.exit(2)
@@ -174,6 +200,22 @@ def run_session(args, mode, corner, sdc, liberty, netlists, spefs, physical, fol
     return results, seconds, passed_over
 
 
+def session_paths(args, mode, corner, results):
+    """Lines of paths.txt for one session. The worst path of each report must be the one that sta gave."""
+    lines = []
+    scopes = ["all"] + (["from_lane", "into_lane"] if args.level == "chip" else [])
+    for check in ("setup", "hold"):
+        for scope in scopes:
+            name = check if scope == "all" else f"{check}_{scope}"
+            paths = path_list(args.out / mode / corner / f"{name}.rpt")
+            if abs(paths[0][0] - results[check, scope][0]) > 0.0015:
+                raise InputError(f"{mode} {corner}: worst {name} path at {paths[0][0]:.3f} ns in the report, "
+                                 f"{results[check, scope][0]:.4f} ns from sta")
+            for slack, group, start, end in paths:
+                lines.append(f"{mode:<6} {corner:<6} {name:<15} {slack:9.3f}  {group:<12} {start} -> {end}")
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser(
         description=__doc__,
@@ -195,6 +237,8 @@ def main():
                         help="constraints of a mode (default flow/constraints/DESIGN_MODE.sdc)")
     parser.add_argument("--out", type=Path, default=ROOT / "build/flat_timing")
     parser.add_argument("--paths", type=int, default=10, help="paths reported in each path group")
+    parser.add_argument("--path-list", action="store_true",
+                        help="also write paths.txt, a line for each reported path, worst first in each report")
     parser.add_argument("--threads", type=int, choices=range(1, 5), default=4)
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for each mode and corner")
     args = parser.parse_args()
@@ -228,6 +272,7 @@ def main():
     physical = {spef: physical_cells(spef) for spef in spefs if spef}
     rows = []
     notes = []
+    listed = []
     failed = False
     try:
         for mode in args.modes:
@@ -235,6 +280,8 @@ def main():
                 results, seconds, passed_over = run_session(args, mode, corner, sdc[mode], liberty[corner],
                                                             netlists, spefs, physical, args.out / mode / corner)
                 notes.append(f"{mode} {corner}: {seconds:.0f} s, {passed_over} SPEF warnings on bond pads passed over")
+                if args.path_list:
+                    listed.extend(session_paths(args, mode, corner, results))
                 for check in ("setup", "hold"):
                     slack, endpoint, _ = results[check, "all"]
                     crossing = [results[check, scope] for scope in ("from_lane", "into_lane")
@@ -266,6 +313,9 @@ def main():
     lines.append(f"FLAT TIMING {verdict}")
     args.out.mkdir(parents=True, exist_ok=True)
     (args.out / "summary.txt").write_text("\n".join(lines) + "\n")
+    if args.path_list:
+        header = f"{'mode':<6} {'corner':<6} {'report':<15} {'slack (ns)':>9}  {'group':<12} startpoint -> endpoint"
+        (args.out / "paths.txt").write_text("\n".join([header] + listed) + "\n")
     print("\n".join(lines))
     sys.exit(1 if failed else 3 if args.no_top_spef else 0)
 
