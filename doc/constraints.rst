@@ -232,11 +232,17 @@ safe by structure, which the sign-off crossings check verifies for every
 synchronizer chain.
 
 ``spi_cs_n`` is an input on ``spi_sclk`` with the SPI input delay. It holds
-the SPI shift logic in reset while high (``spi_shift_rst_n`` in
-``clock_reset``), and its falling edge releases the reset half a period before
-the first rising edge. That release is an ordinary recovery check against the
-next rising edge of ``spi_sclk``: 100 - 40 = 60 ns for the pad, the reset
-gating and the recovery time, less uncertainty.
+the SPI shift logic and ``spi_started`` in reset while high
+(``spi_shift_rst_n`` in ``clock_reset``), and its falling edge releases the
+reset half a period before the first rising edge. That release is an ordinary
+recovery check against the next rising edge of ``spi_sclk``: 100 - 40 = 60 ns
+for the pad, the reset gating and the recovery time, less uncertainty.
+
+The core reset does not reach the SPI crossing registers directly. It clears
+``spi_armed`` and ``spi_crossing_released`` on a ``core_clk`` to ``spi_sclk``
+path under the one-period bound below, and their release is safe by structure
+(:doc:`specification`, Resets). The crossing registers then leave reset from
+``spi_crossing_released``, an ordinary recovery check within ``spi_sclk``.
 
 ``irq`` is a level that the host reads without a clock, so one core cycle is
 no requirement for it. It keeps an output delay on ``core_clk`` so that it is
@@ -297,8 +303,9 @@ arrives two destination cycles later.
      - crossings (reset); reset runs
    * - core, spi
      - core reset of the SPI crossing registers
-     - released while ``spi_sclk`` is stopped
-     - listed with its reason; SPI read after each reset
+     - clears ``spi_armed`` and ``spi_crossing_released``, which release the
+       crossing registers on ``spi_sclk`` in the next transfer
+     - crossings (other, listed with its reason); bench ``spi_reset``
 
 The ``[[crossing]]`` entries in ``signoff/oleander.toml`` name the first stage
 of each synchronizer, which keeps them independent of how synthesis names the

@@ -476,16 +476,19 @@ data held stable and qualified by a synchronized handshake.
    * - core, host and tdm
      - soft resets
      - asynchronous assertion, release through each domain's synchronizer
+   * - core, spi
+     - core reset of the SPI crossing registers
+     - asynchronous assertion, release on ``spi_sclk`` in the next transfer
 
 Resets
 ------
 
 ``rst_n`` resets the whole chip. It is asserted asynchronously everywhere and
 released through a two-stage synchronizer in the core, host and TDM domains.
-The SPI slave has no synchronizer, because ``spi_sclk`` stops between
-transfers. Its shift logic is held in reset while ``spi_cs_n`` is high, and
-``spi_cs_n`` falling releases it half a period before the first rising edge,
-which the SDC times as a recovery check.
+The SPI shift logic has no synchronizer, because ``spi_sclk`` stops between
+transfers. It is held in reset while ``spi_cs_n`` is high, and ``spi_cs_n``
+falling releases it half a period before the first rising edge, which the SDC
+times as a recovery check.
 
 The CTRL register starts a reset of one domain. A reset of either side of a
 crossing resets the crossing's registers on both sides, so no half of a
@@ -505,8 +508,8 @@ only their synchronizers in the core.
      - nothing defined: records and playout must be rewritten
      - at least 250 ns low
    * - core (CTRL bit 0)
-     - core domain, both sides of the host FIFO, the SPI slave and its crossing,
-       the core's synchronizers of TDM signals
+     - core domain, both sides of the host FIFO and of the SPI crossing, the
+       core's synchronizers of TDM signals
      - records, playout buffer, TDM timing, RESET_CUT
      - drain of up to 2,048 cycles, then 16 cycles asserted and release
        through the synchronizer
@@ -532,10 +535,51 @@ cycles. If it has not ended after 2,048 cycles the reset goes
 ahead and STATUS.RESET_CUT is set, a flag that only ``rst_n`` or a write of 1
 clears. Messages still in the host FIFO are lost and must be sent again.
 
+The SPI side of the crossing (the request toggle and fields in ``spi_slave``
+and its answer synchronizer ``u_rsp_sync``) is cleared together with the core,
+but it must not be released on the core clock. ``spi_sclk`` has no timing
+relation to that release, which could then fall between two edges of a
+running transfer. We release it on ``spi_sclk`` instead. Two flops in
+``clock_reset`` are cleared by the core reset. ``spi_armed`` can only be set
+at the first rising edge of a transfer, and ``spi_crossing_released`` follows
+it one edge later and then stays set. A core release that meets that first
+edge can leave ``spi_armed`` metastable, which the full period before the next
+edge resolves. At all other edges both flops have their reset value at their
+inputs, so the release cannot upset them. The crossing registers leave
+reset at the second rising edge of the first transfer that starts after the
+core reset has ended, well before that transfer's first request at the end of
+its address byte (the 16th rising edge).
+
+For the host, a transfer starts at its first rising edge of ``spi_sclk``. The
+core is in reset from the end of the drain until its release, and after
+``rst_n`` until the core's synchronizer releases it. SPI transfers meet the
+core reset as follows:
+
+* A transfer that starts while the core is in reset is ignored whole, also
+  after the release. MISO is 0 for all of it and no register changes.
+* A transfer that is running when the core reset is asserted is ignored in the
+  same way from the assertion on. A data byte that MISO has begun to send
+  goes out whole, and a register write whose last rising edge came less than
+  200 ns before the assertion can be lost.
+* The first transfer that starts after the release works from its first bit,
+  and so does every later one until the next core reset.
+* A transfer whose first rising edge comes within one core cycle of the
+  release is either served or ignored, and never only in part.
+
+For example, a read of ID whose first rising edge comes 100 ns before the core
+reset ends returns 0x00, not 0x4F, and a write of REC_CALL_LO in such a
+transfer is lost. The same transfers starting 100 ns after the release return
+0x4F and write the register. Transfers during the drain work as usual.
+
+Note that ``host_ready`` does not mark the end of a core reset that CTRL starts
+together with a host reset. It rises after the 32-cycle host reset, which can
+be during the drain, and falls again when the core reset is asserted. A host
+that must not lose an SPI transfer waits as long as :doc:`interface` gives
+for a core reset.
+
 No port takes a transfer while the logic behind it is in reset. ``host_ready``
-is low while either side of the host FIFO is in reset, the SPI slave ignores a
-transfer and returns zeros while the core or SPI logic is in reset, and the
-highways carry 0xFF.
+is low while either side of the host FIFO is in reset, the SPI slave ignores
+transfers as described above, and the highways carry 0xFF.
 
 Modes and test
 --------------

@@ -2,7 +2,9 @@
 // A core reset first raises hold and waits until the dispatcher and the loader
 // are idle, so that no record write-back is cut in half, and then holds the
 // core in reset for 16 cycles. Host and TDM resets are plain pulses of 32 and
-// 64 core cycles, and test_mode replaces every domain reset by rst_n.
+// 64 core cycles, and test_mode replaces every domain reset by rst_n. The SPI
+// crossing registers leave a core reset only at the second spi_sclk edge of
+// the next transfer that starts after it.
 module clock_reset (
   // clock pads
   input  logic core_clk_in,
@@ -68,6 +70,9 @@ module clock_reset (
   logic        core_released_n;
   logic        drain_done;
   logic        drain_cut;
+  logic        spi_started;
+  logic        spi_armed;
+  logic        spi_crossing_released;
 
   // clock roots
   clock_mux u_core_clk_mux (
@@ -247,11 +252,34 @@ module clock_reset (
     .rst_n(tdm_crossing_rst_n)
   );
 
-  // spi_sclk stops between transfers, so SPI has no synchronizer. The crossing
-  // registers follow the core reset, whose release is asynchronous to
-  // spi_sclk and safe because the host starts no transfer during a core reset.
-  // The shift logic is held while spi_cs_n is high.
-  assign spi_crossing_rst_n = core_rst_n;
+  // spi_sclk stops between transfers, so the shift logic has no synchronizer.
+  // It is held while spi_cs_n is high.
   assign spi_shift_rst_n = test_mode ? rst_n : (rst_n && !spi_cs_n);
+
+  // SPI crossing reset
+  // The core reset clears both flops at once, and spi_armed can only take a 1
+  // at the first rising edge of a transfer, so the crossing registers are
+  // released by spi_clk at the second edge and never between two edges of a
+  // running transfer. A core release that meets that first edge can leave
+  // spi_armed metastable, and spi_crossing_released samples it a period later.
+  always_ff @(posedge spi_clk or negedge spi_shift_rst_n) begin
+    if (!spi_shift_rst_n) begin
+      spi_started <= 1'b0;
+    end else begin
+      spi_started <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge spi_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      spi_armed <= 1'b0;
+      spi_crossing_released <= 1'b0;
+    end else begin
+      spi_armed <= !spi_started;
+      spi_crossing_released <= spi_crossing_released || spi_armed;
+    end
+  end
+
+  assign spi_crossing_rst_n = test_mode ? rst_n : spi_crossing_released;
 
 endmodule

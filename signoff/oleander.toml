@@ -89,22 +89,22 @@ reason = "a lane takes scan_in only while scan_en is high, in shift, where test_
 scheme = "other"
 modes = ["func"]
 from = ["rst_n"]
-to = ["u_core.u_spi_slave.*", "spi_miso_core"]
-reason = "rst_n and spi_cs_n hold the SPI shift logic in reset, and spi_cs_n falling releases it half a period before the first rising edge, which the SDC times as a recovery check; spi_sclk is stopped whenever rst_n rises"
+to = ["u_core.u_spi_slave.*", "spi_miso_core", "u_core.u_clock_reset.spi_started"]
+reason = "rst_n and spi_cs_n hold the SPI shift logic and spi_started in reset, and spi_cs_n falling releases them half a period before the first rising edge, which the SDC times as a recovery check. spi_sclk is stopped whenever rst_n rises"
 
 [[crossing]]
 scheme = "other"
 modes = ["func"]
 from = ["u_core.u_clock_reset.u_core_sync.*"]
-to = ["u_core.u_spi_slave.*", "u_core.spi_req_*"]
-reason = "the core reset releases the SPI crossing registers while spi_sclk is stopped, because the host starts no SPI transfer during a core reset"
+to = ["u_core.u_clock_reset.spi_armed", "u_core.u_clock_reset.spi_crossing_released"]
+reason = "the core reset clears spi_armed and spi_crossing_released, which release the SPI crossing registers on spi_sclk. spi_armed can only take a 1 at the first rising edge of a transfer, where a core release may leave it metastable, and spi_crossing_released samples it a period later. Elsewhere both flops have their reset value at their D inputs, so the release needs no recovery margin"
 
 [[crossing]]
 scheme = "other"
 modes = ["func"]
 from = ["u_core.u_clock_reset.u_por_sync.u_sync.sync_out"]
-to = ["u_core.u_spi_slave.*"]
-reason = "the power-on reset, released on core_clk, is part of the core reset that clears the SPI request and answer registers; like the core reset it is released while spi_sclk is stopped, because the host starts no SPI transfer before rst_n has risen and the core reset has ended"
+to = ["u_core.u_clock_reset.spi_armed", "u_core.u_clock_reset.spi_crossing_released"]
+reason = "the power-on reset, released on core_clk, is part of the core reset that clears spi_armed and spi_crossing_released. Its release meets them as the core reset's does: only spi_armed can take a 1, at a transfer's first rising edge, and spi_crossing_released samples it a period later"
 
 [[crossing]]
 scheme = "reset"
