@@ -309,10 +309,14 @@ valid at its pad within 20 ns of the core clock edge that sets it.
 STATUS bits 3 to 0, EVENT_CALL, FRAMES, LAT, IRQ_EN and REC_CALL are cleared
 by a core reset and by ``rst_n``. When several lanes report an event in one
 cycle, EVENT_CALL takes the call of the lowest lane. RESET_CUT is cleared only by ``rst_n`` or a write of 1. CTRL bit 0
-reads 1 from the write until the core reset is released, but the SPI slave is
-held in reset in between, so a read in that time returns 0. A host should
-wait 25 us after starting a core reset, 1 us after a host reset and 300 us
-after a TDM reset.
+reads 1 from the write until the core reset is asserted at the end of the
+drain. SPI transfers work as usual during the drain. A transfer that overlaps
+the core reset itself is ignored whole (MISO 0, no register changed), and the
+first transfer that starts after the release works from its first bit. A host
+should wait 25 us after starting a core reset, 1 us after a host reset and
+300 us after a TDM reset. ``host_ready`` does not mark the end of a core reset
+that CTRL starts together with a host reset, since it rises after the host
+reset, which can end during the drain.
 
 Where requests meet
 -------------------
@@ -342,7 +346,8 @@ Where requests meet
        one record read in separate transfers may come from either side of a
        lane's write-back.
    * - An SPI register write of CTRL during a reset that it starts
-     - The write completes. The transfer that follows it is ignored until the
-       reset is over.
+     - The write completes. Transfers during the drain are served, a transfer
+       that overlaps the core reset is ignored whole, and the first transfer
+       that starts after the release is served.
    * - A host message during a core or host reset
      - Not taken: ``host_ready`` is low.
