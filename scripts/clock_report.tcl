@@ -1,4 +1,4 @@
-# Insertion delay and spread of each clock at its registers, after the clock tree is built
+# Clock arrivals and clock nets of a database with a built clock tree, dumped for clock_report.py
 proc fail {message} {
   puts "CLOCK REPORT ERROR: $message"
   exit 1
@@ -10,7 +10,7 @@ proc setting {name {default ""}} {
 }
 
 # inputs
-foreach name {CLOCK_ODB CLOCK_SDC CLOCK_LIBERTY} {
+foreach name {CLOCK_ODB CLOCK_SDC CLOCK_LIBERTY CLOCK_DUMP} {
   if {[setting $name] eq ""} { fail "$name is not set" }
 }
 set spef [setting CLOCK_SPEF]
@@ -42,6 +42,9 @@ if {$names eq ""} {
 }
 if {![llength $names]} { fail "no clock in $::env(CLOCK_SDC)" }
 
+set dump [open $::env(CLOCK_DUMP) w]
+puts $dump "parasitics\t[expr {$spef ne "" ? "from $spef" : "estimated from placement"}]"
+
 # macros, which are no sinks of the tree
 set block [ord::get_db_block]
 set macro_masters [dict create]
@@ -67,51 +70,92 @@ proc latency {pin clock edge} {
   return [expr {$arrival - [edge_time $clock $edge]}]
 }
 
+# get_nets gives NULL, not nothing, on an unconnected pin
+proc pin_net {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  return [expr {$net eq "NULL" ? "" : $net}]
+}
+
 # register clock pins
-set register_latency [dict create]
-set seen [dict create]
-set shared 0
-set failures 0
-puts [format "%-12s %7s %9s %9s %9s %11s" clock sinks "min (ns)" "mean (ns)" "max (ns)" "spread (ns)"]
+set clocks {}
 foreach name $names {
   if {[catch {set clock [get_clocks -quiet $name]}] || [llength $clock] != 1} {
-    puts "CLOCK REPORT FAIL: clock $name is not defined"
-    incr failures
+    puts $dump "clock\t$name\tundefined"
     continue
   }
-  set times {}
+  lappend clocks $clock
+  puts $dump "clock\t$name\t[get_property $clock period]"
   foreach edge {rise fall} {
     foreach pin [all_registers -clock_pins -edge_triggered -${edge}_clock $clock] {
       set cell [get_cells -of_objects $pin]
       if {[dict exists $macro_masters [get_property $cell ref_name]]} { continue }
-      set time [latency $pin $clock $edge]
-      lappend times $time
-      dict set register_latency [get_full_name $cell] $time
-      if {[dict exists $seen [get_full_name $pin]]} { incr shared }
-      dict set seen [get_full_name $pin] 1
+      puts $dump "register\t$name\t[get_full_name $cell]\t[latency $pin $clock $edge]"
     }
   }
-  if {![llength $times]} {
-    puts [format "%-12s %7d" $name 0]
-    puts "CLOCK REPORT FAIL: clock $name reaches no register"
-    incr failures
-    continue
-  }
-  set low [tcl::mathfunc::min {*}$times]
-  set high [tcl::mathfunc::max {*}$times]
-  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-  puts [format "%-12s %7d %9.3f %9.3f %9.3f %11.3f" $name [llength $times] $low $mean $high [expr {$high - $low}]]
-}
-puts "late arrivals with derates, [expr {$spef ne "" ? "parasitics from $spef" : "parasitics estimated from placement"}]"
-if {$shared} {
-  puts "note: $shared register clock pins are reached by more than one clock and show the latest arrival"
 }
 
-# Macro clock pins. An SRAM clock must reach its pin no later than the
-# registers that take its read data, so the access keeps its whole cycle.
+# Clock nets, traced from each clock's sources through buffer, inverter, mux
+# and clock gate arcs (the unate ones). Register and macro clock arcs are edge
+# arcs, so the trace ends there. Antenna diodes have no output and are counted
+# apart, as the fanout limit leaves them out.
+set traced [dict create]
+set drives [dict create]
+foreach clock $clocks {
+  set name [get_name $clock]
+  set queue {}
+  foreach source [get_property $clock sources] {
+    if {[sta::Pin_is_top_level_port $source]} {
+      set bterm [$block findBTerm [get_full_name $source]]
+      if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { fail "clock source [get_full_name $source] has no net" }
+      lappend queue [get_nets [[$bterm getNet] getName]]
+    } else {
+      set net [pin_net $source]
+      if {$net ne ""} { lappend queue $net }
+    }
+  }
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    set net_name [get_full_name $net]
+    if {[dict exists $traced $net_name]} { continue }
+    dict set traced $net_name 1
+
+    set driver -
+    set loads {}
+    set diodes 0
+    set port_loads 0
+    foreach port [get_ports -quiet -of_objects $net] {
+      if {[get_property $port direction] eq "input"} { set driver [get_full_name $port] } else { incr port_loads }
+    }
+    foreach pin [get_pins -quiet -of_objects $net] {
+      if {[get_property $pin direction] eq "output"} {
+        set driver [get_full_name $pin]
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      set master [get_property $cell ref_name]
+      if {![dict exists $drives $master]} {
+        dict set drives $master [llength [get_pins -quiet -of_objects $cell -filter "direction==output"]]
+      }
+      if {[dict get $drives $master]} { lappend loads $pin } else { incr diodes }
+    }
+    puts $dump "net\t$name\t$net_name\t$driver\t[expr {[llength $loads] + $port_loads}]\t$diodes"
+
+    foreach pin $loads {
+      if {[dict exists $macro_masters [get_property [get_cells -of_objects $pin] ref_name]]} { continue }
+      foreach edge [get_timing_edges -from $pin] {
+        if {[get_property $edge sense] ni {positive_unate negative_unate}} { continue }
+        set output [get_property $edge to_pin]
+        if {$output eq $pin || [get_property $output direction] ne "output"} { continue }
+        set next [pin_net $output]
+        if {$next ne ""} { lappend queue $next }
+      }
+    }
+  }
+}
+
+# macro clock pins, and the registers that take an SRAM's read data
 set data_pins [dict create]
 foreach pin [all_registers -data_pins] { dict set data_pins [get_full_name $pin] 1 }
-set rows {}
 foreach cell [get_cells -hierarchical *] {
   set master [get_property $cell ref_name]
   if {![dict exists $macro_masters $master]} { continue }
@@ -120,43 +164,28 @@ foreach cell [get_cells -hierarchical *] {
     if {!($master eq "lane" && $port eq "clk") && !([string match RM_IHPSG13_* $master] && $port in {A_CLK B_CLK})} {
       continue
     }
-    set clocks [get_property $pin clocks]
-    if {![llength $clocks]} {
-      lappend rows [format "%-40s %-6s %-10s %9s" [get_full_name $cell] $port - -]
+    set pin_clocks [get_property $pin clocks]
+    if {![llength $pin_clocks]} {
+      puts $dump "macro\t[get_full_name $cell]\t$port\t$master\t-\t-"
       continue
     }
-    set clock [lindex $clocks 0]
-    set time [latency $pin $clock rise]
-    set reads {}
+    set clock [lindex $pin_clocks 0]
+    puts $dump "macro\t[get_full_name $cell]\t$port\t$master\t[get_name $clock]\t[latency $pin $clock rise]"
+    if {$master eq "lane"} { continue }
+
     set side [string index $port 0]
     foreach output [get_pins -of_objects $cell] {
-      if {$master eq "lane" || ![string match "${side}_DOUT*" [get_property $output lib_pin_name]]} { continue }
-      set net [get_nets -quiet -of_objects $output]
+      if {![string match "${side}_DOUT*" [get_property $output lib_pin_name]]} { continue }
+      set net [pin_net $output]
       if {$net eq ""} { continue }
       foreach load [get_pins -of_objects $net] {
-        if {![dict exists $data_pins [get_full_name $load]]} { continue }
-        set register [get_full_name [get_cells -of_objects $load]]
-        if {[dict exists $register_latency $register]} { lappend reads [dict get $register_latency $register] }
+        if {[dict exists $data_pins [get_full_name $load]]} {
+          puts $dump "read\t[get_full_name $cell]\t$port\t[get_full_name [get_cells -of_objects $load]]"
+        }
       }
-    }
-    if {[llength $reads]} {
-      set earliest [tcl::mathfunc::min {*}$reads]
-      set verdict [expr {$time <= $earliest ? "ok" : "LATE"}]
-      if {$verdict eq "LATE"} { incr failures }
-      lappend rows [format "%-40s %-6s %-10s %9.3f %6d %9.3f  %s" [get_full_name $cell] $port [get_name $clock] $time [llength $reads] $earliest $verdict]
-    } else {
-      lappend rows [format "%-40s %-6s %-10s %9.3f %6s %9s" [get_full_name $cell] $port [get_name $clock] $time - -]
     }
   }
 }
-if {[llength $rows]} {
-  puts ""
-  puts [format "%-40s %-6s %-10s %9s %6s %9s" "macro" pin clock "lat (ns)" reads "earliest"]
-  foreach row $rows { puts $row }
-}
 
-if {$failures} {
-  puts "CLOCK REPORT FAIL: $failures failures"
-  exit 1
-}
-puts "clock report complete"
+puts $dump "end"
+close $dump
