@@ -11,7 +11,7 @@ TOP_VARIANT ?= eco8
 SYNTH_RESULTS := build/oleander/results/ihp-sg13g2/oleander/base
 TOP_RESULTS := build/oleander/results/ihp-sg13g2/oleander/$(TOP_VARIANT)
 
-.PHONY: test model-test bench mutants lane-ci lane-place lane-abstract lane-final top-synth top-place \
+.PHONY: test model-test bench mutants lane-ci lane-place lane-abstract lane-final top-synth top-place handoff \
         early ci-flow four-state cell-count model clean signoff top-final chip-gds \
         signoff-lane signoff-top own-checks
 
@@ -109,6 +109,32 @@ own-checks:
 	$(PYTHON) scripts/flat_timing.py --top-netlist $(TOP_RESULTS)/6_final.v --top-spef $(TOP_RESULTS)/6_final.spef || status=1; \
 	$(PYTHON) scripts/signal_layers.py --def $(TOP_RESULTS)/6_final.def || status=1; \
 	$(MAKE) -C flow/gds sram-wells || status=1; \
+	$(MAKE) pad-check || status=1; \
+	exit $$status
+
+.PHONY: pad-check reports
+
+# the final DEF's pad ring against the bonding order, and doc/pads.rst against both
+pad-check:
+	$(PYTHON) scripts/check_pads.py --def $(TOP_RESULTS)/6_final.def --rst doc/pads.rst
+
+# Hand-off reports from the final databases of both levels, with no flow step
+# run again. The IR figures are the sign-off runs', which must have read these
+# very databases. Every report is written even when one fails or shows a
+# violation, and the target then fails at the end.
+REPORTS_OUT ?= build/reports
+REPORT_PATHS ?= 20
+
+reports:
+	mkdir -p $(REPORTS_OUT)
+	status=0; \
+	$(PYTHON) scripts/flat_timing.py --top-netlist $(TOP_RESULTS)/6_final.v --top-spef $(TOP_RESULTS)/6_final.spef \
+	  --lane-netlist $(LANE_RESULTS)/6_final.v --lane-spef $(LANE_RESULTS)/6_final.spef \
+	  --out $(REPORTS_OUT)/timing --paths $(REPORT_PATHS) --path-list --threads $(THREADS) || status=1; \
+	$(PYTHON) scripts/ir_sum.py --top build/signoff/oleander/report.json --lane build/signoff/lane/report.json \
+	  --top-odb $(TOP_RESULTS)/6_final.odb --lane-odb $(LANE_RESULTS)/6_final.odb --nets \
+	  > $(REPORTS_OUT)/ir_drop.txt || status=1; \
+	cat $(REPORTS_OUT)/ir_drop.txt; \
 	exit $$status
 
 four-state:
@@ -122,3 +148,75 @@ model:
 
 clean:
 	rm -rf build/*
+
+# Hand-off views of the chip and the lane, written from the final databases
+# without running a flow stage again. MANIFEST.tsv lists every view with its
+# hash, and work/ keeps the logs and run-time copies.
+HANDOFF_RUN ?= handoff-$(TOP_VARIANT)
+HANDOFF_OUT ?= build/handoff
+HANDOFF_THREADS ?= 2
+
+# A model figure may differ from the flat chip's by 0.05 ns, the hold
+# uncertainty. Every compared figure moves by at least 0.79 ns from one corner
+# to the next (run handoff-eco8), so a model with another corner's delays fails.
+HANDOFF_TOLERANCE ?= 0.05
+HANDOFF_WORK = $(HANDOFF_OUT)/work
+HANDOFF_STDCELL_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+HANDOFF_IO_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib
+HANDOFF_SRAM_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+HANDOFF_LIBERTY_slow = $(SLOW_LIBS) $(LANE_RESULTS)/lane_slow.lib
+HANDOFF_LIBERTY_typ = $(HANDOFF_STDCELL_LIBS)/sg13g2_stdcell_typ_1p20V_25C.lib $(HANDOFF_IO_LIBS)/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+  $(HANDOFF_SRAM_LIBS)/RM_IHPSG13_1P_1024x64_c2_bm_bist_typ_1p20V_25C.lib \
+  $(HANDOFF_SRAM_LIBS)/RM_IHPSG13_2P_1024x32_c2_bm_bist_typ_1p20V_25C.lib $(LANE_RESULTS)/lane_typ.lib
+HANDOFF_LIBERTY_fast = $(HANDOFF_STDCELL_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib $(HANDOFF_IO_LIBS)/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+  $(HANDOFF_SRAM_LIBS)/RM_IHPSG13_1P_1024x64_c2_bm_bist_fast_1p32V_m55C.lib \
+  $(HANDOFF_SRAM_LIBS)/RM_IHPSG13_2P_1024x32_c2_bm_bist_fast_1p32V_m55C.lib $(LANE_RESULTS)/lane_fast.lib
+HANDOFF_ENV = HANDOFF_OUT=$(HANDOFF_OUT)/oleander HANDOFF_WORK=$(HANDOFF_WORK) \
+  HANDOFF_COMPARISONS=flow/handoff/comparisons.tsv
+
+# one log per tool session, shown when the session fails
+handoff_session = $(2) > $(HANDOFF_WORK)/$(1).log 2>&1 || { tail -n 20 $(HANDOFF_WORK)/$(1).log; exit 1; }
+
+# Each corner's model is written in a session of its own, because with
+# several corners loaded every view gets the slow corner's delays.
+handoff_corner = $(call handoff_session,model_$(1),$(HANDOFF_ENV) HANDOFF_CORNER=$(1) \
+    HANDOFF_ODB=$(TOP_RESULTS)/6_final.odb HANDOFF_SPEF=$(HANDOFF_OUT)/oleander/oleander_$(1).spef \
+    HANDOFF_LIBERTY="$(HANDOFF_LIBERTY_$(1))" \
+    openroad -no_init -threads $(HANDOFF_THREADS) -exit flow/handoff/model.tcl) && \
+  $(call handoff_session,readback_$(1),$(HANDOFF_ENV) HANDOFF_CORNER=$(1) sta -no_init -exit flow/handoff/readback.tcl)
+
+handoff:
+	rm -rf $(HANDOFF_OUT)
+	mkdir -p $(HANDOFF_OUT)/oleander $(HANDOFF_OUT)/lane $(HANDOFF_WORK)
+
+	$(PYTHON) scripts/handoff.py check-gds --report build/oleander/gds/seal_fill.rpt --layout $(TOP_RESULTS)/6_final.gds
+	cp build/oleander/gds/oleander.gds $(HANDOFF_OUT)/oleander/oleander.gds
+	cp $(LANE_RESULTS)/6_final.gds $(HANDOFF_OUT)/lane/lane.gds
+	cp $(LANE_RESULTS)/lane.lef $(LANE_RESULTS)/lane_slow.lib $(LANE_RESULTS)/lane_typ.lib $(LANE_RESULTS)/lane_fast.lib \
+	  $(HANDOFF_OUT)/lane/
+	cp flow/constraints/oleander_func.sdc flow/constraints/oleander_shift.sdc $(HANDOFF_OUT)/oleander/
+	cp flow/constraints/lane_func.sdc flow/constraints/lane_shift.sdc $(HANDOFF_OUT)/lane/
+
+	tclsh flow/handoff/spef.tcl $(TOP_RESULTS)/6_final.spef $(HANDOFF_OUT)/oleander/oleander
+	tclsh flow/handoff/spef.tcl $(LANE_RESULTS)/6_final.spef $(HANDOFF_OUT)/lane/lane
+
+	$(call handoff_session,views_oleander,HANDOFF_NAME=oleander HANDOFF_LEF=1 HANDOFF_ODB=$(TOP_RESULTS)/6_final.odb \
+	  HANDOFF_OUT=$(HANDOFF_OUT)/oleander HANDOFF_WORK=$(HANDOFF_WORK) FLOW_HOME=$(FLOW_HOME) \
+	  HANDOFF_LIBERTY="$(HANDOFF_LIBERTY_slow)" \
+	  openroad -no_init -threads $(HANDOFF_THREADS) -exit flow/handoff/views.tcl)
+	$(call handoff_session,views_lane,HANDOFF_NAME=lane HANDOFF_LEF=0 HANDOFF_ODB=$(LANE_RESULTS)/6_final.odb \
+	  HANDOFF_OUT=$(HANDOFF_OUT)/lane HANDOFF_WORK=$(HANDOFF_WORK) FLOW_HOME=$(FLOW_HOME) \
+	  HANDOFF_LIBERTY="$(HANDOFF_STDCELL_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib" \
+	  openroad -no_init -threads $(HANDOFF_THREADS) -exit flow/handoff/views.tcl)
+
+	$(PYTHON) scripts/handoff.py model-sdc flow/constraints/oleander_func.sdc $(HANDOFF_WORK)/oleander_func_model.sdc
+	$(PYTHON) scripts/handoff.py readback-top --netlist $(TOP_RESULTS)/6_final.v --module oleander --cell oleander \
+	  $(HANDOFF_WORK)/readback_top.v
+	$(call handoff_corner,slow)
+	$(call handoff_corner,typ)
+	$(call handoff_corner,fast)
+	$(PYTHON) scripts/handoff.py compare --comparisons flow/handoff/comparisons.tsv --work $(HANDOFF_WORK) \
+	  --tolerance $(HANDOFF_TOLERANCE) $(HANDOFF_OUT)/readback.tsv
+
+	$(PYTHON) scripts/handoff.py manifest --views flow/handoff/views.tsv --folder $(HANDOFF_OUT) \
+	  --run $(HANDOFF_RUN) --variant $(TOP_VARIANT) $(HANDOFF_OUT)/MANIFEST.tsv

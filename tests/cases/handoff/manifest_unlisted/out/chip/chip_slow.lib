@@ -1,0 +1,2 @@
+library (chip_slow) {
+}
