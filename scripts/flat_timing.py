@@ -4,6 +4,7 @@
 import argparse
 import os
 import re
+import shutil
 import subprocess
 import sys
 import time
@@ -14,16 +15,28 @@ SCRIPT = Path(__file__).resolve().parent / "flat_timing.tcl"
 TOP_RESULTS = ROOT / "build/oleander/results/ihp-sg13g2/oleander/eco"
 LANE_RESULTS = ROOT / "build/lane/results/ihp-sg13g2/lane/base"
 
+# The standard cells are the flow's platform copy, which the flow and sign-off
+# read. The kit's own copy is a later release with pin capacitance ranges. On
+# the paths that run flat-r15-2 compared it read hold 18 to 34 ps tighter.
+CELL_LIBERTY = {
+    "slow": "sg13g2_stdcell_slow_1p08V_125C.lib",
+    "fast": "sg13g2_stdcell_fast_1p32V_m40C.lib",
+}
 LIBERTY = {
-    "slow": ["sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib",
-             "sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib",
+    "slow": ["sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib",
              "sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib",
              "sg13g2_sram/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_slow_1p08V_125C.lib"],
-    "fast": ["sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib",
-             "sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib",
+    "fast": ["sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib",
              "sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_fast_1p32V_m55C.lib",
              "sg13g2_sram/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_fast_1p32V_m55C.lib"],
 }
+
+# Sign-off times the slow corner at maximum and the fast corner at minimum RC,
+# which for this kit is the flow's extraction with its capacitance 12% above
+# or below nominal and the resistance as extracted. Each corner reads a copy
+# of both SPEFs with the capacitance unit scaled to match.
+CORNER_CAPACITANCE = {"slow": 1.12, "fast": 0.88}
+C_UNIT = re.compile(r"^\*C_UNIT\s+(\d+(?:\.\d*)?)\s+(FF|PF)\s*$")
 
 # The final netlists leave out physical-only cells, which the SPEF still
 # names. Diodes are put back, and a bond pad, which has no timing, is passed over.
@@ -39,6 +52,7 @@ UNANNOTATED = re.compile(r"^FLAT UNANNOTATED (unannotated|partially) (top|lane) 
 KNOWN = [re.compile(r"^Warning 1010: No common period was found between clocks (core_clk and host_clk|host_clk and core_clk)\.$"),
          re.compile(r"^FLAT LANE \S+$"),
          re.compile(r"^FLAT DIODES \d+$"),
+         re.compile(r"^FLAT SPEF \S+$"),
          re.compile(r"^FLAT NEEDS NO PARASITICS \d+ \d+$"),
          re.compile(r"^FLAT UNLINKED .*$")]
 
@@ -109,6 +123,23 @@ def physical_cells(spef):
                 else:
                     pads.add(resolve(instance))
     return diodes, pads
+
+
+def corner_spef(source, scale, target):
+    """A copy of an extraction with its capacitance unit scaled for one corner."""
+    target.parent.mkdir(parents=True, exist_ok=True)
+    with open(source, "rb") as text, open(target, "wb") as copy:
+        for line in text:
+            match = C_UNIT.match(line.decode("ascii", "replace"))
+            if match:
+                copy.write(f"*C_UNIT {float(match.group(1)) * scale:g} {match.group(2)}\n".encode())
+                shutil.copyfileobj(text, copy)
+                return
+            if line.startswith((b"*C_UNIT", b"*NAME_MAP", b"*PORTS", b"*D_NET")):
+                raise InputError(f"{source}: no '*C_UNIT N FF' or '*C_UNIT N PF' line in the header, "
+                                 f"first '{line.decode('ascii', 'replace').strip()}'")
+            copy.write(line)
+    raise InputError(f"{source}: no '*C_UNIT' line")
 
 
 def run_session(args, mode, corner, sdc, liberty, netlists, spefs, physical, folder):
@@ -262,7 +293,9 @@ def main():
         sdc[mode] = Path(file)
 
     kit = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref"
-    liberty = {corner: [kit / name for name in LIBERTY[corner]] for corner in args.corners}
+    platform = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/ihp-sg13g2/lib"
+    liberty = {corner: [platform / CELL_LIBERTY[corner], *[kit / name for name in LIBERTY[corner]]]
+               for corner in args.corners}
     inputs = [*netlists, *[spef for spef in spefs if spef], *sdc.values()]
     inputs += [file for files in liberty.values() for file in files]
     missing = [str(file) for file in inputs if not file.is_file()]
@@ -275,10 +308,24 @@ def main():
     listed = []
     failed = False
     try:
+        corner_spefs = {}
+        corner_physical = dict(physical)
+        for corner in args.corners:
+            copies = []
+            for spef, name in zip(spefs, (args.design, args.lane_master)):
+                if spef:
+                    copy = args.out / "parasitics" / f"{name}_{corner}.spef"
+                    corner_spef(spef, CORNER_CAPACITANCE[corner], copy)
+                    corner_physical[copy] = physical[spef]
+                    spef = copy
+                copies.append(spef)
+            corner_spefs[corner] = tuple(copies)
+
         for mode in args.modes:
             for corner in args.corners:
-                results, seconds, passed_over = run_session(args, mode, corner, sdc[mode], liberty[corner],
-                                                            netlists, spefs, physical, args.out / mode / corner)
+                results, seconds, passed_over = run_session(args, mode, corner, sdc[mode], liberty[corner], netlists,
+                                                            corner_spefs[corner], corner_physical,
+                                                            args.out / mode / corner)
                 notes.append(f"{mode} {corner}: {seconds:.0f} s, {passed_over} SPEF warnings on bond pads passed over")
                 if args.path_list:
                     listed.extend(session_paths(args, mode, corner, results))
@@ -306,6 +353,9 @@ def main():
         lines.append(f"{mode:<6} {corner:<6} {check:<5} {slack:10.3f} {crossing}  {status:<22} {endpoint}")
     for spef, (diodes, pads) in physical.items():
         lines.append(f"{spef}: {len(diodes)} antenna diodes put back, {len(pads)} bond pads")
+    lines.append("parasitics: " + ", ".join(f"{corner} at {CORNER_CAPACITANCE[corner]:g} times the extracted capacitance"
+                                            for corner in args.corners))
+    lines.append("standard cells: " + ", ".join(str(liberty[corner][0]) for corner in args.corners))
     lines += notes
     if args.no_top_spef:
         lines.append("unextracted: the top's wires are timed as zero, so this is no sign-off result")

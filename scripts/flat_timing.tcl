@@ -117,8 +117,12 @@ puts "FLAT DIODES $diodes"
 # adds the lane's side of every boundary net to the network that the top's
 # file made for it, and the top's file would replace that network.
 if {[catch {
-  if {$top_spef ne ""} { read_spef $top_spef }
+  if {$top_spef ne ""} {
+    read_spef $top_spef
+    puts "FLAT SPEF $top_spef"
+  }
   foreach lane $lanes { read_spef -path [get_full_name $lane] $lane_spef }
+  if {[llength $lanes]} { puts "FLAT SPEF $lane_spef" }
 } message]} {
   fail $message
 }
