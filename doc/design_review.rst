@@ -5,7 +5,8 @@ The plan was reviewed before design work by reviewers who had no part in it
 and who worked concrete cases through it. A second review of the plan found
 three more cases (R10 to R12). Each finding below has its failing case, its
 severity, the fix in the specification, and the test or run in this
-repository that covers it. Bench runs are named by their ``+test`` argument
+repository that covers it. Findings R13 to R15 came later, from the chip's
+sign-off reports and its own checks. Bench runs are named by their ``+test`` argument
 (:doc:`testbench`).
 
 .. list-table:: Findings
@@ -136,3 +137,21 @@ repository that covers it. Bench runs are named by their ``+test`` argument
        frames must be restarted.
      - bench ``window``: a call 12 frames late is flagged UNDERRUN and
        resynchronized. Model tests of every row of the window table.
+   * - R15
+     - On the eighth ECO round's chip, flat timing read fast hold -0.069 ns at
+       bank 0's ``A_DIN[20]`` where sign-off read it met. The flat script
+       timed the typical extraction at both corners and read the kit's newer
+       cell Liberty. Sign-off, in turn, reads the lane boundary through the
+       lane's views, whose check arcs are single numbers at ideal slew
+       without the lane's own 5% derate, so it reads boundary hold up to
+       0.077 ns and setup out of lane 1 0.161 ns optimistic.
+     - serious
+     - The flat script scales each corner's capacitance as sign-off does
+       (1.12 slow, 0.88 fast) and reads the flow's cell Liberty, and then
+       agrees with sign-off to 1 ps off the lane boundary. The views cannot
+       be written better with the installed tools, so hold is repaired
+       against the worse of the two: 0.08 ns of margin at the fast corner on
+       paths into a lane and 0.03 ns out of one, and 0.17 ns of setup margin
+       on paths out of a lane.
+     - runs flat-r15-1 to -3 (runs/flat_timing_r15.rst),
+       ``tests/test_flat_timing.py``

@@ -478,3 +478,43 @@ taken.
      - 260 NW.b1 (tool row)
      - 51.21% utilization
      - top_eco.rst
+   * - reports-eco8
+     - ``make reports`` on the eighth ECO round's chip: flat timing in both modes at slow and fast, lane-boundary paths, IR drop of each level and their sum
+     - reports written, target fails on the known flat hold miss
+     - +0.324 ns (flat, before the R15 fix)
+     - -
+     - -0.069 ns fast (flat, before the R15 fix)
+     - -
+     - -
+     - IR 0.468% + 0.066% = 0.534%
+     - excerpts/reports_eco8.txt
+   * - handoff-eco8
+     - ``make handoff`` on the eighth ECO round's chip: views, models at three corners, read-back, manifest
+     - 25 files, 33 model figures within 0.004 ns of the flat chip
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - (build/handoff, not committed)
+   * - flat-r15-1 to -3
+     - flat timing against sign-off on bank 0's ``A_DIN[20]`` and the lane boundary, one change at a time (R15)
+     - cause found: typical SPEF at both corners and the kit's newer cell Liberty in the flat script; the lane's views slew-blind
+     - -0.013 ns (flat, fixed script), +0.108 ns (sign-off)
+     - -
+     - +0.005 ns fast (flat), +0.029 ns (sign-off)
+     - -
+     - -
+     - -
+     - flat_timing_r15.rst
+   * - rc-corr-1 to -6
+     - placement and global-route estimates against the extraction on the 40 worst paths of the old chip's base and eco8 databases
+     - RC fitted (``flow/oleander/set_rc.tcl``)
+     - global route within -1.40 to +1.71 ns of the extraction, from -6.22 to -2.29
+     - -
+     - -
+     - -
+     - -
+     - -
+     - rc_correlation.rst
