@@ -518,3 +518,23 @@ taken.
      - -
      - -
      - rc_correlation.rst
+   * - latency-rtl-1
+     - ``scripts/latency_run.py --rtl``, the bench's latency case on the RTL of edd26b6 (clean export), Verilator
+     - bench pass; 32 of 32 lane and bank reads at 6 cycles, ``bank_read_latency_cycles`` 6
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - latency.rst
+   * - latency-netlist-eco8-1
+     - ``scripts/latency_run.py --netlist``, the same case on the eighth ECO round's chip netlist with four copies of the lane's final netlist and the kit's cell, pad and SRAM models, zero delay, edd26b6 (clean export)
+     - bench pass; 32 of 32 at 6 cycles, ``bank_read_latency_cycles`` 6
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - latency.rst

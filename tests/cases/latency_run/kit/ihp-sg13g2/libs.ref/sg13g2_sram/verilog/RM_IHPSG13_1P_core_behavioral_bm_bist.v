@@ -1,0 +1,1 @@
+// bad kit: placeholder, never compiled
