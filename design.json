@@ -87,7 +87,8 @@
       "+test=window",
       "+test=errors",
       "+test=testmode",
-      "+test=fill"
+      "+test=fill",
+      "+test=spi_reset"
     ]
   },
   "spec": "doc/specification.rst",

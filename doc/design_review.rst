@@ -137,6 +137,42 @@ sign-off reports and its own checks. Bench runs are named by their ``+test`` arg
        frames must be restarted.
      - bench ``window``: a call 12 frames late is flagged UNDERRUN and
        resynchronized. Model tests of every row of the window table.
+   * - R13
+     - The SPI crossing registers (``req_toggle``, the request fields and
+       ``u_rsp_sync``, on ``spi_sclk``) left a core reset with the core, on
+       the core clock, which has no timing relation to ``spi_sclk``. A
+       transfer that began in the reset or ran across its release was served
+       in part: a read of ID whose first edge came 130 ns before the release
+       returned 0x4F and 0x04, and a REC_CALL write of 0x155 across the
+       release wrote 0x055. The release could also fall between two edges of
+       a running transfer, a recovery hazard that no timing check covers.
+     - serious
+     - The crossing registers are released on ``spi_sclk``, at the second
+       rising edge of the first transfer that starts after the core reset
+       (``spi_armed`` and ``spi_crossing_released`` in ``clock_reset``). A
+       transfer that overlaps the core reset is ignored whole, with MISO at 0
+       and no register changed, and the next transfer works from its first
+       bit.
+     - bench ``spi_reset``: 40 core resets with a transfer placed against
+       each, its first edge stepped from 46 to 246 ns after the reset's
+       assertion and its resumed edge stepped over one ``spi_sclk`` period,
+       reads and writes of REC_CALL and IRQ_EN; 28 failures on the old RTL,
+       none after the fix. Bench ``resets`` waits 25 us after CTRL = 7.
+   * - R14
+     - Top mutants 0 (lane 0's low-count clock gate enable inverted), 102
+       (``tail`` stuck at 0 for ``previous_root``) and 103 (the STATUS write
+       no longer clears RESET_CUT) survived the bench. Mutant 0 changes
+       nothing at the pins, because the hub never grants a master in two
+       cycles in a row. Mutant 102 changes an arm that no reachable state
+       selects. Mutant 103 needs RESET_CUT set, which needs a drain longer
+       than 2,048 cycles, and a correct drain ends within 1,920.
+     - minor
+     - None in the RTL. A checker bound inside the bench
+       (``tb/gate_checks.sv``: the low-count gate opens only while its
+       encoder holds a frame) runs as an extra bench, since sign-off refuses
+       a bind in the main bench. No test can reach 102 or 103.
+     - sign-off mutants: 29 of 30 and 18 of 20 with the main bench, 30 of 30
+       with the extra bench, which does not count at a release
    * - R15
      - On the eighth ECO round's chip, flat timing read fast hold -0.069 ns at
        bank 0's ``A_DIN[20]`` where sign-off read it met. The flat script

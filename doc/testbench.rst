@@ -23,11 +23,12 @@ How it works
        figures, the verdict
    * - ``host_driver``
      - host bus master with a queue of messages, so that host traffic runs
-       while the program does other things; flags ``host_ready`` high while
-       ``rst_n`` is low
+       while the program does other things; idle gaps of a set length; flags
+       ``host_ready`` high while ``rst_n`` is low
    * - ``spi_master``
      - SPI mode 0 transfers at 10 MHz; flags ``spi_miso`` high while the chip is
-       not selected; in test mode, one register read that runs on ``test_clk``
+       not selected; transfers placed against the fall of ``host_ready`` at a
+       core reset; in test mode, one register read that runs on ``test_clk``
        from each release of ``rst_n``
    * - ``highway_checker``
      - drives ``tdm_fsync`` every 1,024 ``tdm_clk`` cycles, or as a burst of
@@ -91,6 +92,55 @@ each release of ``rst_n``. The ``fill`` run uses this to place the end of the
 idle fill among the playout writer's writes. On the functional clocks the
 core sees the fill end only to within a ``tdm_clk`` cycle and a synchronizer,
 and every trial would cost a 250 us fill.
+
+Transfers across a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``spi_reset`` run places SPI transfers against the end of a core reset.
+The bench cannot see the release, but it can see the assertion. A core reset
+clears both sides of the host FIFO, so ``host_ready`` falls at the moment the
+drain ends and the reset is asserted. The release comes after 16 cycles
+asserted and the two-stage synchronizer, 176 ns after the fall on the RTL,
+and the generator allows 16 to 20 cycles.
+
+Each trial sends one frame of a call at L = 3 with three held frames just
+before it writes CTRL.CORE_RST, so the drain lasts at least the frame's search
+of 384 cycles. The SPI master starts its transfer in the drain, clocks a set
+number of bits, holds ``spi_sclk`` low until ``host_ready`` falls and gives the
+next rising edge a set offset after that fall. With no bits before the pause
+the offset places the transfer's first rising edge. In a third form the whole
+transfer, ``spi_cs_n`` included, starts at the offset. The master fails the run
+if ``host_ready`` has fallen before the pause, since the release would then
+not land where the trial says.
+
+The specification counts a transfer as started at its first rising edge, and
+the generator sorts each trial by that edge:
+
+.. list-table:: Transfers against a core reset
+   :header-rows: 1
+
+   * - Class
+     - First rising edge
+     - What the transfer must do
+   * - running
+     - in the drain
+     - zeros from the assertion on (a data byte already begun goes out whole),
+       and write nothing after it
+   * - ignored
+     - less than 15 core cycles after the fall
+     - zeros, and write nothing
+   * - either
+     - 15 to 21 core cycles after the fall
+     - zeros and write nothing, or the whole answer and write everything
+   * - served
+     - more than 21 core cycles after the fall
+     - the whole answer, and write everything
+
+The transfer after each trial reads ID and CONFIG and must be right from its
+first bit. After a write the run reads REC_CALL or CTRL back. For example, a
+read of the five registers from ID whose first rising edge comes 146 ns after
+the fall must read zeros, and the same read at 216 ns must read 0x4F, 0x04,
+0x00, 0x20 and 0x00.
 
 Programs and tables
 -------------------
@@ -159,6 +209,10 @@ from the bench's timing and from limits that the specification sets:
      - 2,040 to 2,090 ``tdm_clk`` cycles after the release of a TDM reset
    * - CTRL write
      - takes effect within 200 ns of the last rising edge of its data byte
+   * - frame with the full search
+     - at least 384 core cycles from dispatch to leaving the lane
+   * - core reset release
+     - 16 to 20 core cycles after ``host_ready`` falls at the end of the drain
 
 In the ``testmode`` and ``fill`` runs the core, host and TDM periods are all
 40 ns, the cycle counts above scale with them, the message crossing may take
@@ -180,7 +234,7 @@ Runs
 ----
 
 Every run starts with ``rst_n`` low and an SPI read of ID as the first
-transfer after it. Findings R1 to R12 are those of :doc:`design_review`.
+transfer after it. Findings R1 to R14 are those of :doc:`design_review`.
 
 .. list-table:: Runs
    :header-rows: 1
@@ -219,7 +273,10 @@ transfer after it. Findings R1 to R12 are those of :doc:`design_review`.
        after it; four host resets in the middle of a stream of record writes,
        one core cycle apart; a TDM reset while the highways play, with
        FILL_DONE low during the fill and every call resynchronized and
-       flagged after it; CTRL = 7 with frames in the lanes; ``rst_n`` in
+       flagged after it; CTRL = 7 with frames in the lanes, after which the
+       bench waits 25 us before its first SPI transfer, because
+       ``host_ready`` rises after the host reset and so can rise during the
+       drain; ``rst_n`` in
        mid-traffic, then one to four core cycles after a host message and
        after an SPI register write. After each reset the first SPI transfer is
        a read of ID, the waiting host message takes effect, and after
@@ -285,6 +342,19 @@ transfer after it. Findings R1 to R12 are those of :doc:`design_review`.
        frame plays in chip frames 2 to 7 whole or not at all. At the end ID,
        CONFIG, STATUS, EVENT_CALL and FRAMES come from the SPI stream.
      - frames dropped during the fill
+     -
+   * - ``spi_reset``
+     - 40 core resets, each drained by one frame with the full search, and
+       one SPI transfer placed against each as described above. Reads of the
+       five registers from ID, writes of REC_CALL and a write of
+       CTRL.IRQ_EN. The first rising edge is stepped from 46 to 246 ns after
+       the fall of ``host_ready``, across the release. Transfers that start
+       in the drain resume at bit 15 (the address byte's last edge, stepped
+       over one ``spi_sclk`` period), at bit 23 and inside the first data
+       byte. Six start with ``spi_cs_n`` falling during the reset. Each must
+       read and write as its class allows, and the next transfer reads ID and
+       CONFIG right.
+     - R13
      -
 
 Protocol model cases
@@ -355,11 +425,16 @@ other than 6. ``bank_read_latency_cycles`` is the largest of them.
 Results on the RTL
 ------------------
 
-All eight runs pass on the RTL. Times are for one Verilator 5.046 thread on a
-busy machine, so they vary by about 20%. The eight runs take about 22 s of
-simulation together. The last sign-off run, on a heavily loaded machine,
-reported 41 s for them, just over the 40 s that the command allows before
-gate-level and mutant runs slow down.
+All nine runs pass on the RTL. Times are for one Verilator 5.046 thread on a
+busy machine, so they vary by about 20%. The eight runs before ``spi_reset``
+took about 22 s of simulation together, and one sign-off run on a heavily
+loaded machine reported 41 s for them, just over the 40 s that the command
+allows before gate-level and mutant runs slow down. With all nine, two
+sign-off runs of ``--only lock,design,bench,coverage`` after the R13 change
+reported 30.1 s (``spi_reset`` 2.8 s, at a load of about ten) and 47 s
+(``spi_reset`` 4.3 s, with coverage building beside the runs). The second is
+over the 40 s, and sign-off notes that gate-level and mutant runs then slow
+down. ``spi_reset`` is held to 40 trials for this reason.
 
 .. list-table:: Run times
    :header-rows: 1
@@ -400,6 +475,10 @@ gate-level and mutant runs slow down.
      - 2.1 ms
      - 1.4 to 1.8 s
      -
+   * - ``spi_reset``
+     - 1.7 ms
+     - 2.8 to 4.3 s
+     -
 
 In the workload the window between the two FRAMES reads held 400 decided
 frames in 39,300 core cycles, with the host held back for 6,395
@@ -413,20 +492,57 @@ states), a missing program or table, a committed file that differs from a
 fresh one under ``--check``, a burst one pulse short (the window run then
 flags calls that should pass) and a dead ``test_clk`` path in each of the
 four clock muxes (the testmode run then misses register bytes, host bytes or
-highway octets).
+highway octets). The ``spi_reset`` run was also run on the RTL from before the
+R13 change, whose SPI crossing left the core reset on the core clock. It
+failed 28 of its checks there, as the table below shows, and passes on the
+RTL as it stands.
+
+.. list-table:: ``spi_reset`` on the RTL before and after the R13 change
+   :header-rows: 1
+
+   * - Trials
+     - Before
+     - After
+   * - first edge 46 to 146 ns after the fall (ignored)
+     - 4 of 4 read the registers (0x4F, 0x04, 0x00, 0x20)
+     - zeros
+   * - first edge 156 to 196 ns (either)
+     - served
+     - ignored up to 166 ns, served from 176 ns
+   * - running, resumed at bit 15 or 23
+     - 12 of 12 read part or all of the answer
+     - zeros
+   * - running, resumed inside the first data byte
+     - 0x4F, then STATUS (0x20) in a later byte
+     - 0x4F, then zeros
+   * - ``spi_cs_n`` falling 10 to 90 ns after the fall
+     - 3 of 3 served
+     - zeros
+   * - writes of REC_CALL while running or ignored
+     - 6 of 6 wrote it, twice only REC_CALL_LO
+     - not written
+   * - write of CTRL.IRQ_EN while running
+     - written
+     - not written
 
 Mutants
 -------
 
 With the seed of ``signoff/oleander.toml`` the top level catches 29 of 30 in
-the general draw and 18 of 20 in the control draw, and the lane level, which
-this bench tests where the lane stands, 27 of 30 and 17 of 20. The
+the general draw and 18 of 20 in the control draw (sign-off mutants run after
+the R13 change, nine runs), and the lane level, which this bench tests where
+the lane stands, 26 of 30 and 16 of 20 (sign-off mutants run of
+``signoff/lane.toml`` after the R13 change, the same as the lane's last
+sign-off run). The
 ``testmode`` run is the shortest, so it is tried first and catches 34 of the
 top's 46. The ``fill`` run catches top 97, in which the writer's ``drop``
 follows ``fill_done`` during the six writes of a frame. In each of its four
 trials the core sees the fill end during a frame's writes, and that frame
 then plays in part. Each survivor below was read against the RTL, and none
-can be caught from the pins within the time a run may take.
+can be caught from the pins within the time a run may take. Lane 3 (a mask
+taken as complete at its low word in ``last_answer_of_mask``) and lane 97
+(``dividing`` stuck at 1 in the zero-modulus check) also survive and have
+not been read yet.
 
 .. list-table:: Surviving mutants
    :header-rows: 1
@@ -440,15 +556,20 @@ can be caught from the pins within the time a run may take.
      - The register then loads in every cycle but the one in which the low
        word's count arrives. The hub never grants a master in two cycles in a
        row, so the high word's count comes two or more cycles later, and by
-       then the register holds the low count in either case.
+       then the register holds the low count in either case. The gate itself
+       shows it, and the extra bench below catches it.
    * - top 102 (control)
      - ``tail`` stuck at 0 for ``previous_root``
      - In the tail ``cycle`` runs from 0 to 3 and never reaches the end of a
-       level, so the other branch never loads ``previous_root`` either.
+       level, so the other branch never loads ``previous_root`` either. No
+       register differs in any state that the chip can reach, so no check
+       inside the design could catch it.
    * - top 103 (control)
      - the STATUS write no longer clears RESET_CUT
      - RESET_CUT is set only by a drain that runs past 2,048 cycles, and the
        specification bounds a correct drain at 1,920, so no run can set it.
+       The clear strobe has no name in sign-off's mutant build, so a check
+       inside the design could not watch it either.
    * - lane 10
      - bit 19 of a carry term at level 2 of the squarer's tree inverted
      - That carry is 0 for every 14-bit error, so the mutant adds 2^20 to
@@ -475,6 +596,23 @@ can be caught from the pins within the time a run may take.
        P - f across 10 or 2,047 at that moment. A decision cannot be timed
        that closely from the pins.
 
+A check inside the design is not allowed in this bench: sign-off's design
+check fails a bench that binds a module into the design (``bench/inside``).
+It does accept one in an extra bench (``[[extra_bench]]`` in
+``signoff/oleander.toml``), which counts for coverage and mutants but not at a
+release. ``tb/gate_checks.sv`` is written for such a bench. It binds a probe
+into every ``sg13g2_slgcp_1``, because in sign-off's mutant build the design
+is flattened and only the kit cells keep their instance names. Each probe of
+an encoder's ``u_frame``, ``u_ranks`` or ``u_low_count`` gate finds its lane
+from that name and notes the edges at which its gate opens. A check bound
+into ``oleander_tb`` then fails the run when a lane's low-count gate opens
+while its encoder holds no frame, that is, outside the span from the edge
+that takes a frame to the sixth edge that loads the ranks. With the extra
+bench running ``+test=testmode``, the mutants check caught top 0 (30 of 30 in
+the general draw, against 29 of 30 by this bench alone) and the runs without
+a mutant passed. That extra bench is not in ``signoff/oleander.toml`` yet, so
+sign-off as configured still counts top 0 as a survivor.
+
 Not covered
 -----------
 
@@ -487,9 +625,14 @@ reset. The ``testmode`` run covers
 ``test_mode`` with ``scan_en`` low only. The bench
 reads no latency of a read that waited for arbitration, since the LAT
 registers do not record them. RESET_CUT is only checked to stay low, because
-no correct chip can be made to cut a drain short from its pins. No SPI
-transfer is made while a core reset is in progress, since its short reset
-window cannot be hit from the pins without also missing the drop of
-``host_ready`` that the run waits for. After a core or host reset the
-playout buffer is kept, so the highways carry the octets decided before it
-and not 0xFF.
+no correct chip can be made to cut a drain short from its pins. After a core
+or host reset the playout buffer is kept, so the highways carry the octets
+decided before it and not 0xFF.
+
+The ``spi_reset`` run places its transfers only against core resets that CTRL
+starts alone. It has no transfer across the release of ``rst_n``, no register
+write whose last edge comes less than 200 ns before the assertion (which the
+specification lets the chip lose) and no core reset started together with a
+host reset, where ``host_ready`` does not mark the assertion. It infers the
+release from the fall of ``host_ready`` and the specification's 16 to 20
+cycles, and does not see it.

@@ -165,3 +165,12 @@ name = "lane"
 lef = "build/lane/results/ihp-sg13g2/lane/base/lane.lef"
 gds = "build/lane/results/ihp-sg13g2/lane/base/6_final.gds"
 lib = { slow = "build/lane/results/ihp-sg13g2/lane/base/lane_slow.lib", typical = "build/lane/results/ihp-sg13g2/lane/base/lane_typ.lib", fast = "build/lane/results/ihp-sg13g2/lane/base/lane_fast.lib" }
+
+# White-box checkers that the pins cannot stand in for: lane 0's low-count
+# clock gate opens only while its encoder holds a frame (mutant 0). Sign-off
+# refuses a bind in the main bench, and an extra bench does not count at a
+# release.
+[[extra_bench]]
+top = "oleander_tb"
+files = ["tb/host_driver.sv", "tb/spi_master.sv", "tb/highway_checker.sv", "tb/oleander_tb.sv", "tb/gate_checks.sv"]
+plusargs = ["+test=testmode"]

@@ -13,6 +13,8 @@ module host_driver (
 
   // A piece is up to eight bytes, sent most significant first. A record
   // message is two pieces, so the last flag marks where a message ends.
+  // A piece of no bytes holds the bus idle for as many host_clk cycles as
+  // its bytes field gives.
   typedef struct packed {
     logic        last;
     logic        start;
@@ -34,8 +36,10 @@ module host_driver (
     end
   endtask
 
+  int     idle_cycles;
+
   function automatic logic busy();
-    return pieces.size() != 0 || host_valid;
+    return pieces.size() != 0 || host_valid || idle_cycles != 0;
   endfunction
 
   initial begin
@@ -46,6 +50,7 @@ module host_driver (
     messages_sent = 0;
     stalls = 0;
     ready_seen = 1'b0;
+    idle_cycles = 0;
     errors = 0;
   end
 
@@ -77,10 +82,17 @@ module host_driver (
       end
 
       #10;
-      if (!have_piece && pieces.size() != 0) begin
+      if (idle_cycles != 0) begin
+        idle_cycles--;
+      end
+      if (!have_piece && idle_cycles == 0 && pieces.size() != 0) begin
         current = pieces.pop_front();
-        have_piece = 1'b1;
-        index = 0;
+        if (current.count == 4'd0) begin
+          idle_cycles = int'(current.bytes);
+        end else begin
+          have_piece = 1'b1;
+          index = 0;
+        end
       end
 
       if (have_piece) begin

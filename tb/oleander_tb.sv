@@ -22,6 +22,7 @@ module oleander_tb;
   localparam logic [7:0] OP_HOST_SYNC = 8'h13;
   localparam logic [7:0] OP_HOST_WAIT_LEFT = 8'h14;
   localparam logic [7:0] OP_HOST_WAIT_READY = 8'h15;
+  localparam logic [7:0] OP_HOST_IDLE = 8'h16;
   localparam logic [7:0] OP_SPI_WRITE = 8'h20;
   localparam logic [7:0] OP_SPI_READ = 8'h21;
   localparam logic [7:0] OP_SPI_READ_EITHER = 8'h22;
@@ -35,6 +36,7 @@ module oleander_tb;
   localparam logic [7:0] OP_READ_LANES = 8'h2A;
   localparam logic [7:0] OP_LATENCY_REPORT = 8'h2B;
   localparam logic [7:0] OP_STREAM_CHECK = 8'h2C;
+  localparam logic [7:0] OP_SPI_ACROSS = 8'h2D;
   localparam logic [7:0] OP_EXPECT_IRQ = 8'h30;
   localparam logic [7:0] OP_NOTE = 8'h31;
   localparam logic [7:0] OP_FIGURE_TIME = 8'h32;
@@ -114,6 +116,7 @@ module oleander_tb;
     .rst_n      (rst_n),
     .sample_clk (bench_core_clk),
     .stream_clk (test_clk),
+    .host_ready (host_ready),
     .spi_sclk   (spi_sclk),
     .spi_cs_n   (spi_cs_n),
     .spi_mosi   (spi_mosi),
@@ -388,6 +391,10 @@ module oleander_tb;
           end
         end
 
+        OP_HOST_IDLE: begin
+          u_host.push(1'b0, 1'b0, 4'd0, data);
+        end
+
         OP_SPI_WRITE: begin
           spi_write(argument[7:0], int'(argument[11:8]), data);
         end
@@ -401,10 +408,15 @@ module oleander_tb;
           end
         end
 
+        // one byte, data[15:8] or data[7:0], or up to four, data[63:32] or data[31:0]
         OP_SPI_READ_EITHER: begin
-          spi_read(8'h80, argument[7:0], 1, value);
-          if (value[7:0] !== data[15:8] && value[7:0] !== data[7:0]) begin
-            fail($sformatf("register %h read %h, expected %h or %h", argument[7:0], value[7:0], data[15:8], data[7:0]));
+          automatic int count = argument[11:8] > 1 ? int'(argument[11:8]) : 1;
+          automatic logic [31:0] mask = 32'hFFFF_FFFF >> (32 - 8 * count);
+          automatic logic [31:0] first = count == 1 ? 32'(data[15:8]) : data[63:32];
+          automatic logic [31:0] second = count == 1 ? 32'(data[7:0]) : data[31:0];
+          spi_read(8'h80, argument[7:0], count, value);
+          if ((value[31:0] & mask) !== first && (value[31:0] & mask) !== second) begin
+            fail($sformatf("register %h read %h, expected %h or %h", argument[7:0], value[31:0] & mask, first, second));
           end
         end
 
@@ -527,6 +539,41 @@ module oleander_tb;
                              register, register_value, expected, mask));
             end
           end
+        end
+
+        // A transfer placed against a core reset. The next line gives what
+        // it must read, right-aligned, and whether zeros in every bit may
+        // stand in for that (a transfer that starts within a core cycle of
+        // the release is served or ignored whole).
+        OP_SPI_ACROSS: begin
+          automatic int count = int'(argument[3:0]);
+          automatic int pause_bit = int'(argument[11:4]);
+          automatic realtime resume = real'(argument[23:12]);
+          automatic logic [63:0] expected = program_lines[line + 1][63:0];
+          automatic logic either = program_lines[line + 1][64];
+          logic [127:0] rx;
+          realtime      fall_time;
+          logic         late;
+          logic         missing;
+          if (program_lines[line + 1][95:88] != OP_ALTERNATIVE) begin
+            fail("transfer across a core reset without its expected answer");
+          end
+          u_spi.transfer_across(count, {64'h0, data}, pause_bit, resume, 25.0e3, rx, fall_time, late, missing);
+          if (late) begin
+            fail($sformatf("host_ready fell before the transfer reached bit %0d", pause_bit));
+          end else if (missing) begin
+            fail("host_ready did not fall within 25 us of the transfer's start");
+          end else begin
+            $display("%0t: transfer %h, host_ready fell at %0t, %s %0d ns later, read %h",
+                     $realtime, data, fall_time,
+                     pause_bit == u_spi.SELECT_LATE ? "spi_cs_n fell" : $sformatf("bit %0d rose", pause_bit),
+                     argument[23:12], rx[63:0]);
+          end
+          if (rx[63:0] !== expected && !(either && rx[63:0] === '0)) begin
+            fail($sformatf("transfer %h across a core reset read %h, expected %h%s", data, rx[63:0], expected,
+                           either ? " or zeros" : ""));
+          end
+          line++;
         end
 
         OP_EXPECT_IRQ: begin

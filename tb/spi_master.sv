@@ -5,6 +5,7 @@ module spi_master (
   input  logic rst_n,
   input  logic sample_clk,
   input  logic stream_clk,
+  input  logic host_ready,
   output logic spi_sclk,
   output logic spi_cs_n,
   output logic spi_mosi,
@@ -16,6 +17,10 @@ module spi_master (
 
   realtime deselect_time;
   logic    armed;
+
+  // host_ready falls when a core reset is asserted, after its drain
+  realtime ready_fall_time;
+  longint  ready_falls;
 
   // test-mode stream
   logic [7:0] stream_value [256];
@@ -30,6 +35,8 @@ module spi_master (
     errors = 0;
     armed = 1'b0;
     deselect_time = 0.0;
+    ready_fall_time = 0.0;
+    ready_falls = 0;
     stream_bytes = 0;
     stream_generation = 0;
     for (int address = 0; address < 256; address++) begin
@@ -58,6 +65,81 @@ module spi_master (
     spi_mosi = 1'b0;
     deselect_time = $realtime;
     #(2.0 * HALF);
+  endtask
+
+  always @(negedge host_ready) begin
+    ready_fall_time = $realtime;
+    ready_falls++;
+  end
+
+  localparam int SELECT_LATE = 255;
+
+  // A transfer placed against a core reset. It clocks pause_bit bits, holds
+  // spi_sclk low until host_ready falls and gives the next rising edge
+  // resume_ns after that fall. With pause_bit = SELECT_LATE the whole
+  // transfer, spi_cs_n included, starts resume_ns after the fall. late is set
+  // when host_ready was already low at the pause, and missing when it did not
+  // fall within timeout_ns.
+  task automatic transfer_across(input int count, input logic [127:0] tx, input int pause_bit,
+                                 input realtime resume_ns, input realtime timeout_ns,
+                                 output logic [127:0] rx, output realtime fall_time,
+                                 output logic late, output logic missing);
+    automatic longint falls_before = ready_falls;
+    automatic int bits_done = 0;
+    rx = '0;
+    late = 1'b0;
+    missing = 1'b0;
+    fall_time = 0.0;
+
+    if (pause_bit == SELECT_LATE) begin
+      wait_for_fall(falls_before, resume_ns, timeout_ns, fall_time, late, missing);
+      transfer(count, tx, rx);
+      return;
+    end
+
+    spi_cs_n = 1'b0;
+    spi_mosi = tx[8 * count - 1];
+    #(HALF);
+    for (int bit_index = 8 * count - 1; bit_index >= 0; bit_index--) begin
+      if (bits_done == pause_bit) begin
+        wait_for_fall(falls_before, resume_ns, timeout_ns, fall_time, late, missing);
+      end
+      spi_sclk = 1'b1;
+      rx[bit_index] = spi_miso;
+      #(HALF);
+      spi_sclk = 1'b0;
+      #10;
+      if (bit_index > 0) begin
+        spi_mosi = tx[bit_index - 1];
+      end
+      #(HALF - 10.0);
+      bits_done++;
+    end
+    spi_cs_n = 1'b1;
+    spi_mosi = 1'b0;
+    deselect_time = $realtime;
+    #(2.0 * HALF);
+  endtask
+
+  task automatic wait_for_fall(input longint falls_before, input realtime resume_ns, input realtime timeout_ns,
+                               output realtime fall_time, output logic late, output logic missing);
+    automatic realtime deadline = $realtime + timeout_ns;
+    late = ready_falls != falls_before || host_ready !== 1'b1;
+    missing = 1'b0;
+
+    // The fall's own time is kept above, so the poll step costs no precision.
+    while (ready_falls == falls_before && $realtime < deadline) begin
+      #1;
+    end
+    if (ready_falls == falls_before) begin
+      missing = 1'b1;
+      fall_time = $realtime;
+      return;
+    end
+    fall_time = ready_fall_time;
+    if (fall_time + resume_ns > $realtime) begin
+      #(fall_time + resume_ns - $realtime);
+    end
   endtask
 
   // In test mode the slave runs on test_clk from the release of rst_n and

@@ -35,6 +35,13 @@ SEARCH_CYCLES = 384
 FILL_EDGES = (2040, 2090)
 SOFT_EFFECT_NS = 200.0
 
+# A core reset holds the core for 16 cycles after its drain and releases it
+# through a two-stage synchronizer. host_ready falls as it is asserted.
+RELEASE_CYCLES = (16, 20)
+
+# pause bit of tb/spi_master.sv for a transfer that starts whole after the fall
+SELECT_LATE = 255
+
 # In test mode the SPI slave reads one register a byte of test_clk, forever.
 STREAM_BYTE_NS = 8 * TEST_NS
 STREAM_SWEEP_NS = 256 * STREAM_BYTE_NS
@@ -90,11 +97,12 @@ OP = {
     "END": 0x00, "WATCHDOG": 0x01, "TDM_START": 0x02, "RST_N": 0x03, "WAIT_NS": 0x04,
     "WAIT_CORE": 0x05, "WAIT_EDGE": 0x06, "TEST_MODE": 0x07, "TDM_BURST": 0x08,
     "HOST_FRAME": 0x10, "HOST_RECORD": 0x11, "HOST_BYTES": 0x12, "HOST_SYNC": 0x13,
-    "HOST_WAIT_LEFT": 0x14, "HOST_WAIT_READY": 0x15,
+    "HOST_WAIT_LEFT": 0x14, "HOST_WAIT_READY": 0x15, "HOST_IDLE": 0x16,
     "SPI_WRITE": 0x20, "SPI_READ": 0x21, "SPI_READ_EITHER": 0x22, "SPI_RAW": 0x23,
     "RECORD_READ": 0x24, "ALTERNATIVE": 0x25, "GROUP_BEGIN": 0x26, "GROUP_END": 0x27,
     "FRAMES_MARK": 0x28, "FIGURE_RATE": 0x29, "READ_LANES": 0x2A, "LATENCY_REPORT": 0x2B,
-    "STREAM_CHECK": 0x2C, "EXPECT_IRQ": 0x30, "NOTE": 0x31, "FIGURE_TIME": 0x32,
+    "STREAM_CHECK": 0x2C, "SPI_ACROSS": 0x2D,
+    "EXPECT_IRQ": 0x30, "NOTE": 0x31, "FIGURE_TIME": 0x32,
 }
 
 
@@ -838,6 +846,12 @@ class Run:
         all_words = record.to_words()
         self.send_words(call, {word: all_words[word] for word in words}, comment)
 
+    def host_idle(self, cycles: int):
+        """Holds the host bus idle before whatever is queued next."""
+        self.emit("HOST_IDLE", 0, cycles, f"host bus idle for {cycles} cycles")
+        begin = self.host if self.host.lo >= self.now.hi else self.now.at_least(self.host)
+        self.host = Span(begin.lo + cycles * HOST_NS, begin.hi + (cycles + 1) * HOST_NS)
+
     def host_sync(self, timeout_us: int = 2000):
         self.emit("HOST_SYNC", 0, timeout_us * 1000)
         self.now = self.now.at_least(self.host)
@@ -856,6 +870,28 @@ class Run:
         self.advance(spi_ns(count + 2))
         return Span(start.lo + spi_ns(count + 2) - 1.5 * SPI_BIT_NS, start.hi + spi_ns(count + 2) + SOFT_EFFECT_NS)
 
+    def spi_across(self, data: bytes, pause_bit: int, resume_ns: int, asserted: Span, earliest: float,
+                   expect: int, either: bool, comment: str):
+        """A transfer placed against a core reset. It clocks pause_bit bits,
+        waits for host_ready to fall as the reset is asserted and gives bit
+        pause_bit its rising edge resume_ns later. With SELECT_LATE the whole
+        transfer starts resume_ns after the fall. It must read expect, or
+        zeros where either is set. earliest bounds the fall from below."""
+        bits = 8 * len(data)
+        self.emit("SPI_ACROSS", (resume_ns << 12) | (pause_bit << 4) | len(data), int.from_bytes(data, "big"), comment)
+        self.emit("ALTERNATIVE", int(either), expect)
+        if pause_bit == SELECT_LATE:
+            last_edge = resume_ns + (bits - 0.5) * SPI_BIT_NS
+        else:
+            pause = self.now.hi + 0.5 * SPI_BIT_NS + pause_bit * SPI_BIT_NS
+            if pause >= max(asserted.lo, earliest) - 200.0:
+                raise ScheduleError(f"{self.name}: the core reset may be asserted before bit {pause_bit} at {pause:.0f} ns")
+            last_edge = resume_ns + (bits - pause_bit - 0.5) * SPI_BIT_NS
+        if last_edge <= RELEASE_CYCLES[1] * CORE_NS:
+            raise ScheduleError(f"{self.name}: a transfer may end before the release")
+        end = asserted.shift(last_edge + 1.5 * SPI_BIT_NS)
+        self.now = Span(max(self.now.lo, end.lo), max(self.now.hi, end.hi))
+
     def fetch_span(self, count_before_data: int = 2) -> Span:
         return Span(self.now.lo + 0.5 * SPI_BIT_NS + 8 * count_before_data * SPI_BIT_NS,
                     self.now.hi + 0.5 * SPI_BIT_NS + 8 * (count_before_data + 1) * SPI_BIT_NS)
@@ -864,9 +900,10 @@ class Run:
         self.emit("SPI_READ", (count << 8) | address, (mask << 32) | expect, comment)
         self.advance(spi_ns(count + 3))
 
-    def spi_read_either(self, address: int, first: int, second: int, comment: str | None = None):
-        self.emit("SPI_READ_EITHER", address, (first << 8) | second, comment)
-        self.advance(spi_ns(4))
+    def spi_read_either(self, address: int, first: int, second: int, count: int = 1, comment: str | None = None):
+        data = (first << 8) | second if count == 1 else (first << 32) | second
+        self.emit("SPI_READ_EITHER", (count << 8) | address, data, comment)
+        self.advance(spi_ns(count + 3))
 
     def read_id(self, comment: str = "ID"):
         self.spi_read(REG_ID, 0x4F, comment=comment)
@@ -1636,6 +1673,10 @@ def resets() -> Run:
     all_mark = next(marks)
     run.send_words(marker, {3: all_mark}, "waits for host_ready")
     run.wait_ready(1, ready)
+
+    # host_ready rises after the host reset, which can end during the drain,
+    # so an SPI transfer must also wait the 25 us that a core reset may take.
+    run.wait_ns(25000)
     run.read_id("ID, first transfer after the resets")
     check_marker(3, all_mark)
     for call in group_a[:3]:
@@ -1674,6 +1715,109 @@ def resets() -> Run:
     return run
 
 
+def spi_reset() -> Run:
+    run = Run("spi_reset", seed=9)
+    epoch = start_run(run)
+    call = 77
+    run.note(1, "one call at L = 3 with three held frames, so that every frame runs the full search")
+    run.write_record(call, new_record(run.random, lookahead=3, held=3))
+    run.host_sync()
+
+    read = bytes([0x80, REG_ID, 0x00]) + bytes(5)
+    rec_call_write = bytes([0x40, REG_REC_CALL, 0x01, 0x55])
+    ctrl_write = bytes([0x40, REG_CTRL, 0x80])
+
+    # Offsets are from the fall of host_ready, which marks the assertion.
+    # The release follows 16 to 20 cycles later (176 ns on this RTL). With a
+    # pause bit of 0 the offset places the transfer's first rising edge, and
+    # with SELECT_LATE its falling spi_cs_n.
+    trials = [(read, 0, offset) for offset in (46, 96, 126, 146, 156, 166, 176, 186, 196, 216, 246)]
+    trials += [(read, 15, offset) for offset in (196, 184, 171, 159, 146, 134, 121, 109)]
+    trials += [(read, 23, offset) for offset in (196, 146, 121, 96)]
+    trials += [(read, 28, offset) for offset in (196, 96)]
+    trials += [(read, SELECT_LATE, offset) for offset in (10, 50, 90, 130, 150, 170)]
+    trials += [(rec_call_write, 0, offset) for offset in (146, 176, 246)]
+    trials += [(rec_call_write, 15, 146)] + [(rec_call_write, 23, offset) for offset in (196, 146, 96)]
+    trials += [(rec_call_write, SELECT_LATE, 90), (ctrl_write, 23, 196)]
+
+    # A transfer that starts in the reset is ignored whole, one that starts
+    # after it is served, and one that starts within a core cycle of the
+    # release may be either.
+    ignored_before = (RELEASE_CYCLES[0] - 1) * CORE_NS
+    served_after = (RELEASE_CYCLES[1] + 1) * CORE_NS
+
+    run.note(2, "a core reset with the call's frame in a lane, and an SPI transfer placed against its end")
+    first = epoch.first_frame
+    for index, (transfer, pause_bit, offset) in enumerate(trials):
+        run.wait_frame(first + index // 4, phase=40 + 250 * (index % 4))
+
+        # The frame reaches the dispatcher just before the CTRL write takes
+        # effect. Its search alone takes 384 cycles, so the drain outlasts the
+        # pause of every transfer below.
+        run.host_idle(44)
+        magnitude, signs = random_frame(run.random, run.chip.states[call][0])
+        run.send_frame(call, magnitude, signs)
+        job = run.chip.jobs[-1]
+        effect, asserted, ready, _ = run.soft_reset(0x01, "CTRL.CORE_RST")
+        if job.dispatch.hi >= effect.lo:
+            raise ScheduleError(f"spi_reset: in trial {index} the frame may reach the dispatcher after the reset starts")
+        earliest = job.dispatch.lo + SEARCH_CYCLES * CORE_NS
+
+        if pause_bit == SELECT_LATE:
+            first_edge = offset + 0.5 * SPI_BIT_NS
+        elif pause_bit == 0:
+            first_edge = offset
+        else:
+            first_edge = -1.0
+        if first_edge < 0:
+            fate, where = "running", f"bit {pause_bit} rises"
+        elif first_edge < ignored_before:
+            fate, where = "ignored", "the first edge comes"
+        elif first_edge > served_after:
+            fate, where = "served", "the first edge comes"
+        else:
+            fate, where = "either", "the first edge comes"
+        if pause_bit == SELECT_LATE:
+            where = "spi_cs_n falls"
+
+        # Nothing happens between the release and the end of the trial, so
+        # STATUS is read where the release is certain.
+        after = asserted.hi + served_after + 16 * SPI_BIT_NS
+        status, open_bits = run.chip.status_at(Span(after, after))[:2]
+        if fate in ("served", "either") and open_bits:
+            raise ScheduleError(f"spi_reset: STATUS bits {open_bits:#04x} are open during trial {index}")
+        answer = int.from_bytes(bytes([0, 0, 0, 0x4F, LANES, 0x00, status | FILL_DONE, 0x00]), "big")
+        if transfer[0] == 0x40 or fate in ("ignored", "running"):
+            expect = 0
+        else:
+            expect = answer
+
+        # A data byte that MISO has begun before the assertion goes out whole.
+        if transfer == read and 24 < pause_bit < 32:
+            expect = 0x4F << 32
+        run.spi_across(transfer, pause_bit, offset, asserted, earliest, expect, fate == "either",
+                       f"{transfer.hex()}: {where} {offset} ns after host_ready falls, {fate}")
+        run.spi_read(REG_ID, 0x4F00 | LANES, 0xFFFF, count=2, comment="the next transfer reads ID and CONFIG")
+        if transfer == rec_call_write:
+            if fate == "either":
+                run.spi_read_either(REG_REC_CALL, 0x0155, 0x0000, count=2, comment="REC_CALL written whole or not at all")
+            else:
+                run.spi_read(REG_REC_CALL, 0x0155 if fate == "served" else 0x0000, 0x01FF, count=2, comment="REC_CALL")
+        elif transfer == ctrl_write:
+            run.spi_read(REG_CTRL, 0x00, comment="CTRL, IRQ_EN not written")
+        run.rec_call = None
+        run.wait_ready(1, ready)
+
+        # nothing waited on the host bus through the reset
+        run.host = Span(run.now.lo, run.now.hi)
+
+    run.note(3, "the call's record after its last frame")
+    run.read_record(call, words=(12, 13, 14, 15))
+    run.wait_frame(first + len(trials) // 4 + 1)
+    run.finish()
+    return run
+
+
 def cross_check(run: Run):
     """Replays a run without mid-run resets through the model's own ChipModel
     and compares records and octets with the generator's bookkeeping."""
@@ -1705,6 +1849,7 @@ RUNS = {
     "errors": errors,
     "testmode": testmode,
     "fill": fill,
+    "spi_reset": spi_reset,
 }
 
 
