@@ -6,8 +6,8 @@ THREADS ?= 4
 PYTHON ?= python3
 
 # the chip's synthesis and placement are the base variant; its final
-# database is the last post-route ECO round's
-TOP_VARIANT ?= eco8
+# database is the post-route ECO stage's
+TOP_VARIANT ?= eco
 SYNTH_RESULTS := build/oleander/results/ihp-sg13g2/oleander/base
 TOP_RESULTS := build/oleander/results/ihp-sg13g2/oleander/$(TOP_VARIANT)
 

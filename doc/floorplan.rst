@@ -1,12 +1,12 @@
 Floorplan and power grid
 ========================
 
-The chip is a 3,720 um square die with a 64-pad ring around a core of
-3,000 x 2,993.76 um. The ten SRAMs stand along the core's edges, where their
+The chip is a 3,675 um square die with a 64-pad ring around a core of
+2,954.88 x 2,948.4 um. The ten SRAMs stand along the core's edges, where their
 pin rows face channels that open toward the middle, and the four lane blocks
-stand around the crossbar hub, clear of the corridors that carry the buses
-from the channel mouths to the hub. The north-east corner of the core is a
-notch that stays empty for the clock synthesizer of the next revision.
+stand in one column east of the hub, with their pins facing it, so that no
+bank bus crosses a lane. The north-east corner of the core is a notch that
+stays empty for the clock synthesizer of the next revision.
 
 Every size and place on this page comes from ``flow/floorplan/floorplan.py``,
 which derives it from the plan's sizes and the macros' LEFs and writes the Tcl
@@ -20,10 +20,11 @@ Die and core
 ------------
 
 The core holds whole placement sites (0.48 um) and rows (3.78 um), and starts
-on the row grid counted from the die's origin. The first row boundary above
-the 360 um margin is at 362.88 um, which leaves 2,997.12 um for rows below the
-north margin. That is 792 whole rows, so the core is 6.24 um lower than the
-plan's 3,000 um square.
+on the row grid counted from the die's origin. The outline comes from the
+utilization target (see Utilization): a 2,955 um core square, rounded inward.
+The first row boundary above the 360 um margin is at 362.88 um, which leaves
+2,952.12 um for rows below the north margin. That is 780 whole rows, so the
+core is 2,948.4 um tall, and 6,156 whole sites make it 2,954.88 um wide.
 
 .. list-table:: Die, from the core outward
    :header-rows: 1
@@ -32,10 +33,10 @@ plan's 3,000 um square.
      - Size (um)
      - Note
    * - core
-     - 3,000 x 2,993.76
-     - 6,250 sites by 792 rows
+     - 2,954.88 x 2,948.4
+     - 6,156 sites by 780 rows
    * - gap for the core ring
-     - 40 (west, east), 42.88 (south), 43.36 (north)
+     - 40 (west), 40.12 (east), 42.88 (south), 43.72 (north)
      - the core's origin moves up to the row grid
    * - pad row
      - 180
@@ -47,14 +48,14 @@ plan's 3,000 um square.
      - 70
      -
    * - die
-     - 3,720 x 3,720
-     - 3,000 + 2 x (40 + 180 + 70 + 70)
+     - 3,675 x 3,675
+     - 2,955 + 2 x (40 + 180 + 70 + 70), 13,505,625 um2
 
 The notch is 30% of the core width by 35% of the core height, rounded outward
 to whole sites and rows so that it is never smaller than that. It starts at
-x = 2,100 um and y = 1,942.92 um (514 rows) in core coordinates, and is
-900 x 1,050.84 um, or 945,756 um2. In the die it runs from (2,460, 2,305.8) to
-the core's corner at (3,360, 3,356.64).
+x = 2,068.32 um and y = 1,916.46 um (507 rows) in core coordinates, and is
+886.56 x 1,031.94 um, or 914,877 um2. In the die it runs from
+(2,428.32, 2,279.34) to the core's corner at (3,314.88, 3,311.28).
 
 .. list-table:: Keep-outs over the notch
    :header-rows: 1
@@ -81,9 +82,9 @@ Pad ring
 Each edge has sixteen pads in the bonding order of :doc:`interface`, between
 180 um corner cells. The bonding list with every pad's position is
 :doc:`pads`, written by ``make -C flow/oleander pads-doc`` from the same table
-that places the pads. A pad row runs from 320 um to 3,400 um along its edge.
+that places the pads. A pad row runs from 320 um to 3,355 um along its edge.
 
-On the west and south edges the pads are spread evenly, 192.5 um apart. The
+On the west and south edges the pads are spread evenly, 189.69 um apart. The
 east and north edges border the notch. There the run of supply pads nearest
 the notch corner (pins 41 to 48 on the east edge and 49 to 55 on the north
 edge) is spread over the notch's own span, so that every pad facing the notch
@@ -99,28 +100,28 @@ edge takes the other pads.
      - Pitch (um)
    * - west
      - 1 to 16
-     - 320 to 3,400
-     - 192.5
+     - 320 to 3,355
+     - 189.69
    * - south
      - 17 to 32
-     - 320 to 3,400
-     - 192.5
+     - 320 to 3,355
+     - 189.69
    * - east
      - 33 to 40
-     - 320 to 2,305.8
-     - 248.23
+     - 320 to 2,279.34
+     - 244.92
    * - east, facing the notch
      - 41 to 48
-     - 2,305.8 to 3,356.64
-     - 131.36
+     - 2,279.34 to 3,311.28
+     - 128.99
    * - north, facing the notch
      - 49 to 55
-     - 2,460 to 3,360
-     - 128.57
+     - 2,428.32 to 3,314.88
+     - 126.65
    * - north
      - 56 to 64
-     - 320 to 2,460
-     - 237.78
+     - 320 to 2,428.32
+     - 234.26
 
 Pad positions sit on a 1 um grid. No two pads abut, since the narrowest gap
 is 48 um (on the north edge), and I/O fillers fill every gap, which keeps
@@ -168,16 +169,16 @@ face the channel, and the channel opens toward the middle of the core.
      - east
    * - 3
      - 6, 7
-     - 2,215.52
-     - 1,050
-     - 1,546.46
-     - 1,386.46 to 1,546.46
+     - 2,170.4
+     - 1,023.54
+     - 1,520
+     - 1,360 to 1,520
      - west
 
 The west pairs start 60 um above the core's south edge and stand 60 um apart,
 so the top pair ends at 2,678.76 um. The east pair stands flush against the
 east edge and ends 60 um below the notch, so it starts at
-1,942.92 - 60 - 832.92 = 1,050 um.
+1,916.46 - 60 - 832.92 = 1,023.54 um.
 
 Each bank slice sits in its channel. After global placement,
 ``place_guides.tcl`` moves each register that takes a bank's ``A_DOUT`` two
@@ -191,27 +192,27 @@ Playout row and hub
 
 The two playout macros (``RM_IHPSG13_2P_1024x32_c2_bm_bist``, 685.49 x 385.37
 um) stand on the south edge, mirrored so that their pins face north, 40 um
-apart. The row is centred over the TDM pads, whose centres lie at x = 1,019 to
-2,174 um in core coordinates, so ``u_playout_lo`` starts at x = 858.675 um and
-``u_playout_hi`` at 1,584.165 um, both at y = 0, and the row ends at
-2,269.655 um. The script would hold the row at least 60 um east of the west
-pairs to keep the mouth of pair 0's channel open. On this core the centred
-row already stands 74.2 um clear of them, so that limit does not bind.
+apart. The row is centred over the TDM pads as far as the west pairs allow:
+it must stay 60 um east of them to keep the mouth of pair 0's channel open,
+and on this core that limit binds. So ``u_playout_lo`` starts at
+x = 844.48 um and ``u_playout_hi`` at 1,569.97 um, both at y = 0, and the row
+ends at 2,255.46 um.
 
 The hub's nominal place is the midpoint of the mouths of the middle west
-channel (784.48, 1,369.38) and the east channel (2,215.52, 1,466.46), which is
-(1,500, 1,417.92), or (1,860, 1,780.8) in the die. Counted along x and y, that
-is 0.76 mm from either mouth and 2.52 mm from the far end of bank 0's pin row.
-The placer puts the hub's cells around it.
+channel (784.48, 1,369.38) and the east channel (2,170.4, 1,440), which is
+(1,477.44, 1,404.69), or (1,837.44, 1,767.57) in the die. The flow uses it
+only to turn the lanes' pins. The placer puts the hub's cells in the field
+west of the lane column, between the west channels' mouths and the lanes'
+pins, where every bus that the hub serves ends.
 
 Lanes
 -----
 
-A lane block is 528 x 525.42 um with its signal pins on its west edge. The flow
-picks each copy's orientation so that its pins face the hub. Lanes 0 and 1
-stand beside the west pairs, 20 um from the banks, with a 340 um horizontal
-corridor between them centred on the hub (y = 1,247.92 to 1,587.92 um). The
-mouths of pair 1 and of the east pair both open into that corridor.
+A lane block is 528 x 525.42 um with its 359 signal pins on its west edge
+(``flow/lane/pins.tcl``), so a copy can only face east or west. Every lane
+faces west, toward the hub. Three stand in a column whose east edge is 20 um
+clear of the notch, and the fourth stands east of the playout row, under the
+east pair.
 
 .. list-table:: Lane blocks (core coordinates, um)
    :header-rows: 1
@@ -222,43 +223,33 @@ mouths of pair 1 and of the east pair both open into that corridor.
      - Orientation
      - Pins face
    * - 0
-     - 804.48
-     - 722.5
-     - MY
-     - east
-   * - 1
-     - 804.48
-     - 1,587.92
-     - R180
-     - east
-   * - 2
-     - 2,452
-     - 504.58
+     - 1,520.32
+     - 485.37
      - R0
      - west
-   * - 3
-     - 1,552
-     - 2,448.34
+   * - 1
+     - 1,520.32
+     - 1,540
      - MX
      - west
+   * - 2
+     - 1,520.32
+     - 2,085.42
+     - MX
+     - west
+   * - 3
+     - 2,275.46
+     - 478.12
+     - R0
+     - west
 
-Lane 2 stands on the free ground south of the east pair, 20 um in from the
-east core edge and 20 um below bank 6. Its other place would be an east
-column, 20 um west of the east pair and south of the corridor, opposite
-lane 0. Moving it keeps the ground south of the hub open, 1,119.52 um wide
-between lanes 0 and 2, so the buses of the south-west pair and of the playout
-macros reach the hub across an open field rather than through a corridor
-between two lanes. The cost is wire at the lane boundary. Counted along x and
-y, the centre of lane 2's pins is 1.59 mm from the hub, against 0.59 mm in the
-east column.
-
-The fourth slot, in the east column north of the corridor, would run into the
-notch. A lane there would reach x = 2,195.52 um, past the notch's 2,100 um,
-and y = 2,113.34 um, above the notch's 1,942.92 um. So lane 3 stands on the
-north edge, 20 um west of the notch and 20 um below the core edge. The ground
-between it and the hub stays free, and the north-west pair's buses cross it.
-A lane no taller than 335 um would fit the north-east slot below the notch,
-and the script would then take it by itself.
+Lane 0 stands 100 um above the playout row, which leaves a channel for the
+playout pins under it. Lanes 1 and 2 stand 20 um above the east channel and
+20 um apart. The column is split at the east channel, so the east pair's bus
+runs west to the hub through the 529 um gap between lanes 0 and 1 and crosses
+no lane. Lane 3 stands 20 um east of the playout row and 20 um below bank 6.
+Its bus leaves its west edge into the 227 um corridor between it and lane 0,
+turns north and joins the east pair's bus in the same gap.
 
 There is no slot for a fifth or sixth lane in this core, and ``floorplan.py``
 stops with an error for LANES above 4.
@@ -269,63 +260,51 @@ Corridors and routing
 The corridors are sized for the global router, not for the cells. The lane's
 abstract blocks Metal1 to Metal4 over the whole block, and the global router
 treats the ground over a lane as blocked on Metal5 too, so no layer over a
-lane is open to the top's wires. Every bus from the banks and the playout
-macros to the hub has to pass between the lanes.
+lane is open to the top's wires. The SRAMs block Metal1 to Metal4 and keep
+Metal5 for their supply straps. On the previous floorplan (runs top-place-2
+and top-route-1) lanes 0 and 1 stood between the west channels and the hub,
+and the west pairs' buses had to pass between and around them. In
+top-route-1, 10,100 of the 17,800 congested gcells lay over the lane blocks.
 
-On the previous outline (a 2,820 um core, a 160 um horizontal corridor and
-lane 2 in the east column beside the hub) those buses had only the 155 um
-vertical corridor between lanes 0 and 2 and the 160 um horizontal corridor,
-and both were over capacity. In run top-place-2 a trial global route of the
-placed top left 62,019 overflowed edges (Metal2 20,107, Metal3 14,760,
-Metal4 23,915, Metal5 3,237), gathered along the horizontal corridor, in the
-vertical corridor, at the west channel mouths and in the bus from the east
-pair's mouth.
+In this floorplan every bus runs in open ground. A bank slice's bus to the
+hub is 86 request nets (valid, write, address 10, data 64, master 3, tag 2,
+time 4, first) and 75 read nets (valid, master, tag, time, first, data 64),
+161 in all, and a pair's is 322. A lane's bus is its 359 pins: 159 to and
+from the crossbar, 58 from the dispatcher, 71 to the playout writer, 14 of
+done events, 32 of latency registers, 12 of the play frame and the rest
+clock, reset and scan.
 
-The present floorplan widens the core to 3,000 um and the horizontal corridor
-to 340 um. With lane 2 still in the east column, the vertical corridor would
-be 335 um wide. Moving lane 2 south of the east pair then replaces that
-corridor with the open ground described under Lanes. The table follows the
-overflow as each change went in. The middle rows are trial global routes of
-the placed top with five congestion passes, so they compare with each other
-better than with the two runs, whose global routes had ten. The records are
-in runs/top_route.rst.
-
-.. list-table:: Overflowed edges after global routing
+.. list-table:: Buses by corridor
    :header-rows: 1
 
-   * - Floorplan and placement
-     - Adjustments, Metal2 to Metal5
-     - Overflowed edges
-   * - 2,820 um core, 160 um corridor, lane 2 beside the hub, density 0.6
-       (top-place-2)
-     - 0.65, 0.5, 0.15, 0.15
-     - 62,019
-   * - 3,000 um core, 340 um corridor, lane 2 beside the hub
-     - 0.65, 0.5, 0.15, 0.15
-     - 47,876
-   * - same
-     - 0.5, 0.3, 0.1, 0.1
-     - 28,110
-   * - lane 2 south of the east pair, density 0.35
-     - 0.65, 0.5, 0.15, 0.15
-     - 22,376
-   * - same
-     - 0.5, 0.3, 0.1, 0.1
-     - 16,987
-   * - routability-driven placement at a density of 0.35
-     - 0.5, 0.3, 0.1, 0.1
-     - 11,667
-   * - routing stage after the clock tree, clock nets without non-default
-       rules (top-route-1)
-     - 0.5, 0.3, 0.1, 0.1
-     - 1,367
+   * - Corridor
+     - Size (um)
+     - Buses
+     - Nets
+   * - west field, x = 784.48 to 1,500.32, between the west pairs and the
+       lane column
+     - 716 wide, the core's height
+     - pairs 0, 1 and 2, lanes 0 to 2, host, dispatcher, SPI, playout port A
+     - 966 bank, 1,077 lane
+   * - gap between lanes 0 and 1, x = 1,520.32 to 2,170.4
+     - 529 tall
+     - east pair, lane 3
+     - 322 bank, 359 lane
+   * - corridor between lanes 0 and 3
+     - 227 wide
+     - lane 3
+     - 359
+   * - channel under lane 0
+     - 100 tall
+     - playout pins under the lane
+     - up to 150
 
-In run top-route-1 the global route of the routing stage left 1,367
-overflowed edges, 502 on Metal2, 329 on Metal3, 461 on Metal4 and 75 on
-Metal5. The flow places at a density of 0.35 with routability-driven
-placement (``config.mk``), sets the lower layer adjustments in
-``fastroute.tcl`` and removes the clock nets' non-default rules before the
-global route (``pre_route.tcl``).
+The flow places at a density of 0.35 with routability-driven placement
+(``config.mk``), sets the lower layer adjustments in ``fastroute.tcl`` and
+removes the clock nets' non-default rules before the global route
+(``pre_route.tcl``). The global route stage stops with the database written
+when its first route leaves any overflow, so detailed routing never starts on
+an overflowed route.
 
 Utilization
 -----------
@@ -333,35 +312,30 @@ Utilization
 Utilization is the area of the SRAMs and of the standard cells of every level,
 without fill and decap, over the core less the notch:
 
-    (SRAMs + top cells + LANES x lane cells) / (3,000 x 2,993.76 - 945,756 um2)
+    (SRAMs + top cells + LANES x lane cells) / (2,954.88 x 2,948.4 - 914,877 um2)
 
-The denominator is 8,035,524 um2, or 8.036 mm2. The SRAMs take 2.640 mm2
+The denominator is 7,797,291 um2, or 7.797 mm2. The SRAMs take 2.640 mm2
 (eight banks of 0.2639 mm2 and two playout macros of 0.2642 mm2).
 ``scripts/check_floorplan.py`` counts the rest from the placed databases of
 both levels and fails above 55% (the 52% target plus 3 points), and
 ``scripts/utilization.py`` gives the same ratio from the final databases.
 
-The 3,000 um core is larger than 52% needs at placement, because the
-corridors need the room for routing. ``scripts/utilization.py`` on a placement
-of this outline at a density of 0.6, with lane 2 still beside the hub, gave
-47.6% before the clock tree. We take it as an estimate at placement.
-
-The outline that gives exactly 52% is derived at RTL freeze from the routed
-figures, with the clock tree, hold buffers and diodes in. For a used area U
-the usable core must be U / 0.52, and a square core of side S less the notch
-keeps about 1 - 0.30 x 0.35 = 0.895 of S squared, so
+The outline was derived at RTL freeze from the routed figures, with the clock
+tree, hold buffers and diodes in. For a used area U the usable core must be
+U / 0.52, and a square core of side S less the notch keeps about
+1 - 0.30 x 0.35 = 0.895 of S squared, so
 
     S = sqrt(U / (0.52 x 0.895))
 
-The routed chip of run top-final-1 gives U = 4.063 mm2: the SRAMs' 2.640 mm2,
-0.565 mm2 of top cells and 4 x 0.214 mm2 of lane cells, with taps, the clock
-trees, repair buffers and diodes in. That is 50.56% of this outline. At 52% the
-usable core would be 7.813 mm2, so S = sqrt(4.063 / (0.52 x 0.895)) =
+The routed chip of run top-final-1, on the earlier 3,000 um core, gave
+U = 4.063 mm2: the SRAMs' 2.640 mm2, 0.565 mm2 of top cells and 4 x 0.214 mm2
+of lane cells, with taps, the clock trees, repair buffers and diodes in. At
+52% the usable core is 7.813 mm2, so S = sqrt(4.063 / (0.52 x 0.895)) =
 2,955 um, and with the 720 um that the pad ring, seal ring and core ring take
-across the die, the die would be 3,675 um square (13.50 mm2). The outline as
-built, a 3,000 um core on a 3,720 um die, is 45 um wider than that, which we
-keep for the corridors. ``floorplan.py`` rounds the core to whole rows and the
-notch outward, which moves either result by a few um.
+across the die, the die is 3,675 um square (13,505,625 um2, the limit in
+``signoff/oleander.limits.toml``). ``floorplan.py`` rounds the core inward to
+whole sites and rows and the notch outward, so the usable core is 7.797 mm2
+and the same cells give 52.1%.
 
 Power grid
 ----------
@@ -402,17 +376,16 @@ pins, and the core's TopMetal2 straps cross them with vias. The pad ring's
 IOVDD and IOVSS are joined by abutment of the pad cells and fillers.
 
 The Metal1 rails that reach the core ring join it by a via stack from Metal1
-to TopMetal1, 12 um long on every metal. On the west edge these stacks stand
+to TopMetal1, 12 um long on every metal. On the west edge these stacks stood
 every 3.78 um in the 40 um gap, where the routes between the west banks and
-the hub run, and the routes shorted against them. The fifth post-route ECO
-round (``flow/oleander/eco5.tcl``) takes out the stacks below TopMetal1 on
-the west ring and checks that each of the 253 rails there keeps a Via1 to
-the grid outside the strip (the rails' stacks to the TopMetal1 straps, the
-first 13.6 um inside the core);
-``pdn.tcl`` still builds them, so every rebuild's fifth round takes them out
-again. On the eighth round's chip the grid, IR drop (0.468% against the 2%
-share) and current density (at most 40.76% of a DC limit) pass (run
-top-eco8-1, runs/top_eco.rst).
+the hub run, and in run top-eco3-1 eight of the nine routing shorts were
+signal wires crossing them. ``reserve.tcl`` takes out the stacks below
+TopMetal1 in the west margin once the grid is built, and stops the flow
+unless each rail that reaches the margin keeps a Via1 to a TopMetal1 strap
+inside the core (the first strap is 13.6 um inside). The ring, its straps and
+their TopMetal2 joints stay. On the east edge a rail at the notch's lower
+edge has no strap inside the core, so the east margin keeps its stacks, and
+no bank bus runs there.
 
 Flow
 ----
@@ -433,6 +406,18 @@ from its reports (``SCAN_BLOCK_ORDER``).
      - die, pad ring, scan flops, macros, keep-outs, rows and grid
    * - ``global-place``, ``place``
      - placement through global or detailed placement
+   * - ``cts``
+     - clock trunk, bank clock gates at their macros, tree, setup and hold
+       repair on placement parasitics
+   * - ``global-route``
+     - global route, which stops on any overflow, then repair on its
+       parasitics and diodes (``global_route.tcl``)
+   * - ``route``, ``final``
+     - detailed routing with one antenna round at most, fill cells,
+       extraction, final reports, netlist and the flow's GDS
+   * - ``eco``
+     - the post-route ECO stage (``post_route_eco.tcl``) on the extraction,
+       in a variant of its own, then fill, extraction, reports and GDS again
    * - ``reports``
      - slack and paths at the slow corner and cells by unit after global
        placement, resizing and detailed placement, and global-route congestion
@@ -460,12 +445,26 @@ from its reports (``SCAN_BLOCK_ORDER``).
    * - tapcell
      - ``rows.tcl``: rows cut at the macros and trimmed at the notch
    * - grid
-     - ``pdn.tcl``, then ``reserve.tcl``: Metal5 obstructions over the SRAMs
+     - ``pdn.tcl``, then ``reserve.tcl``: Metal5 obstructions over the SRAMs,
+       the rails' via stacks out of the west margin
    * - global placement
      - ``place_guides.tcl``: bank slice registers to their pins, then
        ``flow/scan/scan_stitch.tcl``, then the bond pads
    * - detailed placement
      - ``place_repair.tcl``: setup repair at the slow corner, legalized again
+   * - clock tree, before
+     - ``pre_cts.tcl``: the core clock's mux at the middle of its sinks with a
+       trunk of buffers from the west pad, the test clock's trunk to the same
+       mux, each bank's clock gate beside its macro's clock pin
+   * - clock tree, after
+     - ``post_cts.tcl``: a buffer after each bank clock gate with the macro's
+       clock pin on it, fan-out split, setup and hold repair
+   * - global route
+     - ``pre_route.tcl``: layer adjustments, clock nets without non-default
+       rules, diodes at the lane boundary
+   * - every stage
+     - ``set_rc.tcl`` (``LAYER_PARASITICS_FILE``): wire RC of the estimates,
+       fitted on the extraction (runs/rc_correlation.rst)
 
 Synthesis keeps every unit as its own module (``SYNTH_HIERARCHICAL = 1``), so
 that cells can be counted by unit. The lane's RTL stays out of the top's

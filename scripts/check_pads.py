@@ -13,7 +13,7 @@ FLOORPLAN_DIR = ROOT / "flow/floorplan"
 FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 IO_LEFS = [FLOW_HOME / "platforms/ihp-sg13g2/lef/sg13g2_io.lef",
            FLOW_HOME / "platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
-DEF = ROOT / "build/oleander/results/ihp-sg13g2/oleander/eco8/6_final.def"
+DEF = ROOT / "build/oleander/results/ihp-sg13g2/oleander/eco/6_final.def"
 
 EDGES = ("west", "south", "east", "north")
 # direction of travel along each row in bonding order: axis and sign

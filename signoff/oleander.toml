@@ -5,7 +5,7 @@ patience = 4
 
 # the chip's final database, the Makefile's TOP_VARIANT
 [vars]
-variant = "eco8"
+variant = "eco"
 
 # the flow's synthesis and routed database; the GDS with seal ring and fill
 [files]

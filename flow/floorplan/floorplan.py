@@ -19,7 +19,7 @@ BANK_MACRO = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 PLAYOUT_MACRO = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
 
 # plan
-CORE_SIDE = 3000.0
+CORE_SIDE = 2955.0
 SEAL_RING = 70.0
 RING_GAP = 40.0
 NOTCH_WIDTH = 0.30
@@ -29,7 +29,7 @@ PAIR_GAP = 60.0
 FIRST_PAIR_Y = 60.0
 WEST_PAIRS = 3
 PLAYOUT_GAP = 40.0
-LANE_CORRIDOR_Y = 340.0
+PLAYOUT_CHANNEL = 100.0
 LANE_CLEARANCE = 20.0
 UTILIZATION_TARGET = 0.52
 
@@ -178,28 +178,27 @@ class Floorplan:
     def place_lanes(self):
         width, height = self.lane["width"], self.lane["height"]
         hx, hy = self.hub[0] - self.core[0], self.hub[1] - self.core[1]
-        # Two columns, one beside the west banks and one beside the east pair,
-        # with the vertical corridor between them and the horizontal corridor
-        # from the channel mouths through the hub.
-        west = self.bank["width"] + LANE_CLEARANCE
-        east = self.core_width - self.bank["width"] - LANE_CLEARANCE - width
-        north = hy + LANE_CORRIDOR_Y / 2
-        south = hy - LANE_CORRIDOR_Y / 2 - height
-        # The east column's south slot moves down to the free ground south of
-        # the east pair, so that the buses of the south-west pair and the
-        # playout macros reach the hub through an open field rather than a
-        # corridor between two lanes.
+        # One column east of the hub, with the lanes' pins facing west, so that
+        # no bank bus crosses a lane. The west pairs' channels open straight
+        # into the ground west of the column, and the east pair's bus runs
+        # into it through the gap that the column leaves at its channel. The
+        # column's east edge stays clear of the notch.
+        notch_x = self.notch_core[0]
+        column = notch_x - LANE_CLEARANCE - width
+        east = self.channels[-1]
+        east_low, east_high = east["y_low"] - self.core[1], east["y_high"] - self.core[1]
+        playout_top = max(m["y"] + m["height"] for k, m in self.macros.items() if k.startswith("playout")) - self.core[1]
+        south = playout_top + PLAYOUT_CHANNEL
+        north = east_high + LANE_CLEARANCE
+        slots = [(column, south), (column, north), (column, north + height + LANE_CLEARANCE)]
+        if south + height + LANE_CLEARANCE > east_low:
+            raise SystemExit("the south lane of the column reaches the east pair's channel")
+        # The fourth lane stands east of the playout row, under the east pair.
+        # Its bus turns north between it and the column and joins the east
+        # pair's.
+        playout_east = max(m["x"] + m["width"] for k, m in self.macros.items() if k.startswith("playout")) - self.core[0]
         east_pair = self.macros[f"bank {2 * WEST_PAIRS}"]["y"] - self.core[1]
-        south_east = (self.core_width - LANE_CLEARANCE - width, east_pair - LANE_CLEARANCE - height)
-        slots = [(west, south), (west, north), south_east]
-        notch_x, notch_y = self.notch_core[:2]
-        if east + width + LANE_CLEARANCE <= notch_x or north + height + LANE_CLEARANCE <= notch_y:
-            slots.append((east, north))
-        else:
-            # The north-east slot runs into the notch, so that lane moves to
-            # the north edge, west of the notch. The free ground between it and
-            # the hub carries the north-west pair's buses.
-            slots.append((notch_x - LANE_CLEARANCE - width, self.core_height - LANE_CLEARANCE - height))
+        slots.append((playout_east + LANE_CLEARANCE, east_pair - LANE_CLEARANCE - height))
         if self.lane_count > len(slots):
             raise SystemExit(f"{self.lane_count} lanes of {width:g} x {height:g} um: "
                              f"the floorplan has slots for {len(slots)}")

@@ -12,7 +12,7 @@ KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT) klayout -n sg13g2 -zz
 RUN_DRC = $(PYTHON) $(KIT)/tech/drc/run_drc.py
 SEAL_FILL = $(PYTHON_EXE) $(ROOT)/flow/gds/seal_fill.py --jobs $(THREADS)
 
-TOP_VARIANT ?= eco8
+TOP_VARIANT ?= eco
 TOP_GDS := $(ROOT)/build/oleander/results/ihp-sg13g2/oleander/$(TOP_VARIANT)/6_final.gds
 FLOORPLAN := $(ROOT)/build/oleander/floorplan/floorplan.json
 OUT := $(ROOT)/build/oleander/gds

@@ -65,7 +65,7 @@ export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(BANK_MACRO).gds \
 
 # floorplan: die, core, notch, pads and macro places come from the floorplan
 # script, which runs whenever make reads this file
-export FLOORPLAN_DIR ?= $(PROJECT_ROOT)/build/oleander/floorplan
+export FLOORPLAN_DIR ?= $(or $(WORK_HOME),$(PROJECT_ROOT)/build/oleander)/floorplan
 FLOORPLAN_RESULT := $(shell $(PYTHON) $(PROJECT_ROOT)/flow/floorplan/floorplan.py --out $(FLOORPLAN_DIR) --lane-lef $(LANE_LEF) 2>&1 || echo FAILED)
 ifneq ($(filter FAILED,$(FLOORPLAN_RESULT)),)
   $(error floorplan script: $(FLOORPLAN_RESULT))
@@ -82,6 +82,10 @@ export PDN_TCL = $(OLEANDER_FLOW)/pdn.tcl
 export POST_PDN_TCL = $(OLEANDER_FLOW)/reserve.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+
+# Wire RC of the estimates before routing, fitted on the extraction
+# (runs/rc_correlation.rst); every stage's load.tcl reads it.
+export LAYER_PARASITICS_FILE = $(OLEANDER_FLOW)/set_rc.tcl
 
 # placement at the slow corner
 # The hub spreads along the corridors at this density, which leaves their
@@ -105,6 +109,7 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(OLEANDER_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(OLEANDER_FLOW)/post_cts.tcl
 
 # routing: diodes at the lane boundary before the first global route, and
@@ -113,11 +118,20 @@ export PRE_GLOBAL_ROUTE_TCL = $(OLEANDER_FLOW)/pre_route.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export SKIP_REPORT_METRICS = 1
 
-# The routing stages go on with what overflow is left after the global
-# router's rounds, so that its place and size can be read off the routed
-# database rather than only a failed global route.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -allow_congestion -verbose
-# The repair at global route and its incremental reroute had not ended after
-# 25 minutes with overflow left, so timing is repaired after the clock tree
-# and judged on the routed database.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Global route: one route judged for overflow, then repair on its parasitics
+# and an incremental reroute after each repair (global_route.tcl). A net
+# longer than the wire limit gets buffers, so the bank and hub buses are
+# buffered before detailed routing.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -allow_congestion -verbose
+export GRT_MAX_WIRE_LENGTH = 800
+export GRT_SETUP_MARGIN = 0.2
+export GRT_HOLD_MARGIN = 0.1
+
+# Detailed routing: the diodes go in at global route, so one antenna repair
+# round at most follows.
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
+
+# The post-route ECO stage leaves every hold endpoint this much slack, since
+# sign-off reads the lane boundary up to 0.077 ns optimistic through the
+# lane's views (runs/flat_timing_r15.rst).
+export ECO_HOLD_MARGIN = 0.08

@@ -3,10 +3,12 @@
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# Metal2 is the cells' pin layer and fills first, so it is derated most. The
-# hub's crossbar needs the rest: at 0.65, 0.5 and 0.15 the placed top left
-# 22,376 overflowed edges against 16,987 at these values.
+# Metal2 is the cells' pin layer and fills first, so it is derated most. On
+# the lane column floorplan the global route uses a fifth of Metal2 and
+# Metal3. At 0.5, 0.3, 0.1 and 0.1 it left three gcells over by one track,
+# at two macro corners and one lane corner (top-grt-1), and with Metal3 at
+# 0.2 and Metal5 at 0.05 one, at bank 6's corner on Metal3 (top-grt-2).
 set_global_routing_layer_adjustment Metal2 0.5
-set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal3 0.1
 set_global_routing_layer_adjustment Metal4 0.1
-set_global_routing_layer_adjustment Metal5 0.1
+set_global_routing_layer_adjustment Metal5 0.05

@@ -1,20 +1,83 @@
-# Global route of the top. The flow's own step ends each repair with an
-# incremental reroute that may not leave overflow (GRT-0116), so this one
-# routes once and writes the guides for detailed routing. Antennas are
-# repaired after detailed routing: the repair's reroute here had not ended
-# after 8 minutes with overflow left.
+# Global route of the top, then repair on its own parasitics before detailed
+# routing: slew, capacitance and long wires, setup and hold, and antennas.
+# Each repair ends with an incremental reroute of the nets that it changed.
+# A route that leaves overflow stops here with its database and report, so
+# that detailed routing never starts on it.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
 source $::env(PRE_GLOBAL_ROUTE_TCL)
+set reports $::env(REPORTS_DIR)
+set results $::env(RESULTS_DIR)
 
+proc overflow_edges {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set stream [open $report]
+  set count [regexp -all -line {^violation type:} [read $stream]]
+  close $stream
+  return $count
+}
+
+proc timing_reports {stage} {
+  set reports $::env(REPORTS_DIR)
+  report_checks -path_delay max -scenes slow -group_path_count 20 -format end -digits 3 > $reports/${stage}_slow_setup.rpt
+  report_checks -path_delay min -scenes fast -group_path_count 20 -format end -digits 3 > $reports/${stage}_fast_hold.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.rpt
+  utl::info FLW 140 "$stage: setup [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ns, hold [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ns"
+}
+
+# first route
+file delete -force $reports/congestion.rpt
 pin_access
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+global_route -congestion_report_file $reports/congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+set overflow [overflow_edges $reports/congestion.rpt]
+if {$overflow > 0} {
+  orfs_write_db $results/5_1_grt-overflow.odb
+  utl::error FLW 141 "global route left $overflow overflowed gcells ($reports/congestion.rpt)"
+}
 
 set_propagated_clock [all_clocks]
-estimate_parasitics -global_routing
-report_checks -path_delay max -scenes slow -group_path_count 5 -format end -digits 3 > $::env(REPORTS_DIR)/5_1_grt_slow_setup.rpt
-report_checks -path_delay min -scenes fast -group_path_count 5 -format end -digits 3 > $::env(REPORTS_DIR)/5_1_grt_fast_hold.rpt
 
-write_guides $::env(RESULTS_DIR)/route.guide
-orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
+# scan_en and scan_in are constant in the functional constraints, which
+# hides their nets from repair. Free, they get buffered (scan_en has 3,857
+# loads), and the shift paths get hold repair.
+unset_case_analysis [get_ports scan_en]
+foreach port [get_ports scan_in*] {
+  unset_case_analysis $port
+}
+estimate_parasitics -global_routing
+timing_reports 5_1_grt_routed
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Slew, capacitance and long wires. Buffering the bank and hub buses here,
+# where the router still has room, keeps every later step from routing them
+# again over the SRAMs.
+repair_design -max_wire_length $::env(GRT_MAX_WIRE_LENGTH) -slew_margin 20 -cap_margin 20 -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
+estimate_parasitics -global_routing
+
+# setup, then hold, with the margins of the parasitics' correlation
+repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -setup_margin 0 -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
+
+# antennas: diodes now, so that detailed routing needs one repair round at most
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
+check_antennas -report_file $reports/5_1_grt_antennas.rpt
+
+set overflow [overflow_edges $reports/congestion_repair_timing.rpt]
+estimate_parasitics -global_routing
+timing_reports 5_1_grt
+
+write_guides $results/route.guide
+orfs_write_db $results/5_1_grt.odb
+orfs_write_sdc $results/5_1_grt.sdc
+if {$overflow > 0} {
+  utl::error FLW 142 "the reroute after repair left $overflow overflowed gcells"
+}

@@ -1,6 +1,83 @@
-# After the clock tree: fan-out split, the budgets set again on the built
-# tree, then setup and hold repair and legalization. The flow's own repair
-# at this step is off, since it would repair against ideal port budgets.
+# After the clock tree: a buffer after each bank's clock gate with the
+# macro's clock pin on it, fan-out split, the budgets set again on the built
+# tree, then setup and hold repair and legalization. The flow's own repair at this step is
+# off, since it would repair against ideal port budgets.
+# Bank clock gates. The gate's own drive (sg13g2_slgcp_1) gave its tree
+# 0.94 ns of slew, so a buffer beside it now drives the tree. The tree
+# builder also balances the bank's macro clock pin against the bank's
+# registers, and bank 0's came out 136 ps after its read registers, so the
+# pin moves onto that buffer's net, ahead of the tree, and tree buffers left
+# without loads go.
+set block [ord::get_db_block]
+set moved 0
+set removed 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "RM_IHPSG13_1P_1024x64_c2_bm_bist"} {
+    continue
+  }
+  set clock_pin [$inst findITerm A_CLK]
+  set net [$clock_pin getNet]
+  while 1 {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      utl::error FLW 131 "[$inst getName]: no clock gate above A_CLK"
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_*lgcp* $master]} {
+      break
+    }
+    if {![string match sg13g2_buf_* $master]} {
+      utl::error FLW 132 "[$inst getName]: $master [$driver getName] between A_CLK and its clock gate"
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  set gate $driver
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  set box [$gate getBBox]
+  set name "[$gate getName]_drive"
+  regsub -all {[\\/\[\]\.]} $name _ name
+  insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$net getName]] -load_pins $pins \
+    -location [list [ord::dbu_to_microns [expr {[$box xMax] + 2000}]] [ord::dbu_to_microns [$box yMin]]] \
+    -buffer_name $name -net_name "${name}_net"
+  set root ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set buffer [$iterm getInst]
+      set root [[$buffer findITerm X] getNet]
+    }
+  }
+  if {$root eq ""} {
+    utl::error FLW 133 "[$inst getName]: no buffer after the clock gate"
+  }
+  $root setSigType CLOCK
+  set old [$clock_pin getNet]
+  if {$old eq $root} {
+    continue
+  }
+  $clock_pin disconnect
+  $clock_pin connect $root
+  incr moved
+  while {$old ne $root && [llength [$old getITerms]] == 1} {
+    set buffer [[lindex [$old getITerms] 0] getInst]
+    set above [[$buffer findITerm A] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $old
+    incr removed
+    set old $above
+  }
+}
+utl::info FLW 134 "bank clock gates buffered, $moved macro clock pins moved to the buffers, $removed tree buffers removed"
+
 source [file join [file dirname [info script]] ../common/clock_fanout.tcl]
 split_clock_fanout 8
 

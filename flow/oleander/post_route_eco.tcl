@@ -1,0 +1,34 @@
+# The post-route ECO stage, on the routed chip's extraction read at each
+# corner. It repairs what the extraction still shows after the repair at
+# global route: slew and capacitance by resizing (a buffer beside a driver
+# that cannot grow), setup by resizing, hold by delay cells at the endpoints
+# in both modes, and the nets of any short routed again. Every object is
+# found by query.
+source $::env(SCRIPTS_DIR)/load.tcl
+set here [file dirname [info script]]
+source [file join $here eco_common.tcl]
+source [file join $here eco_size.tcl]
+
+set shorted [eco_round_open]
+set blockages [eco_block_srams]
+eco_round_route
+
+# slew and capacitance: the margin scan and the timer's violators
+set limits [eco_cap_limits [lindex $::env(LIB_FILES) 0]]
+eco_size_electrical $limits 0.95 0.19 4 $::env(REPORTS_DIR)/5_9_eco_sizing.rpt 1
+eco_summary design
+
+# setup by resizing only, registers keeping their size
+set_dont_use [get_lib_cells */sg13g2_sdfrb*]
+repair_timing -setup -setup_margin 0.1 -skip_buffering -skip_gate_cloning -skip_buffer_removal \
+  -repair_tns 100 -max_passes 20
+unset_dont_use [get_lib_cells */sg13g2_sdfrb*]
+eco_summary setup
+
+# hold: delay cells at the endpoints, macro inputs among them
+eco_hold_delays func * $::env(ECO_HOLD_MARGIN)
+eco_hold_delays func2 * $::env(ECO_HOLD_MARGIN)
+eco_summary after
+eco_shift_hold shift $::env(ECO_HOLD_MARGIN)
+
+eco_finish $shorted 1
