@@ -538,3 +538,13 @@ taken.
      - -
      - -
      - latency.rst
+   * - lane-views-1, -2
+     - the lane's views written from each corner's scaled extraction, compared with the lane netlist at ideal slews (``make -C flow/lane views`` on a copy)
+     - views match the netlist to 0.1 ps without OCV; still optimistic by the lane's 5% OCV and the lost output wire; not yet used by the chip
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - lane_views.rst

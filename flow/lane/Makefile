@@ -15,7 +15,7 @@ RESULTS := $(WORK)/results/ihp-sg13g2/lane/base
 LOGS := $(WORK)/logs/ihp-sg13g2/lane/base
 REPORTS := $(WORK)/reports/ihp-sg13g2/lane/base
 
-.PHONY: synth floorplan global-place place cts route final abstract abstract-placed check early ci clean
+.PHONY: synth floorplan global-place place cts route final abstract views abstract-placed check early ci clean
 
 synth:
 	$(ORFS) synth
@@ -42,9 +42,12 @@ final:
 
 # Each corner's view is written in a session of its own, because with several
 # corners loaded every view gets the slow clock-to-output. 'abstract' writes
-# the views of the routed block with its extracted parasitics; CI, which does
-# not route, takes 'abstract-placed' from the placed database.
+# the views of the routed block with its extracted parasitics, and 'views'
+# writes them again from the routed block already in WORK (WORK=... on the
+# command line for a copy). CI, which does not route, takes 'abstract-placed'
+# from the placed database.
 define write_views
+	mkdir -p $(LOGS)
 	for corner in slow typ fast; do \
 	  ABSTRACT_CORNER=$$corner ABSTRACT_ODB=$(1) ABSTRACT_SPEF=$(2) RESULTS_DIR=$(RESULTS) \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
@@ -55,6 +58,9 @@ define write_views
 endef
 
 abstract: final
+	$(call write_views,$(RESULTS)/6_final.odb,$(RESULTS)/6_final.spef)
+
+views:
 	$(call write_views,$(RESULTS)/6_final.odb,$(RESULTS)/6_final.spef)
 
 abstract-placed: place
