@@ -76,3 +76,75 @@ The repair that followed top-grt-3 was stopped at its start: the functional
 constraints hold ``scan_en`` and ``scan_in`` constant, so repair left
 ``scan_en``'s 3,857 loads on one net (162 ns of slew at the bank slices'
 ``SCE`` pins). The stage now frees them before repair, as the ECO rounds did.
+
+Repair before detailed routing
+------------------------------
+
+In top-grt-4, on the route of top-grt-3 with ``scan_en`` and ``scan_in``
+freed, ``repair_design`` on global-route parasitics (wire limit 800 um,
+slew and capacitance margins of 20%) had gone through about 15,000 of 29,000
+nets after 20 minutes, and was stopped. A stale session of top-grt-3 had
+also gone on writing to the same log and results folder after its make was
+stopped, since ``openroad.bin`` kept running; it was found and ended by its
+process id.
+
+In top-grt-5 the same repair runs on the placement estimate before the first
+route, with the wire RC fitted over the whole chip (runs/rc_correlation.rst),
+and took seconds:
+
+.. code-block:: text
+
+   [INFO RSZ-0034] Found 739 slew violations.
+   [INFO RSZ-0035] Found 1 fanout violations.
+   [INFO RSZ-0036] Found 322 capacitance violations.
+   [INFO RSZ-0037] Found 1526 long wires.
+   [INFO RSZ-0039] Resized 278 instances.
+   [INFO RSZ-0038] Inserted 2940 buffers in 1807 nets.
+
+The route that followed left six gcells over by one track (top-grt-5):
+four in the core ring's gap east of the notch's lower corner, where Metal4
+has no tracks, reached by nets of buffers that legalization had put in the
+60 um strip between bank 7 and the notch, one at bank 6's corner and one in
+the hub's field. The strip is a dead end, so ``macros.tcl`` now puts a
+placement blockage between the notch and any macro less than 100 um below
+it. The 800 um wire limit had also buffered 1,526 long wires; at 1,600 um,
+about the delay-optimal repeater spacing that the resizer itself reports
+(RSZ-0065), repair inserted 1,034 buffers in 327 nets, and the route left one
+gcell over, at bank 6's corner again (top-grt-6):
+
+.. code-block:: text
+
+   comment: capacity:7 usage:8 overflow:1
+   bbox = (2527.2000, 1382.4000) - (2534.4000, 1389.6000) on Layer -
+
+That gcell is three quarters outside the bank, keeps 7 of its 8 Metal3
+tracks at any derating above zero, and carries lane 3's bus where it turns
+west under bank 6. Metal3, a fifth used and carrying no pins, is no longer
+derated (top-grt-7).
+
+Setup and hold are then repaired on the global route's own parasitics. In
+top-grt-7 the route was clean (13.5% usage, 6 min 51 s), and before repair it
+read setup -5.117 ns and hold -1.575 ns. Setup repair ended at -3.035 ns on
+24 endpoints, and hold repair stood at -1.087 ns on 809 endpoints after 500
+passes, both on lane 3, so the run was stopped. The placement estimate of
+the same database read both paths as met, and showed the two causes:
+
+.. code-block:: text
+
+   0.173    1.085    2.460    5.900 ^ u_core/gen_lane[3].u_lane/mem_req_valid (lane)
+   ...
+   0.389    1.485 ^ clkbuf_leaf_3_u_core/clk/X (sg13g2_buf_16)      (fast)
+   0.127    1.613 ^ u_core/gen_lane[3].u_lane/clk (lane)
+
+* A lane drives each output through its own ``sg13g2_buf_1`` port buffer,
+  which takes 2.46 ns into lane 3's 0.17 pF wire to the hub. Every lane output
+  whose net spans more than 100 um now gets a ``buf_8`` beside the pin
+  (``place_repair.tcl``, 646 outputs).
+* The tree builder clustered its macro sinks (lanes, playout macros and bank
+  clock gates) four at a time within 1,569 um, so lane 3's clock came from a
+  shared leaf over a long wire, which the global route made longer. Macro
+  sinks now cluster two at a time within 200 um (``CTS_ARGS``).
+
+Both changes go in at placement and the clock tree, so the next run starts
+there (top-grt-8).
+

@@ -108,6 +108,14 @@ export HOLD_SLACK_MARGIN = 0.05
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 100
+# The tree builder's macro sinks (lanes, playout macros, bank clock gates)
+# were clustered four at a time within 1,569 um, so lane 3's clock came over a
+# long wire from a leaf it shared, 0.52 ns at the fast corner before routing
+# (top-grt-7). Each macro sink now gets its own leaf within 200 um. CTS_ARGS
+# replaces the flags above, so they are repeated.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 100 \
+  -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+  -macro_clustering_size 2 -macro_clustering_max_diameter 200
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(OLEANDER_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(OLEANDER_FLOW)/post_cts.tcl
@@ -118,12 +126,15 @@ export PRE_GLOBAL_ROUTE_TCL = $(OLEANDER_FLOW)/pre_route.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export SKIP_REPORT_METRICS = 1
 
-# Global route: one route judged for overflow, then repair on its parasitics
-# and an incremental reroute after each repair (global_route.tcl). A net
-# longer than the wire limit gets buffers, so the bank and hub buses are
-# buffered before detailed routing.
+# Global route: repair of slew, capacitance and long wires, one route judged
+# for overflow, then setup and hold repair on its parasitics and an
+# incremental reroute after each repair (global_route.tcl). A net longer than
+# the wire limit gets buffers, so the longest bank and hub buses are buffered
+# before detailed routing. 1,600 um is about the delay-optimal repeater
+# spacing (RSZ-0065 gave 1,550 um); at 800 um the 2,940 buffers left six
+# gcells over (top-grt-5).
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -allow_congestion -verbose
-export GRT_MAX_WIRE_LENGTH = 800
+export GRT_MAX_WIRE_LENGTH = 1600
 export GRT_SETUP_MARGIN = 0.2
 export GRT_HOLD_MARGIN = 0.1
 

@@ -416,3 +416,49 @@ proc eco_finish_hook {} {
   puts "ECO: [llength $::blockages] blockages removed"
   eco_restore_guides
 }
+
+# Lane clock pins balanced for the lane's own insertion: a lane whose
+# registers (its clk pin's arrival plus the max_clock_tree_path of its view)
+# come more than `early` ns before the mean of the top's core_clk registers
+# gets buffers in front of its clk pin, one at a time, until it is within
+# `early` of the mean or `most` buffers are in.
+proc eco_lane_clock_balance {liberty early most} {
+  set file [open $liberty]
+  set text [read $file]
+  close $file
+  if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.eE]+)"\)} $text -> inside]} {
+    error "ECO: no max_clock_tree_path in $liberty"
+  }
+  set clock [get_clocks core_clk]
+  set times {}
+  foreach pin [all_registers -clock_pins -rise_clock $clock] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {$master eq "lane" || [string match RM_IHPSG13_* $master]} continue
+    lappend times [get_property $pin arrival_max_rise]
+  }
+  if {![llength $times]} { error "ECO: core_clk reaches no register" }
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set added 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "lane"} continue
+    set name [$inst getName]
+    set iterm [$inst findITerm clk]
+    for {set count 0} {1} {incr count} {
+      set pin [get_pins $name/clk]
+      set offset [expr {[get_property $pin arrival_max_rise] + $inside - $mean}]
+      puts [format "ECO: %s registers %+.3f ns from the mean of core_clk (%.3f ns), %d buffers" $name $offset $mean $count]
+      if {$offset >= -$early || $count >= $most} break
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} { error "ECO: no location for $name/clk" }
+      regsub -all {[\\/\[\]\.]} "${name}_clk_delay_$count" _ buffer
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin \
+        -location [list [expr {$x / double($dbu) - 6.0 * ($count + 1)}] [expr {$y / double($dbu)}]] \
+        -buffer_name $buffer -net_name ${buffer}_net
+      [$iterm getNet] setSigType CLOCK
+      incr added
+    }
+  }
+  puts "ECO: $added buffers in front of lane clock pins"
+}

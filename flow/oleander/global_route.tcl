@@ -1,6 +1,7 @@
-# Global route of the top, then repair on its own parasitics before detailed
-# routing: slew, capacitance and long wires, setup and hold, and antennas.
-# Each repair ends with an incremental reroute of the nets that it changed.
+# Global route of the top, with repair before detailed routing: slew,
+# capacitance and long wires on the fitted placement estimate, then setup,
+# hold and antennas on the global route's own parasitics, each repair ending
+# with an incremental reroute of the nets that it changed.
 # A route that leaves overflow stops here with its database and report, so
 # that detailed routing never starts on it.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -27,6 +28,25 @@ proc timing_reports {stage} {
   utl::info FLW 140 "$stage: setup [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ns, hold [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ns"
 }
 
+# scan_en and scan_in are constant in the functional constraints, which
+# hides their nets from repair. Free, they get buffered (scan_en has 3,857
+# loads), and the shift paths get hold repair.
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+foreach port [get_ports scan_in*] {
+  unset_case_analysis $port
+}
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Slew, capacitance and long wires on the placement estimate, whose wire RC
+# is fitted to the extraction over the whole chip. Buffering the bank and hub
+# buses here keeps every later step from routing them again over the SRAMs.
+# The same repair on global-route parasitics had done 15,000 of 29,000 nets
+# after 20 minutes (top-grt-4).
+estimate_parasitics -placement
+repair_design -max_wire_length $::env(GRT_MAX_WIRE_LENGTH) -slew_margin 20 -cap_margin 20
+detailed_placement
+
 # first route
 file delete -force $reports/congestion.rpt
 pin_access
@@ -36,28 +56,8 @@ if {$overflow > 0} {
   orfs_write_db $results/5_1_grt-overflow.odb
   utl::error FLW 141 "global route left $overflow overflowed gcells ($reports/congestion.rpt)"
 }
-
-set_propagated_clock [all_clocks]
-
-# scan_en and scan_in are constant in the functional constraints, which
-# hides their nets from repair. Free, they get buffered (scan_en has 3,857
-# loads), and the shift paths get hold repair.
-unset_case_analysis [get_ports scan_en]
-foreach port [get_ports scan_in*] {
-  unset_case_analysis $port
-}
 estimate_parasitics -global_routing
 timing_reports 5_1_grt_routed
-set_dont_use $::env(DONT_USE_CELLS)
-
-# Slew, capacitance and long wires. Buffering the bank and hub buses here,
-# where the router still has room, keeps every later step from routing them
-# again over the SRAMs.
-repair_design -max_wire_length $::env(GRT_MAX_WIRE_LENGTH) -slew_margin 20 -cap_margin 20 -verbose
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
-estimate_parasitics -global_routing
 
 # setup, then hold, with the margins of the parasitics' correlation
 repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns 100 -verbose

@@ -55,3 +55,20 @@ foreach layer {TopMetal1 TopMetal2} {
   odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
     [um $x0] [um $y0] [um $x1] [um $y1]
 }
+
+# A macro less than 100 um below the notch leaves a dead-end strip between
+# them. Repair buffers legalized there sent their nets round the notch's
+# corner through the core ring's gap, where Metal4 has no tracks (top-grt-5),
+# so the strip gets a placement blockage.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set gap [expr {[um $y0] - [$box yMax]}]
+  if {$gap <= 0 || $gap >= [um 100] || [$box xMax] <= [um $x0] || [$box xMin] >= [um $x1]} {
+    continue
+  }
+  odb::dbBlockage_create $block [$box xMin] [$box yMax] [$box xMax] [um $y0]
+  utl::info FLW 107 "placement blockage between [$inst getName] and the notch"
+}

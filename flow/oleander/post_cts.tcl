@@ -85,6 +85,12 @@ set ::clock_tree_built 1
 source $::env(OLEANDER_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Lane clock pins, balanced for the lane's own insertion: a lane whose
+# registers run more than 0.25 ns ahead of the top's gets buffers in front
+# of its clk pin (lane 0 stood 0.57 ns ahead in top-grt-8).
+source [file join [file dirname [info script]] eco_size.tcl]
+eco_lane_clock_balance $::env(LANE_VIEWS)/lane_slow.lib 0.25 8
 repair_timing_helper
 detailed_placement
 global_connect

@@ -1,8 +1,9 @@
 # The post-route ECO stage, on the routed chip's extraction read at each
 # corner. It repairs what the extraction still shows after the repair at
 # global route: slew and capacitance by resizing (a buffer beside a driver
-# that cannot grow), setup by resizing, hold by delay cells at the endpoints
-# in both modes, and the nets of any short routed again. Every object is
+# that cannot grow), setup by resizing, lane clock pins balanced for the
+# lanes' own insertion, hold by delay cells at the endpoints in both modes,
+# and the nets of any short routed again. Every object is
 # found by query.
 source $::env(SCRIPTS_DIR)/load.tcl
 set here [file dirname [info script]]
@@ -24,6 +25,11 @@ repair_timing -setup -setup_margin 0.1 -skip_buffering -skip_gate_cloning -skip_
   -repair_tns 100 -max_passes 20
 unset_dont_use [get_lib_cells */sg13g2_sdfrb*]
 eco_summary setup
+
+# lane clock pins: a lane whose registers run ahead of the top's gets
+# buffers in front of its clk pin
+eco_lane_clock_balance $::env(LANE_VIEWS)/lane_slow.lib 0.25 8
+eco_summary lanes
 
 # hold: delay cells at the endpoints, macro inputs among them
 eco_hold_delays func * $::env(ECO_HOLD_MARGIN)
