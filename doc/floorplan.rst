@@ -306,6 +306,56 @@ removes the clock nets' non-default rules before the global route
 when its first route leaves any overflow, so detailed routing never starts on
 an overflowed route.
 
+Clock tree
+----------
+
+The core clock enters at its west pad. ``pre_cts.tcl`` places the clock mux
+that selects the test clock (``u_core_clk_mux``) at the middle of the
+bounding box of the sinks that it drives, and puts a trunk of ``buf_8``
+stages every 250 um along the path from the pad to it, and another from the
+test clock's pad. The tree builder then balances the core clock from the
+middle. Each bank's clock gate (``sg13g2_slgcp_1``) is placed in its channel
+beside the macro's clock pin, so that the gated tree starts at the bank.
+After the tree, ``post_cts.tcl`` puts a ``buf_8`` beside each bank's gate to
+drive its tree, since the gate's own drive gave its first stage 0.94 ns of
+slew, and moves the macro's clock pin onto that buffer's net, ahead of the
+bank's registers. The tree builder does not look past a buffer, so that
+buffer goes in after the tree. Fanout 8 binds every clock net, from the
+kit's Liberty limit, through ``CTS_CLUSTER_SIZE`` and ``split_clock_fanout``.
+The post-route ECO stage puts buffers in front of a lane's clock pin when
+the lane's registers, counted at the pin plus the insertion of the lane's
+own view (1.24 ns at the slow corner), run more than 0.25 ns ahead of the
+mean of the top's registers.
+
+.. list-table:: Core clock insertion at the slow corner, placement estimate after the tree (run top-cts-1)
+   :header-rows: 1
+
+   * - Part of the path
+     - Delay (ns)
+   * - port and pad (``sg13g2_IOPadIn``)
+     - 0.47
+   * - trunk, six ``buf_8`` stages
+     - 0.97
+   * - clock mux
+     - 0.30
+   * - tree to the top's registers
+     - 2.2 to 3.1
+   * - bank clock gate and its buffer, ahead of a bank's tree
+     - 0.71
+
+We set the target for the core clock's largest register insertion at 6.0 ns
+at the slow corner, and top-cts-1 reaches 5.87 ns (3.93 to 5.87 ns over 3,259
+registers, mean 4.50 ns). What limits it is the path before the tree
+(1.74 ns from the pad to the mux output over a 1.5 mm trunk), the depth that
+fanout 8 forces over 2,000 register clusters spread over 2.2 mm, at 0.10 to
+0.15 ns a stage at 1.08 V and 125 C, and the bank clock gates' own 0.5 ns,
+which the tree builder balances by adding stages to the bank branches. The
+bank macros' clock pins arrive at 3.5 to 3.7 ns, ahead of their read
+registers (4.8 to 5.5 ns). ``scripts/clock_report.py`` checks the built tree
+on each level's final database with its extraction: insertion and skew per
+clock, the SRAM clock pins against their read registers, clock-net fanout,
+the lanes' balance (0.5 ns at most), and the insertion target.
+
 Utilization
 -----------
 

@@ -85,9 +85,7 @@ in turn, twice over. On the north edge, pins 49 to 55 carry VSS, VDD, IOVSS,
 IOVDD, VSS, VDD and IOVSS. The next revision's clock synthesizer can take its
 supply from these pads.
 
-.. outline figures: from floorplan.json
-
-The die is 3,720 um square. Every bond pad is 70 x 70 um and centred 105 um
+The die is 3,675 um square. Every bond pad is 70 x 70 um and centred 105 um
 in from the die edge.
 
 Clocks
@@ -427,23 +425,21 @@ The north-east corner of the core is kept empty for the analog clock
 synthesizer of the next revision. It is 30% of the core width by 35% of the
 core height, rounded outward to whole placement sites and rows.
 
-.. outline figures: from floorplan.json
-
 .. list-table:: Notch
    :header-rows: 1
 
    * - Item
      - Value
    * - size
-     - 900 x 1,050.84 um (945,756 um2)
+     - 886.56 x 1,031.94 um (914,877 um2)
    * - lower left corner, die coordinates
-     - (2,460, 2,305.8) um
+     - (2,428.32, 2,279.34) um
    * - upper right corner, die coordinates
-     - (3,360, 3,356.64) um, the corner of the core
+     - (3,314.88, 3,311.28) um, the corner of the core
    * - lower left corner, core coordinates
-     - (2,100, 1,942.92) um
+     - (2,068.32, 1,916.46) um
    * - die and core
-     - 3,720 um die, 3,000 x 2,993.76 um core at (360, 362.88) um
+     - 3,675 um die, 2,954.88 x 2,948.4 um core at (360, 362.88) um
 
 Nothing of this revision enters the notch. It has no rows, a hard placement
 blockage, routing obstructions on Metal1 to Metal5 and obstructions on
@@ -454,11 +450,9 @@ placed chip to these keep-outs (``scripts/check_floorplan.py``, in CI). No
 check has been run on the routed chip for wires inside the notch, where the
 router's obstructions keep it out.
 
-.. outline figures: from floorplan.json
-
 The pads that face the notch are pins 41 to 48 on the east edge, spread over
-y = 2,305.8 to 3,356.64 um at a pitch of 131.36 um, and pins 49 to 55 on the
-north edge, spread over x = 2,460 to 3,360 um at a pitch of 128.57 um. All of
+y = 2,279.34 to 3,311.28 um at a pitch of 128.99 um, and pins 49 to 55 on the
+north edge, spread over x = 2,428.32 to 3,314.88 um at a pitch of 126.65 um. All of
 them are supply pads, listed under Package, pads and supplies. Their centres
 are in :doc:`pads`.
 

@@ -54,3 +54,27 @@ read, with none unknown. A copy of ``host_if`` whose ``host_ready`` register
 resets to X and then holds failed with all 31,057 samples unknown.
 
 Not run: gate-level simulation (no final netlist yet), the bench on netlists.
+
+bench-rtl-3 and mutants-4
+-------------------------
+
+After the SPI reset change of R13, the bench has a run ``spi_reset``: 40
+core resets, each with an SPI transfer placed against it, its first edge
+stepped from 46 to 246 ns after the reset's assertion and its resumed edge
+stepped over one ``spi_sclk`` period, with reads and writes of REC_CALL and
+IRQ_EN. On the RTL before the change it failed with 28 errors (reads served
+in part, REC_CALL written as 0x055 for 0x155), and on the changed RTL it
+passes. Run ``resets`` step 5 now waits 25 us after CTRL = 7 before its next
+transfer, since a transfer across the core reset is ignored.
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed
+   PASS  coverage     lines 98.341 %, branches 98.035 %
+   PASS  mutants      29 of 30 (96.667 %) and 18 of 20 (90 %), survivors 0, 102, 103
+
+With the extra bench of ``tb/gate_checks.sv`` (R14), which sign-off counts
+for mutants but not at a release, mutant 0 is caught and the count is 30 of
+30. Mutants 102 and 103 are left, since no reachable state shows them.
+
+Not run: the gate-level runs, which need a netlist with the R13 change.

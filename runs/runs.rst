@@ -548,3 +548,13 @@ taken.
      - -
      - -
      - lane_views.rst
+   * - bench-rtl-3, mutants-4
+     - ``signoff run --only lock,design,bench,coverage`` and ``--only mutants`` with bench case ``spi_reset`` and the extra bench (R13, R14), tree of commit 53fdede
+     - bench 16 of 16, coverage 98.3% lines and 98.0% branches; mutants 29 of 30 and 18 of 20 (30 of 30 with the extra bench)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - bench.rst, doc/testbench.rst

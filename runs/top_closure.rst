@@ -148,3 +148,34 @@ the same database read both paths as met, and showed the two causes:
 Both changes go in at placement and the clock tree, so the next run starts
 there (top-grt-8).
 
+.. list-table:: Global route stage, top-grt-8
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - repair on the placement estimate
+     - 995 buffers, 36 cells resized, 300 nets
+   * - first route
+     - no overflow, 13.4% of the derated resources, 6 min 9 s
+   * - timing on its parasitics
+     - setup -3.016 ns, hold -0.359 ns (fast)
+   * - setup and hold repair, incremental reroute
+     - setup -2.165 ns on 3 endpoints, 364 hold endpoints repaired
+   * - antennas
+     - 570 nets, then none after five diode rounds
+   * - end of the stage
+     - setup -3.080 ns (``u_hub/bank_req_wdata[352]``), hold -0.012 ns,
+       no overflow
+
+The stage's log was lost: a ``make route`` started the stage again, since
+its target was not a file, and truncated the log before it was stopped. The
+figures above are from lines read during the run and from its reports. The
+Makefile's stages are now file targets, so a later stage never runs an
+earlier one again.
+
+The worst setup paths at the end run through hub gates whose nets the hold
+repair and the diodes made longer: ``u_hub/_10343_`` drives 4.71 ns of slew
+into ``_10344_`` and a diode. Slew is repaired before setup and hold and not
+after them, so the stage should repair slew and capacitance once more after
+the diodes. The post-route ECO stage repairs them on the extraction.
+

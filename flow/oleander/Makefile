@@ -35,15 +35,24 @@ cts: place
 # The top's own global route step (global_route.tcl), then the flow's
 # detailed routing and fill cells.
 global-route: cts
+	$(MAKE) --no-print-directory $(RESULTS)/5_1_grt.odb
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb
 	mkdir -p $(LOGS)
 	$(ORFS) --quiet run RUN_SCRIPT=$(ROOT)/flow/oleander/global_route.tcl > $(LOGS)/5_1_grt.log 2>&1
 
 route: global-route
+	$(MAKE) --no-print-directory $(RESULTS)/5_route.odb
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # fill, extraction, final reports, netlist and the flow's GDS; the seal ring
 # and fill shapes are added by flow/gds
 final: route
+	$(MAKE) --no-print-directory $(RESULTS)/6_final.odb
+
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
 	$(ORFS) do-finish do-gds
 
 # The post-route ECO stage (post_route_eco.tcl), a variant of its own that
@@ -54,6 +63,9 @@ REPORTS_OF = $(WORK)/reports/ihp-sg13g2/oleander/$(1)
 LOGS_OF = $(WORK)/logs/ihp-sg13g2/oleander/$(1)
 
 eco: final
+	$(MAKE) --no-print-directory $(call RESULTS_OF,eco)/6_final.odb
+
+$(call RESULTS_OF,eco)/6_final.odb: $(RESULTS)/6_final.odb
 	mkdir -p $(call RESULTS_OF,eco) $(call REPORTS_OF,eco) $(call LOGS_OF,eco)
 	cp $(RESULTS)/6_final.odb $(call RESULTS_OF,eco)/5_9_eco_in.odb
 	cp $(RESULTS)/6_final.spef $(call RESULTS_OF,eco)/5_9_eco_in.spef
