@@ -225,22 +225,18 @@ foreach {check delay} {setup max hold min} {
   if {![llength $lanes]} continue
 
   # Every lane output leaves a lane and every input enters one, so a path
-  # through them crosses the boundary. Check that the worst one does.
+  # through them crosses the boundary. Check that the worst one does. A path
+  # may leave a lane and come back into the same one through the hub (a
+  # request out, its grant back in), so only the side it crosses is checked.
   report_checks -path_delay $delay -through $outputs -group_path_count $path_count -endpoint_path_count 1 {*}$report_options > $reports/${check}_from_lane.rpt
   set path [worst $check from_lane $delay -through $outputs]
-  if {$path ne ""} {
-    set from [inside [get_property $path startpoint] $lane_names]
-    if {$from eq "" || [inside [get_property $path endpoint] $lane_names] eq $from} {
-      fail "the worst $check path out of a lane starts or ends on the wrong side"
-    }
+  if {$path ne "" && [inside [get_property $path startpoint] $lane_names] eq ""} {
+    fail "the worst $check path out of a lane starts outside every lane"
   }
   report_checks -path_delay $delay -through $inputs -group_path_count $path_count -endpoint_path_count 1 {*}$report_options > $reports/${check}_into_lane.rpt
   set path [worst $check into_lane $delay -through $inputs]
-  if {$path ne ""} {
-    set to [inside [get_property $path endpoint] $lane_names]
-    if {$to eq "" || [inside [get_property $path startpoint] $lane_names] eq $to} {
-      fail "the worst $check path into a lane starts or ends on the wrong side"
-    }
+  if {$path ne "" && [inside [get_property $path endpoint] $lane_names] eq ""} {
+    fail "the worst $check path into a lane ends outside every lane"
   }
 }
 
