@@ -179,3 +179,88 @@ into ``_10344_`` and a diode. Slew is repaired before setup and hold and not
 after them, so the stage should repair slew and capacitance once more after
 the diodes. The post-route ECO stage repairs them on the extraction.
 
+Detailed routing
+----------------
+
+Detailed routing of top-grt-8 (run top-route-2, twelve threads) started from
+30,386 violations and reached none at its 16th pass, 50 minutes in. Most of
+the last few hundred were Metal2 shorts and spacing faults at the hub's
+densest spot, between the east channel's mouth and lane 1's pins, which the
+later passes cleared. The antenna check then found 229 nets over the ratio,
+although the global route's own check had found none after its diodes. The
+one repair round put diodes on them, and the reroute went from 5,030
+violations to none, with 21 antenna nets left.
+
+.. list-table:: Detailed routing, top-route-2 against top-route-1
+   :header-rows: 1
+
+   * - Item
+     - top-route-1 (previous floorplan)
+     - top-route-2
+   * - global route overflow
+     - 1,367 edges
+     - 0
+   * - first pass
+     - 21,610 violations
+     - 30,386 violations
+   * - end of routing
+     - 53 violations after 33 passes, 48 min
+     - 0 after 16 passes, 50 min
+   * - antenna nets after routing
+     - 502
+     - 229
+   * - after antenna repair
+     - 54 violations, 0 antenna nets after three rounds
+     - 0 violations, 21 antenna nets after one round
+
+Extraction and the post-route ECO stage
+---------------------------------------
+
+The routed chip was extracted by the flow (run top-final-2) and timed flat
+with the lanes' netlists and parasitics at each corner's capacitance
+(``scripts/flat_timing.py``):
+
+.. code-block:: text
+
+   mode   corner check slack (ns) crossing (ns)  status    endpoint
+   func   slow   setup     -2.199        -2.199  VIOLATED  u_core/u_hub/bank_req_wdata[352]$_DFF_P_/D
+   func   slow   hold       0.257         0.407  met       u_core/gen_lane[2].u_lane/u_shaper.load_level$_DFFE_PN0P_/SCD
+   func   fast   setup      5.200         5.365  met       tdm_hwy[3]
+   func   fast   hold       0.021         0.029  met       u_core/gen_bank[1].u_bank/access_tag[0]$_DFF_P_/SCD
+   shift  slow   setup      1.295        16.399  met       u_core/u_spi_slave/shift_out[1]$_DFF_NN0_/SCD
+   shift  slow   hold      -1.562         0.407  VIOLATED  u_core/u_spi_regs/u_req_sync/meta$_DFF_PN0_/D
+   shift  fast   setup      1.072        18.436  met       u_core/u_spi_slave/shift_out[1]$_DFF_NN0_/SCD
+   shift  fast   hold      -0.672         0.029  VIOLATED  u_core/u_spi_regs/u_req_sync/meta$_DFF_PN0_/D
+
+The worst setup path is lane 3's request into the hub's request register for
+a bank, read -3.080 ns at the end of the global route stage and -2.2 ns on
+the extraction. Functional hold is met at both corners before any ECO.
+
+The post-route ECO stage (``post_route_eco.tcl``, variant ``eco``) read the
+extraction at each corner's capacitance as -2.082 ns of setup. Resizing for
+slew and capacitance took it to -1.059 ns and setup repair by resizing to
++0.029 ns. The lanes stood within 0.18 ns of the top's registers, so no lane
+got a clock buffer, and three hold endpoints got delay cells. It changed 506
+cells and routed 192 nets again.
+
+.. code-block:: text
+
+   ECO before: setup: worst -2.082 ns, total -3.510 ns
+   ECO design: setup: worst -1.059 ns, total -1.341 ns
+   ECO setup: setup: worst 0.029 ns, total 0.000 ns
+   ECO after: setup: worst 0.029 ns, total 0.000 ns
+   hold: worst 0.087 ns, total 0.000 ns
+   ECO shift: setup: worst 1.072 ns, total 0.000 ns
+   hold: worst -1.562 ns, total -112.509 ns
+
+Shift hold is the open item. In shift mode every domain runs on
+``test_clk``, and the core domain's test clock now comes to the middle of the
+core over its trunk and through the core's whole tree, while the SPI
+domain's registers take it from their own mux near the north pads. The SPI
+slave's registers are therefore clocked about 1.5 ns before the core's
+registers that take their data (``u_spi_regs``), and those paths miss hold.
+The ECO stage repairs shift hold only at scan inputs (``SCD``). The fix
+belongs to the clock tree: after the tree, in shift mode, each domain's test
+clock input should be delayed to the core domain's mean arrival, as the lane
+clock pins are for the lanes. It is not in this run.
+

@@ -80,7 +80,7 @@ reason = "host FIFO words, written on host_clk and copied on core_clk only after
 [[crossing]]
 scheme = "other"
 modes = ["func"]
-from = ["scan_lockup_*", "u_core.u_spi_slave.shift_out[5]"]
+from = ["scan_lockup_*", "u_core.u_spi_slave.shift_out[*]"]
 to = ["u_core.gen_lane[*].u_lane.scan_in"]
 reason = "a lane takes scan_in only while scan_en is high, in shift, where test_clk clocks every domain; the lockup latch or the falling-edge SPI shift register holds the bit for half a period. In function scan_en is low and the lane's scan flops take their D inputs"
 

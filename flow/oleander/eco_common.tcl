@@ -198,7 +198,7 @@ proc eco_finish {{extra {}} {reroute_extra 0}} {
   # ten congestion passes, as in the full global route; the default fifty
   # kept one round's reroute of 5,268 nets busy for over half an hour
   global_route -end_incremental -allow_congestion -congestion_iterations 10
-  # a round may undo its own session-only changes here (eco5.tcl)
+  # the stage may undo its own session-only changes here
   if {[llength [info procs ::eco_finish_hook]]} { ::eco_finish_hook }
   orfs_write_db $::env(RESULTS_DIR)/5_9_eco_grt.odb
   orfs_write_sdc $::env(RESULTS_DIR)/5_9_eco_grt.sdc

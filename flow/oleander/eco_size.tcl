@@ -1,5 +1,4 @@
-# Sizing steps of the fifth ECO round (eco5.tcl): repairs that change a
-# driver's size rather than add a net, on the extracted wires.
+# Sizing and balancing steps of the post-route ECO stage and the clock tree
 
 # Output pin capacitance limits of the slow Liberty's cells, with the
 # library's default where a cell gives none: dict cell -> pF
@@ -364,7 +363,7 @@ proc eco_violating_drivers {report} {
 
 # Routing blockages over the SRAMs on Metal2 to Metal4, 10 um short of
 # their top and bottom edges where the pins lie, for a session's global
-# route (see eco5.tcl); returns them, for eco_unblock.
+# route (runs/top_eco.rst, round five); returns them, for eco_unblock.
 proc eco_block_srams {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -392,8 +391,8 @@ proc eco_round_open {} {
   return [lsearch -all -inline -not -glob $shorted clknet_*]
 }
 
-# Round five's global route: no layer derated (see eco5.tcl), then the
-# legalizer's grid, for insert_buffer (see eco2.tcl).
+# The ECO's global route: no layer derated (runs/top_eco.rst, round five), then the
+# legalizer's grid, for insert_buffer.
 proc eco_round_route {} {
   eco_snapshot 1 {} {Metal2 0 Metal3 0 Metal4 0 Metal5 0}
   check_placement
@@ -401,10 +400,10 @@ proc eco_round_route {} {
 
 # Shift hold at scan inputs: the shift constraints read over the functional
 # ones (see eco_hold), a delay cell round for each tag.
-proc eco_shift_hold {tags {margin 0.0}} {
+proc eco_shift_hold {tags {margin 0.0} {pins */SCD}} {
   read_sdc [string map {_func.sdc _shift.sdc} $::env(OLEANDER_SDC)]
   set_propagated_clock [all_clocks]
-  foreach tag $tags { eco_hold_delays $tag */SCD $margin }
+  foreach tag $tags { eco_hold_delays $tag $pins $margin }
   eco_summary shift
 }
 
@@ -461,4 +460,69 @@ proc eco_lane_clock_balance {liberty early most} {
     }
   }
   puts "ECO: $added buffers in front of lane clock pins"
+}
+
+# Test clock balance: in shift mode test_clk clocks every domain through
+# that domain's clock mux, and the core's registers, at the end of its trunk
+# and its large tree, take it last. Each other domain whose registers come
+# more than `early` ns before the core's mean gets delay cells on its mux's
+# test clock input, one at a time, until it is within `early` or `most` are
+# in. clock_reset names each domain's mux after its clock.
+proc balance_test_clocks {func_sdc shift_sdc early most} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+
+  # registers of each functional clock
+  read_sdc $func_sdc
+  set members [dict create]
+  foreach name {core_clk host_clk tdm_clk spi_sclk} {
+    set pins {}
+    foreach edge {rise fall} {
+      foreach pin [all_registers -clock_pins -${edge}_clock [get_clocks $name]] {
+        set master [get_property [get_cells -of_objects $pin] ref_name]
+        if {$master eq "lane" || [string match RM_IHPSG13_* $master]} continue
+        lappend pins [get_full_name $pin]
+      }
+    }
+    dict set members $name $pins
+  }
+
+  # shift mode, every domain on test_clk
+  read_sdc $shift_sdc
+  set_propagated_clock [all_clocks]
+  proc mean_arrival {pins} {
+    set total 0.0
+    foreach pin $pins {
+      set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}]
+    }
+    return [expr {$total / [llength $pins]}]
+  }
+  set core [mean_arrival [dict get $members core_clk]]
+  set added 0
+  foreach {name short} {host_clk host tdm_clk tdm spi_sclk spi} {
+    set pins [dict get $members $name]
+    set cells [get_cells -hierarchical *u_${short}_clk_mux/u_cell]
+    if {[llength $cells] != 1} {
+      error "no single clock mux u_${short}_clk_mux for $name"
+    }
+    set mux [get_full_name $cells]
+    set input [[$block findInst $mux] findITerm A1]
+    for {set count 0} {1} {incr count} {
+      set offset [expr {[mean_arrival $pins] - $core}]
+      puts [format "test clock: %s registers %+.3f ns from the core's mean (%.3f ns), %d delay cells" $name $offset $core $count]
+      if {$offset >= -$early || $count >= $most} break
+      lassign [$input getAvgXY] found x y
+      regsub -all {[\\/\[\]\.]} "${mux}_test_delay_$count" _ cell
+      insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins $mux/A1] \
+        -location [list [expr {$x / double($dbu) - 8.0 * ($count + 1)}] [expr {$y / double($dbu)}]] \
+        -buffer_name $cell -net_name ${cell}_net
+      [$input getNet] setSigType CLOCK
+      incr added
+    }
+  }
+  # the shift constraints' constant rst_n goes with them
+  read_sdc $func_sdc
+  unset_case_analysis [get_ports rst_n]
+  set_propagated_clock [all_clocks]
+  puts "test clock: $added delay cells in front of the domains' muxes"
 }

@@ -62,6 +62,20 @@ timing_reports 5_1_grt_routed
 # setup, then hold, with the margins of the parasitics' correlation
 repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -setup_margin 0 -verbose
+
+# Shift hold: in shift mode test_clk clocks every domain, so the crossings
+# between domains are timed paths, which the functional constraints leave
+# untimed (u_spi_regs missed by 1.56 ns in top-final-2).
+read_sdc [string map {_func.sdc _shift.sdc} $::env(OLEANDER_SDC)]
+set_propagated_clock [all_clocks]
+repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -setup_margin 0 -verbose
+read_sdc $::env(OLEANDER_SDC)
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports rst_n]
+unset_case_analysis [get_ports scan_en]
+foreach port [get_ports scan_in*] {
+  unset_case_analysis $port
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt

@@ -91,6 +91,11 @@ estimate_parasitics -placement
 # of its clk pin (lane 0 stood 0.57 ns ahead in top-grt-8).
 source [file join [file dirname [info script]] eco_size.tcl]
 eco_lane_clock_balance $::env(LANE_VIEWS)/lane_slow.lib 0.25 8
+
+# Test clock: in shift mode the host and TDM domains took test_clk about 2.0
+# and 1.6 ns before the core's registers (top-grt-8), so their muxes' test
+# inputs get delay cells.
+balance_test_clocks $::env(OLEANDER_SDC) [string map {_func.sdc _shift.sdc} $::env(OLEANDER_SDC)] 0.25 6
 repair_timing_helper
 detailed_placement
 global_connect

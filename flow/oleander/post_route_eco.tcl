@@ -35,6 +35,9 @@ eco_summary lanes
 eco_hold_delays func * $::env(ECO_HOLD_MARGIN)
 eco_hold_delays func2 * $::env(ECO_HOLD_MARGIN)
 eco_summary after
-eco_shift_hold shift $::env(ECO_HOLD_MARGIN)
+# Shift hold at every endpoint: in shift mode test_clk clocks every domain,
+# and crossings between domains are timed paths (u_spi_regs's D pins missed
+# by 1.56 ns in top-final-2).
+eco_shift_hold shift $::env(ECO_HOLD_MARGIN) *
 
 eco_finish $shorted 1

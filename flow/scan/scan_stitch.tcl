@@ -234,21 +234,28 @@ for {set k 0} {$k < $chains} {incr k} {
     set start [dict get $::scan::elements [lindex $members end] exit]
   }
 
-  # A synchronizer's first stage never drives scan_out.
-  set last [lindex $order end]
-  if {[dict get $::scan::elements [lindex $last end] meta]} {
+  # A synchronizer's first stage must feed its own second stage alone, so it
+  # never ends a domain's run of the chain, where it would drive scan_out, a
+  # lockup latch or another domain's flop (u_tdm_sync's, on the chip at the
+  # outline).
+  for {set s 0} {$s < [llength $order]} {incr s} {
+    set segment [lindex $order $s]
+    if {![dict exists $::scan::elements [lindex $segment end]]
+        || ![dict get $::scan::elements [lindex $segment end] meta]} {
+      continue
+    }
     set moved -1
-    for {set i [expr {[llength $last] - 2}]} {$i >= 0} {incr i -1} {
-      if {![dict get $::scan::elements [lindex $last $i] meta]} {
+    for {set i [expr {[llength $segment] - 2}]} {$i >= 0} {incr i -1} {
+      if {![dict get $::scan::elements [lindex $segment $i] meta]} {
         set moved $i
         break
       }
     }
     if {$moved < 0} {
-      scan::fail "chain $k can only end on a synchronizer's first stage"
+      scan::fail "chain $k has a domain whose scan flops are all synchronizer first stages"
     }
-    set last [concat [lreplace $last $moved $moved] [list [lindex $last $moved]]]
-    lset order end $last
+    set segment [concat [lreplace $segment $moved $moved] [list [lindex $segment $moved]]]
+    lset order $s $segment
   }
   dict set orders $k $order
 }
