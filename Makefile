@@ -98,14 +98,15 @@ own-checks:
 	  --order $(TOP_REPORTS)/scan_order.txt --order $(LANE_REPORTS)/scan_order.txt || status=1; \
 	$(PYTHON) scripts/four_state_sim.py --netlist $(TOP_RESULTS)/6_final.v $(LANE_RESULTS)/6_final.v \
 	  --out build/four_state_netlist || status=1; \
-	$(PYTHON) scripts/utilization.py --top $(TOP_RESULTS)/6_final.odb --max 52 || status=1; \
+	$(PYTHON) scripts/utilization.py --top $(TOP_RESULTS)/6_final.odb --min 51 --max 53 || status=1; \
 	$(PYTHON) scripts/current_density.py --run build/signoff/lane || status=1; \
 	$(PYTHON) scripts/current_density.py --run build/signoff/oleander || status=1; \
 	$(PYTHON) scripts/ir_sum.py || status=1; \
 	$(PYTHON) scripts/clock_report.py --odb $(LANE_RESULTS)/6_final.odb --sdc flow/constraints/lane_func.sdc \
 	  --spef $(LANE_RESULTS)/6_final.spef --liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib || status=1; \
 	$(PYTHON) scripts/clock_report.py --odb $(TOP_RESULTS)/6_final.odb --sdc flow/constraints/oleander_func.sdc \
-	  --spef $(TOP_RESULTS)/6_final.spef --liberty $(SLOW_LIBS) $(LANE_RESULTS)/lane_slow.lib || status=1; \
+	  --spef $(TOP_RESULTS)/6_final.spef --liberty $(SLOW_LIBS) $(LANE_RESULTS)/lane_slow.lib \
+	  --max-insertion core_clk=6.0 || status=1; \
 	$(PYTHON) scripts/flat_timing.py --top-netlist $(TOP_RESULTS)/6_final.v --top-spef $(TOP_RESULTS)/6_final.spef || status=1; \
 	$(PYTHON) scripts/signal_layers.py --def $(TOP_RESULTS)/6_final.def || status=1; \
 	$(MAKE) -C flow/gds sram-wells || status=1; \

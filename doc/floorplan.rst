@@ -344,8 +344,11 @@ mean of the top's registers.
      - 0.71
 
 We set the target for the core clock's largest register insertion at 6.0 ns
-at the slow corner, and top-cts-1 reaches 5.87 ns (3.93 to 5.87 ns over 3,259
-registers, mean 4.50 ns). What limits it is the path before the tree
+at the slow corner. The routed chip after its ECO stage (run top-eco-1, on
+the flow's extraction) reaches 5.73 ns, with 4.43 to 5.73 ns over 3,259
+registers (mean 4.85 ns, spread 1.29 ns), every lane within 0.15 ns of that
+mean and every bank macro's clock ahead of its read registers; the placement
+estimate after the tree (top-cts-1) read 3.93 to 5.87 ns. What limits it is the path before the tree
 (1.74 ns from the pad to the mux output over a 1.5 mm trunk), the depth that
 fanout 8 forces over 2,000 register clusters spread over 2.2 mm, at 0.10 to
 0.15 ns a stage at 1.08 V and 125 C, and the bank clock gates' own 0.5 ns,
@@ -385,7 +388,10 @@ of lane cells, with taps, the clock trees, repair buffers and diodes in. At
 across the die, the die is 3,675 um square (13,505,625 um2, the limit in
 ``signoff/oleander.limits.toml``). ``floorplan.py`` rounds the core inward to
 whole sites and rows and the notch outward, so the usable core is 7.797 mm2
-and the same cells give 52.1%.
+and the same cells give 52.1%. The chip built on it measures 52.53% after
+its post-route ECO stage (run top-eco-1), with the lane output buffers, the
+clock trunk and the repair at global route in, and ``make own-checks`` holds
+it within a point of 52%.
 
 Power grid
 ----------

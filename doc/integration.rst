@@ -311,8 +311,9 @@ Every budget is pin timing, counted from the clock's edge at its own clock
 pad, as the board sees it. Every output drives the board's 10 pF, which an
 ``sg13g2_IOPadOut16mA`` pad takes in about 4.6 ns at the slow corner. Every
 input, clocks included, is assumed driven like the kit's ``sg13g2_buf_4``.
-Setup and hold are met at every mode and corner with these budgets in the
-chip's sign-off run top-eco8-2.
+In the functional mode setup and hold are met at every corner with these
+budgets in the chip's sign-off run top-eco-1. The shift mode meets setup and
+misses hold inside the chip (see What is not signed off).
 
 .. list-table:: Port budgets in normal operation
    :header-rows: 1
@@ -405,18 +406,18 @@ passes between two clock domains on the same edge.
      - 1,688
      - 0
 
-Chain 3 starts with a rising-edge flop followed by the SPI slave's
-falling-edge flops, which take each bit in the same cycle. It therefore
-shifts in 2,647 cycles, one less than its length, and the tester must count
-that. The lengths come from the flow's ``scan_order.txt`` of the eighth ECO
-round, and the shift simulation of both final netlists passed with 13,256
-shift cycles and no changed bit (run top-eco8-1). That simulation covers
+Chain 3 starts with the SPI slave's eight falling-edge flops, which take
+each bit half a cycle after ``scan_in[3]``. The lengths come from the flow's
+``scan_order.txt`` of the post-route ECO stage, and the shift simulation of
+both final netlists passed with 13,256 shift cycles and no changed bit (run
+top-eco-1). That simulation covers
 shift only. Capture and fault coverage have not been checked, and no test
 patterns exist yet, since they need an ATPG.
 
 The bench's ``testmode`` and ``fill`` runs exercise functional operation with
-every domain on ``test_clk``. Both pass on the RTL and on the chip's final
-netlist, with the lanes as RTL, in sign-off run top-eco8-2.
+every domain on ``test_clk``. Both pass on the RTL and on the chip's routed
+netlist before its ECO stage, with the lanes as RTL, in sign-off run
+top-final-2.
 
 The north-east notch
 --------------------
@@ -475,28 +476,24 @@ figure as an estimate.
      - Run
    * - power on the workload, typical corner
      - none
-     - 48.52 mW
-     - top-eco8-1, top-eco8-2
-   * - static IR drop at the top, VDD
+     - 45.47 mW
+     - top-eco-1
+   * - static IR drop at the top
      - 2%
-     - 0.468% (5.62 mV)
-     - top-eco8-1, top-eco8-2
-   * - static IR drop at the top, VSS
-     - 2%
-     - 0.347%
-     - top-eco8-2
+     - 0.353%
+     - top-eco-1
    * - static IR drop inside a lane
      - 1%
      - 0.066%
      - lane-route-3
    * - both levels added (``scripts/ir_sum.py``)
      - 3%
-     - 0.534%
-     - top-eco8-1
+     - 0.419%
+     - top-eco-1
    * - supply current against the LEF's DC limits
      - 100%
-     - 40.76% at the worst
-     - top-eco8-1
+     - 48.60% at the worst
+     - top-eco-1
 
 The 3% limit is shared, 2% at the top and 1% in the lane, because a lane's
 own drop adds to the top grid's drop at its pins. The drop is static, with
@@ -555,12 +552,12 @@ lane.
 What is not signed off
 ----------------------
 
-The last whole sign-off run of the chip (top-eco8-2) gives ``SIGNOFF OPEN``
-with 25 checks passed. Setup, hold, recovery and removal are met at every
-mode and corner, no net breaks an antenna rule, and equivalence, crossings,
-structure, constraints, the power grid, IR drop, power and the gate-level
-runs pass. The lane is signed off (run lane-route-3). Each open item stands as
-a row of ``signoff/pending``.
+The chip is built on the 3,675 um die of this document. After its post-route
+ECO stage (run top-eco-1) functional setup and hold are met at every corner,
+routing and LVS are clean (top-final-2, top-eco-1), and the grid, IR drop,
+power, equivalence, the gate-level bench and the constraints pass. The lane
+is signed off (run lane-route-3). Each open item stands as a row of
+``signoff/pending`` (runs/top_closure.rst).
 
 .. list-table:: Open items of the chip
    :header-rows: 1
@@ -568,61 +565,46 @@ a row of ``signoff/pending``.
    * - Row
      - Figure
      - Run
-   * - ``oleander:electrical``
-     - 2 pins of one core clock net (``clknet_7_47_0``) over the slew limit,
-       3.03 ns at ``clkbuf_leaf_79`` against 2.507 ns
-     - top-eco8-1
+   * - ``oleander:slack``
+     - shift-mode hold -1.563 ns at the slow corner on 115 endpoints, between
+       the SPI slave and ``u_spi_regs``; the functional modes are met
+     - top-eco-1
    * - ``oleander:clocks``
-     - clock pin slew 160 ps against 150 ps on 3 pins (bank 3's
-       ``rsp_data[6]``), typical corner
-     - top-eco8-1
-   * - ``oleander:routing:rules/Short/*``, ``oleander:routing:shorts``
-     - 1 short on Metal5 over lane 0 at (1,269.14, 1,219.26) um
-     - top-eco8-1
-   * - ``oleander:lvs:shorts``
-     - 1 shorted group, from the same routing short
-     - top-eco8-1
+     - clock pin slew up to 416 ps against 150 ps on 210 pins of the bank
+       trees, and test clock port skew 1.93 ns against 1.2 ns
+     - top-eco-1
+   * - ``oleander:electrical``
+     - 2 slew pins (``test_mode``'s pad output, one SRAM BIST pin) and 1
+       capacitance pin
+     - top-eco-1
+   * - ``oleander:antenna``
+     - 1 net over the ratio
+     - top-eco-1
+   * - ``oleander:crossings:reset/rst_n``, ``oleander:crossings:reset/*``
+     - a scan chain runs from a synchronizer's first stage into a lockup
+       latch
+     - top-final-2
    * - ``oleander:routing:top_layer``
      - tool row: the check counts the 36 bond pads as signal routing above
        Metal5, and ``scripts/signal_layers.py`` stands in for it
-     - top-eco8-1
+     - top-final-2, top-eco-1
    * - ``oleander:drc:rule/NW.b1``
-     - tool row: 260 markers inside the black-boxed SRAMs, whose own GDS pass
-       the kit's well rules (``make -C flow/gds sram-wells``)
+     - tool row: markers inside the black-boxed SRAMs, whose own GDS pass the
+       kit's well rules (``make -C flow/gds sram-wells``)
      - top-eco8-1
-   * - ``flat_timing``
-     - flat setup -0.013 ns at the slow corner, which sign-off reads as
-       +0.108 ns, and hold met (+0.005 ns fast) once the flat script was
-       corrected. The row still gives the earlier reading, hold -0.069 ns.
-     - flat-r15-3, top-eco8-1
-   * - ``clock_report``
-     - bank 0's SRAM clock pin at 4.861 ns, after its earliest read register
-       at 4.725 ns
-     - top-eco8-1
-   * - ``top_global_route``
-     - 1,367 overflowed edges in the global route
-     - top-route-1
-   * - ``post_route_eco``
-     - thin hold slack (+0.03 ns in the round's probe), and the rails' via
-       stacks in the west core margin removed by an ECO round, not by the
-       floorplan
-     - top-eco8-1
+   * - ``flat_timing``, ``post_route_eco``
+     - flat timing agrees with sign-off, shift hold open
+     - top-eco-1
    * - ``mutants_unkillable``
-     - 3 top mutants survive that no pin can show
-     - mutants-3
+     - 2 top mutants survive that no reachable state shows
+     - mutants-4
    * - ``early/oleander:exceptions:paths``
      - the func bound on ``scan_out`` matches no path before the chains are
        stitched, and passes on the stitched chip
-     - ci-early-1, top-eco8-1
+     - ci-early-1
 
-.. outline figures: from floorplan.json
-
-The outline is also open. The locked die area goal is 13,505,625 um2, a
-3,675 um die around a 2,955 um core, which gives 52% utilization. The chip as
-routed has a 3,720 um die (13,838,400 um2) around a 3,000 um core and
-measures 51.21% (top-eco8-1). A sign-off run of this layout would fail that
-goal, which has no pending row. No such run has been made since the goal was
-locked.
+The die is 3,675 um square (13,505,625 um2), the locked die area goal, and
+utilization is 52.53% (top-eco-1, ``scripts/utilization.py``).
 
 The bank read latency holds at six cycles for every lane and bank on the RTL
 and on the final netlists of both levels (runs latency-rtl-1 and

@@ -558,3 +558,53 @@ taken.
      - -
      - -
      - bench.rst, doc/testbench.rst
+   * - top-grt-1 to -3
+     - chip at the outline (2,955 um core, 3,675 um die), lanes in one column east of the hub, clock trunk and bank gates at their macros; first global route of the stage with layer adjustments changed between runs
+     - global route: 3, then 1, then 0 overflowed gcells
+     - -
+     - -
+     - -
+     - 3, 1, 0 gcells
+     - -
+     - 13.8% of routing used
+     - top_closure.rst
+   * - top-grt-4 to -7
+     - repair at global route: on its own parasitics (stopped, too slow), then slew and long wires on the fitted placement estimate with setup and hold on the route's parasitics
+     - global route; stopped on overflow (-5, -6) or on lane 3's paths (-7)
+     - -3.035 ns after repair (-7)
+     - -9.6 ns
+     - -1.087 ns fast (-7)
+     - 6, 1, 0 gcells
+     - -
+     - -
+     - top_closure.rst
+   * - top-grt-8
+     - lane outputs buffered at their pins, macro clock sinks clustered within 200 um, lane clock pins balanced after the tree
+     - global route with repair and diodes, no overflow
+     - -3.080 ns (global-route parasitics)
+     - -
+     - -0.012 ns fast
+     - 0
+     - -
+     - 13.4% of routing used
+     - top_closure.rst
+   * - top-route-2, top-final-2
+     - detailed routing on twelve threads, one antenna round, fill, extraction; ``signoff run`` of every check but drc, bench, coverage and mutants
+     - routed, extracted; SIGNOFF FAIL with 17 passed (crossings, routing and lvs on stale pending rows, antenna, slack, levels, goals)
+     - -2.082 ns (sign-off)
+     - -3.5 ns
+     - shift -1.562 ns; func met
+     - 0
+     - 0 violations, 21 antenna nets
+     - 13,505,625 um2 die
+     - top_closure.rst, excerpts/top_signoff_final2.txt
+   * - top-eco-1
+     - the one post-route ECO stage (``post_route_eco.tcl``) on top-final-2's extraction; ``signoff run --only`` slack, electrical, clocks, antenna, routing, grid, power, IR; own clock report, flat timing and utilization
+     - routed, extracted; func setup and hold met at every corner; shift hold, clocks, electrical (3 pins), antenna (1 net) open
+     - met (+0.143 ns flat)
+     - 0
+     - shift -1.563 ns; func met
+     - 0
+     - 0 violations
+     - 52.53% utilization
+     - top_closure.rst, excerpts/top_signoff_eco1.txt

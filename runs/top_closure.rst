@@ -264,3 +264,93 @@ belongs to the clock tree: after the tree, in shift mode, each domain's test
 clock input should be delayed to the core domain's mean arrival, as the lane
 clock pins are for the lanes. It is not in this run.
 
+Sign-off
+--------
+
+``signoff run`` read the chip before the ECO stage with every check but drc,
+bench, coverage and mutants (top-final-2, DRC in a run of its own), and the
+chip after it with the timing, electrical, antenna, routing and grid checks
+(top-eco-1). Both runs still read the pending rows of the previous layout,
+so routing and LVS report those rows as stale: neither layout has a short,
+and LVS is otherwise clean. The excerpts are in runs/excerpts.
+
+.. list-table:: Sign-off of the chip at the outline
+   :header-rows: 1
+
+   * - Check
+     - top-eco8-2 (previous outline)
+     - top-final-2
+     - top-eco-1
+   * - setup, func, every corner
+     - met
+     - -2.082 ns, 6 endpoints
+     - met
+   * - hold, func, every corner
+     - met
+     - met
+     - met
+   * - hold, shift
+     - met
+     - -1.562 ns, 115 endpoints
+     - -1.563 ns, 115 endpoints
+   * - slew / capacitance pins, slow
+     - 2 / 0
+     - 91 / 31
+     - 2 / 1
+   * - clock pin slew, typical
+     - 160 ps, 3 pins
+     - 415 ps, 204 pins
+     - 416 ps, 210 pins
+   * - test_clk port skew, slow
+     - 0.65 ns
+     - 1.93 ns
+     - 1.93 ns
+   * - antenna nets
+     - 0
+     - 21
+     - 1
+   * - routing shorts, LVS
+     - 1 short, 1 short group
+     - none, clean
+     - none
+   * - crossings
+     - pass
+     - stitch ends tdm's run on a first stage
+     - not run
+   * - equivalence, gate-level bench, structure, constraints, grid, IR, power
+     - pass
+     - pass
+     - grid, IR and power pass
+   * - die area
+     - 13,838,400 um2 (over the goal)
+     - 13,505,625 um2
+     - 13,505,625 um2
+   * - power
+     - 48.52 mW
+     - 45.46 mW
+     - 45.47 mW
+
+The ECO stage closed functional setup and most of the electrical faults, and
+its antenna round left one net. What is open has three causes, each answered
+in the flow but not yet by a routed run:
+
+* Shift hold and test clock port skew: the test clock reaches the host and
+  TDM domains 2.0 and 1.6 ns before the core's registers and the SPI slave's
+  port registers 1.9 ns before the mean. ``post_cts.tcl`` now delays each
+  domain's mux input to the core's mean arrival, the global route stage
+  repairs hold in shift mode too, and the ECO stage repairs shift hold at
+  every endpoint, not only at scan inputs.
+* The crossing check's stitch fault: ``scan_stitch.tcl`` now keeps a
+  synchronizer's first stage off the end of every domain's run of a chain,
+  and the crossing row for SPI shift bits into a lane names any bit.
+* Clock pin slew on the bank trees' leaves (0.43 pF on some): not yet
+  answered. The bank gated trees span the 784 um pin row and the hub field.
+
+A trial of the first two changes through the clock tree (top-grt-9) balanced
+the test clock with three delay cells on each of the host and TDM muxes; its
+global route stage had not ended when this record was written.
+
+Not run on the new layout: the scan shift and four-state simulations of its
+netlist, the current density script, the summed IR drop script, the hand-off
+and reports targets, and the tool rows' own checks.
+

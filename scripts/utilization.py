@@ -138,6 +138,7 @@ def main():
     parser.add_argument("--top", default=TOP_ODB, help="the chip's database")
     parser.add_argument("--lane", default=LANE_ODB, help="the lane's database")
     parser.add_argument("--max", type=float, help="fail when utilization is above this, in percent")
+    parser.add_argument("--min", type=float, help="fail when utilization is below this, in percent")
     args = parser.parse_args()
 
     top = dump(args.top)
@@ -188,6 +189,9 @@ def main():
 
     if args.max is not None and utilization > args.max:
         print(f"UTILIZATION FAIL: {utilization:.2f}% is over {args.max:g}%")
+        sys.exit(1)
+    if args.min is not None and utilization < args.min:
+        print(f"UTILIZATION FAIL: {utilization:.2f}% is under {args.min:g}%")
         sys.exit(1)
 
 

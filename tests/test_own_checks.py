@@ -64,6 +64,12 @@ def test_utilization_over_limit(utilization_dbs):
     assert "UTILIZATION FAIL" in done.stdout
 
 
+def test_utilization_under_limit(utilization_dbs):
+    done = run("utilization.py", "--top", utilization_dbs["top"], "--lane", utilization_dbs["lane"], "--min", 62)
+    assert done.returncode == 1
+    assert "is under 62%" in done.stdout
+
+
 @pytest.mark.parametrize("top, lane, message", [
     ("top_no_notch", "lane", "hard placement blockage"),
     ("lane", "lane", "no SRAM macro"),

@@ -15,7 +15,7 @@ LOGS := $(WORK)/logs/ihp-sg13g2/oleander/base
 REPORTS := $(WORK)/reports/ihp-sg13g2/oleander/base
 LANE_VIEWS ?= $(ROOT)/build/lane/results/ihp-sg13g2/lane/base
 
-.PHONY: synth floorplan global-place place cts global-route route final eco reports image route-image check pads-doc ci clean
+.PHONY: synth floorplan global-place place cts global-route route final eco reports image check pads-doc ci clean
 
 synth:
 	$(ORFS) synth
@@ -93,14 +93,6 @@ image: place
 	QT_QPA_PLATFORM=offscreen RESULTS_DIR=$(RESULTS) OUT_DIR=$(WORK)/place \
 	  openroad -gui -no_splash -threads $(THREADS) -exit $(ROOT)/flow/oleander/place_image.tcl \
 	  > $(WORK)/place/image.log 2>&1
-
-# picture of the routed chip, from the final database of a variant
-IMAGE_VARIANT ?= eco
-route-image:
-	mkdir -p $(WORK)/images
-	QT_QPA_PLATFORM=offscreen RESULTS_DIR=$(call RESULTS_OF,$(IMAGE_VARIANT)) OUT_DIR=$(WORK)/images \
-	  openroad -gui -no_splash -threads $(THREADS) -exit $(ROOT)/flow/oleander/route_image.tcl \
-	  > $(WORK)/images/route_image.log 2>&1
 
 check:
 	$(PYTHON) $(ROOT)/scripts/check_floorplan.py --odb $(RESULTS)/3_place.odb \
