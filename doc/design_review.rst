@@ -6,7 +6,9 @@ and who worked concrete cases through it. A second review of the plan found
 three more cases (R10 to R12). Each finding below has its failing case, its
 severity, the fix in the specification, and the test or run in this
 repository that covers it. Findings R13 to R15 came later, from the chip's
-sign-off reports and its own checks. Bench runs are named by their ``+test`` argument
+sign-off reports and its own checks. Findings R16 to R19 came from reading the
+floorplan at the outline against the requirements, by a reviewer who had no
+part in it, after its first routed run (top-eco-1). Bench runs are named by their ``+test`` argument
 (:doc:`testbench`).
 
 .. list-table:: Findings
@@ -191,3 +193,42 @@ sign-off reports and its own checks. Bench runs are named by their ``+test`` arg
        on paths out of a lane.
      - runs flat-r15-1 to -3 (runs/flat_timing_r15.rst),
        ``tests/test_flat_timing.py``
+   * - R16
+     - Lane 3 stands east of the playout row, 1.45 mm from the hub point
+       (lanes 0 to 2: 0.69, 0.43 and 0.97 mm), and its request into the hub's
+       request register for a bank, which must fit arbitration and the 5:1
+       mux in one cycle, was the chip's worst path: -3.08 ns after global
+       route and -2.2 ns on the extraction, closed only by the post-route
+       ECO stage (+0.143 ns flat).
+     - serious
+     - Open. The lane outputs are buffered at their pins, and the ECO stage
+       closes the path. A placement region for the hub at the west end of the
+       gap between lanes 0 and 1, and a lane-to-hub wire budget checked by
+       ``floorplan.py``, are the next steps; moving lane 3 needs another
+       review.
+     - runs top-grt-7, top-grt-8, top-final-2, top-eco-1
+       (runs/top_closure.rst)
+   * - R17
+     - No region places the hub, and the farthest banks' pin ends are 2.25 to
+       2.48 mm from the hub point, two of them beyond the plan's 2.3 mm. The
+       latency record on a netlist is of the previous outline.
+     - serious
+     - Open. The six-cycle bound holds on the RTL; the latency run on this
+       layout's netlist and a table of each bank's wire delay against its
+       cycle are the next steps.
+     - latency-rtl-1 (runs/latency.rst); not yet run on this layout
+   * - R18
+     - Only the registers on a bank's ``A_DOUT`` and the drivers of its inputs
+       are moved to the macro's pins, so a bank's gated tree spans the pin row
+       and the hub field, and its leaves reach 416 ps of clock pin slew.
+     - minor
+     - Open: every flop on a bank's gated clock should sit in its channel,
+       with the floorplan check holding it there.
+     - top-eco-1, ``oleander:clocks`` in ``signoff/pending``
+   * - R19
+     - The floorplan check in CI fails utilization only above 55%, with no
+       lower bound, while the own checks hold 51 to 53%.
+     - minor
+     - Open.
+     - ``scripts/check_floorplan.py``, ``make own-checks``
+

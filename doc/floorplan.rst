@@ -124,7 +124,7 @@ edge takes the other pads.
      - 234.26
 
 Pad positions sit on a 1 um grid. No two pads abut, since the narrowest gap
-is 48 um (on the north edge), and I/O fillers fill every gap, which keeps
+is 46 um (on the north edge), and I/O fillers fill every gap, which keeps
 supply pads apart as the kit's rules need. Every pad cell is ``dont_use`` for
 synthesis and the flow does not buffer the ports (``DONT_BUFFER_PORTS = 1``).
 
@@ -201,9 +201,10 @@ ends at 2,255.46 um.
 The hub's nominal place is the midpoint of the mouths of the middle west
 channel (784.48, 1,369.38) and the east channel (2,170.4, 1,440), which is
 (1,477.44, 1,404.69), or (1,837.44, 1,767.57) in the die. The flow uses it
-only to turn the lanes' pins. The placer puts the hub's cells in the field
-west of the lane column, between the west channels' mouths and the lanes'
-pins, where every bus that the hub serves ends.
+only to turn the lanes' pins. The placer spreads the hub's cells over the
+field west of the lane column and into the gap between lanes 0 and 1, where
+the buses that the hub serves end; the densest spot in run top-route-2 lay
+between the east channel's mouth and lane 1's pins. No region holds the hub.
 
 Lanes
 -----

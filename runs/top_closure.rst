@@ -350,7 +350,15 @@ A trial of the first two changes through the clock tree (top-grt-9) balanced
 the test clock with three delay cells on each of the host and TDM muxes; its
 global route stage had not ended when this record was written.
 
-Not run on the new layout: the scan shift and four-state simulations of its
-netlist, the current density script, the summed IR drop script, the hand-off
-and reports targets, and the tool rows' own checks.
+The project's own checks on top-eco-1 pass: the scan shift simulation
+through every chain of both final netlists (13,256 shift cycles, no changed
+bit), the four-state simulation (31,057 samples, no unknown output), the
+clock report (core clock 4.43 to 5.73 ns at the slow corner, target 6.0 ns,
+every SRAM clock ahead of its read registers, lanes within 0.15 ns), current
+density (at most 48.60% of a DC limit), the summed IR drop (0.353% at the top
+and 0.419% with the lane's 0.066%), signal layers, the pad list and
+utilization (52.53%). Flat timing fails on shift hold only (-1.563 ns slow),
+as sign-off does. Not run on the new layout: the hand-off and reports
+targets, the latency run on its netlist, the SRAM well check, and the whole
+``signoff run`` with ``--record``.
 
