@@ -608,3 +608,13 @@ taken.
      - 0 violations
      - 52.53% utilization
      - top_closure.rst, excerpts/top_signoff_eco1.txt
+   * - lane-route-3b
+     - whole ``signoff run signoff/lane.toml`` on the lane of lane-route-3, again after the RTL change of R13 touched a file that the lane's report lists
+     - sign-off, SIGNOFF PASS, 28 passed
+     - met
+     - 0
+     - met
+     - 0
+     - 0
+     - -
+     - lane_route.rst

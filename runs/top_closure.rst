@@ -362,3 +362,22 @@ as sign-off does. Not run on the new layout: the hand-off and reports
 targets, the latency run on its netlist, the SRAM well check, and the whole
 ``signoff run`` with ``--record``.
 
+DRC
+---
+
+Sign-off's DRC of top-final-2's GDS, in a run of its own (55 minutes), found
+two rules:
+
+.. code-block:: text
+
+   fail rule/M5.k: 1 of '5.17. M5.k: Max. global Metal5 density [%]: 60.00.' at (1837.50, 1837.50) in oleander
+   fail rule/NW.b1: 260 of '5.1.NW.b1 : Min. PWell width between NWell regions (different net) is 1.8 um' ...
+
+NW.b1 is the tool row of the black-boxed SRAMs. M5.k is new: on the smaller
+die the SRAMs, whose Metal5 carries their straps and is filled over, take a
+larger share of the chip, and the fill's 4 um squares at a 4.8 um pitch took
+Metal5 over 60%. ``seal_fill.py`` now spaces Metal5 squares at 5.6 um (51%
+where they fit). The kit's density rules (``make -C flow/gds density``) pass
+on the GDS of top-eco-1 written with it; sign-off's DRC has not read that
+GDS yet.
+

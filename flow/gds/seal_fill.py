@@ -63,6 +63,7 @@ HORIZONTAL_TILES = SQUARES + [(4.0, 1.0, 4.5, 1.5), (1.0, 4.0, 1.5, 4.5), (2.0, 
 VERTICAL_TILES = SQUARES + [(1.0, 4.0, 1.5, 4.5), (4.0, 1.0, 4.5, 1.5), (1.0, 2.0, 1.5, 2.5),
                             (2.0, 1.0, 2.5, 1.5), (1.0, 1.0, 1.5, 1.5)]
 LOWER_TILES = SQUARES + [(1.0, 1.0, 1.5, 1.5)]
+METAL5_TILES = [(4.0, 4.0, 5.6, 5.6), (2.0, 2.0, 3.0, 3.0), (1.0, 1.0, 1.8, 1.8)]
 TOP_TILES = [(10.0, 10.0, 13.1, 13.1), (5.0, 10.0, 8.1, 13.1), (10.0, 5.0, 13.1, 8.1), (5.0, 5.0, 8.1, 8.1)]
 
 # Fill keeps 0.8 um from signal wires on Metal4 and Metal5, about twice the
@@ -70,8 +71,9 @@ TOP_TILES = [(10.0, 10.0, 13.1, 13.1), (5.0, 10.0, 8.1, 13.1), (10.0, 5.0, 13.1,
 # 0.6 um, so that fill fits between the rails of filler cells. Metal2 and
 # Metal3 keep 0.6 um as well, because the lanes and the hub route them so
 # densely that the 800 um windows over them stay below 25% at 0.8 um.
-# Metal5 takes squares only, which holds the chip's Metal5, filled over the
-# SRAMs too, below the kit's 60% global maximum. The top metals keep 3.1 um
+# Metal5 takes squares only, spaced wider than on the lower metals: filled
+# over the SRAMs too, the 3,675 um die's Metal5 came above the kit's 60%
+# global maximum (M5.k, run top-final-2) at the lower metals' pitch. The top metals keep 3.1 um
 # rather than the rule's 3.0, which the kit reports as giving stray
 # markers. The gap is the least space between two fill shapes.
 METALS = {
@@ -79,7 +81,7 @@ METALS = {
     "Metal2": Metal(10, 0.6, 1.1, 0.5, VERTICAL_TILES),
     "Metal3": Metal(30, 0.6, 1.1, 0.5, HORIZONTAL_TILES),
     "Metal4": Metal(50, 0.8, 1.1, 0.5, VERTICAL_TILES),
-    "Metal5": Metal(67, 0.8, 1.1, 0.5, LOWER_TILES),
+    "Metal5": Metal(67, 0.8, 1.1, 0.5, METAL5_TILES),
     "TopMetal1": Metal(126, 3.1, 5.0, 3.1, TOP_TILES),
     "TopMetal2": Metal(134, 3.1, 5.0, 3.1, TOP_TILES),
 }

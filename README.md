@@ -9,76 +9,82 @@ call-record banks behind a 64-bit crossbar, two 1024x32 two-port playout
 macros, a hardened lane partition placed four times, and a notched core that
 leaves the north-east corner free for a later clock synthesizer.
 
-![Routed lane](runs/images/lane_routed.png)
+![Routed chip](runs/images/chip_routed.png)
 
-*The routed lane block (run lane-route-3), 528 x 525.42 um, with its signal
-pins on the west edge. The picture is the flow's final routing view.*
-
-![Routed chip](runs/images/oleander_routed.png)
-
-*The routed chip after the eighth post-route ECO round (runs top-eco8-1 and top-eco8-2), 3,720 um square: banks 0 to 5 on the west
-edge, the east pair under the empty notch, the playout macros on the south
-edge, the four lane blocks in cyan and the buses in the corridors between
-them. The one white cross, over lane 0, is the router's remaining marker.
-The picture is the flow's final routing view.*
+*The routed chip on its 3,675 um die after the post-route ECO stage (run
+top-eco-1): banks 0 to 5 on the west edge, the east pair under the empty
+notch, the playout macros on the south edge, and the four lane blocks (cyan)
+in a column east of the hub with the fourth east of the playout row, so that
+no bank bus crosses a lane. The picture is the flow's final routing view.*
 
 **Status: not signed off.** The lane is signed off: `signoff run
-signoff/lane.toml` gives `SIGNOFF PASS` (run lane-route-3). The chip is
-routed, filled and sealed on a 3,720 um die. Seven post-route ECO rounds
-repaired it (rounds one to three and five to eight; round four and round
-nine were tried and not adopted; runs/top_eco.rst). The last four repair on
-the extraction by resizing, keep the global routes of the nets that new
-buffers take over, and take the rails' via stacks out of the west core
-margin. The eighth round's
-database has been through a whole sign-off run with the current
-`signoff/pending` (top-eco8-2), which gives `SIGNOFF OPEN` with 25 checks
-passed (the first run on it, top-eco8-1, read the old pending file and
-failed the slack and antenna checks only on their stale rows). Setup, hold, recovery and removal
-are met at every mode and corner, no net breaks an antenna rule, and
-equivalence, crossings, structure, constraints, the power grid, IR drop,
-power and the gate-level runs pass. Open: one routing short on Metal5 over
-lane 0 and the one LVS short group that it makes, two pins of one clock net over the slew limit (3.03 ns at
-`clkbuf_leaf_79`), three register clock pins at 160 ps against 150 ps, and
-the two tool rows. Every open item stands in `signoff/pending`.
+signoff/lane.toml` gives `SIGNOFF PASS` (run lane-route-3, commit e7e4435, and
+again as lane-route-3b after the RTL change of R13).
+The chip is rebuilt on the outline derived at RTL freeze, a 2,955 um core on
+a 3,675 um die (13,505,625 um2, the locked die area goal), with what seven
+post-route ECO rounds taught built into the ordinary stages
+(runs/top_closure.rst): the global route is clean before detailed routing,
+detailed routing ends with no violation, and one post-route ECO stage
+follows. After that stage (run top-eco-1) functional setup and hold are met
+at every corner, routing and LVS are clean, and the grid, IR drop and power
+pass. Open: shift-mode hold across clock domains (-1.56 ns), test clock port
+skew (1.93 ns against 1.2), clock pin slew on the bank trees' leaves (416 ps
+against 150), three electrical pins, one antenna net, a scan stitch that ends
+a domain's run on a synchronizer's first stage, global Metal5 density, and
+the two tool rows. Each
+stands in `signoff/pending`, and the flow changes that answer the first,
+second and fifth are committed but have not yet been through a routed run.
 
-**RTL freeze** is declared at commit 3d69ea0, the RTL of every routed
-database here. The routed chip places 32,154 standard cells at the top and
-11,946 in each lane, taps, clock trees, repair buffers and diodes included
-(`scripts/utilization.py`, run top-final-1), and sign-off's own count of all
-levels is 50,610 cells. Its utilization is 50.56%; 52% would take a 2,955 um core on a
-3,675 um die (13.50 mm2), as doc/floorplan.rst derives. The outline as built,
-a 3,000 um core on a 3,720 um die, keeps the extra 45 um for the corridors.
-Later RTL changes need a reason from a report, a review or a failing test.
+The last whole sign-off run on the previous outline, top-eco8-2 (a 3,000 um
+core on a 3,720 um die, which the die area goal now fails), gave
+`SIGNOFF OPEN` with 25 checks passed after seven post-route ECO rounds
+(runs/top_eco.rst). Those rounds' scripts are in the history before commit
+7f1221d.
+
+**RTL freeze** was declared at commit 3d69ea0. Since then the RTL changed
+once, for review finding R13 (commit 4ce6f93): the SPI crossing registers
+leave a core reset on `spi_sclk`, so that a transfer across the reset's end
+is ignored whole. The planned size is the first synthesis's 51,017 logic
+cells at LANES = 4, against the first estimate of about 31,000
+(doc/specification.rst, Size).
 
 ## Targets and results
 
+The chip's figures come from the flow of commit 362f428 with the RTL of
+commit 4ce6f93 (runs top-grt-8, top-route-2, top-final-2 and top-eco-1), and
+the lane's from commit e7e4435. Each run is recorded in `runs/runs.rst`.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained lane rate `lane_frame_cycles` | at most 480 | 393 | lane-route-3 (sign-off bench) |
-| Bank read latency `bank_read_latency_cycles`, every lane and bank | at most 6 | 6 | lane-route-3 (sign-off bench) |
+| Sustained lane rate `lane_frame_cycles` | at most 480 | 393 | bench-rtl-3 |
+| Bank read latency, every lane and bank | at most 6 | 6 on the RTL and on the previous layout's netlists | latency-rtl-1, latency-netlist-eco8-1 |
+| Top RTL line and branch coverage | 90% | 98.3%, 98.0% | bench-rtl-3 |
+| Mutants caught, top (all, control) | 26 of 30, 14 of 20 | 29 of 30, 18 of 20; 30 of 30 with the extra bench | mutants-4 |
 | Lane setup and hold, every mode and corner, extracted, 5% OCV | at least 0 | +0.401 ns, +0.004 ns | lane-route-3 |
 | Lane DRC, LVS, antennas, grid, IR drop (1% share) | clean, 1% | clean, 0.066% | lane-route-3 |
-| Lane gate-level bench, synthesized and final netlists, random starts | pass | 56 of 56 runs pass | lane-route-3 |
-| Lane RTL line and branch coverage | 90% | 99.4% and 97.9% | lane-route-3 |
-| Mutants caught, lane (all, control) | 85%, 70% | 86.7%, 80.0% | lane-route-3 |
-| Mutants caught, top (all, control) | 85%, 70% | 29 of 30, 18 of 20 (three survivors that the pins cannot show, doc/testbench.rst) | mutants-3 |
-| Top global route | no overflow | 1,367 overflowed edges (miss) | top-route-1 |
-| Chip setup and hold, func, extracted, 5% OCV | at least 0 | met at every corner, recovery and removal met; -2.29 ns setup and -0.22 ns fast hold after the third ECO round; -8.73 ns, -2.34 ns before the ECO rounds | top-eco8-1, top-eco3-1, top-final-1 |
-| Chip setup and hold, shift | at least 0 | met at every corner; hold -1.07 ns after the third ECO round | top-eco8-1, top-eco3-1 |
-| Chip slew, capacitance, clock-pin slew | Liberty's limits, 150 ps | 2 pins of clknet_7_47_0 over the slew limit (3.03 ns against 2.507), 3 clock pins at 160 ps (miss); 122 slew and 146 capacitance pins after the third ECO round | top-eco8-1, top-eco3-1 |
-| Chip equivalence with the RTL, crossings, structure, constraints | pass | pass | top-eco8-1 |
-| Chip LVS, antennas, power grid | clean | grid clean, no antenna net; 1 LVS short group from the 1 routing short (miss); 3 groups, 9 shorts and 7 antenna nets after the third ECO round; all clean before the ECO rounds | top-eco8-1, top-eco3-1, top-final-1 |
-| Chip DRC | clean | 260 NW.b1 markers inside black-boxed SRAMs, a tool row, whose own GDS pass the kit's well rules; nothing else, every fill density window passing | top-eco8-1 |
-| IR drop, chip (2% share) and both levels (3%) | 2%, 3% | 0.468%, 0.534% | top-eco8-1 |
-| Supply current against the LEF's DC limits | at most 100% | worst 40.76% | top-eco8-1 |
-| Power on the bench workload | - | 48.52 mW | top-eco8-1 |
-| Utilization (SRAMs and cells of both levels over core less notch) | 52% | 51.21% after the ECO rounds | top-eco8-1 |
-| Cell count, both levels (logic cells, first synthesis) | planned 51,017, first estimate about 31,000 | 51,017 at LANES = 4 | cell-count-1 |
-| Scan shift through every chain, final netlists | no changed bit | 13,256 shift cycles, no changed bit | top-eco8-1 |
-| No unknown control output after reset (four-state Icarus) | none | none, RTL and final netlists | four-state-1, top-eco8-1 |
-| Flat timing across the hierarchy, both modes, slow and fast | at least 0 | setup met (+0.324 ns), hold -0.069 ns fast at bank 0's A_DIN[20] (miss) | top-eco8-1 |
-
-Each run is recorded in `runs/runs.rst`.
+| Lane gate-level bench, random starts | pass | 56 of 56 runs pass | lane-route-3 |
+| Mutants caught, lane (all, control) | 26 of 30, 14 of 20 | 26 of 30, 16 of 20 | bench-rtl-3 |
+| Die area | at most 13,505,625 um2 | 13,505,625 um2 (3,675 um square) | top-final-2 |
+| Top global route | no overflow | 0 overflowed gcells, 13.4% used | top-grt-8 |
+| Top detailed route | no violation | 0 after 16 passes, 0 after the antenna round | top-route-2 |
+| Chip setup and hold, func, extracted, 5% OCV | at least 0 | met at every corner | top-eco-1 |
+| Chip setup and hold, shift | at least 0 | setup met; hold -1.563 ns slow, 115 endpoints (miss) | top-eco-1 |
+| Chip slew, capacitance | Liberty's limits | 2 slew pins, 1 capacitance pin (miss) | top-eco-1 |
+| Chip clock-pin slew, test clock port skew | 150 ps, 1.2 ns | 416 ps on 210 pins, 1.93 ns (miss) | top-eco-1 |
+| Chip equivalence with the RTL, gate-level bench, structure, constraints | pass | pass | top-final-2 |
+| Chip clock-domain crossings | pass | scan stitch ends a domain's run on a synchronizer's first stage (miss) | top-final-2 |
+| Chip routing, LVS | clean | no short, LVS clean; the bond pads read as routing above Metal5 (tool row) | top-eco-1, top-final-2 |
+| Chip antennas | clean | 1 net (miss); 21 before the ECO stage | top-eco-1 |
+| Chip DRC | clean | global Metal5 density over 60% (M5.k, fill changed since, the kit's density rules pass on top-eco-1's GDS) and 260 NW.b1 markers inside black-boxed SRAMs (tool row, whose own GDS pass the kit's well rules) | top-final-2 |
+| IR drop, chip (2% share) and both levels (3%) | 2%, 3% | 0.353%, 0.419% (`scripts/ir_sum.py`) | top-eco-1 |
+| Supply current against the LEF's DC limits | at most 100% | worst 48.60% (`scripts/current_density.py`) | top-eco-1 |
+| Scan shift through every chain, final netlists | no changed bit | 13,256 shift cycles, no changed bit (`scripts/scan_shift_sim.py`) | top-eco-1 |
+| No unknown control output after reset (four-state Icarus) | none | none, final netlists (`scripts/four_state_sim.py`) | top-eco-1 |
+| Pads in bonding order, signal layers | pass | pass (`scripts/check_pads.py`, `scripts/signal_layers.py`) | top-eco-1 |
+| Power on the bench workload | - | 45.46 mW | top-final-2 |
+| Core clock insertion, slow corner | at most 6.0 ns | 4.43 to 5.73 ns, every SRAM clock ahead of its read registers, lanes within 0.15 ns | top-eco-1 (`scripts/clock_report.py`) |
+| Flat timing, both modes, slow and fast | at least 0 | func met (+0.143 ns setup, +0.027 ns hold); shift hold -1.563 ns (miss) | top-eco-1 (`scripts/flat_timing.py`) |
+| Utilization (SRAMs and cells of both levels over core less notch) | 52% | 52.53% (`scripts/utilization.py`, within a point) | top-eco-1 |
 
 ## Repository
 
@@ -89,8 +95,8 @@ Each run is recorded in `runs/runs.rst`.
 | `model/` | Python reference model; Murphi models of the record protocol (`make model`) |
 | `flow/` | constraints by mode and level, the lane and top flows, floorplan generation, scan insertion |
 | `signoff/` | sign-off configuration, locked limits and the open items |
-| `scripts/` | the project's own checks: floorplan, flow logs, four-state, scan shift, cell count, utilization, supply current density, summed IR drop, clock insertion, flat timing, signal layers |
-| `doc/` | specification, interface, budgets, floorplan, constraints, testbench, design review |
+| `scripts/` | the project's own checks: floorplan, flow logs, four-state, scan shift, cell count, utilization, supply current density, summed IR drop, clock report, flat timing, signal layers, pad list, latency, hand-off views |
+| `doc/` | specification, interface, budgets, floorplan, constraints, testbench, design review, integration notes |
 | `runs/` | the table of runs, their records, report excerpts and pictures |
 
 ## Tools
@@ -117,13 +123,16 @@ check. The top's early run gives SIGNOFF PARTIAL with one open item, an
 whole run judges it on the stitched chip.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS (`make
-lane-final`; `make top-final`, which routes the chip and runs the three
-post-route ECO rounds of `flow/oleander/eco.tcl`, `eco2.tcl`, `eco3.tcl` and
-`eco5.tcl` to `eco8.tcl`; `make
-chip-gds`), runs `signoff run` at the
-lane and at the top, and then the project's own checks (`make own-checks`).
-It takes hours and runs outside CI. A failing step does not stop the others,
-and the target fails at the end if any step failed.
+lane-final`; `make top-final`, which places, builds the clock tree, routes
+globally with repair and diodes, routes in detail, extracts and runs the one
+post-route ECO stage, `flow/oleander/post_route_eco.tcl`; `make chip-gds`),
+runs `signoff run` at the lane and at the top, and then the project's own
+checks (`make own-checks`). It takes hours and runs outside CI. A failing
+step does not stop the others, and the target fails at the end if any step
+failed. `make handoff` writes the hand-off views of both levels with their
+manifest, and `make reports` the flat timing and IR reports, both from the
+final databases without running a flow stage again. `make pad-check` holds
+the final DEF's pad ring to the bonding list.
 
 Two sign-off items stand as tool rows in `signoff/pending`, each with an own
 check in its place. Sign-off's DRC of the chip keeps the black-boxed SRAMs'
