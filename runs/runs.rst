@@ -618,3 +618,13 @@ taken.
      - 0
      - -
      - lane_route.rst
+   * - top-grt-9
+     - trial from synthesis with the test clock balanced after the tree, shift hold repaired at global route and the stitch's first-stage fix
+     - global route clean, repair stopped in its shift hold pass
+     - -22.1 ns before repair
+     - -
+     - -2.06 ns fast before repair; shift -1.915 ns when stopped
+     - 0
+     - -
+     - -
+     - top_closure.rst

@@ -346,9 +346,16 @@ in the flow but not yet by a routed run:
 * Clock pin slew on the bank trees' leaves (0.43 pF on some): not yet
   answered. The bank gated trees span the 784 um pin row and the hub field.
 
-A trial of the first two changes through the clock tree (top-grt-9) balanced
-the test clock with three delay cells on each of the host and TDM muxes; its
-global route stage had not ended when this record was written.
+A trial of these changes from synthesis (top-grt-9, four threads) balanced
+the test clock with three delay cells on each of the host and TDM muxes and
+stitched no first stage at a domain's end. Its placement differed from
+top-grt-8's, and its global route stage went badly: the clean route read
+setup -22.1 ns and hold -2.06 ns at lane 1's inputs at the fast corner before
+repair, setup repair left violations, functional hold repair could not meet
+its margin, and the shift hold pass stood at -1.915 ns on lane 1's
+``scan_in[2]`` with 235 endpoints when it was stopped to free the machine.
+So the changes are in the flow but not shown to work; the next run starts
+from top-grt-9's reports.
 
 The project's own checks on top-eco-1 pass: the scan shift simulation
 through every chain of both final netlists (13,256 shift cycles, no changed
