@@ -26,14 +26,16 @@ post-route ECO rounds taught built into the ordinary stages
 (runs/top_closure.rst): the global route is clean before detailed routing,
 detailed routing ends with no violation, and one post-route ECO stage
 follows. After that stage (run top-eco-1) functional setup and hold are met
-at every corner, routing and LVS are clean, and the grid, IR drop and power
-pass. Open: shift-mode hold across clock domains (-1.56 ns), test clock port
+at every corner, routing has no short, and the grid, IR drop and power pass;
+LVS, equivalence and the gate-level bench passed on the routed chip before
+the stage (top-final-2). Open: shift-mode hold across clock domains (-1.56 ns), test clock port
 skew (1.93 ns against 1.2), clock pin slew on the bank trees' leaves (416 ps
 against 150), three electrical pins, one antenna net, a scan stitch that ends
 a domain's run on a synchronizer's first stage, global Metal5 density, and
-the two tool rows. Each
-stands in `signoff/pending`, and the flow changes that answer the first,
-second and fifth are committed but have not yet been through a routed run.
+the two tool rows. Each stands in `signoff/pending`. The flow changes that
+answer the shift hold, the test clock skew and the stitch are committed, but
+no routed run has been through them, and a trial through global route
+(top-grt-9) did not converge.
 
 The last whole sign-off run on the previous outline, top-eco8-2 (a 3,000 um
 core on a 3,720 um die, which the die area goal now fails), gave
