@@ -396,25 +396,10 @@ proc eco_clock_slew_buffers {groups cell} {
     insert_buffer -buffer_cell $cell -load_pins $pins \
       -location [list [expr {$sx / $n}] [expr {$sy / $n}]] \
       -buffer_name eco_clk_slew_$count -net_name eco_clk_slew_net_$count
+    # the new net is part of the tree (insert_buffer may number its name)
+    [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
     incr count
   }
   puts "ECO: $count clock buffers for register pin slew"
 }
 
-# Func hold on the estimates in force, with delay cells where repair leaves
-# endpoints; then shift hold, on the shift constraints read over the
-# functional ones: their case analysis switches every clock mux to test_clk,
-# so the functional clocks reach no register. In shift every input counts
-# from test_clk's pad edge, which reaches the core's registers about 4.5 ns
-# later at the slow corner. Delay cells go only on scan inputs, which no
-# functional path reaches, once for each tag in shift_tags.
-proc eco_hold {shift_tags} {
-  repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
-  eco_hold_delays func
-  eco_summary after
-  read_sdc [string map {_func.sdc _shift.sdc} $::env(OLEANDER_SDC)]
-  set_propagated_clock [all_clocks]
-  repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
-  foreach tag $shift_tags { eco_hold_delays $tag */SCD }
-  eco_summary shift
-}

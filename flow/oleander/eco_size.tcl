@@ -1,4 +1,5 @@
 # Sizing and balancing steps of the post-route ECO stage and the clock tree
+source [file join [file dirname [info script]] sdc_modes.tcl]
 
 # Output pin capacitance limits of the slow Liberty's cells, with the
 # library's default where a cell gives none: dict cell -> pF
@@ -401,8 +402,7 @@ proc eco_round_route {} {
 # Shift hold at scan inputs: the shift constraints read over the functional
 # ones (see eco_hold), a delay cell round for each tag.
 proc eco_shift_hold {tags {margin 0.0} {pins */SCD}} {
-  read_sdc [string map {_func.sdc _shift.sdc} $::env(OLEANDER_SDC)]
-  set_propagated_clock [all_clocks]
+  read_shift_sdc
   foreach tag $tags { eco_hold_delays $tag $pins $margin }
   eco_summary shift
 }
@@ -481,7 +481,7 @@ proc balance_test_clocks {func_sdc shift_sdc early most} {
       foreach pin [all_registers -clock_pins -${edge}_clock [get_clocks $name]] {
         set master [get_property [get_cells -of_objects $pin] ref_name]
         if {$master eq "lane" || [string match RM_IHPSG13_* $master]} continue
-        lappend pins [get_full_name $pin]
+        lappend pins [list [get_full_name $pin] $edge]
       }
     }
     dict set members $name $pins
@@ -490,10 +490,15 @@ proc balance_test_clocks {func_sdc shift_sdc early most} {
   # shift mode, every domain on test_clk
   read_sdc $shift_sdc
   set_propagated_clock [all_clocks]
+  # A register's arrival is that of its active edge: the SPI slave's
+  # falling-edge registers see test_clk's rise half a period late, and
+  # counting that edge put the SPI domain's mean 0.35 ns after the core's
+  # while every one of its registers came 2.4 ns before it (top-grt-10).
   proc mean_arrival {pins} {
     set total 0.0
-    foreach pin $pins {
-      set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}]
+    foreach item $pins {
+      lassign $item pin edge
+      set total [expr {$total + [get_property [get_pins $pin] arrival_max_$edge]}]
     }
     return [expr {$total / [llength $pins]}]
   }
@@ -520,9 +525,7 @@ proc balance_test_clocks {func_sdc shift_sdc early most} {
       incr added
     }
   }
-  # the shift constraints' constant rst_n goes with them
-  read_sdc $func_sdc
-  unset_case_analysis [get_ports rst_n]
-  set_propagated_clock [all_clocks]
+  # back to the functional constraints, without the shift constraints' test_clk
+  read_func_sdc
   puts "test clock: $added delay cells in front of the domains' muxes"
 }

@@ -7,6 +7,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
 source $::env(PRE_GLOBAL_ROUTE_TCL)
+source [file join [file dirname [info script]] sdc_modes.tcl]
 set reports $::env(REPORTS_DIR)
 set results $::env(RESULTS_DIR)
 
@@ -66,12 +67,9 @@ repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -setup_margin 0 -verbos
 # Shift hold: in shift mode test_clk clocks every domain, so the crossings
 # between domains are timed paths, which the functional constraints leave
 # untimed (u_spi_regs missed by 1.56 ns in top-final-2).
-read_sdc [string map {_func.sdc _shift.sdc} $::env(OLEANDER_SDC)]
-set_propagated_clock [all_clocks]
+read_shift_sdc
 repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -setup_margin 0 -verbose
-read_sdc $::env(OLEANDER_SDC)
-set_propagated_clock [all_clocks]
-unset_case_analysis [get_ports rst_n]
+read_func_sdc
 unset_case_analysis [get_ports scan_en]
 foreach port [get_ports scan_in*] {
   unset_case_analysis $port

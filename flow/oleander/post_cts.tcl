@@ -86,6 +86,17 @@ source $::env(OLEANDER_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Register clock pin slew. The banks' gated registers lie far apart, and the
+# tree builder hung some of them straight on a mid-level buffer 700 um away
+# (bank 7's rsp_time[2], 416 ps at typical in top-eco-1, against sign-off's
+# 150 ps on 210 such pins). Register clock pins over 0.15 ns at the slow
+# corner on this estimate (about 0.1 ns at typical) are grouped by net and by
+# place, at most eight within 60 um, and each group gets a buffer at its
+# middle, so that the long wire ends on one buffer input.
+source [file join [file dirname [info script]] eco_common.tcl]
+eco_clock_slew_buffers [eco_clock_slew_groups 0.15 60] sg13g2_buf_8
+estimate_parasitics -placement
+
 # Lane clock pins, balanced for the lane's own insertion: a lane whose
 # registers run more than 0.25 ns ahead of the top's gets buffers in front
 # of its clk pin (lane 0 stood 0.57 ns ahead in top-grt-8).

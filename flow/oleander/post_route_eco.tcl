@@ -39,5 +39,6 @@ eco_summary after
 # and crossings between domains are timed paths (u_spi_regs's D pins missed
 # by 1.56 ns in top-final-2).
 eco_shift_hold shift $::env(ECO_HOLD_MARGIN) *
+read_func_sdc
 
 eco_finish $shorted 1
