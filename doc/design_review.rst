@@ -229,6 +229,11 @@ part in it, after its first routed run (top-eco-1). Bench runs are named by thei
      - The floorplan check in CI fails utilization only above 55%, with no
        lower bound, while the own checks hold 51 to 53%.
      - minor
-     - Open.
-     - ``scripts/check_floorplan.py``, ``make own-checks``
+     - Fixed: the check now fails below 49% as well (``--min-margin``, 3
+       points under the 52% target). It reads the placed database, before
+       the tree and the repairs add their cells: 49.7% on top-grt-10's
+       placement, 49.6% in CI. Given a lane cell area of 1,000 um2 in place
+       of the lane's database it read 39.9% and failed.
+     - ``scripts/check_floorplan.py`` (``make -C flow/oleander check``, run
+       by CI), ``make own-checks``
 

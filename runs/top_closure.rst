@@ -357,6 +357,44 @@ its margin, and the shift hold pass stood at -1.915 ns on lane 1's
 So the changes are in the flow but not shown to work; the next run starts
 from top-grt-9's reports.
 
+Cause of top-grt-9's figures
+----------------------------
+
+``read_sdc`` adds to the constraints in force and never clears them. After
+the test clock balance (``post_cts.tcl``) read the shift constraints and then
+the functional ones again, ``test_clk`` stayed defined with its input delays
+on ``scan_in`` (18 ns late, 2 ns early), and the written ``4_cts.sdc``
+carried it to global route. With ``scan_in`` freed there, paths from the
+scan ports counted from ``test_clk`` against ``core_clk``'s capture: the
+-22.1 ns at ``u_tdm_sync/u_sync/sync_out``'s scan input and the -1.9 ns at
+lane 1's ``scan_in[2]``, which hold repair cannot mend. A probe on
+top-grt-9's tree database (``4_cts.odb``) that deleted ``test_clk`` and
+routed again read setup -3.45 ns at the hub and hold -0.34 ns at the fast
+corner, the usual figures of this stage (top-grt-8: -3.08 ns).
+
+``flow/oleander/sdc_modes.tcl`` now switches modes: ``read_func_sdc`` reads
+the functional constraints, deletes ``test_clk`` (with its delays,
+uncertainties and exceptions) and stops if it is still defined; the tree,
+global route and ECO stages use it. The ECO stage returns to the functional
+constraints after its shift hold pass.
+
+A second fault showed in the next tree step: the test clock balance took a
+register's rising-edge arrival, so the SPI slave's eight falling-edge
+registers counted half a period late and put the SPI domain's mean 0.35 ns
+after the core's, while its registers came 2.0 to 2.4 ns before it (a probe
+listed each register's arrival in shift mode). The balance now reads each
+register's active edge and puts three delay cells before the SPI mux as
+well, which answers the SPI slave's shift hold and port skew rows at their
+cause.
+
+The tree step also gains a repair of register clock pin slew: pins over
+0.15 ns at the slow corner on the placement estimate (about 0.1 ns at
+typical) are grouped by net and place, at most eight within 60 um, with a
+``sg13g2_buf_8`` at each group's middle. On top-eco-1's database bank 7's
+``rsp_time[2]`` hung with four other registers straight on a level-5 buffer
+of its gated tree 700 um away (0.29 pF of wire). In the next run this put
+157 buffers on 65 clock nets.
+
 The project's own checks on top-eco-1 pass: the scan shift simulation
 through every chain of both final netlists (13,256 shift cycles, no changed
 bit), the four-state simulation (31,057 samples, no unknown output), the

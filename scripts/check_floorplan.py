@@ -191,9 +191,12 @@ def check(args):
         utilization = used / plan.utilization_area()
         report.note(f"SRAMs {sram_area / 1e6:.3f} mm2, top cells {top_cells / 1e6:.3f} mm2, "
                     f"{len(lanes)} lanes x {per_lane / 1e6:.3f} mm2 ({source})")
-        report.item(utilization <= floorplan.UTILIZATION_TARGET + args.margin,
+        low = floorplan.UTILIZATION_TARGET - args.min_margin
+        high = floorplan.UTILIZATION_TARGET + args.margin
+        report.item(low <= utilization <= high,
                     f"utilization {100 * utilization:.1f}% of {plan.utilization_area() / 1e6:.3f} mm2 "
-                    f"(target {100 * floorplan.UTILIZATION_TARGET:.0f}%, at most {100 * (floorplan.UTILIZATION_TARGET + args.margin):.0f}%)")
+                    f"(target {100 * floorplan.UTILIZATION_TARGET:.0f}%, at least {100 * low:.0f}% "
+                    f"and at most {100 * high:.0f}%)")
 
     # notch keep-out
     inside = [i[0] for i in db["inst"] if i[2] != "PAD" and not i[2].startswith("PAD") and overlap(rect(i[5]), notch)]
@@ -352,6 +355,9 @@ def main():
     parser.add_argument("--lane-odb", help="placed lane database, for its cell area and sub-chains")
     parser.add_argument("--lane-cell-area", type=float, help="lane cell area in um2, an estimate in place of --lane-odb")
     parser.add_argument("--margin", type=float, default=0.03, help="allowed utilization above the target")
+    parser.add_argument("--min-margin", type=float, default=0.03,
+                        help="allowed utilization below the target: placement reads about 49.6%%, "
+                             "before the tree and the repairs add their cells")
     parser.add_argument("--top-config", default=ROOT / "flow/oleander/config.mk")
     parser.add_argument("--lane-config", default=ROOT / "flow/lane/config.mk")
     parser.add_argument("--pin-reach", type=float, default=100.0, help="farthest register from a bank pin, um")

@@ -60,6 +60,15 @@ if {$overflow > 0} {
 estimate_parasitics -global_routing
 timing_reports 5_1_grt_routed
 
+# Slew and capacitance again, on the route's own parasitics: routes longer
+# than the placement estimate left 113 slew pins, up to 7 ns, and the worst
+# setup path (-2.9 ns at the hub) ended on a 6.45 ns slew (top-grt-10). Here
+# the repair takes about two minutes, as it touches only those nets (86 nets
+# and 115 buffers on top-grt-10's route, after which a probe read setup
+# +0.08 ns).
+repair_design -slew_margin 20 -cap_margin 20
+timing_reports 5_1_grt_design
+
 # setup, then hold, with the margins of the parasitics' correlation
 repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -setup_margin 0 -verbose
@@ -74,8 +83,10 @@ unset_case_analysis [get_ports scan_en]
 foreach port [get_ports scan_in*] {
   unset_case_analysis $port
 }
+# A repair buffer on a long net can land over a macro, farther from a legal
+# site than the flow's default displacement (DPL-0036 on one hub buffer).
 global_route -start_incremental
-detailed_placement
+detailed_placement -max_displacement {3000 1000}
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
 
 # antennas: diodes now, so that detailed routing needs one repair round at most
