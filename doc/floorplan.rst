@@ -323,10 +323,23 @@ slew, and moves the macro's clock pin onto that buffer's net, ahead of the
 bank's registers. The tree builder does not look past a buffer, so that
 buffer goes in after the tree. Fanout 8 binds every clock net, from the
 kit's Liberty limit, through ``CTS_CLUSTER_SIZE`` and ``split_clock_fanout``.
-The post-route ECO stage puts buffers in front of a lane's clock pin when
-the lane's registers, counted at the pin plus the insertion of the lane's
-own view (1.24 ns at the slow corner), run more than 0.25 ns ahead of the
-mean of the top's registers.
+The tree step, and the post-route ECO stage again, put buffers in front of
+a lane's clock pin when the lane's registers, counted at the pin plus the
+insertion of the lane's own view (1.24 ns at the slow corner), run more than
+0.25 ns ahead of the mean of the top's registers.
+
+Two more steps follow the tree in ``post_cts.tcl``. A register clock pin
+whose slew at the slow corner exceeds 0.15 ns on the placement estimate
+(about 0.1 ns at typical, against sign-off's 150 ps there) gets a
+``buf_8`` at the middle of its group, at most eight pins within 60 um on
+one net: the banks' gated registers lie far apart, and the tree builder hung
+some straight on a mid-level buffer 700 um away. In shift mode ``test_clk``
+reaches every domain through that domain's clock mux, and the host, TDM and
+SPI domains, with their small trees, take it 1.5 to 2.0 ns before the
+core's registers; delay cells on each mux's test input bring each domain's
+mean arrival, read at each register's active edge, within 0.25 ns of the
+core's (``balance_test_clocks``), which sign-off's test clock port skew and
+shift hold both need.
 
 .. list-table:: Core clock insertion at the slow corner, placement estimate after the tree (run top-cts-1)
    :header-rows: 1

@@ -91,10 +91,26 @@ global_route -end_incremental -congestion_report_file $reports/congestion_repair
 
 # antennas: diodes now, so that detailed routing needs one repair round at most
 repair_antennas -iterations 5 -ratio_margin 30
+set overflow [overflow_edges $reports/congestion_repair_timing.rpt]
+
+# A second round on the routes as they now stand. The reroute and the diodes
+# lengthened some nets again: top-grt-11 ended this stage at setup -3.9 ns,
+# on a hub gate's net at 4.84 ns of slew with a diode on it, after +0.18 ns
+# following the first slew repair. Slew, setup and functional hold once
+# more, a reroute of what changed, and diodes on the new nets.
+estimate_parasitics -global_routing
+timing_reports 5_1_grt_antennas
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns 100
+repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -setup_margin 0
+global_route -start_incremental
+detailed_placement -max_displacement {3000 1000}
+global_route -end_incremental -congestion_report_file $reports/congestion_repair_final.rpt
+repair_antennas -iterations 2 -ratio_margin 30
+set overflow [expr {$overflow + [overflow_edges $reports/congestion_repair_final.rpt]}]
 check_placement -verbose
 check_antennas -report_file $reports/5_1_grt_antennas.rpt
 
-set overflow [overflow_edges $reports/congestion_repair_timing.rpt]
 estimate_parasitics -global_routing
 timing_reports 5_1_grt
 
