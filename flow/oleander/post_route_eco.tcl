@@ -11,8 +11,14 @@ source [file join $here eco_common.tcl]
 source [file join $here eco_size.tcl]
 
 set shorted [eco_round_open]
+# register clock pins still over 0.18 ns at the slow corner on the
+# extraction (sign-off: 150 ps at typical): grouped now, on the extracted
+# wires, and buffered after the reroute (44 pins on bank 0's and bank 1's
+# gated trees in top-eco-2's input)
+set clock_groups [eco_clock_slew_groups 0.18 60]
 set blockages [eco_block_srams]
 eco_round_route
+eco_clock_slew_buffers $clock_groups sg13g2_buf_8
 
 # slew and capacitance: the margin scan and the timer's violators
 set limits [eco_cap_limits [lindex $::env(LIB_FILES) 0]]
