@@ -529,3 +529,45 @@ proc balance_test_clocks {func_sdc shift_sdc early most} {
   read_func_sdc
   puts "test clock: $added delay cells in front of the domains' muxes"
 }
+
+# Input pads whose output pin's slew at the slow corner, on the wires as
+# read now, is over `limit` ns (the pad's own limit is 1.2 ns): a buf_8 inside
+# the core's edge nearest the pad takes over all the pad's loads. The flow's
+# repair passes over such a net: test_mode is constant in the functional
+# constraints, and the ECO's sizing leaves pad nets alone. In top-eco-2
+# test_mode's pad drove its net at 2.21 ns, and eleven of its loads were over
+# their 2.507 ns. Clock pads are left to the tree.
+proc eco_pad_input_buffers {limit} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set inset [expr {20 * $dbu}]
+  set added 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_IOPadIn"} continue
+    set iterm [$inst findITerm p2c]
+    if {$iterm eq "NULL"} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+    set pin [sta::find_pin [$iterm getName]]
+    if {$pin eq "NULL" || $pin eq ""} { error "ECO: no timing pin for [$iterm getName]" }
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $limit} continue
+    set loads {}
+    foreach other [$net getITerms] {
+      if {[$other isInputSignal]} { lappend loads [sta::find_pin [$other getName]] }
+    }
+    if {![llength $loads]} continue
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} { error "ECO: no location for [$iterm getName]" }
+    set x [expr {max([$core xMin] + $inset, min([$core xMax] - $inset, $x))}]
+    set y [expr {max([$core yMin] + $inset, min([$core yMax] - $inset, $y))}]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name eco_pad_buffer_$added -net_name eco_pad_net_$added
+    puts [format "ECO: %s at %.3f ns, a buf_8 at (%.1f, %.1f) for its %d loads" [$iterm getName] $slew \
+      [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [llength $loads]]
+    incr added
+  }
+  puts "ECO: $added buffers after input pads"
+}

@@ -19,6 +19,8 @@ set clock_groups [eco_clock_slew_groups 0.18 60]
 set blockages [eco_block_srams]
 eco_round_route
 eco_clock_slew_buffers $clock_groups sg13g2_buf_8
+# input pads driving their nets over the pad's limit (test_mode)
+eco_pad_input_buffers 1.0
 
 # slew and capacitance: the margin scan and the timer's violators
 set limits [eco_cap_limits [lindex $::env(LIB_FILES) 0]]
