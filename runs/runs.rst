@@ -628,3 +628,53 @@ taken.
      - -
      - -
      - top_closure.rst
+   * - top-grt-10
+     - from synthesis: functional constraints restored without ``test_clk``, test clock balanced at each register's active edge, 157 clock pin slew buffers after the tree (commit 57e7eff)
+     - global route with repair and diodes, no overflow
+     - -2.904 ns (global-route parasitics; -3.146 ns before repair)
+     - -
+     - +0.087 ns fast
+     - 0
+     - -
+     - -
+     - top_closure.rst
+   * - top-grt-11
+     - top-grt-10's tree database; slew and capacitance repaired on the route's parasitics before setup repair (commit 5610544)
+     - global route clean; detailed routing stopped in its first passes for top-grt-12
+     - -3.895 ns after the diodes (+0.179 ns after the slew repair)
+     - -
+     - +0.052 ns fast
+     - 0
+     - -
+     - -
+     - top_closure.rst
+   * - top-grt-12
+     - top-grt-10's tree database; a second slew, setup and hold round after the diodes (commit a805ec3)
+     - global route with repair and diodes, no overflow, no antenna net
+     - +0.180 ns (global-route parasitics)
+     - 0
+     - +0.100 ns fast
+     - 0
+     - -
+     - -
+     - top_closure.rst
+   * - top-route-3, top-final-3, top-eco-2
+     - top-grt-10 routed on ten threads, extracted, and through the ECO stage of commit 57e7eff; whole ``signoff run`` stopped in drc
+     - routed, extracted; slack, crossings, LVS, gate-level bench met; clocks (37 pins), electrical (12 pins), antenna (4 nets) open
+     - met (sign-off)
+     - 0
+     - met, func and shift
+     - 0
+     - 0 violations after 16 passes
+     - 52.73% utilization
+     - top_closure.rst, excerpts/top_signoff_eco2.txt
+   * - top-route-4, top-final-4, top-eco-3
+     - top-grt-12 routed on eight threads, extracted, and through the ECO stage of commit 5b9925c; sign-off checks, own checks, whole ``signoff run --record``
+     - routed, extracted; slack, clocks, crossings met; 1 capacitance pin and 2 antenna nets open
+     - +0.131 ns (sign-off)
+     - 0
+     - +0.076 ns, func and shift
+     - 0
+     - 0 violations after 15 passes
+     - 52.77% utilization
+     - top_closure.rst, excerpts/top_signoff_eco3.txt

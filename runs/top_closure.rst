@@ -426,3 +426,120 @@ where they fit). The kit's density rules (``make -C flow/gds density``) pass
 on the GDS of top-eco-1 written with it; sign-off's DRC has not read that
 GDS yet.
 
+
+The corrected flow from synthesis (top-grt-10 to top-eco-3)
+-----------------------------------------------------------
+
+Three global route runs share one tree database (top-grt-10's, with the
+corrected constraints, the test clock balance at each register's active
+edge and 157 clock pin slew buffers; the SPI domain took three delay cells,
+the host three and TDM two). Each adds one step to the global route stage:
+
+.. list-table:: Global route stage, slow setup and fast hold on its own parasitics
+   :header-rows: 1
+
+   * - Step
+     - top-grt-10
+     - top-grt-11
+     - top-grt-12
+   * - first route, before repair
+     - -3.146 / -0.255 ns
+     - -3.146 / -0.255 ns
+     - -3.146 / -0.255 ns
+   * - slew and capacitance repair on the route (86 nets, 2 minutes)
+     - not in the flow
+     - +0.179 ns
+     - +0.179 ns
+   * - after setup, hold, shift hold, reroute and diodes
+     - -2.904 / +0.087 ns
+     - -3.895 / +0.052 ns
+     - -3.895 / +0.052 ns
+   * - second round: slew, setup, hold, reroute, diodes
+     - not in the flow
+     - not in the flow
+     - +0.180 / +0.100 ns
+   * - antenna nets at the stage's end
+     - 0
+     - 0
+     - 0
+
+In top-grt-10 113 pins were over their slew limit after the first route,
+up to 7.0 ns on nets that the placement estimate had read as short; the
+worst setup path ended on a 6.45 ns slew at a hub register. The first route
+never overflowed. top-grt-11's figure after the diodes came from one hub
+net that the reroute lengthened (4.84 ns of slew, a diode on it), which the
+second round answers. top-grt-11's detailed routing was stopped in its first
+passes once top-grt-12 had shown the better database.
+
+top-route-3 (top-grt-10 on ten threads, 77 minutes with other work on the
+machine) and top-route-4 (top-grt-12 on eight threads, 57 minutes) reached
+no violation after 16 and 15 passes. Their antenna rounds left 19 and 23
+nets, and each ECO stage's one round left 4 and 2.
+
+top-eco-2 is top-final-3 through the ECO stage of commit 57e7eff. Its whole
+``signoff run`` was stopped in the DRC, after every other check had ended,
+to give the machine to top-eco-3 (runs/excerpts/top_signoff_eco2.txt):
+slack was met in both modes at every corner, so the shift hold and test
+clock port skew of top-eco-1 were closed at their cause; crossings passed
+with the new stitch; LVS, equivalence, the RTL and gate-level benches,
+mutants, grid, IR and power passed. Open were 37 register clock pins over
+150 ps at typical (worst 258.75 ps, banks 0 and 1), 12 slew pins from the
+``test_mode`` pad's net, and 4 antenna nets. The ECO stage then gained a
+buffer per group of register clock pins still over 0.18 ns slow on the
+extraction and a buffer after any input pad over 1.0 ns (commits ed967b5
+and 5b9925c), both first run in top-eco-3.
+
+top-eco-3 is top-final-4 through that ECO stage. The extraction read setup
+-0.086 ns before the stage, 0.27 ns below the +0.180 ns of global route;
+the stage put 12 clock buffers, 1 pad buffer, 1 functional and 71 shift
+hold delay cells and resized by query, and routed 187 nets again.
+
+.. list-table:: Sign-off figures after the ECO stage
+   :header-rows: 1
+
+   * - Item
+     - top-eco-1
+     - top-eco-2
+     - top-eco-3
+   * - slack, func and shift, every corner
+     - shift hold -1.563 ns
+     - met
+     - met (setup +0.131 ns, hold +0.076 ns)
+   * - test_clk port skew
+     - 1.93 ns
+     - met
+     - met
+   * - clock pin slew, typical
+     - 210 pins, 416 ps
+     - 37 pins, 258.75 ps
+     - met
+   * - slew / capacitance pins
+     - 2 / 1
+     - 12 / 0
+     - 0 / 1 (``hold12022/X`` 306.1 fF of 300)
+   * - antenna nets
+     - 1
+     - 4
+     - 2
+   * - crossings
+     - not run (stitch fault in top-final-2)
+     - pass
+     - pass
+   * - LVS
+     - clean (top-final-2)
+     - clean
+     - see the whole run
+
+The figures of top-eco-3 in this table come from ``signoff run --only
+slack,clocks,electrical,antenna,crossings`` (top-eco-3-quick), whose other
+verdicts were the stale pending rows that this run closed.
+
+Own checks on top-eco-3 (runs/excerpts/top_own_checks_eco3.txt): scan shift
+(13,256 cycles) and four-state (31,057 samples) pass, flat timing passes
+(func setup +0.011 ns slow and hold +0.087 ns fast; shift hold +0.265 ns
+slow and +0.076 ns fast), signal layers and the pad list pass, and
+utilization is 52.77%. The clock report fails: the core clock's largest
+register insertion is 6.135 ns against the 6.0 ns target, at 57 gated
+registers of banks 0 and 1 (mean 4.885 ns, spread 1.759 ns), where the bank
+clock gate, its buffer, the gated tree and the clock pin slew buffers stand
+in series; it stays a listed miss.
