@@ -222,9 +222,19 @@ part in it, after its first routed run (top-eco-1). Bench runs are named by thei
        are moved to the macro's pins, so a bank's gated tree spans the pin row
        and the hub field, and its leaves reach 416 ps of clock pin slew.
      - minor
-     - Open: every flop on a bank's gated clock should sit in its channel,
-       with the floorplan check holding it there.
-     - top-eco-1, ``oleander:clocks`` in ``signoff/pending``
+     - Slew answered, spread open. After the tree, register clock pins over
+       0.15 ns at the slow corner on the placement estimate get a buffer
+       per group of at most eight within 60 um (157 in top-grt-10), and the
+       ECO stage does the same on the extraction over 0.18 ns (12 in
+       top-eco-3); sign-off's clock pin slew passes in top-eco-3. The
+       registers still spread: banks 0 and 1's gated registers, behind the
+       gate, its buffer, the gated tree and those buffers, now set the core
+       clock's largest insertion (6.135 ns against the 6.0 ns target, a
+       listed miss). Keeping every flop of a bank's gated clock in its
+       channel, with the floorplan check holding it there, is still the fix
+       at the cause.
+     - top-eco-1, top-eco-2, top-eco-3 (runs/top_closure.rst),
+       ``clock_report`` in ``signoff/pending``
    * - R19
      - The floorplan check in CI fails utilization only above 55%, with no
        lower bound, while the own checks hold 51 to 53%.

@@ -358,11 +358,16 @@ shift hold both need.
      - 0.71
 
 We set the target for the core clock's largest register insertion at 6.0 ns
-at the slow corner. The routed chip after its ECO stage (run top-eco-1, on
-the flow's extraction) reaches 5.73 ns, with 4.43 to 5.73 ns over 3,259
-registers (mean 4.85 ns, spread 1.29 ns), every lane within 0.15 ns of that
-mean and every bank macro's clock ahead of its read registers; the placement
-estimate after the tree (top-cts-1) read 3.93 to 5.87 ns. What limits it is the path before the tree
+at the slow corner. The routed chip after its ECO stage reached 5.73 ns in
+run top-eco-1 (4.43 to 5.73 ns over 3,259 registers, mean 4.85 ns, spread
+1.29 ns, on the flow's extraction), and misses it by 0.135 ns in run
+top-eco-3 (4.38 to 6.135 ns, mean 4.885 ns, spread 1.759 ns): the clock pin
+slew buffers, which sign-off's 150 ps needs, add a stage behind the banks'
+gated trees, and 57 gated registers of banks 0 and 1 come over 6.0 ns. The
+clock report fails on it, and it stands as a listed miss. In both runs every
+lane is within 0.2 ns of the mean and every bank macro's clock ahead of its
+read registers; the placement estimate after the tree (top-cts-1) read 3.93
+to 5.87 ns. What limits it is the path before the tree
 (1.74 ns from the pad to the mux output over a 1.5 mm trunk), the depth that
 fanout 8 forces over 2,000 register clusters spread over 2.2 mm, at 0.10 to
 0.15 ns a stage at 1.08 V and 125 C, and the bank clock gates' own 0.5 ns,
