@@ -213,10 +213,12 @@ part in it, after its first routed run (top-eco-1). Bench runs are named by thei
        2.48 mm from the hub point, two of them beyond the plan's 2.3 mm. The
        latency record on a netlist is of the previous outline.
      - serious
-     - Open. The six-cycle bound holds on the RTL; the latency run on this
-       layout's netlist and a table of each bank's wire delay against its
-       cycle are the next steps.
-     - latency-rtl-1 (runs/latency.rst); not yet run on this layout
+     - Open in part. The six-cycle bound holds on the RTL and on this
+       layout's netlist (every lane and bank at 6 cycles), and the slack
+       check of the same layout is met at every corner (top-eco-3). No
+       region places the hub yet, and the table of each bank's wire delay
+       against its cycle was not made.
+     - latency-rtl-1, latency-netlist-eco3-1 (runs/latency.rst); top-eco-3
    * - R18
      - Only the registers on a bank's ``A_DOUT`` and the drivers of its inputs
        are moved to the macro's pins, so a bank's gated tree spans the pin row

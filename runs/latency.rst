@@ -152,6 +152,39 @@ the lanes' own netlists:
      - 6
      - 32 of 32
 
+Netlist of the chip at the outline (latency-netlist-eco3-1)
+-----------------------------------------------------------
+
+The same script on the routed chip of run top-eco-3 (``6_final.v``, SHA-256
+``77994f83148145ea...``, the flow of commit 5b9925c with the RTL of commit
+4ce6f93, which holds R13's change) and the signed-off lane's final netlist
+(``39be327d2be3c7db...``, as before), in the checkout at commit 24dac56:
+
+.. code-block:: text
+
+   python3 scripts/latency_run.py --out build/latency/netlist_eco3 --threads 2 --netlist \
+     build/oleander/results/ihp-sg13g2/oleander/eco/6_final.v \
+     build/lane/results/ihp-sg13g2/lane/base/6_final.v
+
+It printed 32 of 32 lines at 6 cycles, ``FIGURE bank_read_latency_cycles 6``
+and ``BENCH PASS``, and the script ended ``LATENCY PASS``; 1 ms simulated in
+640 s. This is the first latency run on a netlist of the 3,675 um outline.
+The table of each bank's wire delay against its cycle that R17 asks for was
+not made: the run has no delays, and the slack check of the same layout
+(top-eco-3) is what shows that each stage meets the clock.
+
+.. list-table:: Largest bank read latency on the netlist at the outline
+   :header-rows: 1
+
+   * - Design simulated
+     - Run
+     - Largest
+     - Lines at 6
+   * - chip (top-eco-3) and lane final netlists
+     - latency-netlist-eco3-1
+     - 6
+     - 32 of 32
+
 Why a script of our own
 -----------------------
 

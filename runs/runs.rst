@@ -678,3 +678,23 @@ taken.
      - 0 violations after 15 passes
      - 52.77% utilization
      - top_closure.rst, excerpts/top_signoff_eco3.txt
+   * - handoff-eco3
+     - ``make handoff`` on top-eco-3's chip: views, models at three corners, read-back, manifest
+     - 25 files, 33 model figures within 0.001 ns of the flat chip
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - excerpts/handoff_eco3_readback.tsv (build/handoff not committed)
+   * - latency-netlist-eco3-1
+     - ``scripts/latency_run.py --netlist`` on top-eco-3's chip netlist with the lane's final netlist
+     - ``LATENCY PASS``: 32 of 32 lanes and banks at 6 cycles
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - latency.rst

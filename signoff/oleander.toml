@@ -3,15 +3,17 @@ design = "design.json"
 # a 3.7 mm chip with four lane blocks: every tool gets four times its time-out
 patience = 4
 
-# the chip's final database, the Makefile's TOP_VARIANT
+# the chip's final database, the Makefile's TOP_VARIANT, in the flow's work
+# folder (the Makefile's WORK)
 [vars]
 variant = "eco"
+work = "build/oleander"
 
 # the flow's synthesis and routed database; the GDS with seal ring and fill
 [files]
-synth = "build/oleander/results/ihp-sg13g2/oleander/base/1_2_yosys.v"
-odb = "build/oleander/results/ihp-sg13g2/oleander/$variant/6_final.odb"
-gds = "build/oleander/gds/oleander.gds"
+synth = "$work/results/ihp-sg13g2/oleander/base/1_2_yosys.v"
+odb = "$work/results/ihp-sg13g2/oleander/$variant/6_final.odb"
+gds = "$work/gds/oleander.gds"
 
 # constraints, one SDC a mode
 [[mode]]
