@@ -74,7 +74,7 @@ $(call RESULTS_OF,eco)/6_final.odb: $(RESULTS)/6_final.odb
 	cp $(REPORTS)/5_route_drc.rpt $(call RESULTS_OF,eco)/5_9_eco_in_drc.rpt
 	echo "# the ECO reads the constraints again after the parasitics" > $(call RESULTS_OF,eco)/5_9_eco_in.sdc
 	$(ORFS) FLOW_VARIANT=eco --quiet run RUN_SCRIPT=$(ROOT)/flow/oleander/post_route_eco.tcl > $(call LOGS_OF,eco)/5_9_eco.log 2>&1
-	$(ORFS) FLOW_VARIANT=eco ECO_ANTENNA_ROUNDS=1 --quiet run RUN_SCRIPT=$(ROOT)/flow/oleander/eco_route.tcl > $(call LOGS_OF,eco)/5_9_eco_route.log 2>&1
+	$(ORFS) FLOW_VARIANT=eco ECO_ANTENNA_ROUNDS=3 --quiet run RUN_SCRIPT=$(ROOT)/flow/oleander/eco_route.tcl > $(call LOGS_OF,eco)/5_9_eco_route.log 2>&1
 	$(ORFS) FLOW_VARIANT=eco do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # slack, paths and cells by unit after global placement, resizing and detailed

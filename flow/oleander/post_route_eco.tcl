@@ -24,7 +24,7 @@ eco_pad_input_buffers 1.0
 
 # slew and capacitance: the margin scan and the timer's violators
 set limits [eco_cap_limits [lindex $::env(LIB_FILES) 0]]
-eco_size_electrical $limits 0.95 0.19 4 $::env(REPORTS_DIR)/5_9_eco_sizing.rpt 1
+eco_size_electrical $limits 0.9 0.19 4 $::env(REPORTS_DIR)/5_9_eco_sizing.rpt 1
 eco_summary design
 
 # setup by resizing only, registers keeping their size
