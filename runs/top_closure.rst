@@ -543,3 +543,26 @@ register insertion is 6.135 ns against the 6.0 ns target, at 57 gated
 registers of banks 0 and 1 (mean 4.885 ns, spread 1.759 ns), where the bank
 clock gate, its buffer, the gated tree and the clock pin slew buffers stand
 in series; it stays a listed miss.
+
+top-eco-4: the ECO stage with a tighter sizing margin and three antenna rounds
+------------------------------------------------------------------------------
+
+top-eco-3's last capacitance pin was ``hold12022``, a ``dlygate4sd3_1`` that
+global route's hold repair had put 370 um from its register (bank 1's
+``mem_addr[6]``). A probe on the ECO stage's input read its net at
+277.5 fF at the slow corner, under the stage's 95% of 300 fF, and sign-off
+read 306.1 fF after the stage. Its two antenna nets were left by the stage's
+one antenna round. The stage now sizes at 90% of the limit (which took 11
+drivers in its first pass, ``hold12022`` among them, each a delay cell or a
+register with a ``buf_4`` behind it) and runs up to three antenna rounds
+(commit ccec061).
+
+top-eco-4 is that stage run again on top-final-4, in a copy of its work
+folder. It put the same 12 clock buffers, pad buffer and 72 hold delay
+cells, routed 199 nets again, and its third antenna round left no net.
+``signoff run --only slack,clocks,electrical,antenna,crossings``
+(top-eco-4-quick) met every one: setup +0.098 ns and hold +0.069 ns over
+both modes and every corner, no slew, capacitance or fanout pin over, no
+antenna net; its two failures were top-eco-3's pending rows for electrical
+and antenna, which this commit removes. The whole run of top-eco-4 with
+``--record`` is recorded in the next section.
