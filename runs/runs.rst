@@ -670,7 +670,7 @@ taken.
      - top_closure.rst, excerpts/top_signoff_eco2.txt
    * - top-route-4, top-final-4, top-eco-3
      - top-grt-12 routed on eight threads, extracted, and through the ECO stage of commit 5b9925c; sign-off checks, own checks, whole ``signoff run --record``
-     - routed, extracted; slack, clocks, crossings met; 1 capacitance pin and 2 antenna nets open
+     - whole run SIGNOFF OPEN, 26 passed; open: 1 capacitance pin, 2 antenna nets and the two tool rows (DRC: NW.b1 alone, Metal5 density passes)
      - +0.131 ns (sign-off)
      - 0
      - +0.076 ns, func and shift
@@ -698,3 +698,13 @@ taken.
      - -
      - -
      - latency.rst
+   * - top-eco-4
+     - the ECO stage of commit ccec061 (sizing at 90% of the capacitance limit, up to three antenna rounds) on top-final-4; sign-off checks, own checks, whole ``signoff run --record``
+     - @ECO4_STAGE@
+     - +0.098 ns (sign-off)
+     - 0
+     - +0.069 ns, func and shift
+     - 0
+     - 0 violations
+     - 52.77% utilization
+     - top_closure.rst, excerpts/top_signoff_eco4.txt, excerpts/top_own_checks_eco4.txt

@@ -532,7 +532,14 @@ hold delay cells and resized by query, and routed 187 nets again.
 
 The figures of top-eco-3 in this table come from ``signoff run --only
 slack,clocks,electrical,antenna,crossings`` (top-eco-3-quick), whose other
-verdicts were the stale pending rows that this run closed.
+verdicts were the stale pending rows that this run closed. The whole run of
+top-eco-3 with ``--record`` then gave ``SIGNOFF OPEN`` with 26 checks passed
+and open: electrical (the one capacitance pin), antenna (the two nets), and
+the two tool rows, routing's ``top_layer`` and drc's NW.b1. Its DRC (53
+minutes) found no other rule: the global Metal5 density passes with the
+wider fill (52.71% in top-eco-2's density run). LVS, equivalence, the RTL
+and gate-level benches, mutants, grid, IR (0.345%), power (45.76 mW), levels
+and goals passed (runs/excerpts/top_signoff_eco3.txt).
 
 Own checks on top-eco-3 (runs/excerpts/top_own_checks_eco3.txt): scan shift
 (13,256 cycles) and four-state (31,057 samples) pass, flat timing passes
