@@ -10,6 +10,8 @@ PYTHON ?= python3
 TOP_VARIANT ?= eco
 SYNTH_RESULTS := build/oleander/results/ihp-sg13g2/oleander/base
 TOP_RESULTS := build/oleander/results/ihp-sg13g2/oleander/$(TOP_VARIANT)
+# the chip's sign-off run folder, which the own checks and reports read
+TOP_SIGNOFF ?= build/signoff/oleander
 
 .PHONY: test model-test bench mutants lane-ci lane-place lane-abstract lane-final top-synth top-place handoff \
         early ci-flow four-state cell-count model clean signoff top-final chip-gds \
@@ -77,7 +79,7 @@ signoff-lane:
 	$(SIGNOFF) run signoff/lane.toml -j $(JOBS) --out build/signoff/lane
 
 signoff-top:
-	$(SIGNOFF) run signoff/oleander.toml -D variant=$(TOP_VARIANT) -j $(JOBS) --out build/signoff/oleander
+	$(SIGNOFF) run signoff/oleander.toml -D variant=$(TOP_VARIANT) -j $(JOBS) --out $(TOP_SIGNOFF)
 
 # the project's own checks on the final databases and the sign-off reports
 LANE_RESULTS := build/lane/results/ihp-sg13g2/lane/base
@@ -100,8 +102,8 @@ own-checks:
 	  --out build/four_state_netlist || status=1; \
 	$(PYTHON) scripts/utilization.py --top $(TOP_RESULTS)/6_final.odb --min 51 --max 53 || status=1; \
 	$(PYTHON) scripts/current_density.py --run build/signoff/lane || status=1; \
-	$(PYTHON) scripts/current_density.py --run build/signoff/oleander || status=1; \
-	$(PYTHON) scripts/ir_sum.py || status=1; \
+	$(PYTHON) scripts/current_density.py --run $(TOP_SIGNOFF) || status=1; \
+	$(PYTHON) scripts/ir_sum.py --top $(TOP_SIGNOFF)/report.json || status=1; \
 	$(PYTHON) scripts/clock_report.py --odb $(LANE_RESULTS)/6_final.odb --sdc flow/constraints/lane_func.sdc \
 	  --spef $(LANE_RESULTS)/6_final.spef --liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib || status=1; \
 	$(PYTHON) scripts/clock_report.py --odb $(TOP_RESULTS)/6_final.odb --sdc flow/constraints/oleander_func.sdc \
@@ -132,7 +134,7 @@ reports:
 	$(PYTHON) scripts/flat_timing.py --top-netlist $(TOP_RESULTS)/6_final.v --top-spef $(TOP_RESULTS)/6_final.spef \
 	  --lane-netlist $(LANE_RESULTS)/6_final.v --lane-spef $(LANE_RESULTS)/6_final.spef \
 	  --out $(REPORTS_OUT)/timing --paths $(REPORT_PATHS) --path-list --threads $(THREADS) || status=1; \
-	$(PYTHON) scripts/ir_sum.py --top build/signoff/oleander/report.json --lane build/signoff/lane/report.json \
+	$(PYTHON) scripts/ir_sum.py --top $(TOP_SIGNOFF)/report.json --lane build/signoff/lane/report.json \
 	  --top-odb $(TOP_RESULTS)/6_final.odb --lane-odb $(LANE_RESULTS)/6_final.odb --nets \
 	  > $(REPORTS_OUT)/ir_drop.txt || status=1; \
 	cat $(REPORTS_OUT)/ir_drop.txt; \

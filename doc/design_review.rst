@@ -201,13 +201,20 @@ part in it, after its first routed run (top-eco-1). Bench runs are named by thei
        route and -2.2 ns on the extraction, closed only by the post-route
        ECO stage (+0.143 ns flat).
      - serious
-     - Open. The lane outputs are buffered at their pins, and the ECO stage
-       closes the path. A placement region for the hub at the west end of the
-       gap between lanes 0 and 1, and a lane-to-hub wire budget checked by
-       ``floorplan.py``, are the next steps; moving lane 3 needs another
-       review.
-     - runs top-grt-7, top-grt-8, top-final-2, top-eco-1
-       (runs/top_closure.rst)
+     - Open. The lane outputs are buffered at their pins, and the global
+       route stage now closes these paths before detailed routing (+0.180 ns
+       in top-grt-12; +0.098 ns at sign-off after the ECO stage, top-eco-4).
+       Flat timing, which reads the lane's netlist (0.136 ns later clock to
+       output than its view, runs/lane_views.rst), misses by 0.022 ns on lane
+       1's ``mem_req_valid`` into the hub's arbitration and write-data
+       select, whose fanout chain of ``buf_1`` and ``buf_2`` cells the ECO
+       stage's setup margin of 0.1 ns left as it was. A setup margin of
+       0.17 ns on paths out of a lane in the ECO stage, a placement region for
+       the hub at the west end of the gap between lanes 0 and 1, and a
+       lane-to-hub wire budget checked by ``floorplan.py`` are the next steps;
+       moving lane 3 needs another review.
+     - runs top-grt-7, top-grt-8, top-final-2, top-eco-1, top-grt-12,
+       top-eco-4 (runs/top_closure.rst, excerpts/top_flat_eco4_worst.txt)
    * - R17
      - No region places the hub, and the farthest banks' pin ends are 2.25 to
        2.48 mm from the hub point, two of them beyond the plan's 2.3 mm. The

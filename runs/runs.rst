@@ -700,7 +700,7 @@ taken.
      - latency.rst
    * - top-eco-4
      - the ECO stage of commit ccec061 (sizing at 90% of the capacitance limit, up to three antenna rounds) on top-final-4; sign-off checks, own checks, whole ``signoff run --record``
-     - @ECO4_STAGE@
+     - whole run SIGNOFF OPEN, 28 passed; open only the two tool rows (routing top_layer, DRC NW.b1)
      - +0.098 ns (sign-off)
      - 0
      - +0.069 ns, func and shift
@@ -708,3 +708,13 @@ taken.
      - 0 violations
      - 52.77% utilization
      - top_closure.rst, excerpts/top_signoff_eco4.txt, excerpts/top_own_checks_eco4.txt
+   * - reports-eco4
+     - ``make reports`` on top-eco-4 (flat timing and IR reports of both levels)
+     - flat timing func setup -0.022 ns (listed miss); IR 0.344% + 0.066% = 0.410% (script run by hand with the run's database path)
+     - -0.022 ns (flat)
+     - -
+     - +0.069 ns fast
+     - -
+     - -
+     - -
+     - excerpts/reports_eco4.txt

@@ -573,3 +573,40 @@ both modes and every corner, no slew, capacitance or fanout pin over, no
 antenna net; its two failures were top-eco-3's pending rows for electrical
 and antenna, which this commit removes. The whole run of top-eco-4 with
 ``--record`` is recorded in the next section.
+
+Whole sign-off run of top-eco-4
+-------------------------------
+
+``signoff run signoff/oleander.toml -D work=build/chip9 --record`` on
+top-eco-4 (runs/excerpts/top_signoff_eco4.txt) gave ``SIGNOFF OPEN`` with 28
+checks passed. Open are only the two tool rows: routing's ``top_layer`` (the
+36 bond pads) and DRC's NW.b1 (260 markers inside the black-boxed SRAMs),
+both as in every earlier run. Slack was met in both modes at every corner
+(setup +0.098 ns on lane 1's ``mem_req_valid`` into the hub, hold
++0.069 ns), electrical, antenna, clocks and crossings passed, LVS was clean,
+the DRC found no other rule, and IR drop (0.344% at the top), power
+(45.76 mW), the RTL and gate-level benches, equivalence, mutants, levels and
+goals passed.
+
+The own checks on top-eco-4 (runs/excerpts/top_own_checks_eco4.txt): scan
+shift, four-state, utilization (52.77%), current density (48.73% at the
+worst), the summed IR drop (0.344% + 0.066% = 0.410%), signal layers, the
+pad list and the SRAM wells pass. Two fail and are listed in
+``signoff/pending``:
+
+* Flat timing misses functional setup by 0.022 ns at the slow corner on the
+  path that sign-off reads at +0.098 ns (runs/excerpts/top_flat_eco4_worst.txt).
+  Flat timing reads lane 1's netlist, whose ``mem_req_valid`` leaves 0.136 ns
+  later than the view says, and the hub's select fanout is a chain of
+  ``buf_1`` and ``buf_2`` cells (0.7 ns in ``fanout6306`` alone) that the ECO
+  stage, with 0.1 ns of setup margin, had no reason to touch. R15 set 0.17 ns
+  for paths out of a lane, and the ECO stage does not yet apply it.
+* The clock report: the core clock's largest register insertion is 6.172 ns
+  against the 6.0 ns target, at 66 gated registers of banks 0 and 1.
+
+``make reports TOP_SIGNOFF=build/signoff/oleander-eco4`` wrote the flat
+timing reports from these databases and failed on the same func setup miss.
+Its IR step stopped: the sign-off run had read the database as
+``build/chip9/...`` and ``ir_sum.py`` compares the path with the one that it
+is given. Given that path, it passed with the same 0.410% (run reports-eco4,
+runs/excerpts/reports_eco4.txt).

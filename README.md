@@ -12,7 +12,7 @@ leaves the north-east corner free for a later clock synthesizer.
 ![Routed chip](runs/images/chip_routed.png)
 
 *The routed chip on its 3,675 um die after the post-route ECO stage (run
-top-eco-1): banks 0 to 5 on the west edge, the east pair under the empty
+top-eco-4): banks 0 to 5 on the west edge, the east pair under the empty
 notch, the playout macros on the south edge, and the four lane blocks (cyan)
 in a column east of the hub with the fourth east of the playout row, so that
 no bank bus crosses a lane. The picture is the flow's final routing view.*
@@ -20,28 +20,26 @@ no bank bus crosses a lane. The picture is the flow's final routing view.*
 **Status: not signed off.** The lane is signed off: `signoff run
 signoff/lane.toml` gives `SIGNOFF PASS` (run lane-route-3, commit e7e4435, and
 again as lane-route-3b after the RTL change of R13).
-The chip is rebuilt on the outline derived at RTL freeze, a 2,955 um core on
-a 3,675 um die (13,505,625 um2, the locked die area goal), with what seven
-post-route ECO rounds taught built into the ordinary stages
-(runs/top_closure.rst): the global route is clean before detailed routing,
-detailed routing ends with no violation, and one post-route ECO stage
-follows. After that stage (run top-eco-1) functional setup and hold are met
-at every corner, routing has no short, and the grid, IR drop and power pass;
-LVS, equivalence and the gate-level bench passed on the routed chip before
-the stage (top-final-2). Open: shift-mode hold across clock domains (-1.56 ns), test clock port
-skew (1.93 ns against 1.2), clock pin slew on the bank trees' leaves (416 ps
-against 150), three electrical pins, one antenna net, a scan stitch that ends
-a domain's run on a synchronizer's first stage, global Metal5 density, and
-the two tool rows. Each stands in `signoff/pending`. The flow changes that
-answer the shift hold, the test clock skew and the stitch are committed, but
-no routed run has been through them, and a trial through global route
-(top-grt-9) did not converge.
+The chip is built on the outline derived at RTL freeze, a 2,955 um core on a
+3,675 um die (13,505,625 um2, the locked die area goal), with one flow from
+synthesis to GDS (runs/top_closure.rst): the global route stage repairs slew,
+setup and hold on its own parasitics twice and ends at +0.180 ns with no
+overflow and no antenna net (top-grt-12), detailed routing ends with no
+violation, and one post-route ECO stage follows. The whole sign-off run of that layout (run top-eco-4, `signoff run
+--record`) gives `SIGNOFF OPEN` with 28 checks passed: setup and hold are met
+in both modes at every corner (setup +0.098 ns, hold +0.069 ns), with no
+slew, capacitance, antenna or clock fault, clean LVS, crossings, equivalence,
+gate-level bench, grid, IR drop and power. Open are only the two tool rows of
+`signoff/pending`, on which the command itself is wrong for this design
+(below).
 
-The last whole sign-off run on the previous outline, top-eco8-2 (a 3,000 um
-core on a 3,720 um die, which the die area goal now fails), gave
-`SIGNOFF OPEN` with 25 checks passed after seven post-route ECO rounds
-(runs/top_eco.rst). Those rounds' scripts are in the history before commit
-7f1221d.
+The chip's own checks pass except two: scan shift, four-state, utilization
+(52.77%), current density, the summed IR drop, signal layers, the SRAM wells
+and the pad list pass. Flat timing, which reads the lanes' netlists where
+sign-off reads their views, misses functional setup by 0.022 ns on a path
+from lane 1 into the hub's arbitration, and the core clock's largest
+register insertion, 6.172 ns at 66 gated registers of banks 0 and 1, is over
+the project's 6.0 ns target. Both are listed misses in `signoff/pending`.
 
 **RTL freeze** was declared at commit 3d69ea0. Since then the RTL changed
 once, for review finding R13 (commit 4ce6f93): the SPI crossing registers
@@ -52,41 +50,41 @@ cells at LANES = 4, against the first estimate of about 31,000
 
 ## Targets and results
 
-The chip's figures come from the flow of commit 362f428 with the RTL of
-commit 4ce6f93 (runs top-grt-8, top-route-2, top-final-2 and top-eco-1), and
+The chip's figures come from the flow of commit ccec061 with the RTL of
+commit 4ce6f93 (runs top-grt-12, top-route-4, top-final-4 and top-eco-4), and
 the lane's from commit e7e4435. Each run is recorded in `runs/runs.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sustained lane rate `lane_frame_cycles` | at most 480 | 393 | bench-rtl-3 |
-| Bank read latency, every lane and bank | at most 6 | 6 on the RTL and on the previous layout's netlists | latency-rtl-1, latency-netlist-eco8-1 |
+| Bank read latency, every lane and bank | at most 6 | 6 on the RTL and on the chip's and lane's final netlists | latency-rtl-1, latency-netlist-eco3-1 |
 | Top RTL line and branch coverage | 90% | 98.3%, 98.0% | bench-rtl-3 |
 | Mutants caught, top (all, control) | 26 of 30, 14 of 20 | 29 of 30, 18 of 20; 30 of 30 with the extra bench | mutants-4 |
 | Lane setup and hold, every mode and corner, extracted, 5% OCV | at least 0 | +0.401 ns, +0.004 ns | lane-route-3 |
 | Lane DRC, LVS, antennas, grid, IR drop (1% share) | clean, 1% | clean, 0.066% | lane-route-3 |
 | Lane gate-level bench, random starts | pass | 56 of 56 runs pass | lane-route-3 |
 | Mutants caught, lane (all, control) | 26 of 30, 14 of 20 | 26 of 30, 16 of 20 | bench-rtl-3 |
-| Die area | at most 13,505,625 um2 | 13,505,625 um2 (3,675 um square) | top-final-2 |
-| Top global route | no overflow | 0 overflowed gcells, 13.4% used | top-grt-8 |
-| Top detailed route | no violation | 0 after 16 passes, 0 after the antenna round | top-route-2 |
-| Chip setup and hold, func, extracted, 5% OCV | at least 0 | met at every corner | top-eco-1 |
-| Chip setup and hold, shift | at least 0 | setup met; hold -1.563 ns slow, 115 endpoints (miss) | top-eco-1 |
-| Chip slew, capacitance | Liberty's limits | 2 slew pins, 1 capacitance pin (miss) | top-eco-1 |
-| Chip clock-pin slew, test clock port skew | 150 ps, 1.2 ns | 416 ps on 210 pins, 1.93 ns (miss) | top-eco-1 |
-| Chip equivalence with the RTL, gate-level bench, structure, constraints | pass | pass | top-final-2 |
-| Chip clock-domain crossings | pass | scan stitch ends a domain's run on a synchronizer's first stage (miss) | top-final-2 |
-| Chip routing, LVS | clean | no short, LVS clean; the bond pads read as routing above Metal5 (tool row) | top-eco-1, top-final-2 |
-| Chip antennas | clean | 1 net (miss); 21 before the ECO stage | top-eco-1 |
-| Chip DRC | clean | global Metal5 density over 60% (M5.k, fill changed since, the kit's density rules pass on top-eco-1's GDS) and 260 NW.b1 markers inside black-boxed SRAMs (tool row, whose own GDS pass the kit's well rules) | top-final-2 |
-| IR drop, chip (2% share) and both levels (3%) | 2%, 3% | 0.353%, 0.419% (`scripts/ir_sum.py`) | top-eco-1 |
-| Supply current against the LEF's DC limits | at most 100% | worst 48.60% (`scripts/current_density.py`) | top-eco-1 |
-| Scan shift through every chain, final netlists | no changed bit | 13,256 shift cycles, no changed bit (`scripts/scan_shift_sim.py`) | top-eco-1 |
-| No unknown control output after reset (four-state Icarus) | none | none, final netlists (`scripts/four_state_sim.py`) | top-eco-1 |
-| Pads in bonding order, signal layers | pass | pass (`scripts/check_pads.py`, `scripts/signal_layers.py`) | top-eco-1 |
-| Power on the bench workload | - | 45.46 mW | top-final-2 |
-| Core clock insertion, slow corner | at most 6.0 ns | 4.43 to 5.73 ns, every SRAM clock ahead of its read registers, lanes within 0.15 ns | top-eco-1 (`scripts/clock_report.py`) |
-| Flat timing, both modes, slow and fast | at least 0 | func met (+0.143 ns setup, +0.027 ns hold); shift hold -1.563 ns (miss) | top-eco-1 (`scripts/flat_timing.py`) |
-| Utilization (SRAMs and cells of both levels over core less notch) | 52% | 52.53% (`scripts/utilization.py`, within a point) | top-eco-1 |
+| Die area | at most 13,505,625 um2 | 13,505,625 um2 (3,675 um square) | top-final-4 |
+| Top global route | no overflow | 0 overflowed gcells; setup +0.180 ns, hold +0.100 ns, no antenna net before detailed routing | top-grt-12 |
+| Top detailed route | no violation | 0 after 15 passes | top-route-4 |
+| Chip setup and hold, func and shift, extracted, 5% OCV | at least 0 | setup +0.098 ns, hold +0.069 ns, every mode and corner | top-eco-4 |
+| Chip slew, capacitance, fanout | Liberty's limits | no pin over | top-eco-4 |
+| Chip clock-pin slew, test clock port skew | 150 ps, 1.2 ns | met | top-eco-4 |
+| Chip antennas | clean | no net over | top-eco-4 |
+| Chip clock-domain crossings | pass | pass | top-eco-4 |
+| Chip equivalence with the RTL, RTL and gate-level benches, mutants, structure, constraints | pass | pass | top-eco-4 |
+| Chip routing, LVS | clean | no short, LVS clean; the bond pads read as routing above Metal5 (tool row) | top-eco-4 |
+| Chip DRC | clean | 260 NW.b1 markers inside the black-boxed SRAMs (tool row, whose own GDS pass the kit's well rules); every other rule clean, global Metal5 density among them | top-eco-4 |
+| IR drop, chip (2% share) and both levels (3%) | 2%, 3% | 0.344%, 0.410% (`scripts/ir_sum.py`) | top-eco-4 |
+| Supply current against the LEF's DC limits | at most 100% | worst 48.73% (`scripts/current_density.py`) | top-eco-4 |
+| Power on the bench workload, typical corner | - | 45.76 mW | top-eco-4 |
+| Scan shift through every chain, final netlists | no changed bit | 13,256 shift cycles, no changed bit (`scripts/scan_shift_sim.py`) | top-eco-4 |
+| No unknown control output after reset (four-state Icarus) | none | none, final netlists (`scripts/four_state_sim.py`) | top-eco-4 |
+| Pads in bonding order, signal layers | pass | pass (`scripts/check_pads.py`, `scripts/signal_layers.py`) | top-eco-4 |
+| Core clock insertion, slow corner | at most 6.0 ns (the project's target) | 4.38 to 6.172 ns (miss at 66 gated registers of banks 0 and 1), every SRAM clock ahead of its read registers, lanes within 0.2 ns | top-eco-4 (`scripts/clock_report.py`) |
+| Flat timing, both modes, slow and fast | at least 0 | func setup -0.022 ns slow (miss: lane 1's `mem_req_valid` into the hub, read with the lane's netlist), func hold +0.069 ns fast; shift setup +1.823 ns, shift hold +0.069 ns | top-eco-4 (`scripts/flat_timing.py`) |
+| Utilization (SRAMs and cells of both levels over core less notch) | 52% | 52.77% (`scripts/utilization.py`, within a point) | top-eco-4 |
+| Timing models of the chip against flat timing | within 0.05 ns | 33 figures within 0.001 ns | handoff-eco3 |
 
 ## Repository
 
