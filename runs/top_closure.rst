@@ -610,3 +610,10 @@ Its IR step stopped: the sign-off run had read the database as
 ``build/chip9/...`` and ``ir_sum.py`` compares the path with the one that it
 is given. Given that path, it passed with the same 0.410% (run reports-eco4,
 runs/excerpts/reports_eco4.txt).
+
+Thread counts of the runs behind top-eco-4: synthesis to the tree database
+on 8 (top-grt-10's ``make global-route``, whose tree step the later runs
+share), the global route stage on 4 (top-grt-12), detailed routing, fill and
+extraction on 8 (top-route-4, top-final-4), and the ECO stage on 4
+(top-eco-4). The flow's stages are the same as in commit ccec061; runs
+repeat exactly only at the same thread counts.
