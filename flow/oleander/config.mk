@@ -146,3 +146,10 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 # sign-off reads the lane boundary up to 0.077 ns optimistic through the
 # lane's views (runs/flat_timing_r15.rst).
 export ECO_HOLD_MARGIN = 0.08
+
+# ... and every setup endpoint this much, the margin that R15 set for paths
+# out of a lane: flat timing reads a lane's clock to output up to 0.136 ns
+# later through its netlist than sign-off reads through its view, and with
+# 0.1 ns flat timing of top-eco-4 missed func setup by 0.022 ns
+# (runs/top_closure.rst).
+export ECO_SETUP_MARGIN = 0.17

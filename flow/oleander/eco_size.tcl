@@ -571,3 +571,94 @@ proc eco_pad_input_buffers {limit} {
   }
   puts "ECO: $added buffers after input pads"
 }
+
+# Clock legs that the router took round. A clock net with one load whose
+# routed wire is over ratio times the distance between its pins and over
+# extra um more gets a repeater halfway along the straight line between
+# them, and both halves are routed again at the end of the stage. In
+# top-eco-4 the core clock trunk's last leg, 355 um from its buffer to the
+# clock mux across the hub, was routed over 1,543 um round the hub's
+# congestion; with the mux's slow input it took 0.76 ns, against 0.16 ns for
+# each 250 um leg before it, and every core_clk register carried it. A point
+# inside a macro or a lane is no place for the repeater: that leg is left
+# and listed.
+proc eco_clock_detour_repeaters {cell ratio extra} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set blocks {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend blocks [$inst getBBox] }
+  }
+  set candidates {}
+  set sta_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [llength [$net getBTerms]]} continue
+    if {[$net getWire] eq "NULL"} continue
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm } elseif {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    if {$driver eq "" || [llength $loads] != 1} continue
+    lassign [$driver getAvgXY] found0 x0 y0
+    lassign [[lindex $loads 0] getAvgXY] found1 x1 y1
+    if {!$found0 || !$found1} { error "ECO: no pin location on clock net [$net getName]" }
+    set distance [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+    dict set candidates [$net getName] [list $net [lindex $loads 0] [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] $distance]
+    set pin [sta::find_pin [$driver getName]]
+    if {$pin eq "NULL" || $pin eq ""} { error "ECO: no timing pin for [$driver getName]" }
+    lappend sta_nets [get_nets -of_objects $pin]
+  }
+  # the routed length of each, as the router reports it (odb's wire length
+  # does not reach Tcl as a number)
+  set table $::env(REPORTS_DIR)/5_9_eco_clock_legs.csv
+  file delete $table
+  if {[llength $sta_nets]} { report_wire_length -net $sta_nets -detailed_route -file $table }
+  set routed_of {}
+  if {[file exists $table]} {
+    set in [open $table]
+    gets $in
+    while {[gets $in line] >= 0} {
+      if {[regexp {^drt:\s+(\S+)\s+([0-9.eE+-]+)\s+[0-9]+\s*$} $line -> name length]} {
+        dict set routed_of $name $length
+      } elseif {[string trim $line] ne ""} {
+        error "ECO: unread line in $table: $line"
+      }
+    }
+    close $in
+  }
+  if {[dict size $routed_of] != [dict size $candidates]} {
+    error "ECO: [dict size $candidates] clock legs, [dict size $routed_of] routed lengths in $table"
+  }
+  set legs {}
+  dict for {name item} $candidates {
+    lassign $item net load x y distance
+    set routed [dict get $routed_of $name]
+    if {$routed <= $ratio * $distance || $routed <= $distance + $extra} continue
+    lappend legs [list $net $load $x $y $distance $routed]
+  }
+  set added 0
+  foreach leg $legs {
+    lassign $leg net load x y distance routed
+    set inside 0
+    foreach box $blocks {
+      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} { set inside 1 }
+    }
+    set where [format "(%.1f, %.1f)" [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    if {$inside} {
+      puts [format "ECO: clock leg %s, %.0f um routed for %.0f um, left: its middle %s is inside a block" \
+        [$net getName] $routed $distance $where]
+      continue
+    }
+    set pin [sta::find_pin [$load getName]]
+    if {$pin eq "NULL" || $pin eq ""} { error "ECO: no timing pin for [$load getName]" }
+    insert_buffer -buffer_cell $cell -load_pins [list $pin] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name eco_clk_leg_$added -net_name eco_clk_leg_net_$added
+    [$load getNet] setSigType CLOCK
+    puts [format "ECO: clock leg %s, %.0f um routed for %.0f um, a %s at %s" \
+      [$net getName] $routed $distance $cell $where]
+    incr added
+  }
+  puts "ECO: $added repeaters on clock legs routed round"
+}

@@ -19,6 +19,8 @@ set clock_groups [eco_clock_slew_groups 0.18 60]
 set blockages [eco_block_srams]
 eco_round_route
 eco_clock_slew_buffers $clock_groups sg13g2_buf_8
+# clock legs routed round the hub, the core clock trunk's last among them
+eco_clock_detour_repeaters sg13g2_buf_8 2.0 300
 # input pads driving their nets over the pad's limit (test_mode)
 eco_pad_input_buffers 1.0
 
@@ -27,9 +29,13 @@ set limits [eco_cap_limits [lindex $::env(LIB_FILES) 0]]
 eco_size_electrical $limits 0.9 0.19 4 $::env(REPORTS_DIR)/5_9_eco_sizing.rpt 1
 eco_summary design
 
-# setup by resizing only, registers keeping their size
+# setup by resizing only, registers keeping their size, with the margin
+# that R15 set for paths out of a lane: the lanes' views read their clock to
+# output up to 0.136 ns earlier than their netlists, and with 0.1 ns flat
+# timing of top-eco-4 missed func setup by 0.022 ns on a lane's request into
+# the hub
 set_dont_use [get_lib_cells */sg13g2_sdfrb*]
-repair_timing -setup -setup_margin 0.1 -skip_buffering -skip_gate_cloning -skip_buffer_removal \
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning -skip_buffer_removal \
   -repair_tns 100 -max_passes 20
 unset_dont_use [get_lib_cells */sg13g2_sdfrb*]
 eco_summary setup
