@@ -3,6 +3,17 @@
 SIGNOFF ?= signoff
 JOBS ?= 8
 THREADS ?= 4
+# Thread counts of the full flow, pinned: placement repeats at any count, but
+# the routers' and the repairs' results follow it, and these are the counts
+# of the runs that the README's figures come from (the lane of lane-route-3b
+# on 3; the chip's synthesis to clock tree, detailed routing and extraction
+# on 8, its global route stage and ECO stage on 4). On 8 throughout, the
+# chip's global route stage ended at -0.659 ns where it ends at +0.180 ns on
+# 4 (runs/top_closure.rst).
+LANE_THREADS ?= 3
+TOP_THREADS ?= 8
+TOP_GRT_THREADS ?= 4
+TOP_ECO_THREADS ?= 4
 PYTHON ?= python3
 
 # the chip's synthesis and placement are the base variant; its final
@@ -42,7 +53,7 @@ lane-abstract:
 	$(MAKE) -C flow/lane abstract-placed THREADS=$(THREADS)
 
 lane-final:
-	$(MAKE) -C flow/lane abstract THREADS=$(THREADS)
+	$(MAKE) -C flow/lane abstract THREADS=$(LANE_THREADS)
 
 top-synth:
 	$(MAKE) -C flow/oleander synth THREADS=$(THREADS)
@@ -70,7 +81,8 @@ signoff:
 	exit $$status
 
 top-final:
-	$(MAKE) -C flow/oleander $(TOP_VARIANT) image THREADS=$(THREADS)
+	$(MAKE) -C flow/oleander $(TOP_VARIANT) image THREADS=$(TOP_THREADS) \
+	  GRT_THREADS=$(TOP_GRT_THREADS) ECO_THREADS=$(TOP_ECO_THREADS)
 
 chip-gds:
 	$(MAKE) -C flow/gds chip TOP_VARIANT=$(TOP_VARIANT) THREADS=$(THREADS)

@@ -6,10 +6,14 @@ ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 FLOW_HOME ?= /opt/orfs/flow
 WORK ?= $(ROOT)/build/oleander
 THREADS ?= 4
+# the global route stage and the ECO stage may run on counts of their own
+GRT_THREADS ?= $(THREADS)
+ECO_THREADS ?= $(THREADS)
 PYTHON ?= python3
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/oleander/config.mk \
-       WORK_HOME=$(WORK) NUM_CORES=$(THREADS)
+ORFS_ON = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/oleander/config.mk \
+       WORK_HOME=$(WORK) NUM_CORES=$(1)
+ORFS = $(call ORFS_ON,$(THREADS))
 RESULTS := $(WORK)/results/ihp-sg13g2/oleander/base
 LOGS := $(WORK)/logs/ihp-sg13g2/oleander/base
 REPORTS := $(WORK)/reports/ihp-sg13g2/oleander/base
@@ -39,7 +43,7 @@ global-route: cts
 
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb
 	mkdir -p $(LOGS)
-	$(ORFS) --quiet run RUN_SCRIPT=$(ROOT)/flow/oleander/global_route.tcl > $(LOGS)/5_1_grt.log 2>&1
+	$(call ORFS_ON,$(GRT_THREADS)) --quiet run RUN_SCRIPT=$(ROOT)/flow/oleander/global_route.tcl > $(LOGS)/5_1_grt.log 2>&1
 
 route: global-route
 	$(MAKE) --no-print-directory $(RESULTS)/5_route.odb
@@ -73,9 +77,9 @@ $(call RESULTS_OF,eco)/6_final.odb: $(RESULTS)/6_final.odb
 	cp $(REPORTS)/scan_order.txt $(call REPORTS_OF,eco)/scan_order.txt
 	cp $(REPORTS)/5_route_drc.rpt $(call RESULTS_OF,eco)/5_9_eco_in_drc.rpt
 	echo "# the ECO reads the constraints again after the parasitics" > $(call RESULTS_OF,eco)/5_9_eco_in.sdc
-	$(ORFS) FLOW_VARIANT=eco --quiet run RUN_SCRIPT=$(ROOT)/flow/oleander/post_route_eco.tcl > $(call LOGS_OF,eco)/5_9_eco.log 2>&1
-	$(ORFS) FLOW_VARIANT=eco ECO_ANTENNA_ROUNDS=3 --quiet run RUN_SCRIPT=$(ROOT)/flow/oleander/eco_route.tcl > $(call LOGS_OF,eco)/5_9_eco_route.log 2>&1
-	$(ORFS) FLOW_VARIANT=eco do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	$(call ORFS_ON,$(ECO_THREADS)) FLOW_VARIANT=eco --quiet run RUN_SCRIPT=$(ROOT)/flow/oleander/post_route_eco.tcl > $(call LOGS_OF,eco)/5_9_eco.log 2>&1
+	$(call ORFS_ON,$(ECO_THREADS)) FLOW_VARIANT=eco ECO_ANTENNA_ROUNDS=3 --quiet run RUN_SCRIPT=$(ROOT)/flow/oleander/eco_route.tcl > $(call LOGS_OF,eco)/5_9_eco_route.log 2>&1
+	$(call ORFS_ON,$(ECO_THREADS)) FLOW_VARIANT=eco do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # slack, paths and cells by unit after global placement, resizing and detailed
 # placement, and the global router's congestion after detailed placement
