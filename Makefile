@@ -3,13 +3,12 @@
 SIGNOFF ?= signoff
 JOBS ?= 8
 THREADS ?= 4
-# Thread counts of the full flow, pinned: placement repeats at any count, but
-# the routers' and the repairs' results follow it, and these are the counts
-# of the runs that the README's figures come from (the lane of lane-route-3b
-# on 3; the chip's synthesis to clock tree, detailed routing and extraction
-# on 8, its global route stage and ECO stage on 4). On 8 throughout, the
-# chip's global route stage ended at -0.659 ns where it ends at +0.180 ns on
-# 4 (runs/top_closure.rst).
+# Thread counts of the full flow, pinned by stage to those of the runs behind
+# the figures: the lane of lane-route-3b on 3; the chip's synthesis to clock
+# tree, detailed routing and extraction on 8, its global route and ECO stages
+# on 4. The lane and the chip through the clock tree came out the same on 3
+# and 8 threads (runs signoff-clean-1 and -2, runs/top_closure.rst); the
+# later stages were not compared at other counts.
 LANE_THREADS ?= 3
 TOP_THREADS ?= 8
 TOP_GRT_THREADS ?= 4

@@ -190,7 +190,8 @@ part in it, after its first routed run (top-eco-1). Bench runs are named by thei
        be written better with the installed tools, so hold is repaired
        against the worse of the two: 0.08 ns of margin at the fast corner on
        paths into a lane and 0.03 ns out of one, and 0.17 ns of setup margin
-       on paths out of a lane.
+       on paths out of a lane, which the ECO stage applies to every setup
+       endpoint since top-eco-5 (``ECO_SETUP_MARGIN``).
      - runs flat-r15-1 to -3 (runs/flat_timing_r15.rst),
        ``tests/test_flat_timing.py``
    * - R16
@@ -201,20 +202,21 @@ part in it, after its first routed run (top-eco-1). Bench runs are named by thei
        route and -2.2 ns on the extraction, closed only by the post-route
        ECO stage (+0.143 ns flat).
      - serious
-     - Open. The lane outputs are buffered at their pins, and the global
-       route stage now closes these paths before detailed routing (+0.180 ns
-       in top-grt-12; +0.098 ns at sign-off after the ECO stage, top-eco-4).
-       Flat timing, which reads the lane's netlist (0.136 ns later clock to
-       output than its view, runs/lane_views.rst), misses by 0.022 ns on lane
-       1's ``mem_req_valid`` into the hub's arbitration and write-data
-       select, whose fanout chain of ``buf_1`` and ``buf_2`` cells the ECO
-       stage's setup margin of 0.1 ns left as it was. A setup margin of
-       0.17 ns on paths out of a lane in the ECO stage, a placement region for
-       the hub at the west end of the gap between lanes 0 and 1, and a
-       lane-to-hub wire budget checked by ``floorplan.py`` are the next steps;
-       moving lane 3 needs another review.
+     - Open in part. The lane outputs are buffered at their pins, the
+       global route stage closes these paths before detailed routing
+       (+0.180 ns in top-grt-12), and the ECO stage now repairs setup with the
+       0.17 ns margin that R15 set for paths out of a lane. With 0.1 ns
+       (top-eco-4), flat timing, which reads the lane's netlist (0.136 ns
+       later clock to output than its view, runs/lane_views.rst), missed by
+       0.022 ns on lane 1's ``mem_req_valid`` into the hub's arbitration and
+       write-data select, through a fanout chain of ``buf_1`` and ``buf_2``
+       cells; with 0.17 ns (top-eco-5) flat timing meets it at +0.071 ns and
+       sign-off at +0.192 ns. A placement region for the hub at the west end
+       of the gap between lanes 0 and 1, and a lane-to-hub wire budget checked
+       by ``floorplan.py``, are not made; moving lane 3 needs another review.
      - runs top-grt-7, top-grt-8, top-final-2, top-eco-1, top-grt-12,
-       top-eco-4 (runs/top_closure.rst, excerpts/top_flat_eco4_worst.txt)
+       top-eco-4, top-eco-5 (runs/top_closure.rst,
+       excerpts/top_flat_eco4_worst.txt)
    * - R17
      - No region places the hub, and the farthest banks' pin ends are 2.25 to
        2.48 mm from the hub point, two of them beyond the plan's 2.3 mm. The
@@ -236,14 +238,16 @@ part in it, after its first routed run (top-eco-1). Bench runs are named by thei
        per group of at most eight within 60 um (157 in top-grt-10), and the
        ECO stage does the same on the extraction over 0.18 ns (12 in
        top-eco-3); sign-off's clock pin slew passes in top-eco-3. The
-       registers still spread: banks 0 and 1's gated registers, behind the
-       gate, its buffer, the gated tree and those buffers, now set the core
-       clock's largest insertion (6.135 ns against the 6.0 ns target, a
-       listed miss). Keeping every flop of a bank's gated clock in its
-       channel, with the floorplan check holding it there, is still the fix
-       at the cause.
-     - top-eco-1, top-eco-2, top-eco-3 (runs/top_closure.rst),
-       ``clock_report`` in ``signoff/pending``
+       registers still spread: banks 0 and 1's gated trees run up to 2.3 ns
+       behind their gates, and with the core clock trunk's detoured last leg
+       they set the core clock's largest insertion at 6.135 and 6.172 ns
+       (top-eco-3, top-eco-4) against the 6.0 ns target. The ECO stage's
+       repeater on that leg brought it to 5.767 ns (top-eco-5), under the
+       target, without touching the spread. Keeping every flop of a bank's
+       gated clock in its channel, with the floorplan check holding it there,
+       is still the fix at the cause.
+     - top-eco-1, top-eco-2, top-eco-3, top-eco-4, top-eco-5
+       (runs/top_closure.rst), ``scripts/clock_report.py``
    * - R19
      - The floorplan check in CI fails utilization only above 55%, with no
        lower bound, while the own checks hold 51 to 53%.

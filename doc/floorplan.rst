@@ -360,20 +360,29 @@ shift hold both need.
 We set the target for the core clock's largest register insertion at 6.0 ns
 at the slow corner. The routed chip after its ECO stage reached 5.73 ns in
 run top-eco-1 (4.43 to 5.73 ns over 3,259 registers, mean 4.85 ns, spread
-1.29 ns, on the flow's extraction), and misses it by 0.135 ns in run
-top-eco-3 (4.38 to 6.135 ns, mean 4.885 ns, spread 1.759 ns): the clock pin
-slew buffers, which sign-off's 150 ps needs, add a stage behind the banks'
-gated trees, and 57 gated registers of banks 0 and 1 come over 6.0 ns. The
-clock report fails on it, and it stands as a listed miss. In both runs every
-lane is within 0.2 ns of the mean and every bank macro's clock ahead of its
-read registers; the placement estimate after the tree (top-cts-1) read 3.93
-to 5.87 ns. What limits it is the path before the tree
-(1.74 ns from the pad to the mux output over a 1.5 mm trunk), the depth that
-fanout 8 forces over 2,000 register clusters spread over 2.2 mm, at 0.10 to
-0.15 ns a stage at 1.08 V and 125 C, and the bank clock gates' own 0.5 ns,
-which the tree builder balances by adding stages to the bank branches. The
-bank macros' clock pins arrive at 3.5 to 3.7 ns, ahead of their read
-registers (4.8 to 5.5 ns). ``scripts/clock_report.py`` checks the built tree
+1.29 ns, on the flow's extraction), and missed it in runs top-eco-3 and
+top-eco-4 (6.135 and 6.172 ns): the trunk's last leg, 355 um from its last
+``buf_8`` to the clock mux, was routed over 1,543 um round the hub's
+congestion, and with the mux's slow input (0.61 ns of slew) the leg and the
+mux took 0.76 ns, against 0.16 ns for each 250 um leg before it. The ECO
+stage now puts a repeater halfway along each clock leg with one load that is
+routed over twice its pins' distance and 300 um more (the trunk's last leg
+and the test clock's, in run top-eco-5), and both halves are routed again;
+the core clock then spans 4.03 to 5.77 ns (mean 4.54 ns, spread 1.74 ns) in
+top-eco-5, and the clock report passes. Three legs of banks 0 and 1's gated
+trees are routed round as well, but their middles lie inside a bank macro
+and they are left. In every run every lane is within 0.3 ns of the mean and
+every bank macro's clock ahead of its read registers; the placement estimate
+after the tree (top-cts-1) read 3.93 to 5.87 ns. What limits it is the path
+before the tree (about 1.6 ns from the pad to the mux output over a 1.5 mm
+trunk), the depth that fanout 8 forces over 2,000 register clusters spread
+over 2.2 mm, at 0.10 to 0.15 ns a stage at 1.08 V and 125 C, the bank clock
+gates' own 0.5 ns, which the tree builder balances by adding stages to the
+bank branches, and the spread of banks 0 and 1's gated registers, whose
+trees run up to 2.3 ns behind their gates (design review R18). The bank
+macros' clock pins arrive at 3.4 to 3.8 ns in top-eco-5, ahead of their read
+registers (4.6 to 5.3 ns).
+``scripts/clock_report.py`` checks the built tree
 on each level's final database with its extraction: insertion and skew per
 clock, the SRAM clock pins against their read registers, clock-net fanout,
 the lanes' balance (0.5 ns at most), and the insertion target.

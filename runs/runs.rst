@@ -718,3 +718,23 @@ taken.
      - -
      - -
      - excerpts/reports_eco4.txt
+   * - top-eco-5
+     - the ECO stage of commit d0a156b (setup margin 0.17 ns, repeaters on clock legs routed round) on top-final-4; sign-off checks, own checks, whole ``signoff run --record``
+     - whole run SIGNOFF OPEN, 28 passed; open only the two tool rows; every own check passes (flat timing func setup +0.071 ns, core clock insertion at most 5.767 ns)
+     - +0.191 ns (sign-off)
+     - 0
+     - +0.081 ns, func and shift
+     - 0
+     - 0 violations
+     - 52.76% utilization
+     - top_closure.rst, excerpts/top_signoff_eco5.txt, excerpts/top_own_checks_eco5.txt
+   * - signoff-clean-1
+     - ``make signoff THREADS=8 JOBS=8`` in a clean clone of commit 0c80902, the first chip on the lane views that the committed lane flow writes
+     - stopped in detailed routing; global route stage ended at setup -0.659 ns (2 hub endpoints)
+     - -0.659 ns (global route)
+     - -
+     - -0.016 ns
+     - 0
+     - -
+     - -
+     - top_closure.rst

@@ -617,3 +617,113 @@ share), the global route stage on 4 (top-grt-12), detailed routing, fill and
 extraction on 8 (top-route-4, top-final-4), and the ECO stage on 4
 (top-eco-4). The flow's stages are the same as in commit ccec061; runs
 repeat exactly only at the same thread counts.
+
+top-eco-5: setup margin and clock leg repeaters in the ECO stage
+-----------------------------------------------------------------
+
+Two changes to the ECO stage (commit d0a156b), each from a reading of
+top-eco-4:
+
+* Setup is repaired with 0.17 ns of margin (``ECO_SETUP_MARGIN`` in
+  ``flow/oleander/config.mk``), the margin that R15 set for paths out of a
+  lane, in place of 0.1 ns. It applies to every setup endpoint, since
+  ``repair_timing`` takes one margin.
+* A clock net with one load whose routed wire is over twice the distance
+  between its pins and over 300 um more gets a ``buf_8`` halfway along the
+  straight line between them, unless that point lies inside a macro or a
+  lane, and both halves are routed again (``eco_clock_detour_repeaters`` in
+  ``eco_size.tcl``). The routed lengths come from ``report_wire_length``
+  (``5_9_eco_clock_legs.csv``). A probe of top-eco-4's clock path found the
+  core clock trunk's last leg, 355 um from ``core_clk_trunk_0`` to the clock
+  mux, routed over 1,543 um round the hub's congestion (west to x = 1,223 um
+  and back), and that leg with the mux took 0.758 ns of the 6.172 ns, against
+  0.16 ns for each 250 um leg before it. The test clock's last leg to the
+  same mux was routed over 1,450 um for 371 um.
+
+top-eco-5 is the stage of commit d0a156b run on top-final-4, in a copy of
+its work folder (``build/chip10``), on four threads. It put 12 clock pin
+slew buffers, the two leg repeaters (the core and test clock trunks' last
+legs; three legs of banks 0 and 1's gated trees were left, their middles
+inside a bank macro), one pad buffer, 4 lane clock pin buffers and 4 hold
+delay cells, changed 455 cells, routed 67 nets again, and ended with no
+violation and no antenna net. Neither trunk leg appears among the detoured
+clock nets after it. The stage's own reading went from -0.086 ns before to
++0.249 ns after.
+
+``signoff run --only slack,clocks,electrical,antenna,crossings``
+(top-eco-5-quick) passed all five: setup +0.192 ns and hold +0.081 ns over
+both modes and every corner.
+
+Own checks on top-eco-5, the chip's paths given directly:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - top-eco-4
+     - top-eco-5
+   * - flat timing, func setup slow
+     - -0.022 ns (miss)
+     - +0.071 ns, same endpoint (``bank_req_wdata[481]``)
+   * - flat timing, func and shift hold fast
+     - +0.069 ns
+     - +0.081 ns
+   * - core clock insertion, slow (target 6.0 ns)
+     - 4.376 to 6.172 ns (miss)
+     - 4.033 to 5.767 ns, mean 4.538 ns
+   * - lanes against the top's mean (at most 0.5 ns)
+     - within 0.24 ns
+     - within 0.19 ns
+   * - scan shift, four-state
+     - pass
+     - pass (13,256 cycles; 31,057 samples)
+   * - utilization
+     - 52.77%
+     - 52.76%
+   * - signal layers, pad list, SRAM wells
+     - pass
+     - pass
+
+Whole sign-off run of top-eco-5: ``signoff run signoff/oleander.toml -D
+work=build/chip10 -j 6 --record`` (runs/excerpts/top_signoff_eco5.txt, 53
+minutes) gave ``SIGNOFF OPEN`` with 28 checks passed, open only the two tool
+rows (routing's ``top_layer`` and DRC's NW.b1, 260 markers, as before).
+Setup +0.191 ns (func, slow) and hold +0.081 ns (fast, both modes), clock
+pin slew 140.7 ps, test clock port skew 0.622 ns, IR drop 0.346%, power
+45.73 mW on the bench workload. The own checks that read the run folder:
+current density 48.70% at the worst, the summed IR drop 0.346% + 0.066% =
+0.412% (runs/excerpts/top_own_checks_eco5.txt). Every own check of
+``make own-checks`` passes on top-eco-5.
+
+Like every chip run before it, top-eco-5 reads the lane's earlier views in
+``build/lane`` (written on 2026-12-23) in its flow and in sign-off, not the
+views that the committed lane flow writes since commit 5298469
+(runs/lane_views.rst): their slow view reads the lane's clock pin at
+0.0788 pF where the earlier one reads 0.0738 pF, and its arcs up to about
+0.01 ns later. The lane's netlist, LEF, typical view and extraction are the
+same in both.
+
+A clean make signoff on eight threads throughout (stopped)
+----------------------------------------------------------
+
+``make signoff THREADS=8 JOBS=8`` in a clean clone of commit 0c80902
+(run signoff-clean-1) rebuilt the lane and the chip from nothing. The lane's
+netlist, LEF, database and extraction came out byte for byte the same as in
+``build/lane``, and its slow and fast views as the committed lane flow writes
+them (above). The chip's synthesis was the same as top-grt-10's but for the
+source paths; its placement and tree differ, since placement reads the
+lane's slow view. Its global route stage ended at setup -0.659 ns and hold
+-0.016 ns with two endpoints over (``u_hub/bank_req_addr[58]`` and
+``bank_req_wdata[367]``), where top-grt-12, on the earlier views, ended at
++0.180 ns and +0.100 ns. The run was stopped in detailed routing.
+
+The Makefile then pinned the full flow's thread counts by stage
+(``LANE_THREADS`` 3, ``TOP_THREADS`` 8, ``TOP_GRT_THREADS`` and
+``TOP_ECO_THREADS`` 4, commit 0025d92), the counts of the runs behind the
+figures, and a second clean run (signoff-clean-2, commit 0025d92) was
+started on them. Its lane (on 3 threads) and its chip through the tree came
+out byte for byte the same as signoff-clean-1's, and its global route stage
+(on 4 threads) read the same figures step by step. So the thread count did
+not cause the miss; the commit message of 0025d92 says otherwise and is
+wrong. The cause is the chip built on the lane views that the committed flow
+writes, which no chip run before had used.
