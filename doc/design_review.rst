@@ -222,12 +222,14 @@ part in it, after its first routed run (top-eco-1). Bench runs are named by thei
        2.48 mm from the hub point, two of them beyond the plan's 2.3 mm. The
        latency record on a netlist is of the previous outline.
      - serious
-     - Open in part. The six-cycle bound holds on the RTL and on this
-       layout's netlist (every lane and bank at 6 cycles), and the slack
-       check of the same layout is met at every corner (top-eco-3). No
+     - Open in part. The six-cycle bound holds on the RTL and on the
+       netlists at this outline (every lane and bank at 6 cycles in
+       top-eco-3's and in the release build's, signoff-clean-2), and the
+       slack check of the same layouts is met at every corner. No
        region places the hub yet, and the table of each bank's wire delay
        against its cycle was not made.
-     - latency-rtl-1, latency-netlist-eco3-1 (runs/latency.rst); top-eco-3
+     - latency-rtl-1, latency-netlist-eco3-1, latency-netlist-clean2-1
+       (runs/latency.rst); top-eco-3, signoff-clean-2
    * - R18
      - Only the registers on a bank's ``A_DOUT`` and the drivers of its inputs
        are moved to the macro's pins, so a bank's gated tree spans the pin row

@@ -312,7 +312,7 @@ pad, as the board sees it. Every output drives the board's 10 pF, which an
 ``sg13g2_IOPadOut16mA`` pad takes in about 4.6 ns at the slow corner. Every
 input, clocks included, is assumed driven like the kit's ``sg13g2_buf_4``.
 Setup and hold are met at every corner in both modes with these budgets
-in the chip's sign-off run top-eco-4.
+in the chip's sign-off run signoff-clean-2, the release build.
 
 .. list-table:: Port budgets in normal operation
    :header-rows: 1
@@ -409,13 +409,13 @@ Chain 3 starts with the SPI slave's eight falling-edge flops, which take
 each bit half a cycle after ``scan_in[3]``. The lengths come from the flow's
 ``scan_order.txt`` of the post-route ECO stage, and the shift simulation of
 both final netlists passed with 13,256 shift cycles and no changed bit (run
-top-eco-4). That simulation covers
+signoff-clean-2). That simulation covers
 shift only. Capture and fault coverage have not been checked, and no test
 patterns exist yet, since they need an ATPG.
 
 The bench's ``testmode`` and ``fill`` runs exercise functional operation with
 every domain on ``test_clk``. Both pass on the RTL and on the chip's final
-netlist, with the lanes as RTL, in sign-off run top-eco-4.
+netlist, with the lanes as RTL, in sign-off run signoff-clean-2.
 
 The north-east notch
 --------------------
@@ -474,24 +474,24 @@ figure as an estimate.
      - Run
    * - power on the workload, typical corner
      - none
-     - 45.76 mW
-     - top-eco-4
+     - 45.80 mW
+     - signoff-clean-2
    * - static IR drop at the top
      - 2%
-     - 0.344%
-     - top-eco-4
+     - 0.352%
+     - signoff-clean-2
    * - static IR drop inside a lane
      - 1%
      - 0.066%
      - lane-route-3
    * - both levels added (``scripts/ir_sum.py``)
      - 3%
-     - 0.410%
-     - top-eco-4
+     - 0.418%
+     - signoff-clean-2
    * - supply current against the LEF's DC limits
      - 100%
-     - 48.73% at the worst
-     - top-eco-4
+     - 48.85% at the worst
+     - signoff-clean-2
 
 The 3% limit is shared, 2% at the top and 1% in the lane, because a lane's
 own drop adds to the top grid's drop at its pins. The drop is static, with
@@ -504,9 +504,8 @@ Hand-off views
 
 ``make handoff`` writes the views that chip integration takes into
 ``build/handoff``, from the final databases of both levels, without running a
-flow stage again. Run handoff-eco3 wrote 25 files from the chip of run
-top-eco-3 (top-eco-4 differs from it only by the ECO stage's last sizing and
-antenna rounds). They stay in the build folder and are not committed.
+flow stage again. Run handoff-clean2 wrote 25 files from the release build
+(run signoff-clean-2, a clean checkout of commit 0025d92). They stay in the build folder and are not committed.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -538,8 +537,8 @@ antenna rounds). They stay in the build folder and are not committed.
      -
 
 The chip's timing models are read back against flat timing of the chip at
-each corner, and in handoff-eco3 all 33 compared figures agree within
-0.001 ns (runs/excerpts/handoff_eco3_readback.tsv). ``MANIFEST.tsv`` lists every file with its hash and source.
+each corner, and in handoff-clean2 all 33 compared figures agree within
+0.001 ns (runs/excerpts/handoff_clean2_readback.tsv). ``MANIFEST.tsv`` lists every file with its hash and source.
 
 Note that the lane's Liberty check arcs are scalars written at ideal slews,
 without the top's 5% derate on the lane's own clock tree. Against the lane's
@@ -551,11 +550,14 @@ lane.
 What is not signed off
 ----------------------
 
-The chip is built on the 3,675 um die of this document. After its post-route
-ECO stage (run top-eco-4) setup and hold are met at every corner in both
-modes, and its whole sign-off run gives ``SIGNOFF OPEN`` with 28 checks
-passed and only the two tool rows open. The lane is signed off (run lane-route-3). Each open item
-stands as a row of ``signoff/pending`` (runs/top_closure.rst).
+The chip is built on the 3,675 um die of this document. The release build
+(run signoff-clean-2, ``make signoff`` in a clean checkout of commit
+0025d92; doc/release.rst) meets setup and hold at every corner in both modes
+(+0.194 ns and +0.082 ns), and its whole sign-off run gives ``SIGNOFF OPEN``
+with 28 checks passed and only the two tool rows open; at the release bars
+those two fail (run release-1.0). Every own check of the project passes on
+it. The lane is signed off (runs lane-route-3 and signoff-clean-2). Each
+open item stands as a row of ``signoff/pending`` (runs/top_closure.rst).
 
 .. list-table:: Open items of the chip
    :header-rows: 1
@@ -566,21 +568,11 @@ stands as a row of ``signoff/pending`` (runs/top_closure.rst).
    * - ``oleander:routing:top_layer``
      - tool row: the check counts the 36 bond pads as signal routing above
        Metal5, and ``scripts/signal_layers.py`` stands in for it
-     - top-final-2, top-eco-1, top-eco-2, top-eco-4
+     - top-final-2, top-eco-1 to top-eco-5, signoff-clean-2, release-1.0
    * - ``oleander:drc:rule/NW.b1``
-     - tool row: markers inside the black-boxed SRAMs, whose own GDS pass the
-       kit's well rules (``make -C flow/gds sram-wells``)
-     - top-final-2, top-eco-4
-   * - ``flat_timing``
-     - flat timing with the lanes' netlists misses functional setup by
-       0.022 ns at the slow corner on lane 1's ``mem_req_valid`` into the
-       hub; sign-off, through the lane's views, reads +0.098 ns
-     - top-eco-4
-   * - ``clock_report``
-     - the core clock's largest register insertion, 6.172 ns at the slow
-       corner, is over the project's 6.0 ns target at 66 gated registers of
-       banks 0 and 1; sign-off's clock checks pass
-     - top-eco-4
+     - tool row: 260 markers inside the black-boxed SRAMs, whose own GDS pass
+       the kit's well rules (``make -C flow/gds sram-wells``)
+     - top-final-2, top-eco-3 to top-eco-5, signoff-clean-2, release-1.0
    * - ``mutants_unkillable``
      - 2 top mutants survive that no reachable state shows
      - mutants-4
@@ -590,9 +582,10 @@ stands as a row of ``signoff/pending`` (runs/top_closure.rst).
      - ci-early-1
 
 The die is 3,675 um square (13,505,625 um2), the locked die area goal, and
-utilization is 52.77% (top-eco-4, ``scripts/utilization.py``).
+utilization is 52.73% (signoff-clean-2, ``scripts/utilization.py``).
 
 The bank read latency holds at six cycles for every lane and bank on the RTL
 and on the final netlists of both levels (runs latency-rtl-1,
-latency-netlist-eco8-1 and, on the chip at this outline, latency-netlist-eco3-1;
+latency-netlist-eco8-1 and, on the chip at this outline, latency-netlist-eco3-1
+and on the release build latency-netlist-clean2-1;
 runs/latency.rst).

@@ -230,3 +230,33 @@ Not checked
   the clock. That is the slack check of top-eco8-2 and the flat timing of
   top-eco8-1 (hold -0.069 ns at bank 0's ``A_DIN[20]``, still open).
 - Icarus on the netlist was not run.
+
+Netlist of the release build (latency-netlist-clean2-1)
+-------------------------------------------------------
+
+The same script on the final netlists of run signoff-clean-2, the clean
+``make signoff`` of commit 0025d92 (chip ``6_final.v``, SHA-256
+``b1d5f7f376acaa05...``; lane ``6_final.v``, SHA-256 ``39be327d2be3c7db...``, the
+same lane netlist as before), in that clean checkout:
+
+.. code-block:: text
+
+   python3 scripts/latency_run.py --out build/latency/netlist_clean2 --threads 2 --netlist \
+     build/oleander/results/ihp-sg13g2/oleander/eco/6_final.v \
+     build/lane/results/ihp-sg13g2/lane/base/6_final.v
+
+It printed every lane and bank at 6 cycles (32 of 32),
+``FIGURE bank_read_latency_cycles 6`` and ``BENCH PASS``, and the script
+ended ``LATENCY PASS``, in 18 min 35 s alongside the sign-off runs.
+
+.. list-table:: Largest bank read latency on the release build's netlists
+   :header-rows: 1
+
+   * - Design simulated
+     - Run
+     - Largest
+     - Lines at 6
+   * - chip (signoff-clean-2) and lane final netlists
+     - latency-netlist-clean2-1
+     - 6
+     - 32 of 32

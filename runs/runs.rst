@@ -738,3 +738,43 @@ taken.
      - -
      - -
      - top_closure.rst
+   * - signoff-clean-2
+     - ``make signoff JOBS=8`` in a clean clone of commit 0025d92, thread counts pinned: both levels from nothing to GDS, sign-off at both, own checks
+     - exit 0 in 198 min; lane SIGNOFF PASS (27); chip SIGNOFF OPEN, 28 passed, open only the two tool rows; every own check passes
+     - +0.194 ns (sign-off); global route -0.659 ns
+     - 0
+     - +0.082 ns, func and shift
+     - 0
+     - 0 violations
+     - 52.73% utilization
+     - top_closure.rst, excerpts/signoff_clean2.txt, excerpts/own_checks_clean2.txt
+   * - grt-probe-1, grt-probe-2
+     - the global route stage on signoff-clean-2's tree database, with a report after each step (1) and with a third repair round after the antenna repair (2)
+     - (1) the second round's legalization and reroute take setup from +0.135 to -0.659 ns; (2) ends at +0.135 ns, hold -0.016 ns, no overflow or antenna net; not committed
+     - +0.135 ns (global route, 2)
+     - -
+     - -0.016 ns
+     - 0
+     - -
+     - -
+     - top_closure.rst
+   * - handoff-clean2, reports-clean2, latency-netlist-clean2-1
+     - ``make handoff``, ``make reports`` and the latency run on the final databases of signoff-clean-2, in that checkout
+     - 25 files, 33 model figures within 0.001 ns; reports pass (flat func setup +0.115 ns, IR 0.418%); 32 of 32 lanes and banks at 6 cycles
+     - +0.115 ns (flat)
+     - -
+     - +0.043 ns fast (flat)
+     - -
+     - -
+     - -
+     - excerpts/handoff_clean2_readback.tsv, excerpts/reports_clean2.txt, latency.rst
+   * - release-1.0
+     - ``signoff run --release`` at each level in the checkout of signoff-clean-2 (commit 0025d92)
+     - lane SIGNOFF PASS (27); chip SIGNOFF FAIL, 28 passed, failed only routing and drc, the two tool rows
+     - +0.194 ns (sign-off)
+     - 0
+     - +0.082 ns
+     - 0
+     - NW.b1 tool row only
+     - -
+     - top_closure.rst, excerpts/release_1_0.txt, doc/release.rst

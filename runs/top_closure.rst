@@ -727,3 +727,91 @@ out byte for byte the same as signoff-clean-1's, and its global route stage
 not cause the miss; the commit message of 0025d92 says otherwise and is
 wrong. The cause is the chip built on the lane views that the committed flow
 writes, which no chip run before had used.
+
+Where the clean runs' global route stage loses setup (probes)
+-------------------------------------------------------------
+
+Two probes ran the global route stage on signoff-clean-2's tree database
+(``build/grt-probe``, four threads, the lane views of the clean run):
+
+* grt-probe-1: ``global_route.tcl`` with a timing report after each step of
+  its second round. Slew repair and setup repair brought setup from
+  -0.251 ns to +0.135 ns and hold repair hold to +0.057 ns; the
+  legalization and incremental reroute that follow took setup to -0.659 ns
+  and hold to -0.016 ns, and the last antenna repair changed neither. The
+  worst path ends at ``u_hub/bank_req_addr[58]`` through ``_10592_``, a
+  ``nor3_2`` whose one load, ``_10593_``, stood 578 um away since placement:
+  after the reroute its net read 256 fF and 2.49 ns of slew, and the
+  ``nand2_2`` after it 1.06 ns, where nothing repaired them. (The probe's
+  last step, a resizing round after the antenna repair, stopped with
+  EST-0104, since it started the incremental route before estimating.)
+* grt-probe-2: the same stage with a third round after the antenna repair
+  (slew and capacitance repair, setup by resizing alone, legalization, the
+  reroute and diodes of what changed). It ended at setup +0.135 ns and hold
+  -0.016 ns, with no overflow and no antenna net.
+
+The third round is not in the committed flow: the clean run signoff-clean-2
+went on with the flow of commit 0025d92, whose ECO stage meets the two
+endpoints (next section). The patch stays a next step, with a hold repair
+in the same round.
+
+make signoff from a clean checkout (signoff-clean-2) and the release runs
+-------------------------------------------------------------------------
+
+``make signoff JOBS=8`` in a clean clone of commit 0025d92, with the thread
+counts that the Makefile pins, rebuilt both levels from nothing to GDS, ran
+``signoff run`` at both levels and ``make own-checks``, and ended with exit
+status 0 after 198 min 39 s (runs/excerpts/signoff_clean2.txt,
+runs/excerpts/own_checks_clean2.txt). It is the first chip built wholly by the
+committed flow, on the lane views that the committed lane flow writes.
+
+* Lane: ``SIGNOFF PASS``, 27 checks passed (setup +0.401 ns, hold
+  +0.004 ns, IR 0.066%); its netlist, database and extraction are byte for
+  byte those of lane-route-3b.
+* Chip: the global route stage ended at setup -0.659 ns and hold -0.016 ns
+  (two hub endpoints, above), detailed routing with no violation, and the ECO
+  stage read -0.667 ns before and +0.209 ns after its sizing, put one clock
+  leg repeater (the test clock trunk's last leg; the core clock's last leg
+  was not routed round in this build), 10 clock pin slew buffers and 8 hold
+  delay cells, and its third antenna round left no net. ``signoff run`` gave
+  ``SIGNOFF OPEN`` with 28 checks passed, open only the two tool rows
+  (routing's ``top_layer`` and DRC's NW.b1, 260 markers): setup +0.194 ns
+  and hold +0.082 ns over both modes and every corner, clock pin slew
+  130.7 ps, test clock port skew 0.622 ns, no router violation, LVS clean,
+  IR drop 0.352%, power 45.80 mW. The lock check was not applicable there,
+  since the clone has no lock beside it, as in CI.
+* Own checks, all passed: scan shift of the lane (2,126 cycles) and of the
+  chip with the lanes (13,256 cycles), four-state (31,057 samples),
+  utilization 52.73%, current density at most 48.85%, the summed IR drop
+  0.352% + 0.066% = 0.418%, the clock report of both levels (core clock 4.037
+  to 5.751 ns, mean 4.553 ns, under the 6.0 ns target; lanes within 0.16 ns
+  of the mean; every SRAM clock ahead of its read registers), flat timing
+  (func setup +0.115 ns slow, hold +0.043 ns fast in both modes, at a lane's
+  ``answer_data[24]`` input), signal layers, the SRAM wells and the pad list.
+
+In the same checkout after that run:
+
+* handoff-clean2: ``make handoff`` wrote 25 files, and the chip's models
+  read back within 0.001 ns of flat timing at all 33 compared figures
+  (runs/excerpts/handoff_clean2_readback.tsv); its manifest names commit
+  0025d92 as clean.
+* reports-clean2: ``make reports`` passed, with the flat timing above and
+  the IR sum (runs/excerpts/reports_clean2.txt).
+* latency-netlist-clean2-1: 32 of 32 lanes and banks at 6 cycles on the
+  chip's and lane's final netlists (runs/latency.rst).
+* release-1.0: ``signoff run --release`` at each level
+  (runs/excerpts/release_1_0.txt). The lane gives ``SIGNOFF PASS`` with 27
+  checks passed. The chip gives ``SIGNOFF FAIL`` with 28 passed and two
+  failed, routing and drc, which are exactly the two tool rows: a release
+  takes no pending row, and the command counts the kit's bond pads as
+  signal routing and flags the black-boxed SRAMs' bit-array wells. Its DRC,
+  with the extra rules left out as at a release of over 10,000 cells, took
+  29 minutes; every other figure equals the make signoff run's.
+
+runs/signoff.csv holds top-eco-5's figures (its ``--record`` run); the
+release build's main figures lie within its 2% (setup +0.194 against
++0.191 ns, hold +0.082 against +0.081 ns, power 45.80 against 45.73 mW, cell
+area 614,145 against 616,107 um2), and the release run's record check
+compared them against top-eco-4's and passed. The commits after 0025d92
+change no file that the flow or sign-off reads: they change records, report
+excerpts, documents, the picture and a comment in the Makefile.

@@ -11,35 +11,37 @@ leaves the north-east corner free for a later clock synthesizer.
 
 ![Routed chip](runs/images/chip_routed.png)
 
-*The routed chip on its 3,675 um die after the post-route ECO stage (run
-top-eco-4): banks 0 to 5 on the west edge, the east pair under the empty
+*A routed chip on its 3,675 um die after the post-route ECO stage (run
+top-eco-5, the same floorplan and flow as the release build): banks 0 to 5 on the west edge, the east pair under the empty
 notch, the playout macros on the south edge, and the four lane blocks (cyan)
 in a column east of the hub with the fourth east of the playout row, so that
 no bank bus crosses a lane. The picture is the flow's final routing view.*
 
-**Status: not signed off.** The lane is signed off: `signoff run
-signoff/lane.toml` gives `SIGNOFF PASS` (run lane-route-3, commit e7e4435, and
-again as lane-route-3b after the RTL change of R13).
-The chip is built on the outline derived at RTL freeze, a 2,955 um core on a
-3,675 um die (13,505,625 um2, the locked die area goal), with one flow from
-synthesis to GDS (runs/top_closure.rst): the global route stage repairs slew,
-setup and hold on its own parasitics twice and ends at +0.180 ns with no
-overflow and no antenna net (top-grt-12), detailed routing ends with no
-violation, and one post-route ECO stage follows. The whole sign-off run of that layout (run top-eco-4, `signoff run
---record`) gives `SIGNOFF OPEN` with 28 checks passed: setup and hold are met
-in both modes at every corner (setup +0.098 ns, hold +0.069 ns), with no
-slew, capacitance, antenna or clock fault, clean LVS, crossings, equivalence,
-gate-level bench, grid, IR drop and power. Open are only the two tool rows of
-`signoff/pending`, on which the command itself is wrong for this design
-(below).
+**Status: release 1.0 (commit 0025d92, doc/release.rst); the chip is not
+signed off.** `make signoff` in a clean checkout of the release commit
+(run signoff-clean-2) rebuilt both levels from nothing to GDS and ended with
+exit status 0. The lane gives `SIGNOFF PASS`, also at the release bars. The
+chip, built on the outline derived at RTL freeze (a 2,955 um core on a
+3,675 um die, 13,505,625 um2, the locked die area goal), gives `SIGNOFF OPEN`
+with 28 checks passed: setup and hold are met in both modes at every corner
+(setup +0.194 ns, hold +0.082 ns), with no slew, capacitance, antenna or
+clock fault, clean LVS, crossings, equivalence, gate-level bench, grid, IR
+drop and power. Open are only the two tool rows of `signoff/pending`, on
+which the command itself is wrong for this design (below); at the release
+bars, which take no pending row, those two fail (run release-1.0). Every own
+check passes on the release build: scan shift, four-state, utilization
+(52.73%), current density, the summed IR drop, the clock report (core clock
+insertion at most 5.751 ns against the 6.0 ns target), flat timing in both
+modes at slow and fast (func setup +0.115 ns), signal layers, the SRAM wells
+and the pad list.
 
-The chip's own checks pass except two: scan shift, four-state, utilization
-(52.77%), current density, the summed IR drop, signal layers, the SRAM wells
-and the pad list pass. Flat timing, which reads the lanes' netlists where
-sign-off reads their views, misses functional setup by 0.022 ns on a path
-from lane 1 into the hub's arbitration, and the core clock's largest
-register insertion, 6.172 ns at 66 gated registers of banks 0 and 1, is over
-the project's 6.0 ns target. Both are listed misses in `signoff/pending`.
+The flow (runs/top_closure.rst): the global route stage repairs slew, setup
+and hold on its own parasitics twice; in the release build it ends at setup
+-0.659 ns on two hub endpoints, since its last reroute lengthens a net that
+nothing repairs after it (a listed weakness, with a tested fix not in this
+release). Detailed routing ends with no violation, and one post-route ECO
+stage, which sizes with 0.17 ns of setup margin and repeats clock legs that
+the router took round, meets every endpoint (+0.209 ns on its own reading).
 
 **RTL freeze** was declared at commit 3d69ea0. Since then the RTL changed
 once, for review finding R13 (commit 4ce6f93): the SPI crossing registers
@@ -50,41 +52,45 @@ cells at LANES = 4, against the first estimate of about 31,000
 
 ## Targets and results
 
-The chip's figures come from the flow of commit ccec061 with the RTL of
-commit 4ce6f93 (runs top-grt-12, top-route-4, top-final-4 and top-eco-4), and
-the lane's from commit e7e4435. Each run is recorded in `runs/runs.rst`.
+The chip's and the lane's figures come from the release build, run
+signoff-clean-2: `make signoff` in a clean checkout of commit 0025d92 (the RTL
+of commit 4ce6f93), with the runs made in that checkout after it
+(handoff-clean2, reports-clean2, latency-netlist-clean2-1, release-1.0). The
+lane's other figures come from lane-route-3 (commit e7e4435), whose netlist
+and layout the release build repeats byte for byte. Each run is recorded in
+`runs/runs.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sustained lane rate `lane_frame_cycles` | at most 480 | 393 | bench-rtl-3 |
-| Bank read latency, every lane and bank | at most 6 | 6 on the RTL and on the chip's and lane's final netlists | latency-rtl-1, latency-netlist-eco3-1 |
+| Bank read latency, every lane and bank | at most 6 | 6 on the RTL and on the chip's and lane's final netlists | latency-rtl-1, latency-netlist-clean2-1 |
 | Top RTL line and branch coverage | 90% | 98.3%, 98.0% | bench-rtl-3 |
 | Mutants caught, top (all, control) | 26 of 30, 14 of 20 | 29 of 30, 18 of 20; 30 of 30 with the extra bench | mutants-4 |
 | Lane setup and hold, every mode and corner, extracted, 5% OCV | at least 0 | +0.401 ns, +0.004 ns | lane-route-3 |
 | Lane DRC, LVS, antennas, grid, IR drop (1% share) | clean, 1% | clean, 0.066% | lane-route-3 |
 | Lane gate-level bench, random starts | pass | 56 of 56 runs pass | lane-route-3 |
 | Mutants caught, lane (all, control) | 26 of 30, 14 of 20 | 26 of 30, 16 of 20 | bench-rtl-3 |
-| Die area | at most 13,505,625 um2 | 13,505,625 um2 (3,675 um square) | top-final-4 |
-| Top global route | no overflow | 0 overflowed gcells; setup +0.180 ns, hold +0.100 ns, no antenna net before detailed routing | top-grt-12 |
-| Top detailed route | no violation | 0 after 15 passes | top-route-4 |
-| Chip setup and hold, func and shift, extracted, 5% OCV | at least 0 | setup +0.098 ns, hold +0.069 ns, every mode and corner | top-eco-4 |
-| Chip slew, capacitance, fanout | Liberty's limits | no pin over | top-eco-4 |
-| Chip clock-pin slew, test clock port skew | 150 ps, 1.2 ns | met | top-eco-4 |
-| Chip antennas | clean | no net over | top-eco-4 |
-| Chip clock-domain crossings | pass | pass | top-eco-4 |
-| Chip equivalence with the RTL, RTL and gate-level benches, mutants, structure, constraints | pass | pass | top-eco-4 |
-| Chip routing, LVS | clean | no short, LVS clean; the bond pads read as routing above Metal5 (tool row) | top-eco-4 |
-| Chip DRC | clean | 260 NW.b1 markers inside the black-boxed SRAMs (tool row, whose own GDS pass the kit's well rules); every other rule clean, global Metal5 density among them | top-eco-4 |
-| IR drop, chip (2% share) and both levels (3%) | 2%, 3% | 0.344%, 0.410% (`scripts/ir_sum.py`) | top-eco-4 |
-| Supply current against the LEF's DC limits | at most 100% | worst 48.73% (`scripts/current_density.py`) | top-eco-4 |
-| Power on the bench workload, typical corner | - | 45.76 mW | top-eco-4 |
-| Scan shift through every chain, final netlists | no changed bit | 13,256 shift cycles, no changed bit (`scripts/scan_shift_sim.py`) | top-eco-4 |
-| No unknown control output after reset (four-state Icarus) | none | none, final netlists (`scripts/four_state_sim.py`) | top-eco-4 |
-| Pads in bonding order, signal layers | pass | pass (`scripts/check_pads.py`, `scripts/signal_layers.py`) | top-eco-4 |
-| Core clock insertion, slow corner | at most 6.0 ns (the project's target) | 4.38 to 6.172 ns (miss at 66 gated registers of banks 0 and 1), every SRAM clock ahead of its read registers, lanes within 0.2 ns | top-eco-4 (`scripts/clock_report.py`) |
-| Flat timing, both modes, slow and fast | at least 0 | func setup -0.022 ns slow (miss: lane 1's `mem_req_valid` into the hub, read with the lane's netlist), func hold +0.069 ns fast; shift setup +1.823 ns, shift hold +0.069 ns | top-eco-4 (`scripts/flat_timing.py`) |
-| Utilization (SRAMs and cells of both levels over core less notch) | 52% | 52.77% (`scripts/utilization.py`, within a point) | top-eco-4 |
-| Timing models of the chip against flat timing | within 0.05 ns | 33 figures within 0.001 ns | handoff-eco3 |
+| Die area | at most 13,505,625 um2 | 13,505,625 um2 (3,675 um square) | signoff-clean-2 |
+| Top global route | no overflow | 0 overflowed gcells, no antenna net before detailed routing; setup -0.659 ns at two hub endpoints (a listed weakness, met after the ECO stage), hold -0.016 ns | signoff-clean-2 |
+| Top detailed route | no violation | 0 violations (48 min on 8 threads) | signoff-clean-2 |
+| Chip setup and hold, func and shift, extracted, 5% OCV | at least 0 | setup +0.194 ns, hold +0.082 ns, every mode and corner | signoff-clean-2 |
+| Chip slew, capacitance, fanout | Liberty's limits | no pin over | signoff-clean-2 |
+| Chip clock-pin slew, test clock port skew | 150 ps, 1.2 ns | 130.7 ps, 0.622 ns | signoff-clean-2 |
+| Chip antennas | clean | no net over | signoff-clean-2 |
+| Chip clock-domain crossings | pass | pass | signoff-clean-2 |
+| Chip equivalence with the RTL, RTL and gate-level benches, mutants, structure, constraints | pass | pass | signoff-clean-2 |
+| Chip routing, LVS | clean | no short, LVS clean; the bond pads read as routing above Metal5 (tool row) | signoff-clean-2 |
+| Chip DRC | clean | 260 NW.b1 markers inside the black-boxed SRAMs (tool row, whose own GDS pass the kit's well rules); every other rule clean, global Metal5 density among them | signoff-clean-2 |
+| IR drop, chip (2% share) and both levels (3%) | 2%, 3% | 0.352%, 0.418% (`scripts/ir_sum.py`) | signoff-clean-2 |
+| Supply current against the LEF's DC limits | at most 100% | worst 48.85% (`scripts/current_density.py`) | signoff-clean-2 |
+| Power on the bench workload, typical corner | - | 45.80 mW (an estimate, doc/integration.rst) | signoff-clean-2 |
+| Scan shift through every chain, final netlists | no changed bit | 13,256 shift cycles, no changed bit (`scripts/scan_shift_sim.py`) | signoff-clean-2 |
+| No unknown control output after reset (four-state Icarus) | none | none, final netlists (`scripts/four_state_sim.py`) | signoff-clean-2 |
+| Pads in bonding order, signal layers | pass | pass (`scripts/check_pads.py`, `scripts/signal_layers.py`) | signoff-clean-2 |
+| Core clock insertion, slow corner | at most 6.0 ns (the project's target) | 4.04 to 5.751 ns, every SRAM clock ahead of its read registers, lanes within 0.16 ns of the mean | signoff-clean-2 (`scripts/clock_report.py`) |
+| Flat timing, both modes, slow and fast | at least 0 | func setup +0.115 ns slow, func hold +0.043 ns fast; shift setup +1.831 ns, shift hold +0.043 ns | signoff-clean-2, reports-clean2 (`scripts/flat_timing.py`) |
+| Utilization (SRAMs and cells of both levels over core less notch) | 52% | 52.73% (`scripts/utilization.py`, within a point) | signoff-clean-2 |
+| Timing models of the chip against flat timing | within 0.05 ns | 33 figures within 0.001 ns | handoff-clean2 |
 
 ## Repository
 
@@ -96,7 +102,7 @@ the lane's from commit e7e4435. Each run is recorded in `runs/runs.rst`.
 | `flow/` | constraints by mode and level, the lane and top flows, floorplan generation, scan insertion |
 | `signoff/` | sign-off configuration, locked limits and the open items |
 | `scripts/` | the project's own checks: floorplan, flow logs, four-state, scan shift, cell count, utilization, supply current density, summed IR drop, clock report, flat timing, signal layers, pad list, latency, hand-off views |
-| `doc/` | specification, interface, budgets, floorplan, constraints, testbench, design review, integration notes |
+| `doc/` | specification, interface, budgets, floorplan, constraints, testbench, design review, integration notes, release notes |
 | `runs/` | the table of runs, their records, report excerpts and pictures |
 
 ## Tools
@@ -127,7 +133,10 @@ lane-final`; `make top-final`, which places, builds the clock tree, routes
 globally with repair and diodes, routes in detail, extracts and runs the one
 post-route ECO stage, `flow/oleander/post_route_eco.tcl`; `make chip-gds`),
 runs `signoff run` at the lane and at the top, and then the project's own
-checks (`make own-checks`). It takes hours and runs outside CI. A failing
+checks (`make own-checks`). It takes hours (199 minutes in run
+signoff-clean-2) and runs outside CI. The Makefile pins each stage's thread
+count (`LANE_THREADS`, `TOP_THREADS`, `TOP_GRT_THREADS`, `TOP_ECO_THREADS`)
+to those of the recorded runs. A failing
 step does not stop the others, and the target fails at the end if any step
 failed. `make handoff` writes the hand-off views of both levels with their
 manifest, and `make reports` the flat timing and IR reports, both from the
