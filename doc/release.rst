@@ -2,9 +2,13 @@ Release 1.0
 ===========
 
 Release commit: **0025d92** (``0025d927483c``), tagged ``v1.0`` where the
-repository keeps tags. The commits after it change only run records, report
-excerpts, documents, the README's picture and a comment in the Makefile; no
-file that the flow or sign-off reads.
+repository keeps tags. The commits after it change run records, report
+excerpts, documents, the README's picture and a comment in the Makefile, and
+one file that sign-off reads: ``runs/signoff.csv``, which its record check
+compares against and which now holds run top-eco-5's figures (its
+``--record`` run) where the release commit holds top-eco-4's. The release
+build's main figures lie within 2% of both. No file that the flow reads has
+changed.
 
 What version 1.0 contains
 -------------------------

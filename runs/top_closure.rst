@@ -813,5 +813,6 @@ release build's main figures lie within its 2% (setup +0.194 against
 +0.191 ns, hold +0.082 against +0.081 ns, power 45.80 against 45.73 mW, cell
 area 614,145 against 616,107 um2), and the release run's record check
 compared them against top-eco-4's and passed. The commits after 0025d92
-change no file that the flow or sign-off reads: they change records, report
-excerpts, documents, the picture and a comment in the Makefile.
+change no file that the flow reads: they change records, report excerpts,
+documents, the picture, a comment in the Makefile, and ``runs/signoff.csv``
+(top-eco-5's ``--record`` run), which sign-off's record check reads.
