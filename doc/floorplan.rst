@@ -234,10 +234,15 @@ density:
      - Density
      - Place (um)
    * - ``hub_return``
-     - ``return_0`` to ``return_4``, ``hub``
-     - 43,956
+     - ``return_0`` to ``return_4``
+     - 43,012
      - 0.25
-     - 1441 to 1860, 1558 to 1977
+     - 1446 to 1860, 1560 to 1975
+   * - ``hub_state``
+     - ``hub``
+     - 944
+     - 0.40
+     - 2290 to 2339, 1594 to 1642
    * - ``hub_request_01``
      - ``request_0``, ``request_1``
      - 18,549
@@ -269,7 +274,11 @@ reaches in about a millimetre (lane 3 through the throat at bank 6's
 corner): the east pair's box at its channel's mouth, and the west pairs'
 stacked against the column's west edge in the order of their channels. The
 return box stands at the hub point against the column, where the eight read
-buses meet and next to the lanes' return pins. A channel box is the bank's
+buses meet and next to the lanes' return pins. The arbiter state box stands
+among the request boxes, below the east pair's box and beside the second
+west pair's, because every arbiter reads it. In the return box, up to
+eco-hub-5, ``granted_last`` stood 0.6 mm from the arbiters, and that path
+was the last one to miss setup (runs/release_1_1.rst). A channel box is the bank's
 half of its pair's channel, a row clear of the middle and 40 um clear of the
 mouth, because legalization moves cells by a row or two and the mouth fills
 with the buses' repair buffers. The registers on a pin row's end stand 25 um
@@ -282,7 +291,9 @@ part evenly over its box in the order that the placement gave it (sorted by
 y into bands of equal count and each band by x), steps every other cell out
 of the boxes, legalizes the parts inside their boxes with regions that only
 this step sees, holds them, and places the rest again. The parts are movable
-again for resizing and legalization. ``scripts/check_floorplan.py`` holds
+again for resizing and legalization. Detailed placement only legalizes
+(``ENABLE_DPO = 0``), because its wire length pass moved part cells up to
+19 um out of their boxes. ``scripts/check_floorplan.py`` holds
 the placed and the final database to the boxes: no gated register may stand
 outside its pair's channel, and at most 2% of a box's cells more than 10 um
 outside it. The first boxes, at the hub point and at a density of 0.40,
@@ -296,23 +307,85 @@ Budgets
 ``floorplan.py --budget`` (``flow/floorplan/budget.py``, run by ``make
 own-checks``) checks three budgets on the boxes and fails on each miss.
 
-The first is the wires. Every wire between a lane, a box and a bank must fit
-in one cycle less the setup uncertainty and the 0.9 ns that the global route
-stage keeps in hand for the extraction (runs/rc_correlation.rst, "Margin for
-repair before routing"). That leaves 9.766 - 0.293 - 0.9 = 8.573 ns for
-(cells + wire) x 1.05 + setup, where 1.05 is the OCV of the constraints. The
-route runs from a box's centre to the farthest pin of the group, round the
-macros, the lanes and the notch, and lane 3's wires leave its corridor by
-the throat or the channel under lane 0, whichever is shorter. The grant,
-which comes back to the lanes in the cycle of the request, is checked as a
-loop from each lane through each request box to every lane's grant pin. The
-cell and wire figures come from the release 1.0 build (signoff-clean-2,
-read flat with the parasitics of reports-clean2) and are kept in
-``flow/floorplan/path_budget.tsv``, which ``flow/floorplan/path_figures.py``
-writes: 6.68 ns of cells from a lane's request register to a hub request
-register, 4.42 ns from there to a bank, 4.70 ns from a bank's read register
-to a return register, and 0.91 ns a millimetre of repeated wire, the average
-over the release's long wires with their detours.
+The first is the wires. A path between a lane, a box and a bank is taken as
+(cells + wire x length) x 1.05 + setup, where 1.05 is the OCV of the
+constraints, and must fit in one cycle less the setup uncertainty and the
+correlation spread, 9.766 - 0.293 - 0.982 = 8.491 ns. The length runs from a
+box's centre to the farthest pin of the group, round the macros, the lanes
+and the notch, and lane 3's wires leave its corridor by the throat or the
+channel under lane 0, whichever is shorter. The grant, which comes back to
+the lanes in the cycle of the request, is checked as a loop from each lane
+through the state box to every lane's grant pin.
+
+The spread is the gap between the least and the most that the extraction
+read worse than the flow's global route estimate on the 40 worst paths of
+place-hub-5's routed chip, 0.332 to 1.314 ns (rc-corr-7,
+``runs/excerpts/rc_corr_hub5.txt``). The global route stage must keep the
+most, 1.31 ns, as its margin. The budget's figures come from the extraction
+itself, so a path that the estimate reads only 0.33 ns better needs
+1.31 - 0.33 = 0.98 ns of extracted slack to show that margin at global
+route. The 0.9 ns of the eco8 chip (runs/rc_correlation.rst) was measured
+on release 1.0's layout with its slews repaired, and it is neither figure
+for this layout.
+
+The cell and wire figures are kept in ``flow/floorplan/path_budget.tsv``,
+which ``flow/floorplan/path_figures.py`` writes from a routed chip read flat
+at the slow corner with the extraction. For each class it takes the worst
+path, and the cells figure is that path's delay less the wire on its own
+length, which runs from the launching cell to the capturing cell by way of
+its farthest cell. The wire figure is the slope of stage delay against
+stage length over the 777 distinct stages of the reported paths. We first
+counted every gate delay on the path as cells. A gate that drives a long
+wire is slowed by it, so the wire was counted twice, and with release 1.0's
+figures the budget read eco-hub-5's grant loops 1.8 to 2.8 ns longer than
+its extraction. The figures now come from eco-hub-5: 0.446 ns/mm of wire,
+7.27 ns of cells from a lane's request register to a hub request register,
+6.03 ns round the grant loop and 7.58 ns from the arbiter state to a request
+register.
+
+On the boxes that eco-hub-5 was built from, the budget's worst path of each
+class compares as follows with the worst path between the same places on
+eco-hub-5's extraction, read flat at the slow corner and given as delay x
+1.05 + setup:
+
+.. list-table:: Budget against eco-hub-5's extraction, boxes of place-hub-5 (ns)
+   :header-rows: 1
+
+   * - Class
+     - Release 1.0 figures
+     - eco-hub-5 figures
+     - Extraction
+   * - lane to request box
+     - 8.97
+     - 9.04
+     - 9.07
+   * - grant loop
+     - 10.79
+     - 8.39
+     - 8.22
+   * - lane to state registers
+     - 8.94
+     - 8.33
+     - 8.22
+   * - state registers to request box
+     - 7.99
+     - 8.94
+     - 9.24
+   * - request box to bank
+     - 7.67
+     - 2.50
+     - 2.47
+   * - bank to return box
+     - 7.48
+     - 8.28
+     - 8.25
+   * - return box to lane
+     - 4.86
+     - 3.68
+     - 3.02
+
+Row by row the new figures read the extraction 0.38 ns short to 1.75 ns
+long, where the old ones ranged from 1.40 ns short to 5.52 ns long.
 
 The second is the tracks out of lane 3's corridor. Lane 3's 359 nets must
 pass the throat (413 tracks) or the channel under lane 0 (464), after the
@@ -322,25 +395,35 @@ fails.
 
 The third is the area: a repeater every 1,600 um of each bus, a hold cell
 on each of the 77 bank inputs that the request register drives, and a
-repair allowance of 3.61% of the parts' cells, against the 21,069 um2 that
-release 1.0 left below 53% utilization.
+repair allowance of 3.35% of the parts' cells. The room counts from the
+measured chip without these cells of its own (``area.own``), because the
+budget estimates them afresh. The first version took the room that release
+1.0 left below 53% (21,069 um2) and added the estimate on top, but release
+1.0's 52.73% already held 974 repeaters on these buses, 2,061 hold cells
+before the banks and 9,088 um2 of repair, about 65,800 um2 in all. On
+eco-hub-5 the estimate for its own boxes was 1,213 repeaters against 1,520
+on the buses, 616 hold cells against 593 (512 on ``A_DIN``, 78 on
+``A_ADDR``) and 8,338 um2 of repair against 8,450. The repeaters are a fifth
+short, most of it on the lanes' request nets, which reach four boxes and
+got 318 repeaters where the estimate gives 172.
 
-For the boxes above the tracks pass and the other two budgets do not. The
-lane-to-box wires miss by up to 0.39 ns (lane 2 to ``hub_request_01``), the
-grant loops by 1.2 to 2.2 ns, and the added cells come to 47,012 um2 against
-21,069 um2. On the chip built from these boxes (place-hub-5,
-runs/release_1_1.rst) the estimates compare with the layout as follows. At
-the end of the global route stage each lane's worst request into a hub
-request register kept +0.53 (lane 2), +0.86 (lane 3), +1.18 (lane 1) and
-+1.39 ns (lane 0), close to what the budget gives before its 0.9 ns margin
-(+0.51 ns for lane 2, +0.75 ns for lane 3). The grant loops kept +1.24 to
-+2.27 ns, so the budget reads them 2.5 to 3.5 ns too long, for a cause that
-was not looked into. The area came out well inside the room: the routed chip is at 51.60%,
-because the gated registers in their channels took 745 hold cells where
-release 1.0 took 2,434. The budget check therefore stays failing on the
-lane and grant wires and the area, with these figures beside it in
-``signoff/pending``; a budget that reads the grant loop and the added cells
-from this layout is a next step.
+On the current boxes, with the arbiter state in its own box, the tracks
+(359 of 877) and the area (46,412 of 163,032 um2) pass, and so do the grant
+loops (+0.21 to +0.53 ns) and the lanes' paths to the state box. The lanes'
+requests miss by 0.12 to 0.55 ns (lane 2 to ``hub_request_01``) and the
+state box's paths to the request boxes by 0.21 to 0.28 ns. This is the same
+shortfall as the chip's. place-hub-5's global route stage could not keep
+its margin (``grt_margin`` in ``signoff/pending``), and eco-hub-5's
+extraction read lane 2's request into bank 3 at +0.18 ns and the arbiter
+path at -0.103 ns. The check stays failing on these paths.
+
+``path_budget.tsv`` is written again from a new build with::
+
+   python3 flow/floorplan/path_figures.py --run RUN --flat-run RUN
+
+after ``make own-checks`` on that build, since it reads the build's final
+views and the parasitics that ``scripts/flat_timing.py`` left in
+``build/flat_timing``.
 
 Bank wires on the routed chip
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -325,3 +325,76 @@ pass. The summed IR drop of both levels is 0.360% and the worst supply
 current 37.55% of the LEF's limits. Its ``--record`` output was not
 committed: ``runs/signoff.csv`` keeps top-eco-5's figures until a release
 build records its own.
+
+The arbiter state in a box of its own (place-hub-6, place-hub-7)
+----------------------------------------------------------------
+
+eco2-hub-5's last miss ran from ``granted_last[2]`` through bank 3's arbiter
+and request mux to ``bank_req_wdata[227]``. The return box had placed the
+arbiter state at its far west corner, at (1455, 1928), and the path's first
+gate stood at (2011, 1886), so the register drove 190 fF through 1.07 ns
+before any arbiter saw it:
+
+.. code-block:: text
+
+   0.9828    1.0733    5.6115 v u_core/u_hub/granted_last[2]$_DFF_PN0_/Q (sg13g2_sdfrbpq_1)
+   0.8795    0.7934    6.7276 v u_core/u_hub/_07030_/Y (sg13g2_nand2_2)
+   0.9877    1.1154    7.8430 ^ u_core/u_hub/_07031_/Y (sg13g2_nor2_2)
+   1.4822    1.0663    9.8536 v u_core/u_hub/_10663_/Y (sg13g2_a21oi_2)
+
+The part ``hub`` (44 cells, 944 um2) now has a box of its own,
+``hub_state``, at a density of 0.40 below the east pair's request box and
+beside the second west pair's, at (2290, 1594) to (2339, 1642).
+
+place-hub-6 was that box on the committed flow. Global route ended at setup
++0.249 ns and hold +0.100 ns with no overflow, and no hub request register
+was among the 20 worst core clock endpoints. But the placement left 3 of the
+box's 44 cells more than 10 um outside it (6.8%, at most 2%), and so did a
+copy at a density of 0.25 (2 cells, 4.5%). A probe on that copy's resized
+placement (dpl-probe-1) ran the flow's detailed placement step by step. The
+legalizer left every part cell of ``hub_state`` inside its box, and
+``improve_placement`` then moved them up to 14 um out, and the request
+boxes' cells up to 19 um:
+
+.. code-block:: text
+
+   after     box              >10 um out  farthest
+   legalize  hub_state             0        0.0
+   legalize  hub_request_67        0        3.0
+   improve   hub_state             2       14.3
+   improve   hub_request_67        8       18.7
+
+The flow now sets ``ENABLE_DPO = 0``, so that detailed placement only
+legalizes. place-hub-7 is place-hub-6 with that setting:
+
+.. list-table:: Placement and global route
+   :header-rows: 1
+
+   * - Run
+     - Worst box, cells >10 um out
+     - Placement WNS (ideal clock)
+     - GRT setup
+     - GRT hold (fast)
+     - Overflow, antenna nets
+   * - place-hub-5
+     - 1.2% (final)
+     - -1.958 ns
+     - +0.234 ns
+     - +0.100 ns
+     - 0, 0
+   * - place-hub-6
+     - 6.8% (``hub_state``)
+     - -1.956 ns
+     - +0.249 ns
+     - +0.100 ns
+     - 0, 0
+   * - place-hub-7
+     - 0.1% (``hub_request_01``)
+     - -2.019 ns
+     - +0.276 ns
+     - +0.055 ns
+     - 0, 0
+
+place-hub-7's hold repair left 0.055 ns, under its 0.1 ns margin but met.
+Both were routed (route-hub-6 and route-hub-7), place-hub-6 as a check on
+the move itself and place-hub-7 as the flow that is committed.

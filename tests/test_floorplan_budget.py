@@ -21,7 +21,10 @@ FIGURES = {f"{kind}.{name}": value
                         "lane_return")
            for kind, value in (("cells", 3.0), ("setup", 0.35))}
 FIGURES.update({"cells.lane_request": 5.0, "wire.delay": 0.9, "area.repeater": 23.6, "area.hold": 16.3,
-                "repair.fraction": 0.036})
+                "repair.fraction": 0.036, "area.used": 4.0e6, "area.own": 50000.0})
+
+# extraction less global-route slack on the correlated paths of this layout
+SPREAD = 1.314 - 0.332
 
 
 def lane_abstract():
@@ -85,7 +88,7 @@ def test_wires_meet_the_cycle(plan):
     assert label == "lane 0 to hub_request_01"
     assert wire == pytest.approx(0.9 * length)
     assert total == pytest.approx((5.0 + wire) * 1.05 + 0.35)
-    assert slack == pytest.approx(9.765625 - 0.29296875 - 0.9 - total)
+    assert slack == pytest.approx(9.765625 - 0.29296875 - SPREAD - total)
 
 
 def test_far_request_box_fails(plan):
@@ -94,6 +97,20 @@ def test_far_request_box_fails(plan):
     check.wires()
     assert any(failure.startswith("lane 3 to hub_request_23: ") for failure in check.failures), check.failures
     assert not any(failure.startswith("lane 1 to hub_request_45") for failure in check.failures)
+
+
+def test_far_state_box_fails_the_grant_loop(plan):
+    # Figures near those of the release 1.1 chip, with the wire taken out of
+    # the cells. The loop meets from the state box among the request boxes,
+    # and misses from a box west of lane 2, 1 mm north of them.
+    figures = dict(FIGURES, **{"cells.lane_grant": 6.0, "setup.lane_grant": 0.33, "wire.delay": 0.45})
+    check = budget.Budget(plan, figures, room=1e6)
+    check.wires()
+    assert not any(" through " in failure for failure in check.failures), check.failures
+    move(plan, "hub_state", 1500.0, 2600.0)
+    check = budget.Budget(plan, figures, room=1e6)
+    check.wires()
+    assert any(failure.startswith("lane 3 through hub_state to ") for failure in check.failures), check.failures
 
 
 def test_lane_three_leaves_through_its_corridor(plan):
@@ -154,13 +171,28 @@ def test_added_cells_over_a_small_room_fail(plan):
     assert check.failures == [f"{added:,.0f} um2 of added cells against 20,000 um2 left below 53% utilization"]
 
 
-def test_room_from_release_utilization():
-    room, used, usable = budget.utilization_room()
-    assert (used, usable) == (4.1115, 7.7973)
-    assert room == pytest.approx(21069, abs=1)
+def test_room_counts_from_the_chip_without_its_own_added_cells(plan):
+    check = budget.Budget(plan, FIGURES)
+    assert plan.utilization_area() == pytest.approx(7.7973e6, rel=1e-4)
+    assert check.room == pytest.approx(0.53 * plan.utilization_area() - (4.0e6 - 50000.0))
 
 
 # inputs
+
+def test_correlation_spread_of_this_layout():
+    assert budget.correlation_spread() == pytest.approx((SPREAD, -1.314, -0.332))
+
+
+def test_garbled_correlation_fails(tmp_path):
+    text = budget.CORRELATION.read_text()
+    excerpt = tmp_path / "rc_corr.txt"
+    excerpt.write_text(text.replace("-1.314  -0.332   0.982", "-1.314  -0.332   0.500"))
+    with pytest.raises(budget.BudgetError, match="do not agree"):
+        budget.correlation_spread(excerpt)
+    excerpt.write_text(text.replace("global_route_candidate   all", "global_route_candidate   every"))
+    with pytest.raises(budget.BudgetError, match="no match"):
+        budget.correlation_spread(excerpt)
+
 
 def test_garbled_figures_fail():
     with pytest.raises(budget.BudgetError, match="cannot read the line 'wire.delay"):
@@ -179,13 +211,49 @@ def test_committed_figures_read():
     assert set(FIGURES) <= set(figures)
 
 
-def test_path_cells_and_repeater_stage():
+# places (um) of the case path's cells: out from the bank, along the hub and back
+PLACES = {"u_core/gen_bank[1].u_bank/rsp_valid$_DFF_PN0_": (0.0, 0.0), "u_core/u_hub/_00001_": (100.0, 0.0),
+          "wire2": (900.0, 0.0), "wire1": (900.0, 300.0), "u_core/u_hub/rsp_time[14]$_DFF_P_": (200.0, 300.0)}
+
+
+def test_path_delay_length_and_stages():
     paths = path_figures.read_paths(CASES / "path.rpt")
     assert len(paths) == 1
     assert paths[0].setup == pytest.approx(0.35)
     assert paths[0].slack == pytest.approx(6.648)
-    assert path_figures.cell_delay(paths[0], 1.05) == pytest.approx((0.42 + 0.63) / 1.05)
-    assert path_figures.repeater_stages(paths) == {("wire2", "wire1"): pytest.approx(0.35)}
+    assert path_figures.path_delay(paths[0], 1.05) == pytest.approx(1.575 / 1.05)
+    assert [stage[2] for stage in path_figures.stages(paths[0])] == pytest.approx([0.43, 0.65, 0.35, 0.145])
+    # farthest cell: wire1, 1,200 um out and 700 um back
+    assert path_figures.path_length(paths[0], PLACES) == pytest.approx(1900.0)
+
+
+def chain(gaps, delay):
+    """A path through a row of cells with the given gaps (um), each stage taking delay(gap) ns before derating."""
+    places = {}
+    rows = []
+    x = 0.0
+    for index, gap in enumerate(gaps):
+        places[f"c{index}"] = (x, 0.0)
+        rows += [("out", f"c{index}/Y", "sg13g2_buf_1", delay(gap) * 1.05 - 0.01), ("in", f"c{index + 1}/A",
+                                                                                    "sg13g2_buf_1", 0.01)]
+        x += gap
+    places[f"c{len(gaps)}"] = (x, 0.0)
+    return path_figures.Path("c0", f"c{len(gaps)}", rows, 0.3, 1.0), places
+
+
+def test_wire_slope_of_stages():
+    path, places = chain([100.0 * (index + 1) for index in range(24)], lambda gap: 0.2 + 0.5 * gap / 1000)
+    slope, count, longest, intercept = path_figures.wire_slope([path], places, 1.05)
+    assert (slope, count, longest, intercept) == pytest.approx((0.5, 24, 2.4, 0.2))
+
+
+def test_wire_slope_bad_inputs_fail():
+    path, places = chain([100.0 * (index + 1) for index in range(12)], lambda gap: 0.2 + 0.5 * gap / 1000)
+    with pytest.raises(path_figures.FigureError, match="too few"):
+        path_figures.wire_slope([path], places, 1.05)
+    path, places = chain([100.0 * (index + 1) for index in range(24)], lambda gap: 2.0 - 0.5 * gap / 1000)
+    with pytest.raises(path_figures.FigureError, match="falls"):
+        path_figures.wire_slope([path], places, 1.05)
 
 
 def test_garbled_path_fails(tmp_path):

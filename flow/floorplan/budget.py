@@ -18,13 +18,9 @@ CONFIG = ROOT / "flow/oleander/config.mk"
 TRACKS = ROOT / "flow/oleander/tracks.tcl"
 ADJUSTMENTS = ROOT / "flow/oleander/fastroute.tcl"
 PDN = ROOT / "flow/oleander/pdn.tcl"
-UTILIZATION = ROOT / "runs/excerpts/own_checks_clean2.txt"
+CORRELATION = ROOT / "runs/excerpts/rc_corr_hub5.txt"
 TECH_LEF = FLOW_HOME / "platforms/ihp-sg13g2/lef/sg13g2_tech.lef"
 
-# The global route stage must meet with this margin: on the eco8 chip the
-# extraction read the crossings up to 0.89 ns worse than the global-route
-# estimate (runs/rc_correlation.rst, "Margin for repair before routing").
-CORRELATION_MARGIN = 0.9
 UTILIZATION_CEILING = 0.53
 
 PATH_CLASSES = ("lane_request", "lane_grant", "hub_grant", "hub_arbiter", "bank_request", "bank_return", "lane_return")
@@ -142,12 +138,17 @@ def macro_straps(plan, layers):
     return straps
 
 
-def utilization_room():
-    """Area left below the ceiling at release 1.0, in um2."""
-    text = read_text(UTILIZATION)
-    used = float(setting(text, r"^used\s+([\d.]+)$", UTILIZATION))
-    usable = float(setting(text, r"^core less notch\s+([\d.]+)$", UTILIZATION))
-    return (UTILIZATION_CEILING * usable - used) * 1e6, used, usable
+def correlation_spread(path=CORRELATION):
+    """Spread of extraction less global-route slack over the correlated paths, with its least and most, in ns.
+
+    The global route stage keeps the largest offset as its margin. The budget's figures come from the extraction,
+    which already carries an offset, so the budget keeps the spread: a path that the estimate reads closest to the
+    extraction must still show that margin at global route."""
+    pattern = r"^(?:\d+[-:])?\s+global_route_candidate\s+all\s+paths:((?:\s+-?\d+\.\d+){5})\s*$"
+    *_, least, most, spread = map(float, setting(read_text(path), pattern, path).split())
+    if least > most or abs(most - least - spread) > 0.002:
+        raise BudgetError(f"{path}: least {least}, most {most} and spread {spread} do not agree")
+    return most - least, least, most
 
 
 def repeater_spacing():
@@ -256,13 +257,17 @@ class Budget:
         self.plan = plan
         self.figures = read_figures() if figures is None else figures
         needed = [f"{kind}.{name}" for kind in ("cells", "setup") for name in PATH_CLASSES]
-        needed += ["wire.delay", "area.repeater", "area.hold", "repair.fraction"]
+        needed += ["wire.delay", "area.repeater", "area.hold", "repair.fraction", "area.used", "area.own"]
         missing = [name for name in needed if name not in self.figures]
         if missing:
             raise BudgetError(f"{FIGURES}: no figure {', '.join(missing)}")
         self.period, self.uncertainty, self.derate = cycle_budget()
-        self.limit = self.period - self.uncertainty - CORRELATION_MARGIN
-        self.room = utilization_room()[0] if room is None else room
+        self.margin = correlation_spread()[0]
+        self.limit = self.period - self.uncertainty - self.margin
+        if room is None:
+            base = self.figures["area.used"] - self.figures["area.own"]
+            room = UTILIZATION_CEILING * plan.utilization_area() - base
+        self.room = room
         self.failures = []
 
         # lanes and their pin groups
@@ -508,7 +513,7 @@ def tables(budget):
     gaps, crossing, capacity, nets = budget.tracks()
     cells, added = budget.area()
     lines = [f"Wires against {budget.period:.3f} ns less {budget.uncertainty:.3f} ns uncertainty and "
-             f"{CORRELATION_MARGIN:.1f} ns margin, {budget.limit:.3f} ns",
+             f"{budget.margin:.3f} ns correlation spread, {budget.limit:.3f} ns",
              f"  total = (cells + wire) x {budget.derate:g} + setup, wire {budget.figures['wire.delay']:.3f} ns/mm",
              f"  {'path':<48} {'mm':>5} {'wire':>5} {'cells':>5} {'total':>6} {'slack':>6}"]
     for label, length, wire, cell, total, slack in wires:

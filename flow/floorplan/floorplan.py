@@ -262,9 +262,9 @@ class Floorplan:
                         key=lambda m: m["y"])
         column_west = column[0]["x"] - LANE_CLEARANCE
         hx, hy = self.hub
-        # the return parts, with the registers that every arbiter reads, at
-        # the hub point against the lane column, where the read buses meet
-        returns = [f"return_{m}" for m in range(self.lane_count + 1)] + ["hub"]
+        # the return parts at the hub point against the lane column, where
+        # the read buses meet
+        returns = [f"return_{m}" for m in range(self.lane_count + 1)]
         self.box("hub_return", returns, self.area_of(returns), (column_west, hy), "east", aspect=1.0,
                  density=RETURN_DENSITY)
         # The request parts stand in the gap between the column's lower two
@@ -282,6 +282,14 @@ class Floorplan:
         side = math.sqrt(area / HUB_DENSITY)
         box67 = self.box("hub_request_" + "".join(map(str, east["banks"])), members, area,
                          (east_x - HUB_GAP, gap_high - side / 2), "east")
+        # The arbiter state (granted_last, refused_last and the grant OR),
+        # which every arbiter reads, stands among the request boxes: below
+        # the east pair's box and beside the second west pair's. In the
+        # return box it left 0.6 mm between granted_last and the arbiters
+        # (eco2-hub-5's last setup miss, runs/release_1_1.rst).
+        area = self.area_of(["hub"])
+        side = snap(math.sqrt(area / HUB_DENSITY))
+        self.box("hub_state", ["hub"], area, (box67[0] + side / 2, box67[1] - HUB_GAP), "north")
         width = snap(box67[0] - HUB_GAP - gap_west)
         y = gap_low
         for channel in self.channels[:WEST_PAIRS]:

@@ -27,6 +27,13 @@ REPEATER = re.compile(r"^wire\d+$")
 HOLD = re.compile(r"^hold\d+$")
 REPAIR = re.compile(r"^(fanout|load_slew|max_cap|rebuffer|split)\d+$")
 REPAIRED_UNITS = re.compile(r"^u_core/(u_hub|gen_bank\\?\[\d+\\?\]\.u_bank)/")
+BUFFER = re.compile(r"^sg13g2_(buf|dlygate)")
+NOT_COUNTED = re.compile(r"^sg13g2_(fill|decap)")
+
+# crossbar buses: the hub's request and return registers and the bank slices'
+# read registers
+BUS_REGISTER = re.compile(r"^u_core/(u_hub/bank_req_|u_hub/rsp_|gen_bank\[\d+\]\.u_bank/rsp_)")
+BANK_SLICE = re.compile(r"^u_core/gen_bank\[\d+\]\.u_bank/")
 
 OUT_ROW = re.compile(r"^\s*\d+\s+-?\d+\.\d+\s+-?\d+\.\d+\s+(-?\d+\.\d+)\s+-?\d+\.\d+\s+[\^v]\s+(\S+)\s+\((\S+)\)$")
 IN_ROW = re.compile(r"^\s+-?\d+\.\d+\s+(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+[\^v]\s+(\S+)\s+\((\S+)\)$")
@@ -100,30 +107,56 @@ def leaf(name):
     return name.rsplit("/", 1)[-1]
 
 
-def cell_delay(path, derate):
-    """Delay of the path's cells without the long-wire repeaters, and without the derating."""
-    cells = [delay for kind, pin, _, delay in path.rows if kind == "out" and not REPEATER.match(leaf(instance(pin)))]
-    return sum(cells) / derate
+def path_delay(path, derate):
+    """Delay of the path from the launching register's output to the capturing pin, without the derating."""
+    return sum(delay for _, _, _, delay in path.rows) / derate
 
 
-def repeater_stages(paths):
-    """Delay from each repeater's input to the next one's on the same path, by pair of instances."""
-    stages = {}
+def stages(path):
+    """Each driver on the path with the pin that it drives next and the delay of both rows."""
+    rows = path.rows
+    return [(instance(first[1]), instance(second[1]), first[3] + second[3])
+            for first, second in zip(rows, rows[1:]) if (first[0], second[0]) == ("out", "in")]
+
+
+def distance(first, second):
+    return abs(first[0] - second[0]) + abs(first[1] - second[1])
+
+
+def path_length(path, places):
+    """Length of the path's route: from its launching cell to its capturing cell by way of its farthest cell, in um."""
+    points = [places[name] for name in dict.fromkeys(instance(pin) for _, pin, _, _ in path.rows) if name in places]
+    if instance(path.rows[0][1]) not in places or instance(path.rows[-1][1]) not in places:
+        raise FigureError(f"no place for the path from {path.start} to {path.end}")
+    start, end = points[0], points[-1]
+    return max(distance(start, point) + distance(point, end) for point in points)
+
+
+def wire_slope(paths, places, derate):
+    """Least-squares slope of stage delay against the stage's length, ns/mm, with the count, longest stage and
+    intercept."""
+    seen = {}
     for path in paths:
-        rows = path.rows
-        for index in range(len(rows) - 2):
-            first, middle, last = rows[index:index + 3]
-            if (first[0], middle[0], last[0]) != ("in", "out", "in"):
-                continue
-            if not (REPEATER.match(leaf(instance(first[1]))) and REPEATER.match(leaf(instance(last[1])))):
-                continue
-            pair = (instance(first[1]), instance(last[1]))
-            stages[pair] = max(stages.get(pair, 0.0), middle[3] + last[3])
-    return stages
+        for driver, load, delay in stages(path):
+            if driver in places and load in places:
+                seen[driver, load] = (distance(places[driver], places[load]) / 1000, delay / derate)
+    if len(seen) < 20:
+        raise FigureError(f"{len(seen)} placed stages on the reported paths, too few for a wire delay")
+    lengths = [length for length, _ in seen.values()]
+    delays = [delay for _, delay in seen.values()]
+    mean_length = sum(lengths) / len(lengths)
+    mean_delay = sum(delays) / len(delays)
+    spread = sum((length - mean_length) ** 2 for length in lengths)
+    if spread <= 0:
+        raise FigureError("every placed stage has the same length")
+    slope = sum((length - mean_length) * (delay - mean_delay) for length, delay in zip(lengths, delays)) / spread
+    if slope <= 0:
+        raise FigureError(f"stage delay falls with stage length ({slope:.3f} ns/mm) over {len(seen)} stages")
+    return slope, len(seen), max(lengths), mean_delay - slope * mean_length
 
 
 def def_components(def_file):
-    """Master and lower left corner (um) of every placed component of a DEF."""
+    """Master, lower left corner (um) and orientation of every placed component of a DEF."""
     components = {}
     scale = None
     inside = False
@@ -136,19 +169,131 @@ def def_components(def_file):
             elif line.startswith("END COMPONENTS"):
                 break
             elif inside and line.startswith("    - "):
-                match = re.match(r"^\s+- (\S+) (\S+) .*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", line)
+                match = re.match(r"^\s+- (\S+) (\S+) .*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", line)
                 if match and scale:
                     name = match.group(1).replace("\\", "")
-                    components[name] = (match.group(2), int(match.group(3)) / scale, int(match.group(4)) / scale)
+                    components[name] = (match.group(2), int(match.group(3)) / scale, int(match.group(4)) / scale,
+                                        match.group(5))
     if not components:
         raise FigureError(f"{def_file}: no placed component")
     return components
+
+
+def def_size(def_file):
+    with open(def_file) as text:
+        for line in text:
+            match = re.match(r"^DIEAREA \( 0 0 \) \( (\d+) (\d+) \)", line)
+            if match:
+                return int(match.group(1)) / 1000, int(match.group(2)) / 1000
+    raise FigureError(f"{def_file}: no DIEAREA from the origin")
+
+
+def def_nets(def_file):
+    """The net on each (instance, pin) and the pins of each net, from a DEF's NETS section."""
+    pins = {}
+    inside = False
+    name = None
+    routed = True
+    with open(def_file) as text:
+        for line in text:
+            if line.startswith("NETS"):
+                inside = True
+                continue
+            if line.startswith("END NETS"):
+                break
+            if not inside:
+                continue
+            if line.startswith("    - "):
+                name = line.split()[1].replace("\\", "")
+                pins[name] = []
+                routed = False
+            if routed:
+                continue
+            head = re.split(r"(?:^|\s)\+ ", line)[0]
+            routed = head != line
+            pins[name] += [(cell.replace("\\", ""), pin) for cell, pin in re.findall(r"\( (\S+) (\S+) \)", head)]
+    if not pins:
+        raise FigureError(f"{def_file}: no net")
+    return {pin: net for net, members in pins.items() for pin in members}, pins
+
+
+def places(top, lane_components, lane_size):
+    """Every placed cell of the chip, those inside the lanes too, by name, at its lower left corner (um)."""
+    found = {name: (x, y) for name, (_, x, y, _) in top.items()}
+    width, height = lane_size
+    for block, (master, bx, by, orient) in top.items():
+        if master != "lane":
+            continue
+        for name, (_, x, y, _) in lane_components.items():
+            if orient in ("FN", "S"):
+                x = width - x
+            if orient in ("FS", "S"):
+                y = height - y
+            found[f"{block}/{name}"] = (bx + x, by + y)
+    return found
 
 
 def cell_areas(lef):
     text = pathlib.Path(lef).read_text()
     return {match.group(1): float(match.group(2)) * float(match.group(3))
             for match in re.finditer(r"^MACRO (\S+)\s.*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text, re.M | re.S)}
+
+
+def used_area(top, lane_components, areas):
+    """SRAMs and standard cells of both levels without fill and decap, in um2, as the utilization counts them."""
+    def cells(components):
+        return sum(areas[master] for master, *_ in components.values()
+                   if master in areas and not NOT_COUNTED.match(master) and not master.startswith("RM_IHPSG13"))
+    lanes = sum(1 for master, *_ in top.values() if master == "lane")
+    macros = [master for master, *_ in top.values() if master.startswith("RM_IHPSG13")]
+    missing = sorted(set(macro for macro in macros if macro not in areas))
+    if missing or not lanes:
+        raise FigureError(f"no LEF size for {' '.join(missing)}" if missing else "no lane in the chip's DEF")
+    return cells(top) + lanes * cells(lane_components) + sum(areas[macro] for macro in macros)
+
+
+def bus_cells(top, nets, areas):
+    """Area and count of the repeaters on the crossbar's buses and of the hold cells before the banks.
+
+    A bus runs from a lane's request pin or a hub or bank slice register through buffers. A hold cell counts
+    when it reaches a bank slice or macro through buffers and other hold cells."""
+    pin_net, net_pins = nets
+
+    def fanout(pin):
+        """Loads beyond the buffers and hold cells that follow the pin, and those cells."""
+        passed, loads = [], []
+        queue = [pin]
+        seen = set()
+        while queue:
+            net = pin_net.get(queue.pop())
+            if net is None or net in seen:
+                continue
+            seen.add(net)
+            for cell, load in net_pins[net]:
+                master = top.get(cell, ("",))[0]
+                if load == "A" and BUFFER.match(master):
+                    passed.append(cell)
+                    queue.append((cell, "X"))
+                elif (cell, load) != pin:
+                    loads.append(cell)
+        return passed, loads
+
+    starts = [(cell, "Q") for cell in top if BUS_REGISTER.match(cell)]
+    starts += [pin for pin in pin_net if pin[0] in top and top[pin[0]][0] == "lane" and pin[1].startswith("mem_req_")]
+    repeaters = set()
+    for pin in starts:
+        repeaters.update(cell for cell in fanout(pin)[0] if REPEATER.match(leaf(cell)))
+    holds = set()
+    for cell in top:
+        if HOLD.match(leaf(cell)) and cell not in holds:
+            passed, loads = fanout((cell, "X"))
+            if any(BANK_SLICE.match(load) for load in loads):
+                holds.add(cell)
+                holds.update(other for other in passed if HOLD.match(leaf(other)))
+    if not starts or not repeaters:
+        raise FigureError("no crossbar bus or no repeater on one in the DEF")
+    return (sum(areas[top[cell][0]] for cell in repeaters), len(repeaters),
+            sum(areas[top[cell][0]] for cell in holds), len(holds))
 
 
 def derating(sdc):
@@ -189,39 +334,40 @@ def run_session(args, reports):
 
 def figures(args, reports):
     derate = derating(args.sdc)
+    top_def = args.top_results / "6_final.def"
+    lane_def = args.lane_results / "6_final.def"
+    for file in (top_def, lane_def):
+        if not file.is_file():
+            raise FigureError(f"{file} not found")
+    top = def_components(top_def)
+    lane = def_components(lane_def)
+    placed = places(top, lane, def_size(lane_def))
+    every = {name: read_paths(reports / f"{name}.rpt") for name in CLASSES}
+
+    # wire against length
+    slope, count, longest, intercept = wire_slope([path for paths in every.values() for path in paths], placed, derate)
     rows = []
 
-    # cells of each path class
-    every = []
-    for name in CLASSES:
-        paths = read_paths(reports / f"{name}.rpt")
-        every += paths
+    # The cells of a class are its worst path's delay less the wire on the
+    # path's own length. On a long wire the driving gate slows as well, so
+    # a path's cell delays alone would count that wire a second time.
+    for name, paths in every.items():
         worst = min(paths, key=lambda path: path.slack)
-        spread = sorted(cell_delay(path, derate) for path in paths)
-        rows.append((f"cells.{name}", f"{cell_delay(worst, derate):.3f}", "ns",
-                     f"worst slack of {len(paths)} paths ({spread[0]:.2f} to {spread[-1]:.2f} ns of cells), "
+        length = path_length(worst, placed) / 1000
+        delay = path_delay(worst, derate)
+        rows.append((f"cells.{name}", f"{delay - slope * length:.3f}", "ns",
+                     f"worst slack of {len(paths)} paths, {delay:.2f} ns over {length:.2f} mm less the wire, "
                      f"{worst.start} -> {worst.end}"))
         rows.append((f"setup.{name}", f"{worst.setup:.3f}", "ns", "the same path's capturing register"))
-
-    # repeated wire
-    components = def_components(args.top_results / "6_final.def")
-    stages = repeater_stages(every)
-    delay = length = 0.0
-    for (first, last), stage in stages.items():
-        if first not in components or last not in components:
-            raise FigureError(f"repeater {first} or {last} not in the DEF")
-        delay += stage
-        length += abs(components[first][1] - components[last][1]) + abs(components[first][2] - components[last][2])
-    if not stages or length <= 0:
-        raise FigureError("no repeater stage on the reported paths")
-    rows.append(("wire.delay", f"{delay / derate / (length / 1000):.3f}", "ns/mm",
-                 f"{len(stages)} repeater to repeater stages over {length / 1000:.2f} mm Manhattan"))
+    rows.append(("wire.delay", f"{slope:.3f}", "ns/mm",
+                 f"slope of {count} stage delays on these paths against their length (up to {longest:.2f} mm), "
+                 f"intercept {intercept:.3f} ns"))
 
     # cells that repair adds
     areas = cell_areas(PLATFORM / "lef/sg13g2_stdcell.lef")
     masters = {"repeater": collections.Counter(), "hold": collections.Counter()}
     repaired = base = 0.0
-    for name, (master, _, _) in components.items():
+    for name, (master, *_) in top.items():
         kind = "repeater" if REPEATER.match(leaf(name)) else "hold" if HOLD.match(leaf(name)) else None
         if kind:
             masters[kind][master] += 1
@@ -240,6 +386,18 @@ def figures(args, reports):
     rows.append(("repair.fraction", f"{repaired / base:.4f}", "-",
                  f"{repaired:.0f} um2 of fanout, slew, capacitance and rebuffer cells over {base:.0f} um2 "
                  f"of other cells in u_hub and the bank slices"))
+
+    # The budget estimates these cells afresh for a floorplan, so the room
+    # below the ceiling counts from the chip without them.
+    macros = dict(areas)
+    for macro in sorted({master for master, *_ in top.values() if master.startswith("RM_IHPSG13")}):
+        macros.update(cell_areas(KIT / f"sg13g2_sram/lef/{macro}.lef"))
+    used = used_area(top, lane, macros)
+    repeaters, repeater_count, holds, hold_count = bus_cells(top, def_nets(top_def), areas)
+    rows.append(("area.used", f"{used:.0f}", "um2", "SRAMs and standard cells of both levels, without fill and decap"))
+    rows.append(("area.own", f"{repeaters + holds + repaired:.0f}", "um2",
+                 f"{repeater_count} repeaters on the crossbar's buses ({repeaters:.0f} um2), {hold_count} hold cells "
+                 f"before the banks ({holds:.0f} um2) and the repair above"))
     return rows
 
 

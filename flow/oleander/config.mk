@@ -100,6 +100,9 @@ export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(OLEANDER_FLOW)/place_guides.tcl
 export POST_DETAIL_PLACE_TCL = $(OLEANDER_FLOW)/place_repair.tcl
+# improve_placement moved hub part cells up to 19 um out of their boxes for
+# wire length (probe dpl-probe-1), so detailed placement only legalizes.
+export ENABLE_DPO = 0
 export SETUP_SLACK_MARGIN = 0.0
 export HOLD_SLACK_MARGIN = 0.05
 
