@@ -758,6 +758,17 @@ proc eco_clock_detour_repeaters {cell ratio extra} {
       if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} { set inside 1 }
     }
     set where [format "(%.1f, %.1f)" [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    # A repeater inside the tree builder's tree delays one branch against its
+    # siblings. On place-hub-7 the one on clknet_2_2_0 made a quarter of the
+    # register tree later than the ECO's estimate for the new nets, and every
+    # hold miss at sign-off captured through it (down to -0.122 ns in shift
+    # mode). The detour stays, and setup and hold are repaired on its
+    # extracted wire.
+    if {[string match clknet_* [$net getName]]} {
+      puts [format "ECO: clock leg %s, %.0f um routed for %.0f um, left: it is a branch of the tree" \
+        [$net getName] $routed $distance]
+      continue
+    }
     if {$inside} {
       puts [format "ECO: clock leg %s, %.0f um routed for %.0f um, left: its middle %s is inside a block" \
         [$net getName] $routed $distance $where]
