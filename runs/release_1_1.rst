@@ -398,3 +398,114 @@ legalizes. place-hub-7 is place-hub-6 with that setting:
 place-hub-7's hold repair left 0.055 ns, under its 0.1 ns margin but met.
 Both were routed (route-hub-6 and route-hub-7), place-hub-6 as a check on
 the move itself and place-hub-7 as the flow that is committed.
+
+Detailed routing and the ECO stage of place-hub-7
+-------------------------------------------------
+
+Detailed routing of place-hub-7 (route-hub-7, eight threads) reached no
+violation at iteration 15 after 60 minutes. The flow's antenna step then
+found 136 nets and routed them again, and the stage took 81 minutes in all.
+The extraction before the ECO stage read setup -0.285 ns and hold
++0.023 ns (route-hub-5: -0.398 ns and +0.086 ns). Global route ran again in
+a clean clone of commit 5622d10 and gave the same round table and wire
+length (6,804,756 um), so these stages repeat.
+
+The ECO stage took three tries on this database:
+
+.. list-table:: ECO stage on route-hub-7, sign-off's quick run
+   :header-rows: 1
+
+   * - Run
+     - ECO stage
+     - Setup
+     - Hold
+     - Other misses
+   * - eco-hub-7a
+     - commit 5622d10
+     - +0.072 ns
+     - -0.051 ns func fast (14 endpoints), -0.122 ns shift slow
+     - 1 antenna net (ratio 230 at bank 3's ``A_BM[60]``)
+   * - eco-hub-7b
+     - no repeater on a tree branch (commit 0801200)
+     - -0.327 ns (2 endpoints)
+     - +0.022 ns
+     - none
+   * - eco-hub-7c
+     - shift hold cells sized to the func setup slack
+     - +0.056 ns
+     - +0.011 ns
+     - none
+
+In eco-hub-7a the stage's clock leg step put a ``buf_8`` on
+``clknet_2_2_0`` (852 um routed for 303 um), a branch inside the register
+tree. The stage timed the two new nets on estimated wires and read hold at
++0.110 ns, but every hold path that sign-off reported as missing captured
+through that repeater, the branch now 0.15 ns later than its siblings. A
+repeater on a branch of the tree builder's tree is now left out, and the
+detour is repaired like any other wire on its extraction. The slew pin of
+eco-hub-5 (``u_playout_hi`` ``A_CLK``) was cleared by the macro clock step
+in both runs, so the pending row ``oleander:electrical`` has nothing left to
+cover.
+
+In eco-hub-7b the hold repair saw the branch's real skew and put 12 delay
+cells for func hold and 22 for shift hold. Its veto for setup read the
+slack in the mode being repaired, so a ``dlygate4sd3_1`` (0.67 ns) for shift
+hold went on ``u_host_fifo/rd_data[62]``'s D pin, whose func setup had
+0.34 ns:
+
+.. code-block:: text
+
+   0.0580    0.6715   14.2139 ^ eco_hold_shift_2011859/X (sg13g2_dlygate4sd3_1)
+   0.0580    0.0001   14.2140 ^ u_core/u_host_fifo/rd_data[62]$_DFFE_PP_/D (sg13g2_sdfrbpq_1)
+   setup/func/slow_1p08V_125C fail -0.32685 ns, u_core/u_host_fifo/rd_bin[1]$_DFFE_PN0P_/Q
+     to u_core/u_host_fifo/rd_data[62]$_DFFE_PP_/D; 2 of 9086 endpoints miss
+
+The stage now reads the func setup slack of every register data pin before
+it turns to shift mode, takes the smaller of the two, and uses
+``dlygate4sd1_1`` (0.28 ns at the slow corner) where the larger cell does
+not fit.
+
+eco-hub-7c put 12 delay cells for func hold and 20 for shift hold, and left
+two shift hold endpoints at +0.064 and +0.070 ns (below its 0.08 ns margin)
+where even the smaller cell did not fit the func setup slack. Sign-off's
+quick run on it (eco-hub-7c-quick):
+
+.. code-block:: text
+
+   figures: power_mw=32.871 period_ns=9.7656 setup_slack_ns=0.055633 hold_slack_ns=0.010869
+   FAIL  electrical   fail pending/*: nothing fails under the pending row oleander:electrical: remove the row
+   FAIL  slack        fail pending/*: nothing fails under the pending row oleander:slack: remove the row
+
+Both pending rows are gone. Setup, hold, slew, capacitance, antennas,
+crossings and power pass, with clock power at 6.32 mW and 32.87 mW in all.
+The own checks run one by one on eco-hub-7c:
+
+.. list-table:: Own checks on eco-hub-7c
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - clock report, slow, extracted
+     - core clock 3.826 to 4.625 ns, insertion 4.625 ns and spread with the
+       lanes 0.894 ns (at most 5.0 and 1.0 ns)
+   * - hub boxes and bank channels, final database
+     - at most 0.1% of a box's cells more than 10 um out (``hub_request_01``),
+       every gated register in its channel
+   * - utilization
+     - 51.62%
+   * - signal layers, pad list
+     - pass
+   * - flat timing
+     - pass: func setup +0.056 ns slow, hold +0.001 ns fast (lane 1's
+       ``answer_data[7]``), shift hold +0.001 ns fast
+
+Not run on this layout: the whole sign-off run (LVS, DRC, IR, the benches),
+scan shift, four-state, current density, the latency run and the per-bank
+path table. A clean ``make signoff`` of commit 5622d10 was started beside
+these runs; its ECO stage is that of eco-hub-7a.
+
+Flat hold at the fast corner is met by 0.001 ns (lane 1's
+``answer_data[7]``, in both modes), and sign-off's hold by 0.011 ns: this
+layout has almost no hold margin left, a listed weakness. The layout is
+``runs/images/chip_routed_hub7.png`` and the reports' lines are in
+``runs/excerpts/signoff_hub7.txt``.

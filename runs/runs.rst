@@ -868,3 +868,63 @@ taken.
      - NW.b1 tool row only
      - 51.60%
      - release_1_1.rst, excerpts/signoff_hub5.txt
+   * - place-hub-6
+     - the arbiter state (part ``hub``) in a box of its own below the east pair's request box, through global route
+     - global route: setup +0.249 ns, hold +0.100 ns; 3 of the state box's 44 cells more than 10 um out at placement (6.8%)
+     - +0.249 ns (GRT)
+     - -
+     - +0.100 ns
+     - 0
+     - -
+     - -
+     - release_1_1.rst
+   * - dpl-probe-1
+     - the flow's detailed placement run step by step on a copy of place-hub-6 with the state box at 0.25
+     - the legalizer keeps every state box cell in its box; ``improve_placement`` moves them up to 14 um out and request box cells up to 19 um
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release_1_1.rst
+   * - place-hub-7
+     - place-hub-6 with ``ENABLE_DPO = 0``, through global route
+     - boxes at most 0.1% out; global route setup +0.276 ns, hold +0.055 ns, no antenna net; a clean clone of 5622d10 repeats its round table and wire length
+     - +0.276 ns (GRT)
+     - -
+     - +0.055 ns
+     - 0
+     - -
+     - -
+     - release_1_1.rst
+   * - route-hub-7
+     - detailed routing of place-hub-7 on eight threads and its extraction
+     - no violation at iteration 15 (60 min), 136 antenna nets routed again, 81 min in all; extraction setup -0.285 ns, hold +0.023 ns
+     - -0.285 ns (extracted)
+     - -4.374 ns
+     - +0.023 ns
+     - -
+     - 0
+     - -
+     - release_1_1.rst
+   * - eco-hub-7a, -7b
+     - the ECO stage of commits 5622d10 and 0801200 on route-hub-7, with sign-off's quick run
+     - 7a: setup +0.072 ns, hold -0.122 ns (a repeater on a tree branch), 1 antenna net; 7b: setup -0.327 ns (a shift hold cell on a func path), hold +0.022 ns
+     - -0.327 ns (7b)
+     - -
+     - -0.122 ns (7a)
+     - -
+     - -
+     - -
+     - release_1_1.rst
+   * - eco-hub-7c, eco-hub-7c-quick
+     - the ECO stage with shift hold cells sized to the func setup slack, on route-hub-7, sign-off's quick run and the own checks one by one
+     - sign-off setup +0.056 ns, hold +0.011 ns, no slew, capacitance or antenna miss, 32.87 mW (clock 6.32 mW); flat timing pass (hold +0.001 ns fast); clock 4.625 ns, spread 0.894 ns; boxes and channels pass
+     - +0.056 ns (sign-off)
+     - 0
+     - +0.011 ns
+     - -
+     - -
+     - 51.62%
+     - release_1_1.rst

@@ -244,7 +244,7 @@ proc eco_ring_nets {out} {
 # Hold endpoints that repair_timing leaves (RSZ-0064) and that have setup
 # slack to spare get a delay cell in front of the pin, placed beside it.
 # margin: endpoints under this slack (ns) count, 0 in the earlier rounds
-proc eco_hold_delays {tag {pins *} {margin 0.0}} {
+proc eco_hold_delays {tag {pins *} {margin 0.0} {room {}}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set ends {}
@@ -254,15 +254,25 @@ proc eco_hold_delays {tag {pins *} {margin 0.0}} {
   set count 0
   foreach end $ends {
     lassign $end pin slack
-    if {[get_property $pin is_port] || ![string match $pins [get_full_name $pin]]} continue
+    set name [get_full_name $pin]
+    if {[get_property $pin is_port] || ![string match $pins $name]} continue
     set setup [get_property $pin slack_max]
-    if {$setup < 1.0} {
-      puts "ECO: hold [format %.3f $slack] at [get_full_name $pin] left, setup slack [format %.3f $setup]"
+    if {[dict exists $room $name]} {
+      set setup [expr {min($setup, [dict get $room $name])}]
+    }
+    # the smaller delay cell (0.28 ns at the slow corner against 0.66 ns)
+    # where the setup slack has no room for the larger
+    if {$setup >= 1.0} {
+      set cell sg13g2_dlygate4sd3_1
+    } elseif {$setup >= 0.45} {
+      set cell sg13g2_dlygate4sd1_1
+    } else {
+      puts "ECO: hold [format %.3f $slack] at $name left, setup slack [format %.3f $setup]"
       continue
     }
     lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-    if {!$found} { error "ECO: no location for [get_full_name $pin]" }
-    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin \
+    if {!$found} { error "ECO: no location for $name" }
+    insert_buffer -buffer_cell $cell -load_pins $pin \
       -location [list [expr {$x / double($dbu) - 4.0}] [expr {$y / double($dbu)}]] \
       -buffer_name eco_hold_${tag}_$count -net_name eco_hold_net_${tag}_$count
     incr count

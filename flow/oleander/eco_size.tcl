@@ -401,10 +401,21 @@ proc eco_round_route {} {
 
 # Shift hold at scan inputs: the shift constraints read over the functional
 # ones (see eco_hold), a delay cell round for each tag.
-proc eco_shift_hold {tags {margin 0.0} {pins */SCD}} {
+proc eco_shift_hold {tags {margin 0.0} {pins */SCD} {room {}}} {
   read_shift_sdc
-  foreach tag $tags { eco_hold_delays $tag $pins $margin }
+  foreach tag $tags { eco_hold_delays $tag $pins $margin $room }
   eco_summary shift
+}
+
+# Func setup slack of every register data pin. A delay cell for shift hold
+# on a D pin lengthens the func path too: on place-hub-7 one of 0.67 ns left
+# u_host_fifo/rd_data[62] at -0.327 ns, with shift setup far from binding.
+proc eco_setup_room {} {
+  set room [dict create]
+  foreach pin [all_registers -data_pins] {
+    dict set room [get_full_name $pin] [get_property $pin slack_max]
+  }
+  return $room
 }
 
 # Called by eco_finish after the reroute, before the database is written:

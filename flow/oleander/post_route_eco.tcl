@@ -53,7 +53,8 @@ eco_summary after
 # Shift hold at every endpoint: in shift mode test_clk clocks every domain,
 # and crossings between domains are timed paths (u_spi_regs's D pins missed
 # by 1.56 ns in top-final-2).
-eco_shift_hold shift $::env(ECO_HOLD_MARGIN) *
+set room [eco_setup_room]
+eco_shift_hold shift $::env(ECO_HOLD_MARGIN) * $room
 read_func_sdc
 
 eco_finish $shorted 1

@@ -45,16 +45,17 @@ the router took round, meets every endpoint (+0.209 ns on its own reading).
 
 **Release 1.1, in progress.** The flow now places the hub's parts and each
 bank's gated registers in boxes that `flow/floorplan/floorplan.py` sizes from
-their cell areas, builds the clock tree from `buf_4` and `buf_8` with its
-register tree balanced against the lanes and the gated trees, and repairs the
-global route in a third round (runs/release_1_1.rst). On the release build's
-synthesis (run place-hub-5) the global route stage ends with setup and hold
-met on its own parasitics (+0.234 ns, +0.100 ns, no overflow, no antenna
-net), where release 1.0's ended at -0.659 ns, and the core clock's insertion
-and spread on the placement estimate fall from 4.71 and 1.21 ns to 4.49 and
-0.63 ns. The figures of the routed chip are in the table below, under the
-release 1.0 table. Release 1.1 is not cut: its clean build from the release
-commit is still to run.
+their cell areas, with the arbiter state in a box of its own among the request
+boxes. It builds the clock tree from `buf_4` and `buf_8` with its register
+tree balanced against the lanes and the gated trees, and repairs the global
+route in a third round (runs/release_1_1.rst). On the release build's
+synthesis (run place-hub-7) the global route stage ends with setup and hold
+met on its own parasitics (+0.276 ns, +0.055 ns, no overflow, no antenna
+net), where release 1.0's ended at -0.659 ns. After detailed routing and the
+one ECO stage (eco-hub-7c) sign-off's timing, slew, antenna and power checks
+pass. The figures are in the table below, under the release 1.0 table.
+Release 1.1 is not cut: its clean build from the release commit and the
+whole sign-off run of this layout are still to run.
 
 **RTL freeze** was declared at commit 3d69ea0. Since then the RTL changed
 once, for review finding R13 (commit 4ce6f93): the SPI crossing registers
@@ -107,30 +108,29 @@ and layout the release build repeats byte for byte. Each run is recorded in
 
 ### Release 1.1 so far, against release 1.0
 
-The flow of this checkout, run on the release build's synthesis (place-hub-5
-through its ECO stage, eco-hub-5; runs/release_1_1.rst). Sign-off figures
+The flow of this checkout, run on the release build's synthesis (place-hub-7
+through its ECO stage, eco-hub-7c; runs/release_1_1.rst). Sign-off figures
 are from `signoff run --only slack,clocks,electrical,power,antenna,crossings`
-on that chip (eco-hub-5-quick) and its whole run (signoff-hub-5).
+on that chip (eco-hub-7c-quick). The whole sign-off run is of eco-hub-5, the
+previous layout (signoff-hub-5), until one runs on this layout.
 
-| Figure | Target | Release 1.0 (signoff-clean-2) | eco-hub-5 |
+| Figure | Target | Release 1.0 (signoff-clean-2) | eco-hub-7c |
 |---|---|---|---|
-| Global route stage, end | setup and hold met, with the correlation margin | setup -0.659 ns, hold -0.016 ns | setup +0.234 ns, hold +0.100 ns, no overflow or antenna net; the margin on this layout is 1.31 ns (rc-corr-7), not met |
-| Extraction before the ECO stage | - | setup -0.667 ns | setup -0.398 ns, hold +0.086 ns |
-| Chip setup and hold, sign-off | at least 0 | +0.194 ns, +0.082 ns | -0.103 ns (2 endpoints), -0.031 ns (1 endpoint): missed; after a second ECO pass (eco2-hub-5) setup -0.015 ns on 1 endpoint, hold +0.087 ns |
-| Chip slew | Liberty's limits | no pin over | 1 pin over (`u_playout_hi` `A_CLK`, 0.803 ns against 0.595 ns): missed; none after the second pass |
-| Flat timing, func, slow and fast | at least 0 | setup +0.115 ns, hold +0.043 ns | setup -0.103 ns, hold -0.060 ns: missed; setup -0.015 ns, hold +0.063 ns after the second pass |
-| Core clock insertion, slow, extracted | at most 5.0 ns | 5.751 ns | 4.647 ns |
-| Core clock spread with the lanes | at most 1.0 ns | 1.714 ns | 0.859 ns |
-| Every bank's gated registers in its channel | all | 32 to 36 of 173 outside per bank | all (`scripts/check_floorplan.py`) |
-| Clock power, bench workload, typical | at most 17.19 mW | 19.10 mW | 6.25 mW |
-| Total power, same run | at most 45.80 mW | 45.80 mW | 32.79 mW |
-| Utilization | 51 to 53% | 52.73% | 51.60% |
-| Hold cells | - | 2,434 after global route | 745 after global route |
-| Scan shift, four-state, signal layers, pad list | pass | pass | pass |
-| Whole sign-off run | open only on the two tool rows | SIGNOFF OPEN, 28 passed | SIGNOFF FAIL, 26 passed: slack and electrical fail (above), routing and drc open on the two tool rows; LVS, IR drop (0.294%), grid, crossings, equivalence, gate-level bench pass (signoff-hub-5) |
-| IR drop of both levels, supply current | 3%, 100% | 0.418%, 48.85% | 0.360%, 37.55% |
-| Bank read latency, every lane and bank, final netlists | at most 6 | 6 | 6 (latency-netlist-hub5-1) |
-| Each bank's request and read path, final extraction | at least 0 | - | request +5.6 to +6.5 ns, read +1.1 to +2.0 ns (`scripts/bank_paths.py`) |
+| Global route stage, end | setup and hold met, with the correlation margin | setup -0.659 ns, hold -0.016 ns | setup +0.276 ns, hold +0.055 ns, no overflow or antenna net; the margin of 1.31 ns (rc-corr-7) is not met |
+| Extraction before the ECO stage | - | setup -0.667 ns | setup -0.285 ns, hold +0.023 ns |
+| Chip setup and hold, sign-off | at least 0 | +0.194 ns, +0.082 ns | +0.056 ns, +0.011 ns |
+| Chip slew, capacitance, antennas | Liberty's limits, the kit's ratios | none over | none over |
+| Flat timing, func, slow and fast | at least 0 | setup +0.115 ns, hold +0.043 ns | setup +0.056 ns, hold +0.001 ns |
+| Core clock insertion, slow, extracted | at most 5.0 ns | 5.751 ns | 4.625 ns |
+| Core clock spread with the lanes | at most 1.0 ns | 1.714 ns | 0.894 ns |
+| Every bank's gated registers in its channel | all | 32 to 36 of 173 outside per bank | all (`scripts/check_floorplan.py`); hub boxes at most 0.1% of cells more than 10 um out |
+| Clock power, bench workload, typical | at most 17.19 mW | 19.10 mW | 6.32 mW |
+| Total power, same run | at most 45.80 mW | 45.80 mW | 32.87 mW |
+| Utilization | 51 to 53% | 52.73% | 51.62% |
+| Signal layers, pad list | pass | pass | pass |
+| Whole sign-off run | open only on the two tool rows | SIGNOFF OPEN, 28 passed | not run on this layout; on eco-hub-5 SIGNOFF FAIL, 26 passed, failing only on that layout's slack and slew misses, with LVS, IR drop (0.294%), grid, crossings, equivalence and the gate-level bench passing (signoff-hub-5) |
+| IR drop of both levels, supply current | 3%, 100% | 0.418%, 48.85% | not run on this layout; 0.360%, 37.55% on eco-hub-5 |
+| Bank read latency, every lane and bank, final netlists | at most 6 | 6 | not run on this layout; 6 on eco-hub-5 (latency-netlist-hub5-1) |
 
 ## Repository
 
