@@ -214,13 +214,15 @@ are named by their ``+test`` argument (:doc:`testbench`).
        cycle less uncertainty, OCV and the 0.9 ns correlation margin and
        still fails on lanes 2 and 3, since on this layout the extraction
        read the worst paths up to 1.31 ns worse than the global route
-       estimate (rc-corr-7). After the ECO stage sign-off reads setup
-       -0.103 ns on the path from the arbiter state to bank 3's request
-       register (eco-hub-5), a listed miss. Lane 3 keeps its slot.
+       estimate (rc-corr-7). On eco-hub-5 sign-off read setup -0.103 ns
+       on the path from the arbiter state to bank 3's request register.
+       The arbiter state now has a box of its own among the request boxes
+       (place-hub-7), and after the ECO stage sign-off reads setup
+       +0.056 ns and hold +0.011 ns (eco-hub-7c). Lane 3 keeps its slot.
      - runs top-grt-7, top-grt-8, top-final-2, top-eco-1, top-grt-12,
        top-eco-4, top-eco-5 (runs/top_closure.rst,
        excerpts/top_flat_eco4_worst.txt); place-hub-1 to -5, eco-hub-5
-       (runs/release_1_1.rst); ``flow/floorplan/budget.py``
+       (runs/release_1_1.rst); place-hub-7, eco-hub-7c; ``flow/floorplan/budget.py``
    * - R17
      - No region places the hub, and the farthest banks' pin ends are 2.25 to
        2.48 mm from the hub point, two of them beyond the plan's 2.3 mm. The
