@@ -509,3 +509,33 @@ Flat hold at the fast corner is met by 0.001 ns (lane 1's
 layout has almost no hold margin left, a listed weakness. The layout is
 ``runs/images/chip_routed_hub7.png`` and the reports' lines are in
 ``runs/excerpts/signoff_hub7.txt``.
+
+make signoff from a clean checkout of commit 5622d10 (signoff-clean-3)
+----------------------------------------------------------------------
+
+``make signoff JOBS=8`` ran in a clean clone of commit 5622d10, beside the
+runs above, and took 3 h 59 min (runs/excerpts/signoff_clean3.txt). Its ECO
+stage is the one of eco-hub-7a, and its chip came out equal to eco-hub-7a
+(the same sign-off slacks to the picosecond), so the flow repeats from
+committed files up to that stage.
+
+* Lane: ``SIGNOFF PASS``, 27 passed. Its netlist, views and abstract are
+  byte for byte the committed lane build's; its extraction differs only in
+  the date line.
+* Chip: ``SIGNOFF FAIL``, 24 passed. It fails antenna (eco-hub-7a's net at
+  bank 3's ``A_BM[60]``), electrical (the pending row with nothing left to
+  cover) and record (``runs/signoff.csv`` still holds release 1.0's
+  figures, 45.73 mW against 32.9 mW), and is open on slack (eco-hub-7a's
+  hold misses) and on the two tool rows, which fail as before (36 bond pad
+  nets above Metal5, 260 NW.b1 markers). LVS, IR drop, the grid, macros,
+  equivalence, the gate-level bench and the mutants pass.
+* Own checks: scan shift at both levels, four-state, utilization (51.61%),
+  current density, the IR sum, the hub boxes and channels (0.1% at worst),
+  signal layers, SRAM wells and the pad list pass. The clock report fails
+  on a spread of 1.086 ns (insertion 4.827 ns), and flat timing on shift
+  hold (-0.122 ns), both from the repeater on ``clknet_2_2_0`` that the ECO
+  stage no longer puts there; on eco-hub-7c the same report reads 4.625 and
+  0.894 ns. The floorplan budget fails as listed in ``signoff/pending``.
+
+The whole sign-off run of eco-hub-7c was started after these and had not
+ended when this record was written; it is not counted here.

@@ -928,3 +928,13 @@ taken.
      - -
      - 51.62%
      - release_1_1.rst
+   * - signoff-clean-3
+     - ``make signoff JOBS=8`` in a clean clone of commit 5622d10 (ECO stage as eco-hub-7a)
+     - 3 h 59 min; lane SIGNOFF PASS; chip SIGNOFF FAIL, 24 passed (antenna, electrical, record; open slack and the two tool rows); LVS, IR pass; own checks fail on clock spread 1.086 ns and shift hold, the rest pass; equal to eco-hub-7a
+     - +0.072 ns (sign-off)
+     - -
+     - -0.122 ns
+     - 0
+     - NW.b1 tool row only
+     - 51.61%
+     - release_1_1.rst, excerpts/signoff_clean3.txt
