@@ -537,5 +537,10 @@ committed files up to that stage.
   stage no longer puts there; on eco-hub-7c the same report reads 4.625 and
   0.894 ns. The floorplan budget fails as listed in ``signoff/pending``.
 
-The whole sign-off run of eco-hub-7c was started after these and had not
-ended when this record was written; it is not counted here.
+The whole sign-off run of eco-hub-7c (signoff-hub7c-whole) was started
+after these and was still in DRC when this record was written, so it has no
+verdict. Every other check that had ended passed, the lock, benches,
+mutants, equivalence, slack, electrical, antenna, IR drop, grid and LVS
+(26 of 26) among them, except routing, which stands open on its tool row
+(runs/excerpts/signoff_hub7c_whole_partial.txt). Its record check would
+fail on the stale ``runs/signoff.csv`` as in signoff-clean-3.
