@@ -338,9 +338,13 @@ stage length over the 777 distinct stages of the reported paths. We first
 counted every gate delay on the path as cells. A gate that drives a long
 wire is slowed by it, so the wire was counted twice, and with release 1.0's
 figures the budget read eco-hub-5's grant loops 1.8 to 2.8 ns longer than
-its extraction. The figures now come from eco-hub-5: 0.446 ns/mm of wire,
-7.27 ns of cells from a lane's request register to a hub request register,
-6.03 ns round the grant loop and 7.58 ns from the arbiter state to a request
+its extraction. The table below was made with figures from eco-hub-5:
+0.446 ns/mm of wire, 7.27 ns of cells from a lane's request register to a
+hub request register, 6.03 ns round the grant loop and 7.58 ns from the
+arbiter state to a request register. The committed figures are now from
+eco-hub-7c, the layout of release 1.1: 0.415 ns/mm of wire, 6.98 ns of
+cells on a lane's request, 6.16 ns round the grant loop, 6.75 ns from the
+arbiter state and 6.92 ns from a bank's read register to a return
 register.
 
 On the boxes that eco-hub-5 was built from, the budget's worst path of each
@@ -408,14 +412,19 @@ short, most of it on the lanes' request nets, which reach four boxes and
 got 318 repeaters where the estimate gives 172.
 
 On the current boxes, with the arbiter state in its own box, the tracks
-(359 of 877) and the area (46,412 of 163,032 um2) pass, and so do the grant
-loops (+0.21 to +0.53 ns) and the lanes' paths to the state box. The lanes'
-requests miss by 0.12 to 0.55 ns (lane 2 to ``hub_request_01``) and the
-state box's paths to the request boxes by 0.21 to 0.28 ns. This is the same
-shortfall as the chip's. place-hub-5's global route stage could not keep
-its margin (``grt_margin`` in ``signoff/pending``), and eco-hub-5's
-extraction read lane 2's request into bank 3 at +0.18 ns and the arbiter
-path at -0.103 ns. The check stays failing on these paths.
+(359 of 877) and the area (46,412 of 162,203 um2) pass, and so do the grant
+loops and the arbiter state's paths. With eco-hub-7c's figures the check
+fails on lane 2's requests to three request boxes (8.53 to 8.59 ns against
+8.491 ns) and on every bank's read path to the return box (8.54 to
+8.96 ns). With eco-hub-5's figures it failed on the lanes' requests (over
+by 0.12 to 0.55 ns) and the state box's paths (0.21 to 0.28 ns). The new
+worst read path of a bank carries 0.74 ns more cells than eco-hub-5's,
+from ``rsp_master`` to a return register's tag. eco-hub-7c's extraction
+meets all of these paths (setup +0.056 ns at sign-off); the budget fails
+because it asks the extraction for the whole 0.982 ns correlation spread,
+which is the margin that the global route stage cannot yet keep
+(``grt_margin`` in ``signoff/pending``). The check stays failing on these
+paths (``floorplan_budget``).
 
 ``path_budget.tsv`` is written again from a new build with::
 

@@ -544,3 +544,30 @@ mutants, equivalence, slack, electrical, antenna, IR drop, grid and LVS
 (26 of 26) among them, except routing, which stands open on its tool row
 (runs/excerpts/signoff_hub7c_whole_partial.txt). Its record check would
 fail on the stale ``runs/signoff.csv`` as in signoff-clean-3.
+
+The record of eco-hub-7c (signoff-hub7c-record)
+-----------------------------------------------
+
+The whole run above was ended by the session's stop while DRC ran. To give
+the release commit its own record, sign-off ran the checks that make the
+chip's main figures on eco-hub-7c with ``--record``::
+
+   signoff run signoff/oleander.toml -D work=<eco-hub-7c's work folder> -D variant=eco \
+     --only size,placement,routing,exceptions,constrained,slack,power --record -j 8
+
+It ended ``SIGNOFF PARTIAL`` with 6 passed and routing open on its tool row,
+and wrote the chip's 13 figures to ``runs/signoff.csv``: setup +0.056 ns,
+hold +0.011 ns, 18,776 timed endpoints, 391 excepted, 32.87 mW, cell area
+527,559 um2 and 6.154 m of wire (release 1.0: +0.191 ns, +0.081 ns,
+45.73 mW, 616,107 um2, 5.987 m). The bench and lane figures are unchanged.
+A clean build of the commit that carries this file must come out within
+the record check's 2% of it, which the determinism seen in signoff-clean-3
+leads one to expect; that build is the release build below.
+
+``flow/floorplan/path_budget.tsv`` was written again from eco-hub-7c's
+final views and flat timing parasitics (``path_figures.py --run eco-hub-7c
+--flat-run eco-hub-7c``). With it ``floorplan.py --budget`` fails on lane
+2's requests to three request boxes (8.53 to 8.59 ns) and every bank's read
+path to the return box (8.54 to 8.96 ns) against 8.491 ns, where eco-hub-5's
+figures failed on the lanes' requests and the state box's paths; the
+``floorplan_budget`` row in ``signoff/pending`` gives both.

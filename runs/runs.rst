@@ -938,3 +938,23 @@ taken.
      - NW.b1 tool row only
      - 51.61%
      - release_1_1.rst, excerpts/signoff_clean3.txt
+   * - signoff-hub7c-whole
+     - the whole sign-off run of eco-hub-7c
+     - ended by the session's stop while DRC ran, no verdict; every check that had ended passed but routing (open, tool row)
+     - -
+     - -
+     - -
+     - -
+     - not ended
+     - -
+     - release_1_1.rst, excerpts/signoff_hub7c_whole_partial.txt
+   * - signoff-hub7c-record
+     - ``signoff run --only size,placement,routing,exceptions,constrained,slack,power --record`` on eco-hub-7c, and path_figures.py on eco-hub-7c's flat timing
+     - SIGNOFF PARTIAL, 6 passed, routing open on its tool row; 13 chip figures written to runs/signoff.csv (setup +0.056 ns, hold +0.011 ns, 32.87 mW, cell area 527,559 um2); path_budget.tsv rewritten, floorplan budget fails on lane 2's requests and the bank read paths
+     - +0.056 ns (sign-off)
+     - -
+     - +0.011 ns
+     - -
+     - -
+     - -
+     - release_1_1.rst

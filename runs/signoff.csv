@@ -19,16 +19,16 @@ oleander,bench_bank_read_latency_cycles,6
 oleander,bench_lane_frame_cycles,393
 oleander,bench_traffic_end_ns,5.81731e+06
 oleander,bench_traffic_start_ns,3.56731e+06
-oleander,cell_area_um2,616107
+oleander,cell_area_um2,527559
 oleander,core_area_um2,8.71217e+06
 oleander,die_area_um2,1.35056e+07
-oleander,excepted_endpoints,399
+oleander,excepted_endpoints,391
 oleander,exceptions,22
-oleander,hold_slack_ns,0.080716
+oleander,hold_slack_ns,0.010869
 oleander,max_delays_ns,29.7656
 oleander,period_ns,9.76562
-oleander,power_mw,45.7272
-oleander,setup_slack_ns,0.191498
+oleander,power_mw,32.8707
+oleander,setup_slack_ns,0.055633
 oleander,synth_cells,17834
-oleander,timed_endpoints,18780
-oleander,wire_length_um,5.98653e+06
+oleander,timed_endpoints,18776
+oleander,wire_length_um,6.15411e+06
