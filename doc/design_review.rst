@@ -218,11 +218,16 @@ are named by their ``+test`` argument (:doc:`testbench`).
        on the path from the arbiter state to bank 3's request register.
        The arbiter state now has a box of its own among the request boxes
        (place-hub-7), and after the ECO stage sign-off reads setup
-       +0.056 ns and hold +0.011 ns (eco-hub-7c). Lane 3 keeps its slot.
+       +0.056 ns and hold +0.011 ns (eco-hub-7c, and the release 1.1 build
+       signoff-clean-4, whose chip is byte for byte the same). Lane 3 keeps
+       its slot. The budget still fails on lane 2's requests and the banks'
+       read paths with the whole correlation spread as margin
+       (``floorplan_budget``).
      - runs top-grt-7, top-grt-8, top-final-2, top-eco-1, top-grt-12,
        top-eco-4, top-eco-5 (runs/top_closure.rst,
        excerpts/top_flat_eco4_worst.txt); place-hub-1 to -5, eco-hub-5
-       (runs/release_1_1.rst); place-hub-7, eco-hub-7c; ``flow/floorplan/budget.py``
+       (runs/release_1_1.rst); place-hub-7, eco-hub-7c, signoff-clean-4;
+       ``flow/floorplan/budget.py``
    * - R17
      - No region places the hub, and the farthest banks' pin ends are 2.25 to
        2.48 mm from the hub point, two of them beyond the plan's 2.3 mm. The
@@ -232,13 +237,14 @@ are named by their ``+test`` argument (:doc:`testbench`).
        hierarchy and register name, and ``scripts/bank_paths.py`` (``make
        reports``) gives each bank's request and read path, wire and cell
        delay against the cycle, from the final extraction; the table of
-       eco-hub-5 is in doc/floorplan.rst (request paths 5.6 to 6.5 ns of
-       slack, read paths 1.1 to 2.0 ns). The six-cycle bound holds on the
-       RTL, on the release build's netlists and on eco-hub-5's (every lane
-       and bank at 6 cycles).
+       the release 1.1 build (reports-clean4) is in doc/floorplan.rst
+       (request paths 5.6 to 6.5 ns of slack, read paths 0.20 to 1.65 ns;
+       on eco-hub-5 the read paths kept 1.1 to 2.0 ns). The six-cycle bound
+       holds on the RTL and on the netlists of both release builds and of
+       eco-hub-5 (every lane and bank at 6 cycles).
      - latency-rtl-1, latency-netlist-eco3-1, latency-netlist-clean2-1,
-       latency-netlist-hub5-1 (runs/latency.rst); top-eco-3,
-       signoff-clean-2; eco-hub-5,
+       latency-netlist-hub5-1, latency-netlist-clean4-1 (runs/latency.rst);
+       top-eco-3, signoff-clean-2; eco-hub-5, reports-clean4,
        ``tests/test_bank_paths.py``
    * - R18
      - Only the registers on a bank's ``A_DOUT`` and the drivers of its inputs
@@ -255,11 +261,14 @@ are named by their ``+test`` argument (:doc:`testbench`).
        release 1.0 spanned 4.04 to 5.75 ns. The SRAM clocks lead their read
        registers by 0.65 to 0.72 ns, under the macro's 1.03 ns input hold,
        and the hold cells that this costs (745 after global route in all,
-       against 2,434 in release 1.0) fit in the channels.
+       against 2,434 in release 1.0) fit in the channels. In the release 1.1
+       build (signoff-clean-4) the core clock spans 3.83 to 4.63 ns (spread
+       0.894 ns with the lanes), the SRAM clocks lead by 0.63 to 0.72 ns,
+       and no gated register stands outside its channel.
      - top-eco-1, top-eco-2, top-eco-3, top-eco-4, top-eco-5
        (runs/top_closure.rst), ``scripts/clock_report.py``; place-regions-5,
-       eco-hub-5 (runs/release_1_1.rst), ``scripts/check_floorplan.py``,
-       ``tests/test_check_floorplan.py``
+       eco-hub-5, signoff-clean-4 (runs/release_1_1.rst),
+       ``scripts/check_floorplan.py``, ``tests/test_check_floorplan.py``
    * - R19
      - The floorplan check in CI fails utilization only above 55%, with no
        lower bound, while the own checks hold 51 to 53%.

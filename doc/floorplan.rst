@@ -440,7 +440,8 @@ Bank wires on the routed chip
 ``scripts/bank_paths.py`` (``make reports``) times each bank's worst request
 path (hub request register to the bank slice, edge 1 to 2) and read path
 (bank read register to a hub return register, edge 4 to 5) flat at the slow
-corner on the extraction, against the 9.766 ns cycle. On run eco-hub-5:
+corner on the extraction, against the 9.766 ns cycle. On the release build
+(signoff-clean-4, ``make reports`` as run reports-clean4):
 
 .. list-table:: Worst path of each bank's wires, slow corner, func mode (ns)
    :header-rows: 1
@@ -454,76 +455,79 @@ corner on the extraction, against the 9.766 ns cycle. On run eco-hub-5:
      - Read skew
      - Read slack
    * - 0
-     - 1.48
+     - 1.44
+     - 0.26
+     - 6.17
+     - 8.03
      - 0.21
-     - 6.09
-     - 6.60
-     - 0.30
-     - +0.02
-     - 1.89
+     - -0.05
+     - 0.47
    * - 1
      - 1.81
-     - 0.29
-     - 5.58
-     - 7.56
-     - 0.23
-     - +0.06
-     - 1.41
-   * - 2
-     - 1.70
-     - 0.12
-     - 6.08
-     - 6.74
-     - 0.12
-     - -0.13
-     - 1.83
-   * - 3
-     - 1.15
-     - 0.22
-     - 6.54
-     - 7.06
-     - 0.18
-     - -0.17
-     - 1.36
-   * - 4
-     - 1.99
-     - 0.36
-     - 5.83
-     - 6.88
-     - 0.26
-     - -0.25
-     - 1.36
-   * - 5
-     - 1.83
-     - 0.30
-     - 5.88
-     - 7.32
-     - 0.21
-     - -0.12
-     - 1.11
-   * - 6
-     - 1.30
-     - 0.04
-     - 6.48
-     - 6.72
-     - 0.18
-     - +0.18
-     - 2.04
-   * - 7
-     - 1.91
-     - 0.08
-     - 5.72
-     - 6.89
      - 0.25
-     - -0.03
-     - 1.60
+     - 5.72
+     - 7.54
+     - 0.25
+     - -0.01
+     - 0.97
+   * - 2
+     - 1.86
+     - 0.18
+     - 5.93
+     - 7.56
+     - 0.19
+     - +0.18
+     - 1.21
+   * - 3
+     - 1.18
+     - 0.27
+     - 6.53
+     - 7.70
+     - 0.22
+     - -0.00
+     - 1.20
+   * - 4
+     - 1.88
+     - 0.40
+     - 5.95
+     - 7.97
+     - 0.21
+     - -0.40
+     - 0.20
+   * - 5
+     - 2.91
+     - 0.37
+     - 5.62
+     - 7.83
+     - 0.22
+     - -0.33
+     - 0.40
+   * - 6
+     - 1.27
+     - 0.05
+     - 6.51
+     - 7.57
+     - 0.25
+     - +0.46
+     - 1.40
+   * - 7
+     - 1.81
+     - 0.08
+     - 5.81
+     - 6.91
+     - 0.23
+     - +0.01
+     - 1.65
 
 Cells include clock to output and the repeaters on the long wires; wire is
 the interconnect delay alone. The request paths end at the bank's clock
-gate enable and keep 5.6 to 6.5 ns. The read paths keep 1.1 to 2.0 ns: with
-the gated registers in their channels the read registers' clock now comes
-within 0.25 ns of the return registers', where release 1.0 lost 0.9 to
-1.4 ns of skew on every read path.
+gate enable (bank 5's at its write register) and keep 5.6 to 6.5 ns. The
+read paths keep 0.20 to 1.65 ns, the least at bank 4 into a return
+register's tag: with the gated registers in their channels the read
+registers' clock comes within 0.46 ns of the return registers', where
+release 1.0 lost 0.9 to 1.4 ns of skew on every read path. On eco-hub-5,
+the layout before the arbiter state's box, the read paths kept 1.1 to
+2.0 ns.
 
 Lanes
 -----

@@ -312,7 +312,8 @@ pad, as the board sees it. Every output drives the board's 10 pF, which an
 ``sg13g2_IOPadOut16mA`` pad takes in about 4.6 ns at the slow corner. Every
 input, clocks included, is assumed driven like the kit's ``sg13g2_buf_4``.
 Setup and hold are met at every corner in both modes with these budgets
-in the chip's sign-off run signoff-clean-2, the release build.
+in the chip's sign-off run signoff-clean-4, the release 1.1 build (and in
+signoff-clean-2, release 1.0's).
 
 .. list-table:: Port budgets in normal operation
    :header-rows: 1
@@ -408,14 +409,15 @@ passes between two clock domains on the same edge.
 Chain 3 starts with the SPI slave's eight falling-edge flops, which take
 each bit half a cycle after ``scan_in[3]``. The lengths come from the flow's
 ``scan_order.txt`` of the post-route ECO stage, and the shift simulation of
-both final netlists passed with 13,256 shift cycles and no changed bit (run
-signoff-clean-2). That simulation covers
+both final netlists passed with 13,256 shift cycles and no changed bit (runs
+signoff-clean-2 and signoff-clean-4). That simulation covers
 shift only. Capture and fault coverage have not been checked, and no test
 patterns exist yet, since they need an ATPG.
 
 The bench's ``testmode`` and ``fill`` runs exercise functional operation with
 every domain on ``test_clk``. Both pass on the RTL and on the chip's final
-netlist, with the lanes as RTL, in sign-off run signoff-clean-2.
+netlist, with the lanes as RTL, in sign-off runs signoff-clean-2 and
+signoff-clean-4.
 
 The north-east notch
 --------------------
@@ -473,25 +475,29 @@ figure as an estimate.
      - Measured
      - Run
    * - power on the workload, typical corner
-     - none
-     - 45.80 mW
-     - signoff-clean-2
+     - at most 45.80 mW, release 1.0's
+     - 32.87 mW (release 1.0: 45.80 mW)
+     - signoff-clean-4
+   * - clock power, same run
+     - at most 17.19 mW, 10% below release 1.0's
+     - 6.32 mW (release 1.0: 19.10 mW)
+     - signoff-clean-4
    * - static IR drop at the top
      - 2%
-     - 0.352%
-     - signoff-clean-2
+     - 0.322%
+     - signoff-clean-4
    * - static IR drop inside a lane
      - 1%
      - 0.066%
      - lane-route-3
    * - both levels added (``scripts/ir_sum.py``)
      - 3%
-     - 0.418%
-     - signoff-clean-2
+     - 0.388%
+     - signoff-clean-4
    * - supply current against the LEF's DC limits
      - 100%
-     - 48.85% at the worst
-     - signoff-clean-2
+     - 37.60% at the worst
+     - signoff-clean-4
 
 The 3% limit is shared, 2% at the top and 1% in the lane, because a lane's
 own drop adds to the top grid's drop at its pins. The drop is static, with
@@ -504,8 +510,8 @@ Hand-off views
 
 ``make handoff`` writes the views that chip integration takes into
 ``build/handoff``, from the final databases of both levels, without running a
-flow stage again. Run handoff-clean2 wrote 25 files from the release build
-(run signoff-clean-2, a clean checkout of commit 0025d92). They stay in the build folder and are not committed.
+flow stage again. Run handoff-clean4 wrote 25 files from the release 1.1
+build (run signoff-clean-4, a clean checkout of commit 747b817). They stay in the build folder and are not committed.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -537,8 +543,9 @@ flow stage again. Run handoff-clean2 wrote 25 files from the release build
      -
 
 The chip's timing models are read back against flat timing of the chip at
-each corner, and in handoff-clean2 all 33 compared figures agree within
-0.001 ns (runs/excerpts/handoff_clean2_readback.tsv). ``MANIFEST.tsv`` lists every file with its hash and source.
+each corner, and in handoff-clean4 all 33 compared figures agree within
+0.001 ns (runs/excerpts/handoff_clean4_readback.tsv; handoff-clean2, of
+release 1.0, likewise). ``MANIFEST.tsv`` lists every file with its hash and source.
 
 Note that the lane's Liberty check arcs are scalars written at ideal slews,
 without the top's 5% derate on the lane's own clock tree. Against the lane's
@@ -550,14 +557,15 @@ lane.
 What is not signed off
 ----------------------
 
-The chip is built on the 3,675 um die of this document. The release build
-(run signoff-clean-2, ``make signoff`` in a clean checkout of commit
-0025d92; doc/release.rst) meets setup and hold at every corner in both modes
-(+0.194 ns and +0.082 ns), and its whole sign-off run gives ``SIGNOFF OPEN``
-with 28 checks passed and only the two tool rows open; at the release bars
-those two fail (run release-1.0). Every own check of the project passes on
-it. The lane is signed off (runs lane-route-3 and signoff-clean-2). Each
-open item stands as a row of ``signoff/pending`` (runs/top_closure.rst).
+The chip is built on the 3,675 um die of this document. The release 1.1
+build (run signoff-clean-4, ``make signoff`` in a clean checkout of commit
+747b817; doc/release.rst) meets setup and hold at every corner in both modes
+(+0.056 ns and +0.011 ns), and its whole sign-off run gives ``SIGNOFF OPEN``
+with 29 checks passed and only the two tool rows open; at the release bars
+those two fail (run release-1.1). Every own check of the project passes on
+it but the floorplan budget, a listed miss. The lane is signed off (runs
+lane-route-3, signoff-clean-2 and signoff-clean-4). Each open item stands as
+a row of ``signoff/pending`` (runs/release_1_1.rst).
 
 .. list-table:: Open items of the chip
    :header-rows: 1
@@ -568,11 +576,13 @@ open item stands as a row of ``signoff/pending`` (runs/top_closure.rst).
    * - ``oleander:routing:top_layer``
      - tool row: the check counts the 36 bond pads as signal routing above
        Metal5, and ``scripts/signal_layers.py`` stands in for it
-     - top-final-2, top-eco-1 to top-eco-5, signoff-clean-2, release-1.0
+     - top-final-2, top-eco-1 to top-eco-5, signoff-clean-2, release-1.0,
+       signoff-hub-5, signoff-clean-3, signoff-clean-4, release-1.1
    * - ``oleander:drc:rule/NW.b1``
      - tool row: 260 markers inside the black-boxed SRAMs, whose own GDS pass
        the kit's well rules (``make -C flow/gds sram-wells``)
-     - top-final-2, top-eco-3 to top-eco-5, signoff-clean-2, release-1.0
+     - top-final-2, top-eco-3 to top-eco-5, signoff-clean-2, release-1.0,
+       signoff-hub-5, signoff-clean-3, signoff-clean-4, release-1.1
    * - ``mutants_unkillable``
      - 2 top mutants survive that no reachable state shows
      - mutants-4
@@ -580,12 +590,23 @@ open item stands as a row of ``signoff/pending`` (runs/top_closure.rst).
      - the func bound on ``scan_out`` matches no path before the chains are
        stitched, and passes on the stitched chip
      - ci-early-1
+   * - ``floorplan_budget``
+     - the floorplan budget reads lane 2's requests and every bank's read
+       path 0.04 to 0.47 ns over one cycle less uncertainty, OCV and the
+       0.982 ns correlation spread; the chip meets these paths
+     - signoff-clean-4
+   * - ``grt_margin``
+     - the global route stage meets setup and hold on its own parasitics
+       (+0.276 ns, +0.055 ns), not with the correlation table's margin
+     - place-hub-7, signoff-clean-4
 
 The die is 3,675 um square (13,505,625 um2), the locked die area goal, and
-utilization is 52.73% (signoff-clean-2, ``scripts/utilization.py``).
+utilization is 51.62% (signoff-clean-4, ``scripts/utilization.py``;
+52.73% in release 1.0).
 
 The bank read latency holds at six cycles for every lane and bank on the RTL
 and on the final netlists of both levels (runs latency-rtl-1,
 latency-netlist-eco8-1 and, on the chip at this outline, latency-netlist-eco3-1
-and on the release build latency-netlist-clean2-1;
+and on the release builds latency-netlist-clean2-1 and
+latency-netlist-clean4-1;
 runs/latency.rst).

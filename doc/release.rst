@@ -1,3 +1,201 @@
+Release 1.1
+===========
+
+Release commit: **747b817** (``747b817XXXX``), tagged ``v1.1`` where the
+repository keeps tags. It carries ``runs/signoff.csv`` as written by the
+``--record`` run of eco-hub-7c (signoff-hub7c-record), the same flow and
+inputs as the release build, so that the release build's record check
+compares against figures of its own layout. The commits after it change run
+records, report excerpts, documents and the README's picture, and in
+``signoff/pending`` the header and the reasons' lists of runs where each row
+was tried, which sign-off prints with a pending row but which change no
+verdict. No file that the flow reads has changed.
+
+What changed since 1.0
+----------------------
+
+The RTL and the testbench are release 1.0's; the testbench and its vectors
+are locked beside the limits. The outline, the pads, the lane partition and
+every macro keep their places. The changes are in the floorplan, the flow
+and the project's own checks (runs/release_1_1.rst):
+
+* **The hub placed at its cause (R16, R17, R20, R21).**
+  ``flow/floorplan/floorplan.py`` sizes a box for each group of the hub's
+  parts from their own cell areas (``hub_parts.tsv``): the per-bank request
+  parts in boxes between lanes 0 and 1, the arbiter state (``granted_last``,
+  ``refused_last`` and the grant OR) in a box of its own among them, and the
+  per-master return parts together at the hub point, where the eight read
+  buses meet. ``flow/oleander/hub_parts.tcl`` finds the parts by hierarchy
+  and register name, and ``place_regions.tcl`` spreads each part evenly over
+  its box and legalizes it inside a fence. Detailed placement runs without
+  its wire-length pass (``ENABLE_DPO = 0``), which moved part cells up to
+  19 um out of their boxes.
+* **Bank clock channels (R18, R22).** Every register that a bank's clock
+  gate drives stands in that bank's half of its channel.
+* **Clock tree.** Built from ``buf_4`` and ``buf_8`` under a ``buf_16``
+  root; ``post_cts.tcl`` delays the register tree's root until it meets the
+  lanes and the gated trees.
+* **Global route.** A third, sizing-only repair round, hold repair in both
+  modes, and a table of every round's figures
+  (``5_1_grt_rounds.tsv``).
+* **ECO stage.** A ``buf_8`` beside each SRAM clock pin over its slew limit;
+  no repeater on a detoured leg inside the tree builder's tree; shift hold
+  delay cells sized to the func setup slack of their pin.
+* **Own checks.** ``scripts/clock_report.py`` fails above 5.0 ns of core
+  clock insertion or 1.0 ns of spread with the lanes;
+  ``scripts/check_floorplan.py --stage final`` fails on a gated register
+  outside its channel or a box with more than 2% of its cells out;
+  ``floorplan.py --budget`` checks the hub's wires, tracks and area;
+  ``scripts/bank_paths.py`` (``make reports``) gives the per-bank path
+  table. Each is seen failing on a bad input in ``tests/``.
+
+The release build
+-----------------
+
+From a clean checkout of the release commit, with the lock beside it
+(runs/release_1_1.rst; runs signoff-clean-4, handoff-clean4, reports-clean4,
+latency-netlist-clean4-1 and release-1.1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Verdict
+   * - ``make signoff JOBS=8`` (signoff-clean-4)
+     - lane
+     - ``SIGNOFF PASS``, 28 checks passed (the lock among them)
+   * - ``make signoff JOBS=8`` (signoff-clean-4)
+     - chip
+     - ``SIGNOFF OPEN``, 29 checks passed, open only the two tool rows; the
+       record check passes against ``runs/signoff.csv``. Every own check
+       passes but the floorplan budget (``floorplan_budget`` in
+       ``signoff/pending``), so the target ends with a failing status
+   * - ``signoff run signoff/lane.toml --release`` (release-1.1)
+     - lane
+     - ``SIGNOFF PASS``, 28 checks passed
+   * - ``signoff run signoff/oleander.toml --release`` (release-1.1)
+     - chip
+     - ``SIGNOFF FAIL``, 29 checks passed; failed only routing and drc, the
+       two tool rows, since a release takes no pending row
+
+The build took 3 h 37 min. Its chip's final netlist and database are byte
+for byte those of eco-hub-7c, and its routed picture too, so every figure
+of eco-hub-7c in runs/release_1_1.rst is also the release build's.
+
+Before and after
+----------------
+
+.. list-table:: Release 1.0 (signoff-clean-2) against release 1.1 (signoff-clean-4)
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Release 1.0
+     - Release 1.1
+   * - Global route stage, end, on its own parasitics
+     - setup and hold met
+     - setup -0.659 ns, hold -0.016 ns
+     - setup +0.276 ns, hold +0.055 ns (fast, both modes), no overflow, no
+       antenna net; not with the 1.31 ns correlation margin
+   * - Extraction before the ECO stage
+     - -
+     - setup -0.667 ns
+     - setup -0.285 ns, hold +0.023 ns
+   * - Chip setup and hold, sign-off, every mode and corner
+     - at least 0
+     - +0.194 ns, +0.082 ns
+     - +0.056 ns, +0.011 ns
+   * - Flat timing with both netlists, func
+     - at least 0
+     - setup +0.115 ns, hold +0.043 ns
+     - setup +0.056 ns, hold +0.001 ns
+   * - Core clock insertion, slow corner, extracted
+     - at most 5.0 ns
+     - 5.751 ns
+     - 4.625 ns
+   * - Core clock spread, lanes at their pin plus their own insertion
+     - at most 1.0 ns
+     - 1.714 ns
+     - 0.894 ns
+   * - Clock-pin slew; test clock port skew
+     - 150 ps; 1.2 ns
+     - 130.7 ps; 0.622 ns
+     - 74.2 ps; 0.656 ns
+   * - Gated registers outside their bank's channel
+     - none
+     - 32 to 36 of 173 a bank
+     - none
+   * - Clock power, bench workload, typical corner
+     - at most 17.19 mW
+     - 19.10 mW
+     - 6.32 mW
+   * - Total power, same run
+     - at most 45.80 mW
+     - 45.80 mW
+     - 32.87 mW
+   * - Utilization
+     - 51 to 53%
+     - 52.73%
+     - 51.62%
+   * - Top standard cell area
+     - -
+     - 614,145 um2
+     - 527,559 um2
+   * - IR drop, chip and summed with the lane
+     - 2%, 3%
+     - 0.352%, 0.418%
+     - 0.322%, 0.388%
+   * - Supply current against the LEF's DC limits, worst
+     - at most 100%
+     - 48.85%
+     - 37.60%
+   * - Bank read latency, every lane and bank, final netlists
+     - at most 6 cycles
+     - 6
+     - 6
+   * - Timing models against flat timing
+     - within 0.05 ns
+     - 33 figures within 0.001 ns
+     - 33 figures within 0.001 ns
+
+What is signed off
+------------------
+
+The lane: ``SIGNOFF PASS``, also at the release bars.
+
+The chip is **not signed off**. As in release 1.0, every check of the
+command passes except the two where the command itself cannot serve this
+design (rows starting with 'tool:' in ``signoff/pending``), tried again in
+this build: ``oleander:routing:top_layer`` (the 36 bond pads read as signal
+routing above Metal5; ``scripts/signal_layers.py`` stands in and passes) and
+``oleander:drc:rule/NW.b1`` (260 markers on the black-boxed SRAMs' bit-array
+wells; ``make -C flow/gds sram-wells`` stands in and passes).
+
+Open, as the project's own rows:
+
+* ``floorplan_budget``: ``floorplan.py --budget`` fails on lane 2's
+  requests to three request boxes and on every bank's read path to the
+  return box, which it reads 0.04 to 0.47 ns over 8.491 ns; the chip meets
+  them, but not with the whole correlation spread as margin.
+* ``grt_margin``: the global route stage meets setup and hold on its own
+  parasitics, not with the margin of the correlation table.
+* ``mutants_unkillable`` and ``early/oleander:exceptions:paths``, as in
+  release 1.0.
+
+Known weaknesses
+----------------
+
+* Hold margin is thin: sign-off's hold is +0.011 ns at the fast corner in
+  both modes, and flat timing's +0.001 ns (lane 1's ``answer_data[7]``),
+  where release 1.0 kept +0.082 and +0.043 ns. Setup keeps +0.056 ns.
+* The lane's views stay optimistic at the boundary, as in release 1.0; flat
+  timing with both netlists is met.
+* The power figure is an estimate, as in release 1.0: its activity comes
+  from a run without cell delays, and each lane counts with its own level's
+  run.
+
+
 Release 1.0
 ===========
 

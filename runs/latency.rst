@@ -276,3 +276,35 @@ lane netlist as before):
 
 It printed every lane and bank at 6 cycles (32 of 32) and ended
 ``LATENCY PASS``.
+
+Netlist of the release 1.1 build (latency-netlist-clean4-1)
+-----------------------------------------------------------
+
+The same script on the final netlists of run signoff-clean-4, the clean
+``make signoff`` of commit 747b817 (chip ``6_final.v``, SHA-256
+``888c95a258856508...``, byte for byte eco-hub-7c's; lane ``6_final.v``,
+SHA-256 ``39be327d2be3c7db...``, the same lane netlist as before), in that
+clean checkout:
+
+.. code-block:: text
+
+   python3 scripts/latency_run.py --out build/latency/netlist_clean4 --threads 2 --netlist \
+     build/oleander/results/ihp-sg13g2/oleander/eco/6_final.v \
+     build/lane/results/ihp-sg13g2/lane/base/6_final.v
+
+It printed every lane and bank at 6 cycles (32 of 32),
+``FIGURE bank_read_latency_cycles 6`` and ``BENCH PASS``, and the script
+ended ``LATENCY PASS``, in 17 min 15 s, beside the sign-off runs of that build (it started once the
+chip's GDS was written).
+
+.. list-table:: Largest bank read latency on the release 1.1 build's netlists
+   :header-rows: 1
+
+   * - Design simulated
+     - Run
+     - Largest
+     - Lines at 6
+   * - chip (signoff-clean-4) and lane final netlists
+     - latency-netlist-clean4-1
+     - 6
+     - 32 of 32

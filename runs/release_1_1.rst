@@ -571,3 +571,57 @@ final views and flat timing parasitics (``path_figures.py --run eco-hub-7c
 path to the return box (8.54 to 8.96 ns) against 8.491 ns, where eco-hub-5's
 figures failed on the lanes' requests and the state box's paths; the
 ``floorplan_budget`` row in ``signoff/pending`` gives both.
+
+The release build: make signoff from a clean checkout of commit 747b817 (signoff-clean-4)
+------------------------------------------------------------------------------------------
+
+``make signoff JOBS=8`` ran in a clean clone of commit 747b817, the release
+commit, with the lock beside the checkout as a new user would have it. It
+started at 17:44 and ended at 21:21, 3 h 37 min
+(runs/excerpts/signoff_clean4.txt).
+
+* Flow: the global route stage ended at setup +0.276 ns and hold
+  +0.055 ns with no overflow (``5_1_grt_rounds.tsv`` row for row equal to
+  place-hub-7's), detailed routing with no violation, the extraction before
+  the ECO stage at setup -0.285 ns and hold +0.023 ns, and the ECO stage at
+  +0.169 ns and +0.082 ns on its own reading. The chip's final netlist and
+  database are byte for byte eco-hub-7c's, and so is the routed picture, so
+  the flow repeats from committed files through the ECO stage.
+* Lane: ``SIGNOFF PASS``, 28 passed, the lock among them.
+* Chip: ``SIGNOFF OPEN``, 29 passed, open only ``routing:top_layer`` and
+  ``drc:rule/NW.b1``, the two tool rows, which fail as before (36 bond pad
+  nets above Metal5; 260 NW.b1 markers, with 895 markers where a bond pad
+  meets its I/O cell not counted by the command). The lock passes, and the
+  record check passes against ``runs/signoff.csv`` of signoff-hub7c-record
+  (19 of 19). Setup +0.056 ns (``u_core/u_loader/mem_req_wdata[0]``), hold
+  +0.011 ns at the fast corner in both modes, clock-pin slew 74.2 ps, test
+  clock port skew 0.656 ns, IR drop 0.322%, power 32.87 mW of which clock
+  6.32 mW, LVS 26 of 26, DRC 57 min.
+* Own checks: scan shift of the lane (2,126 cycles) and of the chip with
+  the lanes (13,256 cycles), four-state (31,057 samples), utilization
+  51.62%, current density (at most 37.60% at the top), the summed IR drop
+  (0.322% + 0.066% = 0.388%), the clock report of both levels (core clock
+  3.826 to 4.625 ns at the top's registers, spread 0.894 ns with the lanes,
+  every SRAM clock ahead of its read registers), the hub boxes and bank
+  channels (0.1% at worst, no gated register out), flat timing in both modes
+  at slow and fast (func setup +0.056 ns, hold +0.001 ns at lane 1's
+  ``answer_data[7]``), signal layers, the SRAM wells and the pad list pass.
+  The floorplan budget fails, as ``floorplan_budget`` in ``signoff/pending``
+  lists, and so ``make signoff`` ended with a failing status (make's 2).
+
+In the same checkout, after the final databases and the GDS were written
+(the first two beside the sign-off runs of ``make signoff``, which only read
+them):
+
+* handoff-clean4: ``make handoff`` wrote 25 files; the chip's models read
+  back within 0.001 ns of flat timing at all 33 compared figures
+  (runs/excerpts/handoff_clean4_readback.tsv); its manifest names commit
+  747b817 as clean.
+* latency-netlist-clean4-1: 32 of 32 lanes and banks at 6 cycles on the
+  chip's and lane's final netlists (runs/latency.rst).
+* reports-clean4: ``make reports`` passed, with the flat timing above, the
+  IR sum and the per-bank path table, whose read paths keep 0.20 to 1.65 ns
+  (runs/excerpts/reports_clean4.txt, doc/floorplan.rst).
+* release-1.1: ``signoff run --release`` at each level
+  (runs/excerpts/release_1_1.txt). The lane gives ``SIGNOFF PASS`` with 28
+  checks passed. The chip gives ``SIGNOFF FAIL`` with 29 checks passed and two failed, routing and drc, which are exactly the two tool rows (36 bond pad nets above Metal5, 260 NW.b1 markers): a release takes no pending row. Its DRC took 28 minutes; every other figure equals the make signoff run's.

@@ -958,3 +958,33 @@ taken.
      - -
      - -
      - release_1_1.rst
+   * - signoff-clean-4
+     - ``make signoff JOBS=8`` in a clean clone of commit 747b817, the release 1.1 commit, with the lock beside it
+     - 3 h 37 min; lane SIGNOFF PASS (28); chip SIGNOFF OPEN, 29 passed, open only the two tool rows, record passes; final netlist and database byte for byte eco-hub-7c's; own checks pass but the floorplan budget (listed), so the target fails
+     - +0.056 ns (sign-off); global route +0.276 ns
+     - 0
+     - +0.011 ns, func and shift
+     - 0
+     - 0 violations; NW.b1 tool row only
+     - 51.62% utilization
+     - release_1_1.rst, excerpts/signoff_clean4.txt
+   * - handoff-clean4, reports-clean4, latency-netlist-clean4-1
+     - ``make handoff``, ``make reports`` and the latency run on the final databases of signoff-clean-4, in that checkout
+     - 25 files, 33 model figures within 0.001 ns; reports pass (flat func setup +0.056 ns, IR 0.388%, bank read paths +0.20 to +1.65 ns); 32 of 32 lanes and banks at 6 cycles
+     - +0.056 ns (flat)
+     - -
+     - +0.001 ns fast (flat)
+     - -
+     - -
+     - -
+     - excerpts/handoff_clean4_readback.tsv, excerpts/reports_clean4.txt, latency.rst
+   * - release-1.1
+     - ``signoff run --release`` at each level in the checkout of signoff-clean-4 (commit 747b817)
+     - lane SIGNOFF PASS (28); chip SIGNOFF FAIL, 29 passed, failed only routing and drc, the two tool rows
+     - +0.056 ns (sign-off)
+     - 0
+     - +0.011 ns
+     - 0
+     - NW.b1 tool row only
+     - -
+     - release_1_1.rst, excerpts/release_1_1.txt, doc/release.rst

@@ -9,53 +9,51 @@ call-record banks behind a 64-bit crossbar, two 1024x32 two-port playout
 macros, a hardened lane partition placed four times, and a notched core that
 leaves the north-east corner free for a later clock synthesizer.
 
-![Routed chip](runs/images/chip_routed.png)
+![Routed chip](runs/images/chip_routed_hub7.png)
 
-*A routed chip on its 3,675 um die after the post-route ECO stage (run
-top-eco-5, the same floorplan and flow as the release build): banks 0 to 5 on the west edge, the east pair under the empty
-notch, the playout macros on the south edge, and the four lane blocks (cyan)
-in a column east of the hub with the fourth east of the playout row, so that
-no bank bus crosses a lane. The picture is the flow's final routing view.*
+*The routed chip of release 1.1 on its 3,675 um die after the post-route ECO
+stage (run eco-hub-7c; the release build signoff-clean-4 wrote the same
+picture byte for byte): banks 0 to 5 on the west edge, the east pair under
+the empty notch, the playout macros on the south edge, and the four lane
+blocks (cyan) in a column east of the hub with the fourth east of the
+playout row. The hub's request boxes stand between lanes 0 and 1 and its
+return box at the hub point, where the eight read buses (red, horizontal)
+meet. The picture is the flow's final routing view.*
 
-**Status: release 1.0 (commit 0025d92, doc/release.rst); the chip is not
-signed off.** `make signoff` in a clean checkout of the release commit
-(run signoff-clean-2) rebuilt both levels from nothing to GDS and ended with
-exit status 0. The lane gives `SIGNOFF PASS`, also at the release bars. The
-chip, built on the outline derived at RTL freeze (a 2,955 um core on a
+**Status: release 1.1 (commit 747b817, doc/release.rst); the chip is not
+signed off.** `make signoff` in a clean checkout of the release commit, with
+the lock beside it (run signoff-clean-4), rebuilt both levels from nothing to
+GDS in 3 h 37 min. The lane gives `SIGNOFF PASS`, also at the release bars.
+The chip, on the outline derived at RTL freeze (a 2,955 um core on a
 3,675 um die, 13,505,625 um2, the locked die area goal), gives `SIGNOFF OPEN`
-with 28 checks passed: setup and hold are met in both modes at every corner
-(setup +0.194 ns, hold +0.082 ns), with no slew, capacitance, antenna or
-clock fault, clean LVS, crossings, equivalence, gate-level bench, grid, IR
-drop and power. Open are only the two tool rows of `signoff/pending`, on
-which the command itself is wrong for this design (below); at the release
-bars, which take no pending row, those two fail (run release-1.0). Every own
-check passes on the release build: scan shift, four-state, utilization
-(52.73%), current density, the summed IR drop, the clock report (core clock
-insertion at most 5.751 ns against the 6.0 ns target), flat timing in both
-modes at slow and fast (func setup +0.115 ns), signal layers, the SRAM wells
-and the pad list.
+with 29 checks passed, the lock and the record among them: setup and hold
+are met in both modes at every corner (setup +0.056 ns, hold +0.011 ns), with
+no slew, capacitance, antenna or clock fault, clean LVS, crossings,
+equivalence, gate-level bench, grid, IR drop and power. Open are only the two
+tool rows of `signoff/pending`, on which the command itself is wrong for this
+design (below); at the release bars, which take no pending row, those two
+fail (run release-1.1). Every own check passes on the release build but one:
+scan shift, four-state, utilization (51.62%), current density, the summed IR
+drop, the clock report (core clock insertion 4.625 ns and spread 0.894 ns
+against the 5.0 and 1.0 ns targets), the hub boxes and bank channels, flat
+timing in both modes at slow and fast, signal layers, the SRAM wells and the
+pad list pass; **the floorplan budget fails** (`floorplan_budget` in
+`signoff/pending`), so `make signoff` ends with a failing status.
 
-The flow (runs/top_closure.rst): the global route stage repairs slew, setup
-and hold on its own parasitics twice; in the release build it ends at setup
--0.659 ns on two hub endpoints, since its last reroute lengthens a net that
-nothing repairs after it (a listed weakness, with a tested fix not in this
-release). Detailed routing ends with no violation, and one post-route ECO
-stage, which sizes with 0.17 ns of setup margin and repeats clock legs that
-the router took round, meets every endpoint (+0.209 ns on its own reading).
-
-**Release 1.1, in progress.** The flow now places the hub's parts and each
-bank's gated registers in boxes that `flow/floorplan/floorplan.py` sizes from
-their cell areas, with the arbiter state in a box of its own among the request
-boxes. It builds the clock tree from `buf_4` and `buf_8` with its register
-tree balanced against the lanes and the gated trees, and repairs the global
-route in a third round (runs/release_1_1.rst). On the release build's
-synthesis (run place-hub-7) the global route stage ends with setup and hold
-met on its own parasitics (+0.276 ns, +0.055 ns, no overflow, no antenna
-net), where release 1.0's ended at -0.659 ns. After detailed routing and the
-one ECO stage (eco-hub-7c) sign-off's timing, slew, antenna and power checks
-pass. The figures are in the table below, under the release 1.0 table.
-Release 1.1 is not cut: its clean build from the release commit and the
-whole sign-off run of this layout are still to run.
+Release 1.1 changes the floorplan and the flow, not the RTL or the outline
+(runs/release_1_1.rst). The hub's parts and each bank's gated registers stand
+in boxes that `flow/floorplan/floorplan.py` sizes from their cell areas, with
+the arbiter state in a box of its own among the request boxes. The clock tree
+is built from `buf_4` and `buf_8` with its register tree balanced against the
+lanes and the gated trees, and the global route stage repairs in a third
+round. The global route stage now ends with setup and hold met on its own
+parasitics (+0.276 ns, +0.055 ns, no overflow, no antenna net), where release
+1.0's ended at -0.659 ns, though not with the margin of the correlation table
+(`grt_margin`). Detailed routing ends with no violation, and the one
+post-route ECO stage closes the -0.285 ns that the extraction reads before
+it. Clock power fell from 19.10 to 6.32 mW and total power from 45.80 to
+32.87 mW. The hold margin is thin: +0.011 ns at sign-off and +0.001 ns in
+flat timing, a listed weakness.
 
 **RTL freeze** was declared at commit 3d69ea0. Since then the RTL changed
 once, for review finding R13 (commit 4ce6f93): the SPI crossing registers
@@ -67,70 +65,87 @@ cells at LANES = 4, against the first estimate of about 31,000
 ## Targets and results
 
 The chip's and the lane's figures come from the release build, run
-signoff-clean-2: `make signoff` in a clean checkout of commit 0025d92 (the RTL
-of commit 4ce6f93), with the runs made in that checkout after it
-(handoff-clean2, reports-clean2, latency-netlist-clean2-1, release-1.0). The
-lane's other figures come from lane-route-3 (commit e7e4435), whose netlist
-and layout the release build repeats byte for byte. Each run is recorded in
-`runs/runs.rst`.
+signoff-clean-4: `make signoff` in a clean checkout of commit 747b817 (the RTL
+of commit 4ce6f93), with the runs made in that checkout after its flow
+stages (handoff-clean4, reports-clean4, latency-netlist-clean4-1,
+release-1.1). The lane's other figures come from lane-route-3 (commit
+e7e4435), whose netlist and layout the release build repeats byte for byte.
+Each run is recorded in `runs/runs.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained lane rate `lane_frame_cycles` | at most 480 | 393 | bench-rtl-3 |
-| Bank read latency, every lane and bank | at most 6 | 6 on the RTL and on the chip's and lane's final netlists | latency-rtl-1, latency-netlist-clean2-1 |
-| Top RTL line and branch coverage | 90% | 98.3%, 98.0% | bench-rtl-3 |
-| Mutants caught, top (all, control) | 26 of 30, 14 of 20 | 29 of 30, 18 of 20; 30 of 30 with the extra bench | mutants-4 |
-| Lane setup and hold, every mode and corner, extracted, 5% OCV | at least 0 | +0.401 ns, +0.004 ns | lane-route-3 |
-| Lane DRC, LVS, antennas, grid, IR drop (1% share) | clean, 1% | clean, 0.066% | lane-route-3 |
+| Sustained lane rate `lane_frame_cycles` | at most 480 | 393 | bench-rtl-3, signoff-clean-4 |
+| Bank read latency, every lane and bank | at most 6 | 6 on the RTL and on the chip's and lane's final netlists | latency-rtl-1, latency-netlist-clean4-1 |
+| Top RTL line and branch coverage | 90% | 98.3%, 98.0% | signoff-clean-4 |
+| Mutants caught, top (all, control) | 26 of 30, 14 of 20 | 29 of 30, 18 of 20; 30 of 30 with the extra bench | mutants-4, signoff-clean-4 |
+| Lane setup and hold, every mode and corner, extracted, 5% OCV | at least 0 | +0.401 ns, +0.004 ns | lane-route-3, signoff-clean-4 |
+| Lane DRC, LVS, antennas, grid, IR drop (1% share) | clean, 1% | clean, 0.066% | lane-route-3, signoff-clean-4 |
 | Lane gate-level bench, random starts | pass | 56 of 56 runs pass | lane-route-3 |
 | Mutants caught, lane (all, control) | 26 of 30, 14 of 20 | 26 of 30, 16 of 20 | bench-rtl-3 |
-| Die area | at most 13,505,625 um2 | 13,505,625 um2 (3,675 um square) | signoff-clean-2 |
-| Top global route | no overflow | 0 overflowed gcells, no antenna net before detailed routing; setup -0.659 ns at two hub endpoints (a listed weakness, met after the ECO stage), hold -0.016 ns | signoff-clean-2 |
-| Top detailed route | no violation | 0 violations (48 min on 8 threads) | signoff-clean-2 |
-| Chip setup and hold, func and shift, extracted, 5% OCV | at least 0 | setup +0.194 ns, hold +0.082 ns, every mode and corner | signoff-clean-2 |
-| Chip slew, capacitance, fanout | Liberty's limits | no pin over | signoff-clean-2 |
-| Chip clock-pin slew, test clock port skew | 150 ps, 1.2 ns | 130.7 ps, 0.622 ns | signoff-clean-2 |
-| Chip antennas | clean | no net over | signoff-clean-2 |
-| Chip clock-domain crossings | pass | pass | signoff-clean-2 |
-| Chip equivalence with the RTL, RTL and gate-level benches, mutants, structure, constraints | pass | pass | signoff-clean-2 |
-| Chip routing, LVS | clean | no short, LVS clean; the bond pads read as routing above Metal5 (tool row) | signoff-clean-2 |
-| Chip DRC | clean | 260 NW.b1 markers inside the black-boxed SRAMs (tool row, whose own GDS pass the kit's well rules); every other rule clean, global Metal5 density among them | signoff-clean-2 |
-| IR drop, chip (2% share) and both levels (3%) | 2%, 3% | 0.352%, 0.418% (`scripts/ir_sum.py`) | signoff-clean-2 |
-| Supply current against the LEF's DC limits | at most 100% | worst 48.85% (`scripts/current_density.py`) | signoff-clean-2 |
-| Power on the bench workload, typical corner | - | 45.80 mW (an estimate, doc/integration.rst) | signoff-clean-2 |
-| Scan shift through every chain, final netlists | no changed bit | 13,256 shift cycles, no changed bit (`scripts/scan_shift_sim.py`) | signoff-clean-2 |
-| No unknown control output after reset (four-state Icarus) | none | none, final netlists (`scripts/four_state_sim.py`) | signoff-clean-2 |
-| Pads in bonding order, signal layers | pass | pass (`scripts/check_pads.py`, `scripts/signal_layers.py`) | signoff-clean-2 |
-| Core clock insertion, slow corner | at most 6.0 ns (the project's target) | 4.04 to 5.751 ns, every SRAM clock ahead of its read registers, lanes within 0.16 ns of the mean | signoff-clean-2 (`scripts/clock_report.py`) |
-| Flat timing, both modes, slow and fast | at least 0 | func setup +0.115 ns slow, func hold +0.043 ns fast; shift setup +1.831 ns, shift hold +0.043 ns | signoff-clean-2, reports-clean2 (`scripts/flat_timing.py`) |
-| Utilization (SRAMs and cells of both levels over core less notch) | 52% | 52.73% (`scripts/utilization.py`, within a point) | signoff-clean-2 |
-| Timing models of the chip against flat timing | within 0.05 ns | 33 figures within 0.001 ns | handoff-clean2 |
+| Die area | at most 13,505,625 um2 | 13,505,625 um2 (3,675 um square) | signoff-clean-4 |
+| Top global route | no overflow; setup and hold met on its own parasitics | 0 overflowed gcells, no antenna net before detailed routing; setup +0.276 ns, hold +0.055 ns at the fast corner in both modes; the 1.31 ns correlation margin is not kept (listed, `grt_margin`) | signoff-clean-4 |
+| Top detailed route | no violation | 0 violations | signoff-clean-4 |
+| Chip setup and hold, func and shift, extracted, 5% OCV | at least 0 | setup +0.056 ns, hold +0.011 ns, every mode and corner | signoff-clean-4 |
+| Chip slew, capacitance, fanout | Liberty's limits | no pin over | signoff-clean-4 |
+| Chip clock-pin slew, test clock port skew | 150 ps, 1.2 ns | 74.2 ps, 0.656 ns | signoff-clean-4 |
+| Chip antennas | clean | no net over | signoff-clean-4 |
+| Chip clock-domain crossings | pass | pass | signoff-clean-4 |
+| Chip equivalence with the RTL, RTL and gate-level benches, mutants, structure, constraints | pass | pass | signoff-clean-4 |
+| Chip routing, LVS | clean | no short, LVS clean; the bond pads read as routing above Metal5 (tool row) | signoff-clean-4 |
+| Chip DRC | clean | 260 NW.b1 markers inside the black-boxed SRAMs (tool row, whose own GDS pass the kit's well rules); every other rule clean | signoff-clean-4 |
+| IR drop, chip (2% share) and both levels (3%) | 2%, 3% | 0.322%, 0.388% (`scripts/ir_sum.py`) | signoff-clean-4 |
+| Supply current against the LEF's DC limits | at most 100% | worst 37.60% (`scripts/current_density.py`) | signoff-clean-4 |
+| Power on the bench workload, typical corner | clock power at most 17.19 mW, total at most 45.80 mW (release 1.0's less 10%, and release 1.0's) | 32.87 mW, of which clock 6.32 mW (an estimate, doc/integration.rst) | signoff-clean-4 |
+| Scan shift through every chain, final netlists | no changed bit | 13,256 shift cycles, no changed bit (`scripts/scan_shift_sim.py`) | signoff-clean-4 |
+| No unknown control output after reset (four-state Icarus) | none | none, final netlists (`scripts/four_state_sim.py`) | signoff-clean-4 |
+| Pads in bonding order, signal layers | pass | pass (`scripts/check_pads.py`, `scripts/signal_layers.py`) | signoff-clean-4 |
+| Core clock, slow corner, extracted | insertion at most 5.0 ns, spread at most 1.0 ns with the lanes (the project's targets) | 3.826 to 4.625 ns at the top's registers, spread 0.894 ns with the lanes; every SRAM clock ahead of its read registers | signoff-clean-4 (`scripts/clock_report.py`) |
+| Bank gated registers in their channel, hub parts in their boxes | all; at most 2% of a box's cells over 10 um out | all; 0.1% at worst | signoff-clean-4 (`scripts/check_floorplan.py`) |
+| Flat timing, both modes, slow and fast | at least 0 | func setup +0.056 ns slow, func hold +0.001 ns fast; shift setup +1.829 ns, shift hold +0.001 ns (thin, listed) | signoff-clean-4, reports-clean4 (`scripts/flat_timing.py`) |
+| Utilization (SRAMs and cells of both levels over core less notch) | 51 to 53% | 51.62% (`scripts/utilization.py`) | signoff-clean-4 |
+| Floorplan budget of the hub's wires, tracks and area | met | **not met**: lane 2's requests to three boxes 0.04 to 0.10 ns over 8.491 ns and the banks' read paths 0.05 to 0.47 ns over; tracks and area met (listed, `floorplan_budget`) | signoff-clean-4 (`floorplan.py --budget`) |
+| Timing models of the chip against flat timing | within 0.05 ns | 33 figures within 0.001 ns | handoff-clean4 |
 
-### Release 1.1 so far, against release 1.0
+### Release 1.1 against release 1.0
 
-The flow of this checkout, run on the release build's synthesis (place-hub-7
-through its ECO stage, eco-hub-7c; runs/release_1_1.rst). Sign-off figures
-are from `signoff run --only slack,clocks,electrical,power,antenna,crossings`
-on that chip (eco-hub-7c-quick). The whole sign-off run is of eco-hub-5, the
-previous layout (signoff-hub-5), until one runs on this layout.
+Both columns are clean builds of their release commits (doc/release.rst).
 
-| Figure | Target | Release 1.0 (signoff-clean-2) | eco-hub-7c |
+| Figure | Target | Release 1.0 (signoff-clean-2) | Release 1.1 (signoff-clean-4) |
 |---|---|---|---|
-| Global route stage, end | setup and hold met, with the correlation margin | setup -0.659 ns, hold -0.016 ns | setup +0.276 ns, hold +0.055 ns, no overflow or antenna net; the margin of 1.31 ns (rc-corr-7) is not met |
+| Global route stage, end | setup and hold met, with the correlation margin | setup -0.659 ns, hold -0.016 ns | setup +0.276 ns, hold +0.055 ns, no overflow or antenna net; the margin of 1.31 ns (rc-corr-7) is not kept |
 | Extraction before the ECO stage | - | setup -0.667 ns | setup -0.285 ns, hold +0.023 ns |
 | Chip setup and hold, sign-off | at least 0 | +0.194 ns, +0.082 ns | +0.056 ns, +0.011 ns |
-| Chip slew, capacitance, antennas | Liberty's limits, the kit's ratios | none over | none over |
 | Flat timing, func, slow and fast | at least 0 | setup +0.115 ns, hold +0.043 ns | setup +0.056 ns, hold +0.001 ns |
 | Core clock insertion, slow, extracted | at most 5.0 ns | 5.751 ns | 4.625 ns |
 | Core clock spread with the lanes | at most 1.0 ns | 1.714 ns | 0.894 ns |
-| Every bank's gated registers in its channel | all | 32 to 36 of 173 outside per bank | all (`scripts/check_floorplan.py`); hub boxes at most 0.1% of cells more than 10 um out |
+| Every bank's gated registers in its channel | all | 32 to 36 of 173 outside per bank | all |
 | Clock power, bench workload, typical | at most 17.19 mW | 19.10 mW | 6.32 mW |
 | Total power, same run | at most 45.80 mW | 45.80 mW | 32.87 mW |
 | Utilization | 51 to 53% | 52.73% | 51.62% |
-| Signal layers, pad list | pass | pass | pass |
-| Whole sign-off run | open only on the two tool rows | SIGNOFF OPEN, 28 passed | not run on this layout; on eco-hub-5 SIGNOFF FAIL, 26 passed, failing only on that layout's slack and slew misses, with LVS, IR drop (0.294%), grid, crossings, equivalence and the gate-level bench passing (signoff-hub-5) |
-| IR drop of both levels, supply current | 3%, 100% | 0.418%, 48.85% | not run on this layout; 0.360%, 37.55% on eco-hub-5 |
-| Bank read latency, every lane and bank, final netlists | at most 6 | 6 | not run on this layout; 6 on eco-hub-5 (latency-netlist-hub5-1) |
+| IR drop, chip and both levels | 2%, 3% | 0.352%, 0.418% | 0.322%, 0.388% |
+| Supply current, worst | at most 100% | 48.85% | 37.60% |
+| Chip verdict | open only on the two tool rows | SIGNOFF OPEN, 28 passed | SIGNOFF OPEN, 29 passed (the lock now compared) |
+| Own checks | all pass | all pass | all but the floorplan budget |
+
+### Targets of release 1.1 that are missed
+
+Both are rows of `signoff/pending`, after three placements of the hub
+(place-hub-1 to -5, place-hub-7; runs/release_1_1.rst):
+
+- **Floorplan budget** (`floorplan_budget`). Best figure: the release build,
+  where lane 2's requests to three request boxes take 8.53 to 8.59 ns and
+  every bank's read path to the return box 8.54 to 8.96 ns against
+  8.491 ns. Cause: the budget asks the extraction for the whole 0.982 ns
+  spread between the global route estimate and the extraction (rc-corr-7)
+  on top of one cycle less uncertainty and OCV. The routed chip meets all
+  of these paths (sign-off setup +0.056 ns, bank read paths +0.20 to
+  +1.65 ns).
+- **Global route margin** (`grt_margin`). Best figure: the release build's
+  global route stage ends at setup +0.276 ns and hold +0.055 ns, with no
+  overflow or antenna net, on its own parasitics, where the correlation
+  table asks 1.31 ns. Cause: on this layout the extraction reads the worst
+  paths 0.33 to 1.31 ns worse than the global route estimate, and reads
+  setup -0.285 ns before the ECO stage, which closes it.
 
 ## Repository
 
@@ -173,8 +188,8 @@ lane-final`; `make top-final`, which places, builds the clock tree, routes
 globally with repair and diodes, routes in detail, extracts and runs the one
 post-route ECO stage, `flow/oleander/post_route_eco.tcl`; `make chip-gds`),
 runs `signoff run` at the lane and at the top, and then the project's own
-checks (`make own-checks`). It takes hours (199 minutes in run
-signoff-clean-2) and runs outside CI. The Makefile pins each stage's thread
+checks (`make own-checks`). It takes hours (217 minutes in run
+signoff-clean-4) and runs outside CI. The Makefile pins each stage's thread
 count (`LANE_THREADS`, `TOP_THREADS`, `TOP_GRT_THREADS`, `TOP_ECO_THREADS`)
 to those of the recorded runs. A failing
 step does not stop the others, and the target fails at the end if any step
