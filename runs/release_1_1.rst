@@ -625,3 +625,46 @@ them):
 * release-1.1: ``signoff run --release`` at each level
   (runs/excerpts/release_1_1.txt). The lane gives ``SIGNOFF PASS`` with 28
   checks passed. The chip gives ``SIGNOFF FAIL`` with 29 checks passed and two failed, routing and drc, which are exactly the two tool rows (36 bond pad nets above Metal5, 260 NW.b1 markers): a release takes no pending row. Its DRC took 28 minutes; every other figure equals the make signoff run's.
+
+Probe after the release: ECO hold margin 0.12 ns (eco-hold-probe-1)
+--------------------------------------------------------------------
+
+The release build keeps little hold margin: sign-off reads +0.011 ns at the
+fast corner in both modes, on the path from the hub's ``rsp_data[71]`` into
+lane 1's ``mem_rsp_data[7]`` pin, and flat timing +0.001 ns at the register
+behind that pin (``answer_data[7]``). The probe ran the committed ECO stage
+on route-hub-7's database (a copy of eco-hub-7c's work folder without its
+ECO results) with ``ECO_HOLD_MARGIN=0.12`` in place of 0.08, and nothing
+else changed, then flat timing and ``signoff run --only
+slack,electrical,antenna,power``.
+
+.. list-table:: ECO hold margin 0.08 ns (eco-hub-7c) against 0.12 ns (probe)
+   :header-rows: 1
+
+   * - Figure
+     - eco-hub-7c
+     - eco-hold-probe-1
+   * - delay cells for hold, func; shift
+     - 12; 20 (two ``u_host_fifo/rd_data`` pins left short of the margin
+       by their setup room)
+     - 26; 29 (six such pins)
+   * - ECO stage's own reading, setup / hold
+     - +0.169 / +0.082 ns
+     - +0.169 / +0.124 ns
+   * - sign-off setup / hold
+     - +0.056 / +0.011 ns
+     - +0.052 / +0.018 ns
+   * - flat timing, func setup / hold (fast)
+     - +0.056 / +0.001 ns
+     - +0.052 / +0.007 ns
+   * - slew, capacitance, antenna, power
+     - pass, 32.87 mW
+     - pass, 32.87 mW
+
+Raising the margin by 0.04 ns moved sign-off's hold by 0.007 ns and flat
+timing's by 0.006 ns: the ECO stage reads the path into lane 1 about
+0.1 ns better than sign-off does on the same database, so its margin does
+not reach that path. The cause of that gap, whether the ECO stage's
+parasitics before its reroute or its reading of the lane's hold arcs, was
+not looked into. The flow is not changed; the thin hold margin stays a
+listed weakness of release 1.1.

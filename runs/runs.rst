@@ -988,3 +988,13 @@ taken.
      - NW.b1 tool row only
      - -
      - release_1_1.rst, excerpts/release_1_1.txt, doc/release.rst
+   * - eco-hold-probe-1
+     - the committed ECO stage on route-hub-7 with ``ECO_HOLD_MARGIN=0.12`` (0.08 committed), flat timing and sign-off's slack, electrical, antenna and power checks
+     - 26 func and 29 shift hold cells; ECO's own hold +0.124 ns, but sign-off hold only +0.018 ns (from +0.011) and flat hold +0.007 ns (from +0.001) on the path into lane 1's ``mem_rsp_data[7]``; setup +0.052 ns; not committed
+     - +0.052 ns (sign-off)
+     - -
+     - +0.018 ns
+     - -
+     - -
+     - -
+     - release_1_1.rst
