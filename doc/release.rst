@@ -188,7 +188,11 @@ Known weaknesses
 
 * Hold margin is thin: sign-off's hold is +0.011 ns at the fast corner in
   both modes, and flat timing's +0.001 ns (lane 1's ``answer_data[7]``),
-  where release 1.0 kept +0.082 and +0.043 ns. Setup keeps +0.056 ns.
+  where release 1.0 kept +0.082 and +0.043 ns. Setup keeps +0.056 ns. A
+  probe after the release (eco-hold-probe-1, runs/release_1_1.rst) raised
+  the ECO stage's hold margin from 0.08 to 0.12 ns and moved sign-off's hold
+  only to +0.018 ns: the ECO stage reads that path about 0.1 ns better than
+  sign-off, for a cause not yet looked into.
 * The lane's views stay optimistic at the boundary, as in release 1.0; flat
   timing with both netlists is met.
 * The power figure is an estimate, as in release 1.0: its activity comes
