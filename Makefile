@@ -241,3 +241,71 @@ handoff:
 
 	$(PYTHON) scripts/handoff.py manifest --views flow/handoff/views.tsv --folder $(HANDOFF_OUT) \
 	  --run $(HANDOFF_RUN) --variant $(TOP_VARIANT) $(HANDOFF_OUT)/MANIFEST.tsv
+
+# ECO 1: STATUS.FILL_END and CTRL.FILL_IRQ_EN, made on release 1.1's routed
+# chip. The frozen design's RTL and flow stay as released. make applies
+# eco/eco1.patch to a copy of the sources, synthesizes the copy with the
+# frozen flow's settings for equivalence, and runs the ECO script on release
+# 1.1's final database, which it first checks against the release build.
+ECO1_SRC := build/eco1/src
+ECO1_SYNTH_WORK := $(abspath build/eco1/synth)
+ECO1_SYNTH := build/eco1/synth/results/ihp-sg13g2/oleander/base/1_2_yosys.v
+ECO1_WORK := $(abspath build/oleander)
+ECO1_RESULTS := build/oleander/results/ihp-sg13g2/oleander/eco1
+ECO1_REPORTS := build/oleander/reports/ihp-sg13g2/oleander/eco1
+ECO1_LOGS := build/oleander/logs/ihp-sg13g2/oleander/eco1
+ECO1_START := build/oleander/results/ihp-sg13g2/oleander/eco
+ECO1_SIGNOFF ?= build/signoff/oleander_eco1
+ECO1_THREADS ?= 4
+ECO1_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/oleander/config.mk) \
+  WORK_HOME=$(ECO1_WORK) NUM_CORES=$(ECO1_THREADS) FLOW_VARIANT=eco1
+
+.PHONY: eco1-copy eco1-synth eco1-start eco1 eco1-gds eco1-bench signoff-eco1 own-checks-eco1
+
+# the patched copy; fails when the patch does not apply whole
+eco1-copy:
+	$(PYTHON) scripts/eco_copy.py --patch eco/eco1.patch --out $(ECO1_SRC)
+
+# Synthesized again only when the copy's content changed, not its date.
+eco1-synth: eco1-copy
+	@if [ -f $(ECO1_SYNTH) ] && cmp -s $(ECO1_SRC)/SOURCES.sha256 build/eco1/synth/SOURCES.sha256; then \
+	  echo "eco1-synth: $(ECO1_SYNTH) is from this copy"; \
+	else \
+	  rm -rf build/eco1/synth && mkdir -p build/eco1/synth && \
+	  $(MAKE) -C flow/oleander synth WORK=$(ECO1_SYNTH_WORK) THREADS=$(THREADS) \
+	    OLEANDER_SOURCES="$$($(PYTHON) -c 'import json, sys; print(" ".join("$(CURDIR)/" + f for f in json.load(open(sys.argv[1]))["files"] if "/rtl/lane/" not in f))' $(ECO1_SRC)/design.json)" \
+	    > build/eco1/synth/synth.log 2>&1 || { tail -n 20 build/eco1/synth/synth.log; exit 1; }; \
+	  cp $(ECO1_SRC)/SOURCES.sha256 build/eco1/synth/SOURCES.sha256; \
+	fi
+
+# Release 1.1's final database, as the release build signoff-clean-4 wrote
+# it; the ECO starts from nothing else.
+eco1-start:
+	sha256sum --check --strict eco/release_1_1.sha256
+
+eco1: eco1-start
+	rm -rf $(ECO1_RESULTS) $(ECO1_REPORTS) $(ECO1_LOGS)
+	mkdir -p $(ECO1_RESULTS) $(ECO1_REPORTS) $(ECO1_LOGS)
+	cp $(ECO1_START)/6_final.odb $(ECO1_RESULTS)/5_9_eco1_in.odb
+	cp build/oleander/reports/ihp-sg13g2/oleander/eco/scan_order.txt $(ECO1_RESULTS)/5_9_scan_order_in.txt
+	echo "# the ECO reads the constraints again" > $(ECO1_RESULTS)/5_9_eco1_in.sdc
+	$(ECO1_ORFS) --quiet run RUN_SCRIPT=$(abspath eco/eco1.tcl) > $(ECO1_LOGS)/5_9_eco1.log 2>&1 \
+	  || { tail -n 20 $(ECO1_LOGS)/5_9_eco1.log; exit 1; }
+	$(MAKE) --no-print-directory eco1-timing ECO1_ODB=$(ECO1_RESULTS)/5_9_eco1_route.odb ECO1_TAG=route
+	$(ECO1_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	$(MAKE) --no-print-directory eco1-timing ECO1_ODB=$(ECO1_RESULTS)/6_final.odb ECO1_TAG=final
+
+# the ECO's own timing, in a fresh session for each mode on a new extraction
+eco1-timing:
+	for mode in func shift; do \
+	  ECO1_MODE=$$mode ECO1_ODB=$(ECO1_ODB) ECO1_SPEF=$(ECO1_RESULTS)/5_9_eco1_$(ECO1_TAG).spef \
+	  ECO1_OUT=$(ECO1_REPORTS)/5_9_eco1_$(ECO1_TAG)_$$mode ECO1_CHANGES=$(ECO1_REPORTS)/5_9_eco1_changes.tsv \
+	  ECO1_THREADS=$(ECO1_THREADS) LANE_VIEWS=$(abspath $(LANE_RESULTS)) PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) \
+	  openroad -no_init -no_splash -exit eco/eco1_timing.tcl > $(ECO1_LOGS)/5_9_eco1_$(ECO1_TAG)_$$mode.log 2>&1 \
+	    || { tail -n 20 $(ECO1_LOGS)/5_9_eco1_$(ECO1_TAG)_$$mode.log; exit 1; }; \
+	  head -2 $(ECO1_REPORTS)/5_9_eco1_$(ECO1_TAG)_$$mode.rpt; \
+	done
+
+# the ECO's GDS with seal ring and fill, beside the base chip's
+eco1-gds:
+	$(MAKE) -C flow/gds chip TOP_VARIANT=eco1 OUT=$(abspath build/eco1/gds) THREADS=$(THREADS)

@@ -192,12 +192,13 @@ first bit.
      - 250 ns
      - everything but the SRAM contents
      - nothing defined, so records must be written again
-     - ``FILL_DONE`` before the first frame
+     - ``FILL_DONE`` or ``FILL_END`` before the first frame
    * - core, CTRL bit 0
      - drain of up to 2,048 core cycles, then 16 cycles
      - core domain, both sides of the host FIFO and of the SPI crossing, the
-       core's view of TDM signals
-     - records, playout buffer, TDM timing, ``RESET_CUT``
+       core's view of TDM signals, ``FILL_END`` and ``FILL_IRQ_EN``
+     - records, playout buffer, TDM timing, ``RESET_CUT``, the fill end
+       crossing
      - 25 us
    * - host, CTRL bit 1
      - 32 core cycles
@@ -206,9 +207,10 @@ first bit.
      - 1 us
    * - TDM, CTRL bit 2
      - 64 core cycles, then the 250 us idle fill
-     - ``tdm_tx`` and the core's view of TDM signals
-     - records and calls
-     - 300 us
+     - ``tdm_tx``, the core's view of TDM signals, the fill end crossing and
+       ``FILL_END``
+     - records, calls and ``FILL_IRQ_EN``
+     - 300 us, or ``FILL_END``
 
 The chip sets each soft reset's length itself. A core reset first waits until
 every lane and the table loader are empty, so that no record is left half
@@ -227,7 +229,13 @@ follows the first ``tdm_fsync`` after the fill, and that frame is number 0.
 Running calls resynchronize through the playout window after a TDM reset and
 are flagged.
 
-We power the chip up in this order:
+From release 1.2 the end of each fill also sets STATUS.FILL_END, which can
+raise ``irq``, so a host can wait for the interrupt instead of polling
+FILL_DONE. Release 1.1's chip has neither FILL_END nor its enable
+FILL_IRQ_EN, and the release 1.1 sequence below runs unchanged on release
+1.2, where it never gets an interrupt from FILL_END.
+
+We power the chip up in this order, as for release 1.1:
 
 1. Hold ``rst_n`` low while the supplies come up, with ``spi_cs_n`` high,
    ``spi_sclk`` low, and ``test_mode``, ``scan_en`` and ``scan_in[3:0]`` low.
@@ -242,6 +250,20 @@ We power the chip up in this order:
    is high. The records may be written during the idle fill.
 6. Wait until STATUS.FILL_DONE reads 1, about 250 us after the release, then
    send frames and set CTRL.IRQ_EN.
+
+With release 1.2 the host can wait for ``irq`` instead:
+
+1. to 4. As above.
+5. Write CTRL = 0xC0, which sets IRQ_EN and FILL_IRQ_EN.
+6. Write the records, as above.
+7. Wait for ``irq``. Read STATUS, which shows FILL_END and FILL_DONE, then
+   write 0x40 to STATUS to clear FILL_END, which drops ``irq``.
+8. Send frames.
+
+After a TDM reset the same applies. The host writes CTRL with TDM_RST and
+the enables it wants (0xC4 to keep both set), and FILL_END is set once, when
+the new fill ends. A core or a host reset alone starts no fill and sets no
+FILL_END.
 
 Host and SPI programming
 ------------------------
@@ -290,7 +312,8 @@ call REC_CALL. The full register map is in :doc:`interface`.
    * - STATUS (0x03)
      - RANGE (a frame dropped as out of range), UNDERRUN and OVERRUN (a running
        call resynchronized late or early), HOST_ERR (a host message dropped),
-       RESET_CUT (a core reset cut its drain short), and FILL_DONE
+       RESET_CUT (a core reset cut its drain short), FILL_DONE, and from
+       release 1.2 FILL_END (a playout fill ended)
    * - EVENT_CALL (0x04, 0x05)
      - the call of the latest RANGE, UNDERRUN or OVERRUN event
    * - FRAMES (0x08, 0x09)
@@ -300,8 +323,10 @@ call REC_CALL. The full register map is in :doc:`interface`.
        among reads granted at once
 
 ``irq`` is a level output. It is high while CTRL.IRQ_EN is set and any of
-STATUS bits 4 to 0 is set, and it falls when those bits have been cleared.
-FILL_DONE raises no interrupt. ``irq`` comes from a core register and is valid
+STATUS bits 4 to 0 is set, or while CTRL.IRQ_EN and CTRL.FILL_IRQ_EN are both
+set and STATUS.FILL_END is set, and it falls when those bits have been
+cleared. FILL_DONE raises no interrupt, and FILL_END raises one only with
+FILL_IRQ_EN (release 1.2). ``irq`` comes from a core register and is valid
 at its pad within 20 ns of the core clock edge that sets it.
 
 Board timing

@@ -264,13 +264,13 @@ takes effect within 200 ns of the last rising edge of its data byte.
      - CTRL
      - R/W
      - bit 0 CORE_RST, bit 1 HOST_RST, bit 2 TDM_RST (write 1 to start, read 1
-       while running), bit 7 IRQ_EN. Bits written together start their resets
-       together, each with its own sequence.
+       while running), bit 6 FILL_IRQ_EN, bit 7 IRQ_EN. Bits written together
+       start their resets together, each with its own sequence.
    * - 0x03
      - STATUS
      - R/W1C
      - bit 0 RANGE, bit 1 UNDERRUN, bit 2 OVERRUN, bit 3 HOST_ERR,
-       bit 4 RESET_CUT, bit 5 FILL_DONE (read-only level)
+       bit 4 RESET_CUT, bit 5 FILL_DONE (read-only level), bit 6 FILL_END
    * - 0x04
      - EVENT_CALL_HI
      - R
@@ -303,11 +303,52 @@ takes effect within 200 ns of the last rising edge of its data byte.
        among reads granted at once
 
 Unused addresses read 0 and ignore writes. ``irq`` is high while IRQ_EN is set
-and any of STATUS bits 4 to 0 is set. It comes from a core register and is
-valid at its pad within 20 ns of the core clock edge that sets it.
+and any of STATUS bits 4 to 0 is set, or while IRQ_EN and FILL_IRQ_EN are both
+set and FILL_END is set. It comes from a core register, one core cycle after
+the bits that raise it, and is valid at its pad within 20 ns of the core clock
+edge that sets it.
 
-STATUS bits 3 to 0, EVENT_CALL, FRAMES, LAT, IRQ_EN and REC_CALL are cleared
-by a core reset and by ``rst_n``. When several lanes report an event in one
+FILL_END and FILL_IRQ_EN exist from release 1.2. Release 1.1's chip reads both
+bits as 0 and ignores writes to them, and a host written for it writes 0 to
+CTRL bit 6 and clears only STATUS bits 4 to 0, so it sees no change.
+
+FILL_END marks the end of a playout fill, which FILL_DONE shows only as a
+level. After ``rst_n`` and after every TDM reset the TDM side writes the idle
+code to all 2,048 playout words, and FILL_END is set in the core cycle after
+the core sees that fill end. It is set once for each such fill and by nothing
+else. A write of 1 clears it, and a fill end in the same cycle as that write
+wins, as for bits 3 to 0.
+
+.. list-table:: FILL_END and the resets
+   :header-rows: 1
+
+   * - Event
+     - FILL_END
+     - FILL_IRQ_EN
+   * - ``rst_n``
+     - cleared, then set once when the fill that follows ends
+     - cleared
+   * - core reset
+     - cleared. A fill that ends while the core is held sets nothing, and
+       FILL_DONE still shows it
+     - cleared
+   * - host reset
+     - kept
+     - kept
+   * - TDM reset
+     - cleared from the core cycle after the CTRL write until CTRL.TDM_RST
+       reads 0, and a fill end in that time sets nothing. Set once when the
+       new fill ends
+     - kept
+
+A core reset clears the core's view of the fill (FILL_DONE falls during the
+reset and rises again after it), but the fill itself runs on, so a core reset
+alone never sets FILL_END. A fill that was ending as the host started a TDM
+reset is thrown away with the reset, so FILL_END is never read as 1 while
+FILL_DONE reads 0.
+
+STATUS bits 3 to 0, FILL_END, EVENT_CALL, FRAMES, LAT, IRQ_EN, FILL_IRQ_EN and
+REC_CALL are cleared by a core reset and by ``rst_n``. When several lanes report an event in one
 cycle, EVENT_CALL takes the call of the lowest lane. RESET_CUT is cleared only by ``rst_n`` or a write of 1. CTRL bit 0
 reads 1 from the write until the core reset is asserted at the end of the
 drain. SPI transfers work as usual during the drain. A transfer that overlaps
@@ -351,3 +392,8 @@ Where requests meet
        that starts after the release is served.
    * - A host message during a core or host reset
      - Not taken: ``host_ready`` is low.
+   * - A write of 1 to STATUS bit 6 in the cycle of a fill end
+     - The fill end wins and FILL_END stays set.
+   * - A fill end against a TDM reset started by CTRL
+     - The reset wins from the core cycle after the CTRL write. FILL_END is
+       set once, when the new fill ends.

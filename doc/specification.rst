@@ -467,6 +467,9 @@ data held stable and qualified by a synchronized handshake.
    * - tdm, core
      - frame counter f; fill done
      - Gray count; level through a synchronizer
+   * - tdm, core
+     - fill end (release 1.2)
+     - level through a synchronizer of its own, then an edge register
    * - spi, core
      - register or record request; write address and data
      - toggle through a synchronizer; held data
@@ -496,6 +499,18 @@ handshake survives its partner. The TDM side's frame counter and fill flag are
 plain state of the TDM domain, not handshake halves, so a core reset resets
 only their synchronizers in the core.
 
+From release 1.2 the fill's end sets STATUS.FILL_END. The core's view of the
+fill (``u_fill_sync``) falls and rises again around every core reset, so an
+edge detector behind it would mark a fill after every core reset. The end is
+therefore taken from a second synchronizer of the TDM side's fill flag
+(``u_fill_end_sync`` in ``spi_regs``) and its edge register, on a reset of its
+own, ``fill_crossing_rst_n``. That reset comes from a core-clock reset
+synchronizer (``u_fill_crossing_sync`` in ``clock_reset``) that ``rst_n`` and a
+TDM reset assert and a core reset does not, and test mode bypasses it to
+``rst_n``. A TDM reset also clears FILL_END, from the cycle after its CTRL
+write until CTRL.TDM_RST reads 0, and that clear wins over a fill end, so a
+fill thrown away by the reset never sets FILL_END.
+
 .. list-table:: Resets
    :header-rows: 1
 
@@ -510,7 +525,7 @@ only their synchronizers in the core.
    * - core (CTRL bit 0)
      - core domain, both sides of the host FIFO and of the SPI crossing, the
        core's synchronizers of TDM signals
-     - records, playout buffer, TDM timing, RESET_CUT
+     - records, playout buffer, TDM timing, RESET_CUT, the fill end crossing
      - drain of up to 2,048 cycles, then 16 cycles asserted and release
        through the synchronizer
    * - host (CTRL bit 1)
@@ -518,7 +533,8 @@ only their synchronizers in the core.
      - everything else
      - 32 core cycles asserted, release through the host synchronizer
    * - TDM (CTRL bit 2)
-     - ``tdm_tx``, the core's synchronizers of TDM signals
+     - ``tdm_tx``, the core's synchronizers of TDM signals, the fill end
+       crossing and FILL_END
      - records, calls
      - 64 core cycles asserted, release through the TDM synchronizer, then
        the 250 us idle fill
