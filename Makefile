@@ -28,7 +28,7 @@ TOP_SIGNOFF ?= build/signoff/oleander
         signoff-lane signoff-top own-checks
 
 # what CI runs, in order
-test: model-test bench mutants lane-ci lane-abstract top-synth early ci-flow
+test: model-test bench eco1-bench mutants lane-ci lane-abstract top-synth early ci-flow
 
 model-test:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests
@@ -68,13 +68,16 @@ early:
 ci-flow:
 	$(MAKE) -C flow/oleander ci THREADS=$(THREADS)
 
-# Every level from a clean checkout to GDS, the sign-off command at each
-# level and the project's own checks. A failing step does not stop the
-# others; the target fails at the end if any failed.
+# Every level from a clean checkout to GDS: the lane, release 1.1's chip and
+# ECO 1 on it, then the sign-off command on the lane and on the ECO's chip
+# and the project's own checks on the ECO's chip. A failing step does not
+# stop the others; the target fails at the end if any failed. Release 1.1's
+# chip keeps its own targets (signoff-top, own-checks).
 signoff:
 	$(MAKE) lane-final top-final chip-gds
+	$(MAKE) eco1-synth eco1 eco1-gds
 	status=0; \
-	for step in signoff-lane signoff-top own-checks; do \
+	for step in signoff-lane signoff-eco1 own-checks-eco1; do \
 	  $(MAKE) $$step || { echo "make signoff: $$step failed"; status=1; }; \
 	done; \
 	exit $$status
@@ -309,3 +312,13 @@ eco1-timing:
 # the ECO's GDS with seal ring and fill, beside the base chip's
 eco1-gds:
 	$(MAKE) -C flow/gds chip TOP_VARIANT=eco1 OUT=$(abspath build/eco1/gds) THREADS=$(THREADS)
+
+signoff-eco1:
+	$(SIGNOFF) run signoff/oleander_eco1.toml -j $(JOBS) --out $(ECO1_SIGNOFF)
+
+# the ECO's design and bench on the patched copy, beside the base's
+eco1-bench: eco1-copy
+	$(SIGNOFF) run signoff/oleander_eco1.toml --only lock,design,bench -j $(JOBS) --out build/signoff/ci-oleander_eco1-bench
+
+own-checks-eco1:
+	$(MAKE) own-checks TOP_VARIANT=eco1 TOP_SIGNOFF=$(ECO1_SIGNOFF)

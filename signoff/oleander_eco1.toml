@@ -192,3 +192,28 @@ plusargs = ["+test=testmode"]
 start = "$work/results/ihp-sg13g2/oleander/eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["TopMetal1", "TopMetal2"]
+except = ["u_core.u_clock_reset.u_fill_crossing_sync.u_sync.meta$_DFF_PN0_", "u_core.u_clock_reset.u_fill_crossing_sync.u_sync.sync_out$_DFF_PN0_", "u_core.u_spi_regs.u_fill_end_sync.meta$_DFF_PN0_", "u_core.u_spi_regs.u_fill_end_sync.sync_out$_DFF_PN0_", "u_core.u_spi_regs.fill_end_last$_DFF_PN0_", "u_core.u_spi_regs.fill_end$_DFFE_PN0P_", "u_core.u_spi_regs.fill_irq_en$_DFFE_PN0P_"]
+reason = "the seven new registers of ECO 1 (the fill end crossing's reset synchronizer, the fill end synchronizer and edge register, FILL_END and FILL_IRQ_EN), each a new sink on the core clock tree's nearest leaf with room under the fanout limit of 8; no tree cell or other sink changes"
+
+# ECO 1's estimate (runs/eco1.rst): the gate mapping's 20 cells, no cell
+# resized, moved or removed, and 80 nets routed again, 48 whose pins change
+# and the detailed router's neighbours
+[[goal]]
+figure = "cells_added"
+max = 20
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 80

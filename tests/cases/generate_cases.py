@@ -4,6 +4,7 @@
 from __future__ import annotations
 
 import argparse
+import copy
 import dataclasses
 import math
 import pathlib
@@ -38,6 +39,10 @@ SOFT_EFFECT_NS = 200.0
 # A core reset holds the core for 16 cycles after its drain and releases it
 # through a two-stage synchronizer. host_ready falls as it is asserted.
 RELEASE_CYCLES = (16, 20)
+
+# A wait for irq that reads STATUS meanwhile sees irq up to one read and a
+# 10 us pause late.
+IRQ_POLL_NS = 15000.0
 
 # pause bit of tb/spi_master.sv for a transfer that starts whole after the fall
 SELECT_LATE = 255
@@ -90,6 +95,9 @@ OVERRUN = 0x04
 HOST_ERR = 0x08
 RESET_CUT = 0x10
 FILL_DONE = 0x20
+FILL_END = 0x40
+FILL_IRQ_EN = 0x40
+IRQ_EN = 0x80
 FLAG_BITS = {"range": RANGE, "underrun": UNDERRUN, "overrun": OVERRUN}
 
 # opcodes of tb/oleander_tb.sv
@@ -103,7 +111,14 @@ OP = {
     "FRAMES_MARK": 0x28, "FIGURE_RATE": 0x29, "READ_LANES": 0x2A, "LATENCY_REPORT": 0x2B,
     "STREAM_CHECK": 0x2C, "SPI_ACROSS": 0x2D,
     "EXPECT_IRQ": 0x30, "NOTE": 0x31, "FIGURE_TIME": 0x32,
+    "IRQ_WAIT": 0x33, "IRQ_COUNT": 0x34, "WRITE_ALIGNED": 0x35, "FILL_TRIGGER": 0x36,
+    "FILL_LEARN": 0x37, "FILL_RACE": 0x38, "RACE_COVER": 0x39, "WAIT_RANDOM": 0x3A,
 }
+
+# fill races of tb/oleander_tb.sv
+RACE_TDM = 0
+RACE_CLEAR = 1
+RACE_CORE = 2
 
 
 class ScheduleError(Exception):
@@ -348,6 +363,7 @@ class Chip:
         self.parser_open = False
         self.parser_bytes = []
         self.before_ready = []
+        self.track_fill_end = False
 
     # TDM side
 
@@ -357,6 +373,8 @@ class Chip:
         if frame_time(first - 1) > fill_end.lo - 2000.0 or frame_time(first) < fill_end.hi + 2000.0:
             raise ScheduleError(f"the idle fill ends within 2 us of a frame start ({fill_end})")
         self.epochs.append(Epoch(down, fill_end, first))
+        if self.track_fill_end:
+            self.events.append(Event(fill_end.shift(0, 5 * CORE_NS), "set", FILL_END))
         return self.epochs[-1]
 
     def views(self, span: Span) -> set:
@@ -567,6 +585,12 @@ class Chip:
         if drain_end.hi - effect.lo > DRAIN_LIMIT_NS:
             raise ScheduleError("the drain would run past 2,048 cycles")
         asserted = Span(drain_end.lo, drain_end.hi + 2 * CORE_NS)
+        if self.track_fill_end:
+            held = Span(effect.lo, asserted.hi + RELEASE_CYCLES[1] * CORE_NS + 10 * CORE_NS)
+            for event in self.events:
+                if event.kind == "set" and event.value == FILL_END and event.span.lo - 1000.0 < held.hi \
+                        and event.span.hi + 1000.0 > held.lo:
+                    raise ScheduleError("a fill may end near a core reset")
         epoch = None
         if restart_tdm:
             # the order of the TDM reset and the drain is left open
@@ -587,11 +611,15 @@ class Chip:
         return asserted, released, epoch
 
     def pin_reset(self, low: float, high: float):
+        if self.track_fill_end:
+            self.drop_fill_ends(low)
         for job in self.pending(low):
             job.fate = "maybe"
             job.writes = []
             for event in job.events:
                 event.span = Span(min(event.span.lo, low), min(event.span.hi, low))
+        if self.track_fill_end:
+            self.cut_at(low - 1.0)
         self.events.append(Event(Span(low, high), "reset", 1))
         self.states = [[(None,) * model.WORDS] for _ in range(model.CALLS)]
         for call in range(model.CALLS):
@@ -602,7 +630,36 @@ class Chip:
         self.host_reset()
         return self.add_epoch(Span(low, low), Span(high, high + 3 * TDM_NS))
 
+    def cut_at(self, time_ns: float):
+        """rst_n ends whatever the chip was doing, so no earlier event or
+        TDM reset reaches past it."""
+        events = self.events + [event for job in self.jobs for event in job.events]
+        for event in events:
+            if event.span.lo > time_ns:
+                event.span = Span(time_ns, time_ns)
+                event.maybe = True
+            elif event.span.hi > time_ns:
+                event.span = Span(event.span.lo, time_ns)
+        for epoch in self.epochs:
+            if epoch.down.hi > time_ns:
+                epoch.down = Span(min(epoch.down.lo, time_ns), time_ns)
+
+    def drop_fill_ends(self, after: float):
+        """A reset of the TDM side throws away a fill that has not ended."""
+        for event in list(self.events):
+            if event.kind == "set" and event.value == FILL_END and event.span.hi >= after:
+                if event.span.lo >= after:
+                    self.events.remove(event)
+                else:
+                    event.span = Span(event.span.lo, after - 1.0)
+                    event.maybe = True
+
     def tdm_reset(self, down: Span, release: Span):
+        # The clear of a TDM reset wins over any fill end until its pulse
+        # ends, so no fill end of the old fill is left after it.
+        if self.track_fill_end:
+            self.drop_fill_ends(down.lo)
+            self.events.append(Event(Span(down.lo, down.hi), "fill_clear", FILL_END))
         epoch = self.add_epoch(down, release)
         for job in self.pending(down.lo):
             if job.kind == "frame" and job.fate != "lost":
@@ -629,7 +686,7 @@ class Chip:
         event_open, frames_open = False, False
 
         def touch(bits, until):
-            for bit in range(6):
+            for bit in range(7):
                 if bits >> bit & 1:
                     open_until[bit] = max(open_until.get(bit, -1e18), until)
 
@@ -643,7 +700,7 @@ class Chip:
                 until = -1e18 if event.settled else event.span.hi
                 if event.kind == "set":
                     touch(event.value & ~status, until)
-                elif event.kind == "clear":
+                elif event.kind in ("clear", "fill_clear"):
                     touch(event.value & status, until)
                 elif event.kind == "event":
                     event_open = True
@@ -659,6 +716,11 @@ class Chip:
                 status &= ~event.value
                 for bit in list(open_until):
                     if event.value >> bit & 1 and open_until[bit] < event.span.lo:
+                        del open_until[bit]
+            elif event.kind == "fill_clear":
+                status &= ~event.value
+                for bit in list(open_until):
+                    if event.value >> bit & 1 and open_until[bit] <= event.span.hi:
                         del open_until[bit]
             elif event.kind == "event":
                 event_call = event.value
@@ -769,6 +831,7 @@ class Run:
         self.chip = Chip()
         self.rec_call = None
         self.host_done = []
+        self.ctrl = 0
         self.emit("WATCHDOG", 0, 0)
         self.emit("TDM_START", 0, FIRST_EDGE, f"frame j starts at tdm_clk edge {FIRST_EDGE} + 1024 j")
 
@@ -790,6 +853,12 @@ class Run:
     def wait_core(self, cycles: int):
         self.emit("WAIT_CORE", 0, cycles)
         self.advance((cycles - 1) * CORE_NS, cycles * CORE_NS)
+
+    def sync_time(self):
+        """Waits for a tdm_clk edge after every bound on the time, which is then known again."""
+        edge = math.ceil((self.now.hi - TDM_NS / 2) / TDM_NS) + 2
+        self.emit("WAIT_EDGE", 0, edge)
+        self.now = Span(edge_time(edge), edge_time(edge))
 
     def wait_frame(self, frame: int, phase: int = 40, comment: str | None = None):
         edge = frame_edge(frame) + phase
@@ -866,6 +935,8 @@ class Run:
     def spi_write(self, address: int, values: list, comment: str | None = None):
         count = len(values)
         self.emit("SPI_WRITE", (count << 8) | address, int.from_bytes(bytes(values), "big"), comment)
+        if address == REG_CTRL:
+            self.ctrl = values[0] & (IRQ_EN | FILL_IRQ_EN)
         start = self.now
         self.advance(spi_ns(count + 2))
         return Span(start.lo + spi_ns(count + 2) - 1.5 * SPI_BIT_NS, start.hi + spi_ns(count + 2) + SOFT_EFFECT_NS)
@@ -908,13 +979,14 @@ class Run:
     def read_id(self, comment: str = "ID"):
         self.spi_read(REG_ID, 0x4F, comment=comment)
 
-    def check_status(self, ignore: int = 0, comment: str | None = None, event: bool = False, frames: bool = False):
+    def check_status(self, ignore: int = 0, comment: str | None = None, event: bool = False, frames: bool = False,
+                     bits: int = 0x3F):
         span = self.fetch_span()
         status, open_bits, event_call, event_open, frames_count, frames_open = self.chip.status_at(span)
-        unexpected = open_bits & ~ignore & 0x3F
+        unexpected = open_bits & ~ignore & bits
         if unexpected:
             raise ScheduleError(f"{self.name}: STATUS bits {unexpected:#04x} are open at {span.lo:.0f} ns")
-        mask = 0x3F & ~ignore & ~open_bits
+        mask = bits & ~ignore & ~open_bits
         self.spi_read(REG_STATUS, status & mask, mask, comment=comment or f"STATUS {status & mask:#04x}")
         if event:
             if event_open:
@@ -970,6 +1042,7 @@ class Run:
         In test mode the release waits for a falling edge of test_clk and
         starts the SPI stream {command, address}."""
         self.emit("RST_N", 0, 0, f"{comment}, {length_ns:.0f} ns")
+        self.ctrl = 0
         low = self.now.hi
         high = self.now.lo + int(round(length_ns))
         align = TEST_NS + 5 if stream is not None else 0.0
@@ -1017,6 +1090,7 @@ class Run:
             asserted, released, epoch = self.chip.core_reset(effect, restart_tdm=bool(bits & 4))
             ready = released.shift(2 * HOST_NS, 5 * HOST_NS)
             self.rec_call = None
+            self.ctrl = 0
         else:
             asserted = effect
             ready = effect.shift(32 * CORE_NS, 32 * CORE_NS + 5 * HOST_NS)
@@ -1037,6 +1111,62 @@ class Run:
             for event in self.chip.before_ready:
                 event.settled = True
             self.chip.before_ready = []
+
+    # FILL_END and irq
+
+    def set_ctrl(self, value: int, comment: str | None = None):
+        self.spi_write(REG_CTRL, [value], comment or f"CTRL {value:#04x}")
+
+    def irq_level(self) -> int:
+        """irq where STATUS is settled now, from the enables that CTRL holds."""
+        status, open_bits = self.chip.status_at(Span(self.now.lo - 200.0, self.now.hi))[:2]
+        used = 0
+        if self.ctrl & IRQ_EN:
+            used = 0x1F | (FILL_END if self.ctrl & FILL_IRQ_EN else 0)
+        if open_bits & used:
+            raise ScheduleError(f"{self.name}: irq depends on open STATUS bits {open_bits & used:#04x} at {self.now.lo:.0f} ns")
+        return int(bool(status & used))
+
+    def expect_irq(self, comment: str | None = None):
+        level = self.irq_level()
+        self.emit("EXPECT_IRQ", level, 0, comment or f"irq {level}")
+
+    def irq_mark(self, slot: int):
+        self.emit("IRQ_COUNT", slot, 0, f"irq mark {slot}")
+
+    def irq_count(self, slot: int, count: int, comment: str):
+        self.emit("IRQ_COUNT", 0x10 | slot, count, comment)
+
+    def wait_fill_end(self, epoch: Epoch, margin_ns: float = 5000.0):
+        """Waits until the core has certainly seen the fill end."""
+        self.wait_ns(max(0.0, epoch.fill_end.hi + margin_ns - self.now.lo))
+
+    def wait_fill_irq(self, epoch: Epoch, poll: int | None = 0x00, comment: str = "irq at the fill's end"):
+        """Waits for irq from FILL_END, within the bounds of the fill. STATUS
+        is polled meanwhile and must read poll under 0x7F."""
+        earliest_us = int((epoch.fill_end.lo - self.now.hi - 2000.0) // 1000)
+        deadline_ns = int(epoch.fill_end.hi - self.now.lo + 20000.0)
+        if earliest_us < 1:
+            raise ScheduleError(f"{self.name}: the fill may already have ended at {self.now.hi:.0f} ns")
+        data = (earliest_us << 32) | deadline_ns
+        if poll is not None:
+            data |= (poll << 56) | (0x7F << 48)
+        self.emit("IRQ_WAIT", 1 | (2 if poll is not None else 0), data, comment)
+        self.now = Span(epoch.fill_end.lo, epoch.fill_end.hi + IRQ_POLL_NS)
+
+        # The bounds on the fill's end are wide, so what follows waits until
+        # they have passed.
+        self.wait_ns(epoch.fill_end.hi - epoch.fill_end.lo + 1000.0)
+
+    def first_access(self, comment: str, ignore: int = 0):
+        """CTRL and STATUS in one read, the enables and every STATUS bit but ignore."""
+        span = self.fetch_span()
+        status, open_bits = self.chip.status_at(Span(span.lo, span.hi + spi_ns(1)))[:2]
+        if open_bits & ~ignore & 0x7F:
+            raise ScheduleError(f"{self.name}: STATUS bits {open_bits & ~ignore & 0x7F:#04x} are open at {span.lo:.0f} ns")
+        mask = 0x7F & ~ignore
+        self.spi_read(REG_CTRL, (self.ctrl << 8) | (status & mask), 0xC000 | mask, count=2,
+                      comment=f"{comment}: CTRL {self.ctrl:#04x}, STATUS {status & mask:#04x}")
 
     # end
 
@@ -1818,6 +1948,394 @@ def spi_reset() -> Run:
     return run
 
 
+def fill_irq() -> Run:
+    run = Run("fill_irq", seed=10)
+    run.chip.track_fill_end = True
+    traffic = [0, 121, 242, 363, 9, 130]
+    marker, scratch = 479, 478
+    marks = iter(range(0x5B00_0000_0000_0001, 0x5B00_0000_0000_0100))
+
+    def send_traffic(comment=None):
+        for call in traffic:
+            magnitude, signs = random_frame(run.random, run.chip.states[call][0])
+            run.send_frame(call, magnitude, signs, comment)
+            comment = None
+
+    def restart():
+        for call in traffic:
+            run.write_record(call, new_record(run.random, lookahead=1, held=1))
+
+    run.note(1, "power-up and service as a release 1.1 host: ID, CONFIG, IRQ_EN only, STATUS & 0x1F cleared")
+    run.wait_ns(10)
+    epoch = run.pin_reset(500.0, comment="power-on reset")
+    run.read_id("ID, first transfer after rst_n")
+    run.emit("READ_LANES", 0, 0, "LANES from CONFIG")
+    run.set_ctrl(IRQ_EN, "IRQ_EN only")
+    run.check_status(bits=0x7F, comment="fill running: STATUS 0x00")
+    run.irq_mark(0)
+    run.wait_fill_end(epoch)
+    run.irq_count(0, 0, "no irq at the end of the fill")
+    run.check_status(comment="the release 1.1 view: FILL_DONE")
+    run.check_status(bits=0x7F, comment="FILL_END is set once the fill has ended")
+    run.expect_irq("irq low with IRQ_EN alone")
+    run.host_bytes(bytes([0x11, 0x22]), start=False, comment="bytes outside a message flag HOST_ERR")
+    run.host_sync()
+    run.wait_ns(2000)
+    run.check_status(comment="HOST_ERR and FILL_DONE")
+    run.expect_irq("HOST_ERR raises irq")
+    run.clear_status(0x1F)
+    run.expect_irq("irq falls with STATUS & 0x1F cleared, although FILL_END stays")
+    run.check_status(bits=0x7F, comment="FILL_END still set")
+
+    epoch = run.soft_reset(IRQ_EN | 0x04, "CTRL.TDM_RST with IRQ_EN, as a release 1.1 host writes it")[3]
+    run.spi_read(REG_CTRL, IRQ_EN, 0xFB, comment="CTRL keeps IRQ_EN, FILL_IRQ_EN reads 0")
+    run.check_status(bits=0x7F, comment="the TDM reset cleared FILL_END and FILL_DONE")
+    run.expect_irq()
+    run.irq_mark(0)
+    run.note(2, "records for the traffic of step 5 while the fill runs")
+    restart()
+    run.write_record(marker, new_record(run.random, lookahead=0))
+    run.write_record(scratch, new_record(run.random, lookahead=0))
+    run.host_sync()
+    run.wait_fill_end(epoch)
+    run.irq_count(0, 0, "no irq at the end of the fill after a TDM reset")
+    run.check_status(bits=0x7F, comment="FILL_END set by the new fill")
+
+    run.note(3, "CTRL bit 6 reads back, and FILL_END raises irq only with both enables")
+    for value in (FILL_IRQ_EN, IRQ_EN, IRQ_EN | FILL_IRQ_EN, 0x00, IRQ_EN | FILL_IRQ_EN):
+        run.set_ctrl(value)
+        run.spi_read(REG_CTRL, value, 0xC7, comment=f"CTRL reads {value:#04x}")
+        run.expect_irq()
+    run.clear_status(FILL_END)
+    run.expect_irq("irq falls with the write of 1 to FILL_END")
+    run.check_status(bits=0x7F, comment="FILL_END cleared, FILL_DONE stays")
+    run.clear_status(FILL_DONE)
+    run.check_status(bits=0x7F, comment="FILL_DONE is read-only")
+
+    run.note(4, "a TDM reset with both enables: one FILL_END, at the end of the new fill")
+    epoch = run.soft_reset(IRQ_EN | FILL_IRQ_EN | 0x04, "CTRL.TDM_RST with both enables")[3]
+    run.check_status(bits=0x7F, comment="first transfer after the TDM reset")
+    run.expect_irq()
+    run.irq_mark(1)
+    run.wait_fill_irq(epoch)
+    run.irq_count(1, 1, "one irq for the fill")
+    run.check_status(bits=0x7F, comment="FILL_END and FILL_DONE")
+
+    run.note(5, "a host reset alone in mid-traffic, FILL_END set: it stays, and so do the enables")
+    first = frame_at(run.now.hi) + 1
+    run.wait_frame(first)
+    send_traffic("traffic")
+    run.wait_frame(first + 2)
+    send_traffic("traffic on the host bus during the host reset")
+    run.wait_ns(2000)
+    effect, asserted, ready, _ = run.soft_reset(IRQ_EN | FILL_IRQ_EN | 0x02, "CTRL.HOST_RST, both enables kept")
+    run.wait_ready(0, asserted)
+    run.wait_ready(1, ready)
+    mark = next(marks)
+    run.send_words(marker, {1: mark}, "first host message after the host reset")
+    run.spi_read(REG_CTRL, IRQ_EN | FILL_IRQ_EN, 0xC0, comment="CTRL keeps both enables")
+    run.check_status(bits=0x7F, ignore=HOST_ERR, comment="FILL_END kept, HOST_ERR may be set by a cut message")
+    run.clear_status(HOST_ERR)
+    run.expect_irq("irq from FILL_END")
+    run.host_sync()
+    run.read_record(marker, words=(1,), comment="the first host message took effect")
+    restart()
+    run.host_sync()
+    run.irq_count(1, 1, "one FILL_END since the TDM reset")
+
+    run.note(6, "core resets alone in mid-traffic with the fill done: FILL_END cleared, never set")
+    for round_number, fill_end in enumerate((True, False)):
+        if round_number:
+            restart()
+            run.host_sync()
+        run.wait_frame(frame_at(run.now.hi) + 1)
+        run.irq_mark(3)
+        send_traffic("frames in the lanes when the reset starts")
+        effect, asserted, ready, _ = run.soft_reset(IRQ_EN | FILL_IRQ_EN | 0x01,
+                                                    "CTRL.CORE_RST with both enables" + (", FILL_END set" if fill_end else ""))
+        run.wait_ready(0, asserted)
+        mark = next(marks)
+        run.send_words(marker, {2 + round_number: mark}, "waits for host_ready")
+        run.wait_ready(1, ready)
+        run.first_access("first transfer after the core reset")
+        run.irq_count(3, 0, "no irq rise through the core reset")
+        run.set_ctrl(IRQ_EN | FILL_IRQ_EN)
+        run.expect_irq("no irq from the fill after the core reset")
+        run.host_sync()
+        run.read_record(marker, words=(2 + round_number,), comment="the first host message took effect")
+        restart()
+        run.host_sync()
+        run.wait_frame(frame_at(run.now.hi) + 1)
+        send_traffic("traffic after the core reset")
+        run.host_sync()
+        run.wait_ns(10000)
+        run.check_status(bits=0x7F, comment="no FILL_END after the core reset")
+        run.irq_count(3, 0, "no irq")
+
+    run.note(7, "a host reset alone in mid-traffic, FILL_END clear")
+    restart()
+    run.host_sync()
+    run.wait_frame(frame_at(run.now.hi) + 1)
+    send_traffic("traffic on the host bus during the host reset")
+    run.wait_ns(1500)
+    effect, asserted, ready, _ = run.soft_reset(IRQ_EN | FILL_IRQ_EN | 0x02, "CTRL.HOST_RST")
+    run.wait_ready(0, asserted)
+    run.wait_ready(1, ready)
+    run.check_status(bits=0x7F, ignore=HOST_ERR, comment="no FILL_END after the host reset")
+    run.clear_status(HOST_ERR)
+    run.expect_irq("no irq")
+    run.irq_count(3, 0, "no irq from FILL_END")
+    run.finish()
+    return run
+
+
+def fill_resets(seed: int = 11) -> Run:
+    run = Run("fill_resets", seed=seed)
+    run.chip.track_fill_end = True
+    both = IRQ_EN | FILL_IRQ_EN
+    call, marker = 77, 479
+    marks = iter(range(0x5C00_0000_0000_0001, 0x5C00_0000_0000_0100))
+
+    def fill_running() -> bool:
+        return run.now.hi < run.chip.epochs[-1].fill_end.hi + 5000.0
+
+    def frame_in_lane():
+        """A frame whose full search holds a core reset's drain, dispatched
+        before the CTRL write. A new record first, so that the frame is the
+        call's first output and raises no flag."""
+        run.write_record(call, new_record(run.random, lookahead=3, held=3))
+        run.host_sync()
+        run.sync_time()
+        run.host_idle(20)
+        magnitude, signs = random_frame(run.random, run.chip.states[call][0])
+        run.send_frame(call, magnitude, signs, "a frame in a lane for the drain")
+        return run.chip.jobs[-1]
+
+    def start_state(index: int):
+        run.sync_time()
+        enables = run.random.choice([0x00, FILL_IRQ_EN, IRQ_EN, both])
+        running = run.random.random() < 0.35
+        run.note(10 + index, f"start state: CTRL {enables:#04x}, fill {'running' if running else 'done'}")
+        if running:
+            run.soft_reset(enables | 0x04, "a TDM reset, so that the case starts in a fill")
+            run.wait_ns(run.random.randint(10, 60) * 1000)
+        else:
+            if fill_running():
+                run.wait_fill_end(run.chip.epochs[-1])
+            if run.random.random() < 0.5:
+                run.clear_status(FILL_END)
+        if run.random.random() < 0.5:
+            run.host_bytes(bytes([0x11]), start=False, comment="a byte outside a message flags HOST_ERR")
+            run.host_sync()
+            run.sync_time()
+            run.wait_ns(1000)
+        run.set_ctrl(enables)
+        run.check_status(bits=0x7F, comment="start state")
+        run.expect_irq()
+
+    def random_wait():
+        run.emit("WAIT_RANDOM", 0, 50, "up to 50 core cycles more, from +seed")
+        run.advance(0, 50 * CORE_NS)
+
+    def core_first_access(bits: int, enables: int, comment: str):
+        """CTRL.CORE_RST, alone or with TDM_RST, and the registers up to
+        STATUS read by the first transfer after the release."""
+        job = frame_in_lane()
+        random_wait()
+        effect, asserted, ready, _ = run.soft_reset(enables | bits, comment)
+        if job.dispatch.hi >= effect.lo:
+            raise ScheduleError(f"{run.name}: the frame may reach the dispatcher after the reset starts")
+        after = asserted.hi + (RELEASE_CYCLES[1] + 1) * CORE_NS + 16 * SPI_BIT_NS
+        status, open_bits = run.chip.status_at(Span(after, after + 2 * spi_ns(1)))[:2]
+        if open_bits & 0x7F:
+            raise ScheduleError(f"{run.name}: STATUS bits {open_bits:#04x} are open after the core reset")
+        answer = int.from_bytes(bytes([0x4F, LANES, 0x00, status]), "big")
+        run.spi_across(bytes([0x80, REG_ID, 0x00]) + bytes(4), SELECT_LATE, 160, asserted,
+                       job.dispatch.lo + SEARCH_CYCLES * CORE_NS, answer, False,
+                       f"ID, CONFIG, CTRL 0x00 and STATUS {status:#04x}, first transfer after the core reset")
+        run.rec_call = None
+        run.wait_ready(1, ready)
+        run.spi_read(REG_CTRL, 0x00, 0xC0, comment="the core reset cleared both enables")
+
+    run.note(1, "rst_n at its minimum length, with CTRL and STATUS read first after it")
+    run.wait_ns(10)
+    epoch = run.pin_reset(250.0, comment="rst_n")
+    run.first_access("first transfer after rst_n")
+    run.write_record(call, new_record(run.random, lookahead=3, held=3))
+    run.write_record(marker, new_record(run.random, lookahead=0))
+    run.host_sync()
+    run.set_ctrl(both, "both enables")
+    run.irq_mark(0)
+    run.wait_fill_irq(epoch)
+    run.irq_count(0, 1, "one FILL_END after rst_n")
+
+    run.note(2, "each reset alone and together, from random start states")
+    cases = [0x01, 0x02, 0x04, 0x03, 0x05, 0x06, 0x07, "rst_n", "rst_n in a drain"]
+    run.random.shuffle(cases)
+
+    def reset_case(index: int, case, delay_ns: float):
+        if delay_ns:
+            run.wait_ns(delay_ns)
+        start_state(index)
+        if delay_ns:
+            run.wait_ns(delay_ns)
+        enables = run.random.choice([0x00, FILL_IRQ_EN, IRQ_EN, both])
+        if case == "rst_n":
+            random_wait()
+            run.pin_reset(250.0, comment="rst_n")
+            run.first_access("first transfer after rst_n")
+        elif case == "rst_n in a drain":
+            job = frame_in_lane()
+            random_wait()
+            run.soft_reset(enables | 0x07, "CTRL, all three resets")
+            run.pin_reset(250.0, comment="rst_n during the drain")
+            run.first_access("first transfer after rst_n")
+        elif case in (0x01, 0x05):
+            core_first_access(case, enables, f"CTRL {enables | case:#04x}")
+        elif case in (0x03, 0x07):
+            run.host_sync()
+            random_wait()
+            effect, asserted, ready, _ = run.soft_reset(enables | case, f"CTRL {enables | case:#04x}")
+            run.wait_ready(0, asserted)
+            mark = next(marks)
+            run.send_words(marker, {index % 16: mark}, "waits for host_ready")
+            run.wait_ready(1, ready)
+            run.wait_ns(25000)
+            run.first_access("first transfer 25 us after host_ready rose", ignore=HOST_ERR)
+            run.host_sync()
+            run.read_record(marker, words=(index % 16,), comment="the first host message after the reset took effect")
+        else:
+            run.host_sync()
+            random_wait()
+            effect, asserted, ready, _ = run.soft_reset(enables | case, f"CTRL {enables | case:#04x}")
+            if case & 0x02:
+                run.wait_ready(0, asserted)
+                mark = next(marks)
+                run.send_words(marker, {index % 16: mark}, "waits for host_ready")
+                run.wait_ready(1, ready)
+            run.first_access("first transfer after the reset", ignore=HOST_ERR if case & 0x02 else 0)
+            if case & 0x02:
+                run.host_sync()
+                run.read_record(marker, words=(index % 16,), comment="the first host message after the reset took effect")
+        run.sync_time()
+        run.check_status(bits=0x7F, ignore=HOST_ERR, comment="after the reset")
+        run.clear_status(HOST_ERR)
+        run.set_ctrl(both, "both enables")
+        run.expect_irq("irq from FILL_END only where a fill ended since the reset")
+        if fill_running() and run.random.random() < 0.5:
+            run.irq_mark(1)
+            run.wait_fill_irq(run.chip.epochs[-1])
+            run.irq_count(1, 1, "one FILL_END for the new fill")
+            run.check_status(bits=0x7F, comment="FILL_END and FILL_DONE")
+
+    # A case whose fill would end too near a frame start, or near a core
+    # reset, is put off by a few microseconds.
+    for index, case in enumerate(cases):
+        for attempt in range(20):
+            saved = copy.deepcopy(run.__dict__)
+            try:
+                reset_case(index, case, 4000.0 * attempt)
+                break
+            except ScheduleError:
+                run.__dict__.clear()
+                run.__dict__.update(saved)
+        else:
+            raise ScheduleError(f"{run.name}: no time found for case {case}")
+
+    run.sync_time()
+    run.check_status(bits=0x7F, comment="the state at the end")
+    run.finish()
+    return run
+
+
+# The trigger of a race is a TDM reset written just after an even tdm_clk
+# edge. With the write latency of this RTL the reset ends 24 to 34 ns before a
+# tdm_clk edge, so its fill ends the same number of edges after every trigger.
+# If a change moves that end onto an edge, FILL_LEARN or the first race at a
+# non-negative offset fails, and TRIGGER_CYCLES moves the write by whole core
+# cycles.
+TRIGGER_CYCLES = 0
+
+
+def fill_race() -> Run:
+    run = Run("fill_race", seed=12)
+    both = IRQ_EN | FILL_IRQ_EN
+
+    def trigger(comment: str) -> Span:
+        """The trigger's fill end, as the core sees it."""
+        run.emit("FILL_TRIGGER", TRIGGER_CYCLES, both | 0x04, comment)
+        start = run.now.shift(TDM_NS, 3 * TDM_NS + (TRIGGER_CYCLES + 1) * CORE_NS + 1.0)
+        run.now = start.shift(spi_ns(3))
+        release = start.shift(spi_ns(3) + 60 * CORE_NS, spi_ns(3) + 80 * CORE_NS + 3 * TDM_NS)
+        return Span(release.lo + FILL_EDGES[0] * TDM_NS, release.hi + FILL_EDGES[1] * TDM_NS + 10 * CORE_NS)
+
+    def race(fill_end: Span, offset: int, kind: int, address: int, value: int, comment: str):
+        run.emit("FILL_RACE", (1 << 12) | (kind << 8) | (offset & 0xFF), (address << 8) | value, comment)
+        run.now = Span(fill_end.lo - 1000.0, fill_end.hi + 20000.0 + (30000.0 if kind == RACE_CORE else 0.0))
+
+    def wait_irq(fill_end: Span, poll: int | None, comment: str):
+        earliest_us = int((fill_end.lo - run.now.hi - 2000.0) // 1000)
+        deadline_ns = int(fill_end.hi - run.now.lo + 20000.0)
+        data = (earliest_us << 32) | deadline_ns
+        if poll is not None:
+            data |= (poll << 56) | (0x7F << 48)
+        run.emit("IRQ_WAIT", 1 | (2 if poll is not None else 0), data, comment)
+        run.now = Span(fill_end.lo, fill_end.hi + IRQ_POLL_NS)
+
+    run.wait_ns(10)
+    run.pin_reset(500.0, comment="power-on reset")
+    run.read_id("ID, first transfer after rst_n")
+
+    run.note(1, "latencies in core cycles: irq after a CTRL write, and host_ready after CTRL.CORE_RST")
+    run.host_bytes(bytes([0x11]), start=False, comment="a byte outside a message flags HOST_ERR")
+    run.host_sync()
+    run.wait_ns(1000)
+    run.spi_read(REG_STATUS, HOST_ERR, 0x7F, comment="HOST_ERR, fill running")
+    run.emit("WRITE_ALIGNED", (REG_CTRL << 8) | 1, IRQ_EN, "IRQ_EN: irq rises a fixed number of cycles after the write's start")
+    run.advance(spi_ns(3), spi_ns(3) + 2 * CORE_NS)
+    run.emit("WRITE_ALIGNED", (REG_CTRL << 8) | 2, 0x01, "CTRL.CORE_RST: host_ready falls as the core reset is asserted")
+    run.advance(spi_ns(3), spi_ns(3) + 2 * CORE_NS)
+    run.wait_ns(25000)
+    run.spi_read(REG_CTRL, 0x0000, 0xFF7F, count=2, comment="the core reset cleared IRQ_EN and HOST_ERR")
+
+    run.note(2, "the fill of a trigger, seen through irq")
+    fill_end = trigger("trigger: CTRL.TDM_RST with both enables")
+    wait_irq(fill_end, 0x00, "irq at the end of the trigger's fill")
+    run.emit("FILL_LEARN", 0, 0, "the fill's end in tdm_clk edges from the trigger, and irq's lag behind it")
+
+    run.note(3, "a TDM reset in each core cycle around the fill's end: FILL_END never outlives it")
+    for offset in range(-8, 9):
+        fill_end = trigger(f"trigger for offset {offset}")
+        race(fill_end, offset, RACE_TDM, REG_CTRL, both | 0x04,
+             f"CTRL.TDM_RST, the clear starting {offset} cycles from the cycle in which FILL_END would be set")
+        if offset == -1:
+            # The race ends a few microseconds after its write, whatever the
+            # bounds on the trigger's fill, and the new fill starts at that write.
+            run.now = Span(fill_end.lo, fill_end.lo + 20000.0)
+            new_fill = Span(run.now.lo + 60 * CORE_NS + FILL_EDGES[0] * TDM_NS,
+                            run.now.lo + 80 * CORE_NS + (FILL_EDGES[1] + 3) * TDM_NS)
+            run.emit("IRQ_COUNT", 4, 0, "irq mark 4")
+            wait_irq(new_fill, 0x00, "one FILL_END for the racing TDM reset, at the end of its own fill")
+            run.wait_ns(2000)
+            run.emit("IRQ_COUNT", 0x14, 1, "exactly one irq")
+            run.spi_read(REG_STATUS, FILL_END | FILL_DONE, 0x7F, comment="FILL_END and FILL_DONE")
+    run.emit("RACE_COVER", RACE_TDM, (-8 & 0xFF) << 8 | 8, "every offset from -8 to 8")
+
+    run.note(4, "a write of 1 to FILL_END around the fill's end: a fill end in the cycle of the write wins")
+    for offset in (-1, 0, 1):
+        fill_end = trigger(f"trigger for offset {offset}")
+        race(fill_end, offset, RACE_CLEAR, REG_STATUS, FILL_END, f"write of 1 to FILL_END, {offset} cycles from the fill's end")
+    run.emit("RACE_COVER", RACE_CLEAR, (-1 & 0xFF) << 8 | 1, "offsets -1, 0 and 1")
+
+    run.note(5, "a fill that ends while a core reset holds the register file sets nothing")
+    fill_end = trigger("trigger")
+    race(fill_end, 0, RACE_CORE, REG_CTRL, both | 0x01, "CTRL.CORE_RST with both enables, asserted 9 cycles before the fill's irq edge")
+    run.wait_ns(5000)
+    run.spi_read(REG_STATUS, FILL_DONE, 0x7F, comment="FILL_DONE without FILL_END")
+    run.finish()
+    return run
+
+
 def cross_check(run: Run):
     """Replays a run without mid-run resets through the model's own ChipModel
     and compares records and octets with the generator's bookkeeping."""
@@ -1850,6 +2368,9 @@ RUNS = {
     "testmode": testmode,
     "fill": fill,
     "spi_reset": spi_reset,
+    "fill_irq": fill_irq,
+    "fill_race": fill_race,
+    "fill_resets": fill_resets,
 }
 
 
