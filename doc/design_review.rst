@@ -10,8 +10,14 @@ sign-off reports and its own checks. Findings R16 to R19 came from reading the
 floorplan at the outline against the requirements, by a reviewer who had no
 part in it, after its first routed run (top-eco-1). Findings R20 to R23 came
 from one reviewer's review of the budgets of the plan for release 1.1 (hub
-place, bank clock channels and clock power), before its first run. Bench runs
-are named by their ``+test`` argument (:doc:`testbench`).
+place, bank clock channels and clock power), before its first run. Findings
+R24 to R26 came from two reviewers' review of the plan for release 1.2 (ECO 1,
+STATUS.FILL_END), on limits, errors and mode changes, and are in the plan. The
+findings from R27 on came from one reviewer's reading of the specification
+change and of ``eco/eco1.patch`` against the requirements, before the ECO ran
+on the database. Bench runs are named by their ``+test`` argument
+(:doc:`testbench`), and the runs of release 1.2 are those of the patched
+bench.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -332,3 +338,82 @@ are named by their ``+test`` argument (:doc:`testbench`).
        53%, and the utilization check holds the final chip to 51 to 53%.
      - ``flow/floorplan/budget.py``, ``scripts/utilization.py`` (``make
        own-checks``)
+   * - R24
+     - A fill end racing a TDM reset. The host writes CTRL = 0x84 while a
+       fill is ending. ``tdm_fill_done`` rises just before ``tdm_hold``, the
+       new synchronizer, which a TDM reset does not clear, passes the 1 on,
+       and FILL_END is set two cycles later while ``u_fill_sync`` has
+       already been cleared. The host reads STATUS = 0x40 with FILL_DONE at
+       0, sends frames that are dropped for 250 us, and gets a second
+       FILL_END when the new fill ends.
+     - serious
+     - A TDM reset clears FILL_END, and that clear wins over a fill end from
+       the core cycle after the CTRL write until CTRL.TDM_RST reads 0. The
+       new crossing sits on a reset that a TDM reset asserts.
+     - ``+test=fill_race`` (a TDM reset at each core cycle from 8 before to 8
+       after the fill's end, one FILL_END each, never with FILL_DONE at 0);
+       a check on every STATUS read of every run; faults
+       ``eco1_tdm_clear_dropped`` and ``eco1_tdm_clear_late``
+   * - R25
+     - The new crossing on ``por_n``. A reset of either side of a crossing
+       must reset the crossing's registers on both sides, and a synchronizer
+       on ``por_n`` is cleared by neither a TDM reset nor a core reset.
+     - moderate
+     - The synchronizer and its edge register sit on
+       ``fill_crossing_rst_n``, from a core-clock reset synchronizer that
+       ``rst_n`` and a TDM reset assert and a core reset does not, bypassed
+       to ``rst_n`` in test mode.
+     - ``+test=fill_irq`` and ``+test=fill_resets`` (a core reset alone and a
+       host reset alone in mid-traffic with the fill done set no FILL_END);
+       fault ``eco1_core_reset_crossing``; the crossing's row in
+       ``signoff/oleander_eco1.toml``
+   * - R26
+     - A release 1.1 host keeps ``irq`` high. Bit 6 read 0 in release 1.1,
+       so a service routine that clears STATUS & 0x1F never clears
+       FILL_END, and after the old power-up sequence ``irq`` would stay
+       high.
+     - minor
+     - FILL_END raises ``irq`` only with its own enable, CTRL bit 6
+       (FILL_IRQ_EN), cleared like IRQ_EN.
+     - ``+test=fill_irq`` (the release 1.1 power-up and service sequence,
+       with no ``irq`` from FILL_END); fault ``eco1_irq_without_enable``
+   * - R27
+     - A host that follows the release 1.2 power-up sequence and starts a
+       core reset during the fill waits for ``irq`` for ever: a fill end
+       during the drain or hold sets nothing, and a FILL_END set before it
+       is cleared with the core, so after CTRL = 0xC0 STATUS reads 0x20 and
+       ``irq`` never rises.
+     - moderate
+     - The RTL stays as specified. The integration notes tell the host to
+       write the enables again after a core reset and then read STATUS, and
+       to take FILL_DONE at 1 as the fill's end.
+     - ``+test=fill_race`` (a core reset asserted 9 cycles before the fill's
+       ``irq`` edge: nothing set, CTRL and STATUS then read 0x00 and 0x20);
+       ``tests/test_eco1_model.py``
+   * - R28
+     - The specification said that a host written for release 1.1 sees no
+       change, but STATUS reads 0x60 after every fill where release 1.1
+       read 0x20, so a release 1.1 check of STATUS against 0x20 fails.
+     - minor
+     - The interface and integration notes say that STATUS bit 6 is set
+       after each fill whatever the enables, and that such a host must mask
+       STATUS with 0x3F.
+     - ``+test=fill_irq`` (STATUS read as 0x60 after the release 1.1
+       sequence); the locked runs compare STATUS under 0x3F
+   * - R29
+     - The reset tables said that host and TDM resets keep FILL_IRQ_EN, but
+       the CTRL write that starts either reset loads bits 7 and 6, so a host
+       reset written as 0x82 clears FILL_IRQ_EN.
+     - minor
+     - Both tables say that the write loads bits 7 and 6, and the
+       integration notes give 0xC2 and 0xC4 to keep both enables.
+     - ``+test=fill_irq`` (CTRL read back after each soft reset)
+   * - R30
+     - The reference model took a core reset as instantaneous, so a fill end
+       during the reset set FILL_END there (STATUS 0x60) where the RTL sets
+       nothing (0x20).
+     - minor
+     - The model holds a core reset as running until ``core_reset_ended``,
+       and a fill end in that time sets only FILL_DONE.
+     - ``tests/test_eco1_model.py``
+

@@ -203,13 +203,13 @@ first bit.
    * - host, CTRL bit 1
      - 32 core cycles
      - ``host_if`` and both sides of the host FIFO
-     - everything else
+     - everything else, with CTRL bits 7 and 6 as the write gives them
      - 1 us
    * - TDM, CTRL bit 2
      - 64 core cycles, then the 250 us idle fill
      - ``tdm_tx``, the core's view of TDM signals, the fill end crossing and
        ``FILL_END``
-     - records, calls and ``FILL_IRQ_EN``
+     - records and calls, with CTRL bits 7 and 6 as the write gives them
      - 300 us, or ``FILL_END``
 
 The chip sets each soft reset's length itself. A core reset first waits until
@@ -261,9 +261,19 @@ With release 1.2 the host can wait for ``irq`` instead:
 8. Send frames.
 
 After a TDM reset the same applies. The host writes CTRL with TDM_RST and
-the enables it wants (0xC4 to keep both set), and FILL_END is set once, when
-the new fill ends. A core or a host reset alone starts no fill and sets no
-FILL_END.
+the enables it wants (0xC4 to keep both set, 0xC2 for a host reset), and
+FILL_END is set once, when the new fill ends. A core or a host reset alone
+starts no fill and sets no FILL_END.
+
+A core reset clears FILL_END and both enables, and a fill that ends during
+its drain or hold sets nothing. A host that starts a core reset, for example
+during the 250 us fill, must therefore write the enables again when the core
+reset has ended (CTRL = 0xC0) and then read STATUS. If FILL_DONE reads 1, the
+fill has ended and no FILL_END will follow, and otherwise the host waits for
+``irq``.
+
+A host written for release 1.1 sees STATUS bit 6 set after every fill (0x60
+where release 1.1 read 0x20), so it must compare STATUS under a mask of 0x3F.
 
 Host and SPI programming
 ------------------------

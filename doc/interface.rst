@@ -309,8 +309,10 @@ the bits that raise it, and is valid at its pad within 20 ns of the core clock
 edge that sets it.
 
 FILL_END and FILL_IRQ_EN exist from release 1.2. Release 1.1's chip reads both
-bits as 0 and ignores writes to them, and a host written for it writes 0 to
-CTRL bit 6 and clears only STATUS bits 4 to 0, so it sees no change.
+bits as 0 and ignores writes to them. A host written for release 1.1 writes 0
+to CTRL bit 6 and clears only STATUS bits 4 to 0, so it gets no ``irq`` from
+FILL_END, but it reads STATUS bit 6 set after every fill (0x60 where release
+1.1 read 0x20), and it must ignore bits 7 and 6 of STATUS.
 
 FILL_END marks the end of a playout fill, which FILL_DONE shows only as a
 level. After ``rst_n`` and after every TDM reset the TDM side writes the idle
@@ -334,16 +336,21 @@ wins, as for bits 3 to 0.
      - cleared
    * - host reset
      - kept
-     - kept
+     - written with the rest of CTRL by the write that starts the reset
    * - TDM reset
      - cleared from the core cycle after the CTRL write until CTRL.TDM_RST
        reads 0, and a fill end in that time sets nothing. Set once when the
        new fill ends
-     - kept
+     - written with the rest of CTRL by the write that starts the reset
 
 A core reset clears the core's view of the fill (FILL_DONE falls during the
 reset and rises again after it), but the fill itself runs on, so a core reset
-alone never sets FILL_END. A fill that was ending as the host started a TDM
+alone never sets FILL_END. A fill that ends during a core reset's drain or
+hold sets nothing, and one that had set FILL_END before is cleared with it,
+so after a core reset the host must read FILL_DONE rather than wait for
+FILL_END. A CTRL write loads bits 7 and 6 with every soft reset that it
+starts, so a host reset written as 0x82 clears FILL_IRQ_EN, and 0xC2 keeps
+it. A fill that was ending as the host started a TDM
 reset is thrown away with the reset, so FILL_END is never read as 1 while
 FILL_DONE reads 0.
 

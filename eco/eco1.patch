@@ -16,7 +16,7 @@ diff -ruN a/design.json b/design.json
 diff -ruN a/model/oleander_model.py b/model/oleander_model.py
 --- a/model/oleander_model.py
 +++ b/model/oleander_model.py
-@@ -376,22 +376,95 @@
+@@ -376,22 +376,104 @@
  
  # chip
  
@@ -47,17 +47,21 @@ diff -ruN a/model/oleander_model.py b/model/oleander_model.py
 +        self.irq_en = False
 +        self.fill_irq_en = False
 +        self.tdm_reset_running = False
++        self.core_reset_running = False
          self.event_call = None
          self.frames_decided = 0
  
 +    # register file
 +
 +    def fill_ended(self):
-+        """The TDM side's fill ends. A running TDM reset throws it away."""
++        """The TDM side's fill ends. A running TDM reset throws it away, and
++        one that ends while a core reset holds the register file sets only
++        FILL_DONE."""
 +        if self.tdm_reset_running:
 +            return
 +        self.status["fill_done"] = True
-+        self.status["fill_end"] = True
++        if not self.core_reset_running:
++            self.status["fill_end"] = True
 +
 +    def reset(self, kind: str):
 +        """rst_n, or a core, host or TDM reset started through CTRL."""
@@ -71,6 +75,7 @@ diff -ruN a/model/oleander_model.py b/model/oleander_model.py
 +            self.fill_irq_en = False
 +            self.event_call = None
 +            self.frames_decided = 0
++            self.core_reset_running = True
 +        elif kind == "tdm":
 +            self.status["fill_done"] = False
 +            self.status["fill_end"] = False
@@ -81,6 +86,10 @@ diff -ruN a/model/oleander_model.py b/model/oleander_model.py
 +    def tdm_reset_ended(self):
 +        """CTRL.TDM_RST reads 0 again, and the new fill starts."""
 +        self.tdm_reset_running = False
++
++    def core_reset_ended(self):
++        """The core leaves reset."""
++        self.core_reset_running = False
 +
 +    def write_ctrl(self, value: int):
 +        self.irq_en = bool(value & CTRL_IRQ_EN)

@@ -217,3 +217,31 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 80
+
+# Faults of ECO 1's new logic, each planted in the patched copy: the bench
+# must fail on every one (the draw of the mutants check may miss the new
+# lines)
+
+[[fault]]
+patch = "tests/faults/eco1_tdm_clear_dropped.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco1_tdm_clear_late.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco1_core_reset_crossing.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco1_irq_without_enable.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco1_write_wins.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco1_no_edge.patch"
+fails = "bench"

@@ -87,3 +87,17 @@ def test_core_and_host_resets_set_no_fill_end(om):
     chip.write_ctrl(0xC2)
     assert chip.status_byte() == 0x20
     assert chip.ctrl_byte() == 0xC0
+
+
+def test_fill_end_during_a_core_reset_sets_only_fill_done(om):
+    chip = om.ChipModel()
+    chip.fill_ended()
+    chip.write_status(0x40)
+    chip.write_ctrl(0xC4)
+    chip.tdm_reset_ended()
+    chip.write_ctrl(0xC1)
+    chip.fill_ended()
+    chip.core_reset_ended()
+    chip.write_ctrl(0xC0)
+    assert chip.status_byte() == 0x20
+    assert not chip.irq()
