@@ -322,3 +322,10 @@ eco1-bench: eco1-copy
 
 own-checks-eco1:
 	$(MAKE) own-checks TOP_VARIANT=eco1 TOP_SIGNOFF=$(ECO1_SIGNOFF)
+
+# pictures of ECO 1's cells on the chip and where they stand (runs/images)
+eco1-images:
+	mkdir -p build/eco1/images
+	ECO1_ODB=$(ECO1_RESULTS)/6_final.odb ECO1_IMAGES=build/eco1/images \
+	  ECO1_CHANGES=$(ECO1_REPORTS)/5_9_eco1_changes.tsv QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_splash -threads $(THREADS) -exit eco/eco1_image.tcl > build/eco1/images/image.log 2>&1

@@ -613,6 +613,62 @@ the general draw, against 29 of 30 by this bench alone) and the runs without
 a mutant passed. That extra bench is not in ``signoff/oleander.toml`` yet, so
 sign-off as configured still counts top 0 as a survivor.
 
+Release 1.2 runs
+----------------
+
+Release 1.2 adds STATUS.FILL_END and CTRL.FILL_IRQ_EN as ECO 1. Its bench is
+this bench with ``eco/eco1.patch`` applied to a copy (``make eco1-copy``),
+run by ``signoff run signoff/oleander_eco1.toml``. The patch adds three runs
+and eight opcodes (0x33 to 0x3A: waits on ``irq`` with a deadline, ``irq``
+edge counts, a register write started on a core edge, a TDM reset at a fixed
+``tdm_clk`` phase, the fill's calibration, a race write at a core-cycle
+offset, an offset coverage check and a random wait from ``+seed``). A
+monitor records every change of ``irq`` and ``host_ready`` by its core edge,
+and every STATUS read of every run checks that FILL_END is never read as 1
+while FILL_DONE reads 0. The nine runs above and their vectors are
+unchanged, and ``tests/cases/generate_cases.py`` writes the new vectors.
+
+The races are placed from the pins alone. A run first measures how many
+``tdm_clk`` edges a fill takes after the CTRL write that starts it (2,074),
+how many core edges ``irq`` follows the fill's end (4), and how long a
+three-byte register write takes to act (245 core cycles). Each race write is
+then started so that its effect lands at the wanted offset from the cycle in
+which FILL_END would be set. The run recomputes the offset from the edges
+that happened, and every race that gives an ``irq`` pulse checks its start
+against the prediction, so a wrong prediction fails the run.
+
+.. list-table:: Release 1.2 runs
+   :header-rows: 1
+
+   * - Run
+     - What it does
+     - Findings
+   * - ``fill_irq``
+     - The release 1.1 power-up and service sequence (CTRL = 0x80, STATUS &
+       0x1F cleared) with no ``irq`` from FILL_END, after ``rst_n`` and after
+       a TDM reset written as 0x84. FILL_END after each fill, CTRL bit 6
+       read back, ``irq`` for each of the four enable combinations, ``irq``
+       falling on a write of 1, one ``irq`` rise per fill. A host reset and a
+       core reset alone in mid-traffic, with FILL_END set and clear.
+     - R25, R26, R28, R29
+   * - ``fill_race``
+     - A TDM reset at each core cycle from 8 before to 8 after the cycle in
+       which FILL_END would be set, each followed by one FILL_END when its
+       own fill ends. A write of 1 to bit 6 at offsets -1, 0 and 1 (the fill
+       end wins at 0). A core reset asserted 9 cycles before a fill's end.
+     - R24, R27
+   * - ``fill_resets``
+     - ``rst_n`` at 250 ns, the core, host and TDM resets alone, the four
+       combinations of CTRL bits 0 to 2 and ``rst_n`` in a drain, in random
+       order from random start states, with CTRL and STATUS read in the
+       first transfer after each and one FILL_END for each new fill.
+     - R24, R25
+
+Against the release 1.1 RTL all three runs fail (STATUS reads 0x20 after a
+fill). Six faults of the new logic in ``tests/faults/`` are run by the
+sign-off command's ``faults`` check, and the bench fails on each. The three
+runs take about 11 s of the bench's time.
+
 Not covered
 -----------
 
@@ -636,3 +692,12 @@ specification lets the chip lose) and no core reset started together with a
 host reset, where ``host_ready`` does not mark the assertion. It infers the
 release from the fall of ``host_ready`` and the specification's 16 to 20
 cycles, and does not see it.
+
+The release 1.2 runs read no new bit in test mode, where the new reset
+synchronizer is bypassed to ``rst_n``, so the bypass is covered only by the
+scan shift simulation and equivalence. After a host or a TDM reset the
+first register access comes about 1 us after the release, not in its first
+cycle, because those resets last 32 and 64 core cycles while a register
+read needs a whole SPI transfer after the write that started them. A fill
+end during a core reset is placed at one position only.
+
