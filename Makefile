@@ -178,6 +178,8 @@ clean:
 # hash, and work/ keeps the logs and run-time copies.
 HANDOFF_RUN ?= handoff-$(TOP_VARIANT)
 HANDOFF_OUT ?= build/handoff
+# the chip's GDS with seal ring and fill (flow/gds)
+CHIP_GDS_DIR ?= build/oleander/gds
 HANDOFF_THREADS ?= 2
 
 # A model figure may differ from the flat chip's by 0.05 ns, the hold
@@ -213,8 +215,8 @@ handoff:
 	rm -rf $(HANDOFF_OUT)
 	mkdir -p $(HANDOFF_OUT)/oleander $(HANDOFF_OUT)/lane $(HANDOFF_WORK)
 
-	$(PYTHON) scripts/handoff.py check-gds --report build/oleander/gds/seal_fill.rpt --layout $(TOP_RESULTS)/6_final.gds
-	cp build/oleander/gds/oleander.gds $(HANDOFF_OUT)/oleander/oleander.gds
+	$(PYTHON) scripts/handoff.py check-gds --report $(CHIP_GDS_DIR)/seal_fill.rpt --layout $(TOP_RESULTS)/6_final.gds
+	cp $(CHIP_GDS_DIR)/oleander.gds $(HANDOFF_OUT)/oleander/oleander.gds
 	cp $(LANE_RESULTS)/6_final.gds $(HANDOFF_OUT)/lane/lane.gds
 	cp $(LANE_RESULTS)/lane.lef $(LANE_RESULTS)/lane_slow.lib $(LANE_RESULTS)/lane_typ.lib $(LANE_RESULTS)/lane_fast.lib \
 	  $(HANDOFF_OUT)/lane/
@@ -263,7 +265,8 @@ ECO1_THREADS ?= 4
 ECO1_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/oleander/config.mk) \
   WORK_HOME=$(ECO1_WORK) NUM_CORES=$(ECO1_THREADS) FLOW_VARIANT=eco1
 
-.PHONY: eco1-copy eco1-synth eco1-start eco1 eco1-gds eco1-bench signoff-eco1 own-checks-eco1
+.PHONY: eco1-copy eco1-synth eco1-start eco1 eco1-timing eco1-gds eco1-bench signoff-eco1 own-checks-eco1 \
+        eco1-images handoff-eco1 reports-eco1 latency-eco1
 
 # the patched copy; fails when the patch does not apply whole
 eco1-copy:
@@ -329,3 +332,14 @@ eco1-images:
 	ECO1_ODB=$(ECO1_RESULTS)/6_final.odb ECO1_IMAGES=build/eco1/images \
 	  ECO1_CHANGES=$(ECO1_REPORTS)/5_9_eco1_changes.tsv QT_QPA_PLATFORM=offscreen \
 	  openroad -gui -no_splash -threads $(THREADS) -exit eco/eco1_image.tcl > build/eco1/images/image.log 2>&1
+
+# hand-off views, reports and the latency run of ECO 1's chip
+handoff-eco1:
+	$(MAKE) handoff TOP_VARIANT=eco1 CHIP_GDS_DIR=build/eco1/gds HANDOFF_OUT=build/handoff-eco1
+
+reports-eco1:
+	$(MAKE) reports TOP_VARIANT=eco1 TOP_SIGNOFF=$(ECO1_SIGNOFF) REPORTS_OUT=build/reports-eco1
+
+latency-eco1: eco1-copy
+	$(PYTHON) scripts/latency_run.py --design $(ECO1_SRC)/design.json \
+	  --netlist $(ECO1_RESULTS)/6_final.v $(LANE_RESULTS)/6_final.v --out build/latency/eco1 --threads $(THREADS)

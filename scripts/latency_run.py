@@ -196,6 +196,8 @@ def main():
     source.add_argument("--rtl", action="store_true", help="simulate the RTL of design.json")
     source.add_argument("--netlist", nargs=2, metavar=("CHIP", "LANE"), help="the chip's and the lane's final netlists")
     source.add_argument("--log", help="judge the log of an earlier run, and simulate nothing")
+    parser.add_argument("--design", default="design.json",
+                        help="design file whose bench (and RTL, with --rtl) is run, such as an ECO's patched copy's")
     parser.add_argument("--simulator", choices=("verilator", "icarus"), default="verilator")
     parser.add_argument("--out", default="build/latency/run", help="build folder, emptied first")
     parser.add_argument("--threads", type=int, default=3)
@@ -210,7 +212,10 @@ def main():
                 raise CannotRun(f"{path} not found")
             log = path.read_text()
         else:
-            design = json.loads((ROOT / "design.json").read_text())
+            design_file = ROOT / args.design
+            if not design_file.is_file():
+                raise CannotRun(f"{design_file} not found")
+            design = json.loads(design_file.read_text())
             period = design["clocks"][0]["period_ns"]
             bench = [ROOT / name for name in design["bench"]["files"]]
             out = ROOT / args.out
