@@ -998,3 +998,73 @@ taken.
      - -
      - -
      - release_1_1.rst
+   * - eco1-synth-1
+     - the patched RTL of ``eco/eco1.patch`` through the frozen flow's synthesis (``make eco1-synth``), for the ECO's equivalence
+     - synthesis; the new registers named ``fill_end$_DFFE_PN0P_``, ``fill_end_last$_DFF_PN0_``, ``fill_irq_en$_DFFE_PN0P_`` and the synchronizers' ``meta`` and ``sync_out``
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 18,028 synthesized cells (17,834 at release 1.1)
+     - eco1.rst
+   * - eco1-dev-1
+     - trial of ``eco/eco1.tcl`` on a copy of release 1.1's final database, timed in fresh sessions with ``eco/eco1_timing.tcl``
+     - routed; 20 cells, 48 nets whose pins change, 309 router markers to 0 in three iterations; sign-off's frozen check counts 80 nets routed again (29 neighbours ripped up by the router); a cell named as its own net made the extraction's nodes unreadable (STA-1652), so the ECO's cells got names of their own
+     - +0.056 ns (own)
+     - -
+     - +0.011 ns (own)
+     - -
+     - 0
+     - -
+     - eco1.rst
+   * - eco1-1
+     - ``make eco1 eco1-gds`` on the working build, whose release 1.1 database has the release build's checksums
+     - GDS with seal ring and fill; no new or changed net needed repair (least slack +0.137 ns, hold of ``irq``'s D pin)
+     - +0.056 ns (own)
+     - -
+     - +0.011 ns (own)
+     - -
+     - 0
+     - utilization 51.63%
+     - eco1.rst
+   * - eco1-layout-1
+     - ``signoff run signoff/oleander_eco1.toml`` with every check but the bench's, coverage, mutants, gatesim, faults and record
+     - every check passes but ``routing:top_layer`` (tool row) and ``drc``, see eco1.rst; frozen 9 of 9, equiv 6 of 6, crossings 14 of 14, LVS 26 of 26
+     - +0.056 ns
+     - 0
+     - +0.011 ns
+     - -
+     - see eco1.rst
+     - -
+     - eco1.rst
+   * - eco1-function-1
+     - the ECO's bench, coverage, gate-level bench and mutants on the patched copy
+     - pass: 12 runs, gatesim 24 of 24, mutants 96.7% and 90.0%, survivors 103 and 104 as at release 1.1, mutants 21 and 95 of the new logic caught
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - eco1.rst
+   * - eco1-faults-1
+     - the six faults of the new logic in ``tests/faults/``
+     - 6 of 6 caught by the bench
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - eco1.rst
+   * - eco1-record-2
+     - ``--record`` of oleander_eco1's main figures into runs/signoff.csv (eco1-record-1 had a lane report of other inputs and counted no lane power)
+     - recorded; 32.93 mW with the lanes
+     - +0.056 ns
+     - -
+     - +0.011 ns
+     - -
+     - -
+     - 528,137 um2 of cells
+     - eco1.rst

@@ -9,36 +9,52 @@ call-record banks behind a 64-bit crossbar, two 1024x32 two-port playout
 macros, a hardened lane partition placed four times, and a notched core that
 leaves the north-east corner free for a later clock synthesizer.
 
-![Routed chip](runs/images/chip_routed_hub7.png)
+![Routed chip](runs/images/chip_routed_eco1.png)
 
-*The routed chip of release 1.1 on its 3,675 um die after the post-route ECO
-stage (run eco-hub-7c; the release build signoff-clean-4 wrote the same
-picture byte for byte): banks 0 to 5 on the west edge, the east pair under
-the empty notch, the playout macros on the south edge, and the four lane
-blocks (cyan) in a column east of the hub with the fourth east of the
-playout row. The hub's request boxes stand between lanes 0 and 1 and its
-return box at the hub point, where the eight read buses (red, horizontal)
-meet. The picture is the flow's final routing view.*
+*The routed chip after ECO 1 (run eco1-1) on its 3,675 um die: banks 0 to 5
+on the west edge, the east pair under the empty notch, the playout macros on
+the south edge, and the four lane blocks (cyan) in a column east of the hub.
+The ECO's 20 cells stand among `u_spi_regs` and `u_clock_reset` near the
+chip's centre (runs/images/eco1_chip.png, eco1_u_spi_regs.png and
+eco1_u_clock_reset.png mark them). The picture is the flow's final routing
+view.*
 
-**Status: release 1.1 (commit 747b817, doc/release.rst); the chip is not
-signed off.** `make signoff` in a clean checkout of the release commit, with
-the lock beside it (run signoff-clean-4), rebuilt both levels from nothing to
-GDS in 3 h 37 min. The lane gives `SIGNOFF PASS`, also at the release bars.
-The chip, on the outline derived at RTL freeze (a 2,955 um core on a
-3,675 um die, 13,505,625 um2, the locked die area goal), gives `SIGNOFF OPEN`
-with 29 checks passed, the lock and the record among them: setup and hold
-are met in both modes at every corner (setup +0.056 ns, hold +0.011 ns), with
-no slew, capacitance, antenna or clock fault, clean LVS, crossings,
-equivalence, gate-level bench, grid, IR drop and power. Open are only the two
-tool rows of `signoff/pending`, on which the command itself is wrong for this
-design (below); at the release bars, which take no pending row, those two
-fail (run release-1.1). Every own check passes on the release build but one:
-scan shift, four-state, utilization (51.62%), current density, the summed IR
-drop, the clock report (core clock insertion 4.625 ns and spread 0.894 ns
-against the 5.0 and 1.0 ns targets), the hub boxes and bank channels, flat
-timing in both modes at slow and fast, signal layers, the SRAM wells and the
-pad list pass; **the floorplan budget fails** (`floorplan_budget` in
-`signoff/pending`), so `make signoff` ends with a failing status.
+**Status: ECO 1 for release 1.2 is made on release 1.1's routed chip; release
+1.2 is not cut yet, and the chip is not signed off.** Release 1.2 adds
+STATUS.FILL_END and CTRL.FILL_IRQ_EN, so that the host can wait for `irq` at
+the end of each playout fill (doc/interface.rst). The frozen design's RTL and
+flow stay as released, `eco/eco1.patch` carries the RTL, model and bench
+change, and `eco/eco1.tcl` adds 20 cells to release 1.1's final database with
+every release 1.1 cell in its place (runs/eco1.rst). Sign-off of the ECO's
+chip (`signoff/oleander_eco1.toml`, runs eco1-layout-1, eco1-function-1,
+eco1-faults-1 and eco1-record-2 on the working build) passes every check but
+the two tool rows of `signoff/pending`: setup +0.056 ns and hold +0.011 ns,
+as release 1.1, with the frozen table, equivalence with the patched RTL's
+synthesis, the patched bench on the RTL and on the ECO's netlist, mutants,
+the new crossing and the ECO's goals all passing. The release build of 1.2
+(`make signoff` in a clean checkout of the release commit) and its hand-off,
+reports, latency and release runs are still to be made; until then the
+release below is 1.1 (commit 747b817).
+
+Release 1.1 is also not signed off. `make signoff` in a clean checkout of
+its release commit, with the lock beside it (run signoff-clean-4), rebuilt
+both levels from nothing to GDS in 3 h 37 min. The lane gives `SIGNOFF
+PASS`, also at the release bars. The chip, on the outline derived at RTL
+freeze (a 2,955 um core on a 3,675 um die, 13,505,625 um2, the locked die
+area goal), gives `SIGNOFF OPEN` with 29 checks passed, the lock and the
+record among them: setup and hold are met in both modes at every corner
+(setup +0.056 ns, hold +0.011 ns), with no slew, capacitance, antenna or
+clock fault, clean LVS, crossings, equivalence, gate-level bench, grid, IR
+drop and power. Open are only the two tool rows of `signoff/pending`, on
+which the command itself is wrong for this design (below); at the release
+bars, which take no pending row, those two fail (run release-1.1). Every own
+check passes on the release build but one: scan shift, four-state,
+utilization (51.62%), current density, the summed IR drop, the clock report
+(core clock insertion 4.625 ns and spread 0.894 ns against the 5.0 and
+1.0 ns targets), the hub boxes and bank channels, flat timing in both modes
+at slow and fast, signal layers, the SRAM wells and the pad list pass; **the
+floorplan budget fails** (`floorplan_budget` in `signoff/pending`), so `make
+signoff` ends with a failing status.
 
 Release 1.1 changes the floorplan and the flow, not the RTL or the outline
 (runs/release_1_1.rst). The hub's parts and each bank's gated registers stand
