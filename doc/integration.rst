@@ -253,12 +253,12 @@ We power the chip up in this order, as for release 1.1:
 
 With release 1.2 the host can wait for ``irq`` instead:
 
-1. to 4. As above.
-5. Write CTRL = 0xC0, which sets IRQ_EN and FILL_IRQ_EN.
-6. Write the records, as above.
-7. Wait for ``irq``. Read STATUS, which shows FILL_END and FILL_DONE, then
+1. Bring the chip up and read ID and CONFIG, as in steps 1 to 4 above.
+2. Write CTRL = 0xC0, which sets IRQ_EN and FILL_IRQ_EN.
+3. Write the records, as above.
+4. Wait for ``irq``. Read STATUS, which shows FILL_END and FILL_DONE, then
    write 0x40 to STATUS to clear FILL_END, which drops ``irq``.
-8. Send frames.
+5. Send frames.
 
 After a TDM reset the same applies. The host writes CTRL with TDM_RST and
 the enables it wants (0xC4 to keep both set, 0xC2 for a host reset), and

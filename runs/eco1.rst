@@ -161,29 +161,161 @@ stays as released.
      - ECO 1
      - not read
      - +0.0110
-     - SIGNOFF_HOLD
+     - +0.0110
    * - the same setup path
      - ECO 1
      - not read
      - +0.0557
-     - SIGNOFF_SETUP
+     - +0.0557
 
 The release 1.1 rows come from a rerun of the committed ECO stage on the
 release database with readings between its steps, and from sign-off's run on
-the release build. The ECO 1 rows are ``5_9_eco1_final_func.rpt`` and sign-off
-run eco1-layout-1. Both agree within 10 ps.
+the release build. The ECO 1 rows are ``5_9_eco1_final_func.rpt`` (+0.0557 and
++0.0110 ns at four decimals) and sign-off run eco1-layout-1 (+0.055671 and
++0.010969 ns). They agree within 0.1 ps, inside the 10 ps asked. In shift mode
+the ECO reads +3.0859 ns setup and +0.0110 ns hold, and sign-off +3.085932 and
++0.010969 ns.
 
 Sign-off and own checks
 -----------------------
 
-SIGNOFF_SECTION
+Sign-off of the ECO's chip ran on the working build, whose release 1.1
+database carries the release build's checksums, in four runs:
+
+.. list-table:: Sign-off of oleander_eco1
+   :header-rows: 1
+
+   * - Run
+     - Checks
+     - Result
+   * - eco1-layout-1
+     - lock, design, size, equiv, rtl, structure, crossings, frozen,
+       placement, macros, grid, routing, antenna, power, ir, drc, lvs,
+       corners, parasitics, slack, clocks, electrical, sdc, constrained,
+       exceptions, levels, goals
+     - 24 passed. ``routing:top_layer`` (36 bond pads) and ``drc:rule/NW.b1``
+       (260 markers in the black-boxed SRAMs) fail as at release 1.1, the two
+       tool rows. ``goals`` could not judge the bench's figures in a run
+       without the bench.
+   * - eco1-function-1
+     - design, bench, coverage, mutants, gatesim
+     - all pass. Twelve runs, the gate-level bench 24 of 24 on the patched
+       RTL's synthesis and the ECO's netlist, mutants 96.7% and 90.0% (29 of
+       30 and 18 of 20).
+   * - eco1-faults-1
+     - faults
+     - 6 of 6: the bench fails on every fault of the new logic
+   * - eco1-record-2
+     - size, placement, routing, exceptions, constrained, slack, power, with
+       ``--record``
+     - the main figures written to runs/signoff.csv
+
+The frozen table holds: no port, pin, outline or placement changed, the
+clock tree changed only by the seven new registers, and TopMetal1 and
+TopMetal2 are untouched. Equivalence with the patched RTL's synthesis passes
+(6 of 6), and so does the comparison with the patched RTL itself (6 of 6).
+The new crossing has its own row and passes with the other 13.
+
+The mutant draw on the patched copy put two mutants into the new logic
+(21, ``u_fill_crossing_sync``'s ``sync_out`` stuck at 0, and 95, the write
+strobe inverted in the logic of ``fill_irq_en``), and ``fill_irq`` caught
+both. The two survivors, 103 (the shaper's tail) and 104 (the RESET_CUT
+clear), are release 1.1's listed survivors under new numbers
+(``mutants_unkillable``).
+
+The own checks on the ECO's chip, each run by hand with the command that
+``make own-checks-eco1`` runs:
+
+.. list-table:: Own checks on the ECO's chip
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - scan shift through every chain
+     - pass: chain 1 holds the seven new registers (2,655 flops), 13,291
+       shift cycles, no changed bit
+   * - four-state, no unknown control output after reset
+     - pass, 31,057 samples
+   * - utilization
+     - 51.63% (release 1.1: 51.62%)
+   * - clock report
+     - insertion 4.625 ns, spread 0.893 ns with the lanes
+   * - hub boxes and bank channels
+     - pass
+   * - flat timing, both modes, slow and fast
+     - pass: func setup +0.056 ns, func hold +0.001 ns, shift setup
+       +1.829 ns, shift hold +0.001 ns, as at release 1.1
+   * - signal layers, pad list
+     - pass
+   * - current density, summed IR drop, floorplan budget, SRAM wells
+     - taken from the whole run (below)
+
+The typical corner's clock pin slew at the new FILL_IRQ_EN register reads
+138.8 ps against the 150 ps limit (release 1.1's worst was 74.2 ps). The
+leaves of the core clock tree near ``u_spi_regs`` hold eight sinks each, the
+fanout limit, so the nearest leaf with room was 332 um away from the new
+register, and 80 to 333 um for the others. Every new register's paths have
+positive slack, the least +0.137 ns, but this is a weakness of the ECO's
+clock connection: a later ECO should add a leaf buffer beside the new
+registers.
 
 Before and after
 ----------------
 
-BEFORE_AFTER
+Both columns are sign-off on the working build: release 1.1's database,
+which the release build signoff-clean-4 signed off, and the ECO's.
+
+.. list-table:: Release 1.1 against ECO 1
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - ECO 1
+   * - Setup, func, slow (ns)
+     - +0.0556
+     - +0.0557
+   * - Hold, func and shift, fast (ns)
+     - +0.0109
+     - +0.0110
+   * - Setup, shift, slow (ns)
+     - +3.0849
+     - +3.0859
+   * - Power, bench workload, typical (mW)
+     - 32.87, clock 6.32
+     - 32.93, clock 6.36
+   * - Utilization (own check)
+     - 51.62%
+     - 51.63%
+   * - IR drop, chip (sign-off)
+     - 0.322%
+     - 0.323%
+   * - Cells placed (sign-off's count)
+     - 30,433
+     - 30,453
+   * - Registers
+     - 3,850
+     - 3,857
+   * - Cell area (um2)
+     - 527,559
+     - 528,137
+   * - Wire length (um)
+     - 6,154,109
+     - 6,158,491
+   * - Clock pin slew, typical (ps)
+     - 74.2
+     - 138.8
+   * - DRC, routing
+     - the two tool rows
+     - the two tool rows
 
 What was not run
 ----------------
 
-NOT_RUN
+The ECO's record comes from the working build. A clean build of the ECO's
+commit (``make signoff``) and the hand-off, reports, latency and release runs
+on it are listed in runs/runs.rst as they end. No run reads the new bits in
+test mode, and after a host or a TDM reset the first register access comes
+about 1 us after the release (doc/testbench.rst). The detailed router
+reroutes neighbours that the ECO did not touch, which we could not prevent.
+No repair was needed, so the ECO's repair of new and touched nets ran only
+as its check of their slack.
