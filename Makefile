@@ -255,13 +255,16 @@ handoff:
 ECO1_SRC := build/eco1/src
 ECO1_SYNTH_WORK := $(abspath build/eco1/synth)
 ECO1_SYNTH := build/eco1/synth/results/ihp-sg13g2/oleander/base/1_2_yosys.v
-ECO1_WORK := $(abspath build/oleander)
-ECO1_RESULTS := build/oleander/results/ihp-sg13g2/oleander/eco1
-ECO1_REPORTS := build/oleander/reports/ihp-sg13g2/oleander/eco1
-ECO1_LOGS := build/oleander/logs/ihp-sg13g2/oleander/eco1
+# the flow's work folder, which the ECO shares with release 1.1 as a variant
+ECO1_WORK_DIR ?= build/oleander
+ECO1_WORK = $(abspath $(ECO1_WORK_DIR))
+ECO1_RESULTS = $(ECO1_WORK_DIR)/results/ihp-sg13g2/oleander/eco1
+ECO1_REPORTS = $(ECO1_WORK_DIR)/reports/ihp-sg13g2/oleander/eco1
+ECO1_LOGS = $(ECO1_WORK_DIR)/logs/ihp-sg13g2/oleander/eco1
 ECO1_START := build/oleander/results/ihp-sg13g2/oleander/eco
 ECO1_SIGNOFF ?= build/signoff/oleander_eco1
 ECO1_THREADS ?= 4
+ECO1_CHECK ?= 0
 ECO1_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/oleander/config.mk) \
   WORK_HOME=$(ECO1_WORK) NUM_CORES=$(ECO1_THREADS) FLOW_VARIANT=eco1
 
@@ -298,15 +301,18 @@ eco1: eco1-start
 	$(ECO1_ORFS) --quiet run RUN_SCRIPT=$(abspath eco/eco1.tcl) > $(ECO1_LOGS)/5_9_eco1.log 2>&1 \
 	  || { tail -n 20 $(ECO1_LOGS)/5_9_eco1.log; exit 1; }
 	$(MAKE) --no-print-directory eco1-timing ECO1_ODB=$(ECO1_RESULTS)/5_9_eco1_route.odb ECO1_TAG=route
+	$(ECO1_ORFS) --quiet run RUN_SCRIPT=$(abspath eco/eco1_repair.tcl) > $(ECO1_LOGS)/5_9_eco1_repair.log 2>&1 \
+	  || { tail -n 20 $(ECO1_LOGS)/5_9_eco1_repair.log; exit 1; }
+	grep "^ECO repair" $(ECO1_LOGS)/5_9_eco1_repair.log
 	$(ECO1_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
-	$(MAKE) --no-print-directory eco1-timing ECO1_ODB=$(ECO1_RESULTS)/6_final.odb ECO1_TAG=final
+	$(MAKE) --no-print-directory eco1-timing ECO1_ODB=$(ECO1_RESULTS)/6_final.odb ECO1_TAG=final ECO1_CHECK=1
 
 # the ECO's own timing, in a fresh session for each mode on a new extraction
 eco1-timing:
 	for mode in func shift; do \
 	  ECO1_MODE=$$mode ECO1_ODB=$(ECO1_ODB) ECO1_SPEF=$(ECO1_RESULTS)/5_9_eco1_$(ECO1_TAG).spef \
 	  ECO1_OUT=$(ECO1_REPORTS)/5_9_eco1_$(ECO1_TAG)_$$mode ECO1_CHANGES=$(ECO1_REPORTS)/5_9_eco1_changes.tsv \
-	  ECO1_THREADS=$(ECO1_THREADS) LANE_VIEWS=$(abspath $(LANE_RESULTS)) PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) \
+	  ECO1_THREADS=$(ECO1_THREADS) ECO1_CHECK=$(ECO1_CHECK) LANE_VIEWS=$(abspath $(LANE_RESULTS)) PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) \
 	  openroad -no_init -no_splash -exit eco/eco1_timing.tcl > $(ECO1_LOGS)/5_9_eco1_$(ECO1_TAG)_$$mode.log 2>&1 \
 	    || { tail -n 20 $(ECO1_LOGS)/5_9_eco1_$(ECO1_TAG)_$$mode.log; exit 1; }; \
 	  head -2 $(ECO1_REPORTS)/5_9_eco1_$(ECO1_TAG)_$$mode.rpt; \

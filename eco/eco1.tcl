@@ -13,241 +13,9 @@ set dbu [$block getDbUnitsPerMicron]
 set reports $::env(REPORTS_DIR)
 set results $::env(RESULTS_DIR)
 
-# queries; the database keeps a bus bit's brackets escaped
-proc cell {name} {
-  set inst [$::block findInst [string map {[ \\[ ] \\]} $name]]
-  if {$inst eq "NULL"} { error "ECO: no cell $name" }
-  return $inst
-}
-
-proc wire {name} {
-  set net [$::block findNet [string map {[ \\[ ] \\]} $name]]
-  if {$net eq "NULL"} { error "ECO: no net $name" }
-  return $net
-}
-
-proc pin {inst name} {
-  if {![string match _*_p_odb__dbInst $inst]} {
-    set inst [cell $inst]
-  }
-  set iterm [$inst findITerm $name]
-  if {$iterm eq "NULL"} { error "ECO: [$inst getName] has no pin $name" }
-  return $iterm
-}
-
-proc pin_net {inst name} {
-  set net [[pin $inst $name] getNet]
-  if {$net eq "NULL"} { error "ECO: [$inst getName]/$name is not connected" }
-  return $net
-}
-
-proc sinks {net} {
-  set count 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] || [$iterm isClocked]} { incr count }
-  }
-  return $count
-}
-
-proc center {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return $iterm }
-  }
-  return NULL
-}
-
-# Where a net is one of a buffer tree's copies, the copy nearest to a point
-# that can take one more sink, since IHP's fanout limit of 8 holds on every
-# net, clocks too. The tree is walked up from the net to the first driver
-# that is not a buffer, then down through every buffer. A copy that drives
-# no buffer is taken first. A clock takes only such copies whose every sink
-# is a register's clock pin, so that no lane pin's own leg gets a new sink.
-proc tree_copy {net point {kind signal}} {
-  set root $net
-  while 1 {
-    set source [driver $root]
-    if {$source eq "NULL"} break
-    set master [[$source getInst] getMaster]
-    if {![string match sg13g2_buf_* [$master getName]]} break
-    set root [pin_net [$source getInst] A]
-  }
-  set copies [list $root]
-  set best {}
-  for {set index 0} {$index < [llength $copies]} {incr index} {
-    set copy [lindex $copies $index]
-    set leaf 1
-    foreach iterm [$copy getITerms] {
-      if {![$iterm isInputSignal] && ![$iterm isClocked]} continue
-      set master [[[$iterm getInst] getMaster] getName]
-      if {[string match sg13g2_buf_* $master]} {
-        # the tree builder's dummy loads drive nothing
-        set output [[[$iterm getInst] findITerm X] getNet]
-        if {$output ne "NULL"} { lappend copies $output }
-        set leaf 0
-      } elseif {$kind eq "clock" && !([string match sg13g2_sdf* $master] && [[$iterm getMTerm] getName] eq "CLK")} {
-        set leaf 0
-      }
-    }
-    if {[sinks $copy] >= 8 || ($kind eq "clock" && !$leaf)} continue
-    set source [driver $copy]
-    if {$source eq "NULL"} continue
-    lassign [center [$source getInst]] x y
-    set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
-    lappend best [list [expr {!$leaf}] $distance $copy]
-  }
-  if {$best eq {}} { error "ECO: no copy of [$net getName] with room for a sink" }
-  return [lindex [lsort -integer -index 0 [lsort -integer -index 1 $best]] 0 2]
-}
-
-# release 1.1 as it stands: every cell locked, and each net's pins recorded
-set start_cells {}
-foreach inst [$block getInsts] {
-  dict set start_cells [$inst getName] [$inst getPlacementStatus]
-  $inst setPlacementStatus LOCKED
-}
-
-proc net_signature {net} {
-  set items {}
-  foreach iterm [$net getITerms] {
-    lappend items "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  foreach bterm [$net getBTerms] { lappend items "port:[$bterm getName]" }
-  return [lsort $items]
-}
-
-set start_nets {}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  dict set start_nets [$net getName] [net_signature $net]
-}
-
-# The global router follows every netlist change from here, and routes the
-# nets that lose their wires at the end. The pad ring is closed to it up to
-# 25 um short of the pads' inner edge, as in the post-route ECO stage,
-# because the pads' supply rings cost it no capacity.
-source $::env(FASTROUTE_TCL)
-foreach {layer adjustment} {Metal2 0.3 Metal3 0.15 Metal4 0.05 Metal5 0.05} {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-set die [$block getDieArea]
-set width [expr {[$die dx] / double($dbu)}]
-set height [expr {[$die dy] / double($dbu)}]
-set depth 295
-foreach layer {Metal2 Metal3 Metal4 Metal5} {
-  foreach box [list [list 0 0 $depth $height] [list [expr {$width - $depth}] 0 $width $height] \
-                   [list 0 0 $width $depth] [list 0 [expr {$height - $depth}] $width $height]] {
-    set_global_routing_region_adjustment $box -layer $layer -adjustment 1.0
-  }
-}
-global_route -start_incremental
-
-# placement in filler sites
-set fillers {}
-foreach inst [$block getInsts] {
-  if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
-    lappend fillers $inst
-  }
-}
-set fill_masters {}
-foreach name {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1} {
-  lappend fill_masters [[ord::get_db] findMaster $name]
-}
-set removed_fillers {}
-set added_fillers {}
-set new_cells {}
-
-# The nearest run of abutting fillers in one row that is wide enough takes
-# the cell at its left end. The fillers under it are removed, and the rest
-# of the run's last one is filled again.
-proc place_near {inst point} {
-  set width [[$inst getMaster] getWidth]
-  lassign $point px py
-  set order {}
-  foreach filler $::fillers {
-    lassign [$filler getLocation] x y
-    lappend order [list [expr {abs($x - $px) + abs($y - $py)}] $filler]
-  }
-  foreach item [lsort -integer -index 0 $order] {
-    set first [lindex $item 1]
-    lassign [$first getLocation] x y
-    set run [list $first]
-    set reach [expr {$x + [[$first getMaster] getWidth]}]
-    while {$reach - $x < $width} {
-      set next ""
-      foreach filler $::fillers {
-        lassign [$filler getLocation] fx fy
-        if {$fy == $y && $fx == $reach} { set next $filler; break }
-      }
-      if {$next eq ""} break
-      lappend run $next
-      set reach [expr {$reach + [[$next getMaster] getWidth]}]
-    }
-    if {$reach - $x < $width} continue
-
-    set orient [$first getOrient]
-    foreach filler $run {
-      lappend ::removed_fillers [$filler getName]
-      set ::fillers [lsearch -all -inline -not -exact $::fillers $filler]
-      odb::dbInst_destroy $filler
-    }
-    $inst setOrient $orient
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    set gap_x [expr {$x + $width}]
-    set gap [expr {$reach - $gap_x}]
-    foreach master $::fill_masters {
-      while {$gap >= [$master getWidth]} {
-        set name "eco1_fill_[llength $::added_fillers]"
-        set filler [odb::dbInst_create $::block $master $name]
-        $filler setOrient $orient
-        $filler setLocation $gap_x $y
-        $filler setPlacementStatus LOCKED
-        lappend ::added_fillers $name
-        lappend ::fillers $filler
-        set gap_x [expr {$gap_x + [$master getWidth]}]
-        set gap [expr {$gap - [$master getWidth]}]
-      }
-    }
-    if {$gap != 0} { error "ECO: a gap of $gap dbu beside [$inst getName] that no filler fits" }
-    return
-  }
-  error "ECO: no filler run for [$inst getName]"
-}
-
-# A new cell, placed by the cells whose pins it joins
-proc add_cell {master name anchors} {
-  set cell [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
-  if {$cell eq "NULL"} { error "ECO: cell $name could not be made" }
-  set xs {}
-  set ys {}
-  foreach anchor $anchors {
-    lassign [center [cell $anchor]] x y
-    lappend xs $x
-    lappend ys $y
-  }
-  set x [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}]
-  set y [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
-  place_near $cell [list $x $y]
-  lappend ::new_cells $name
-  return $cell
-}
-
-proc add_net {name} {
-  set net [odb::dbNet_create $::block $name]
-  if {$net eq "NULL"} { error "ECO: net $name could not be made" }
-  return $net
-}
-
-proc join_pin {inst name net} {
-  set iterm [pin $inst $name]
-  if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
-  $iterm connect $net
-}
+source [file join [file dirname [info script]] eco1_procs.tcl]
+file delete $reports/5_9_eco1_changes.tsv
+eco1_open eco1_fill_
 
 # release 1.1 nets that the change reads
 set spi u_core/u_spi_regs
@@ -446,48 +214,7 @@ set order_out [open $reports/scan_order.txt w]
 puts $order_out [join $order_lines "\n"]
 close $order_out
 
-# supplies, and the placement as it now stands
-global_connect
-check_placement -verbose
-
-# nets whose pins changed lose their wires
-set rerouted {}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  if {[dict exists $start_nets $name] && [dict get $start_nets $name] eq [net_signature $net]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  lappend rerouted $name
-}
-puts "ECO: [llength $new_cells] cells added, [llength $removed_fillers] fillers removed,\
-  [llength $added_fillers] fillers added, [llength $rerouted] nets to route"
-global_route -end_incremental -congestion_iterations 10
-
-# detailed route of those nets; the router keeps every other wire
-detailed_route -output_drc $reports/5_9_eco1_drc.rpt -output_maze $results/5_9_eco1_maze.log \
-  -drc_report_iter_step 5 -verbose 1 -droute_end_iter 40
-check_antennas -report_file $reports/5_9_eco1_antennas.log
-
-# release 1.1's cells back to their own status
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $start_cells $name]} {
-    $inst setPlacementStatus [dict get $start_cells $name]
-  } elseif {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-
-# what changed, for the record and the frozen table
-set changes [open $reports/5_9_eco1_changes.tsv w]
-puts $changes "kind\tname"
-foreach name $new_cells { puts $changes "cell_added\t$name" }
-foreach name $added_fillers { puts $changes "filler_added\t$name" }
-foreach name $removed_fillers { puts $changes "filler_removed\t$name" }
-foreach name $rerouted { puts $changes "net_rerouted\t$name" }
-close $changes
-
+eco1_close eco1
 orfs_write_db $results/5_9_eco1_route.odb
 orfs_write_db $results/5_route.odb
 orfs_write_sdc $results/5_route.sdc

@@ -11,11 +11,11 @@ set_thread_count $::env(ECO1_THREADS)
 if {$mode eq "func"} {
   eco_timing_extract $::env(ECO1_SPEF)
 }
-eco_timing_load {slow fast} $mode $::env(ECO1_SPEF)
+eco_timing_load {slow typ fast} $mode $::env(ECO1_SPEF)
 
-# worst paths: setup at the slow corner, hold at the fast one
+# worst paths at each corner
 set summary [open $out.rpt w]
-foreach {side corner check} {max slow setup min fast hold} {
+foreach {side corner check} {max slow setup min fast hold max typ setup min typ hold} {
   set path [lindex [find_timing_paths -path_delay $side -corner $corner -sort_by_slack] 0]
   puts $summary [format "%s %s %s worst %.4f ns" $mode $corner $check [expr {[$path slack] * 1e9}]]
 }
@@ -47,7 +47,7 @@ foreach inst [$block getInsts] {
     if {!$new && ![dict exists $names net_rerouted [$net getName]]} continue
     set pin [get_pins -quiet "$cell_name/[[$iterm getMTerm] getName]"]
     if {$pin eq ""} continue
-    foreach {side corner check} {max slow setup min fast hold} {
+    foreach {side corner check} {max slow setup min fast hold max typ setup min typ hold} {
       set path [lindex [find_timing_paths -to $pin -path_delay $side -corner $corner] 0]
       if {$path eq ""} continue
       puts $touched [format "%s\t%s\t%s\t%s\t%.4f" $mode $corner $check [get_full_name $pin] [expr {[$path slack] * 1e9}]]
@@ -55,3 +55,19 @@ foreach inst [$block getInsts] {
   }
 }
 close $touched
+
+# After the repair every endpoint of the new and changed nets must be met.
+if {[info exists ::env(ECO1_CHECK)] && $::env(ECO1_CHECK)} {
+  set misses 0
+  set table [open $out.tsv]
+  gets $table
+  while {[gets $table line] >= 0} {
+    if {[lindex [split $line "\t"] 4] < 0} {
+      puts "ECO timing: missed at $line"
+      incr misses
+    }
+  }
+  close $table
+  if {$misses} { error "ECO timing: $misses endpoints of new or changed nets missed in $mode mode" }
+}
+

@@ -80,6 +80,33 @@ cells at LANES = 4, against the first estimate of about 31,000
 
 ## Targets and results
 
+### ECO 1 (release 1.2, not cut)
+
+These figures come from ECO 1's runs on the working build, whose release 1.1
+database carries the release build's checksums (runs/eco1.rst): eco1-1
+(`make eco1 eco1-gds`), sign-off runs eco1-layout-1, eco1-function-1,
+eco1-faults-1 and eco1-record-2, the own checks run by hand on the ECO's
+chip, and latency-eco1-1. The release build of 1.2 is still to be made.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Frozen: ports, pins, pin order, outline, placement, clock tree, TopMetal1 and TopMetal2 | unchanged but the new registers | unchanged; the seven new registers are new sinks of the core clock tree | eco1-layout-1 |
+| Cells added, removed, resized, moved | 20, 0, 0, 0 (the gate mapping's estimate) | 20, 0, 0, 0 | eco1-layout-1 |
+| Nets routed again | 48 whose pins change (estimate), goal 80 | 80: the 48 and the detailed router's neighbours | eco1-layout-1 |
+| Equivalence with the patched RTL's synthesis; comparison with the patched RTL | pass | 6 of 6, 6 of 6 | eco1-layout-1 |
+| Patched bench on the RTL and on the ECO's netlist | pass | 12 runs; gate-level 24 of 24 | eco1-function-1 |
+| Mutants on the patched copy (all, control); faults of the new logic | 26 of 30, 14 of 20; all caught | 29 of 30, 18 of 20; 6 of 6 | eco1-function-1, eco1-faults-1 |
+| The new crossing | a listed scheme | synchroniser, passes with the other 13 | eco1-layout-1 |
+| Chip setup and hold, func and shift, extracted, 5% OCV | at least 0 | setup +0.056 ns, hold +0.011 ns, as release 1.1 | eco1-layout-1 |
+| The ECO's own timing against sign-off | within 10 ps | within 0.1 ps on the worst setup and hold paths | eco1-1, eco1-layout-1 |
+| Chip slew, capacitance, fanout, clock-pin slew | Liberty's limits, 150 ps | no pin over; clock-pin slew 138.8 ps at the new FILL_IRQ_EN register (74.2 ps at release 1.1), a listed weakness | eco1-layout-1 |
+| Chip antennas, LVS, grid, IR drop (2%) | clean, 2% | clean, 0.323% | eco1-layout-1 |
+| Chip routing, DRC | clean | the two tool rows only | eco1-layout-1 |
+| Power on the bench workload, typical corner | at most 45.80 mW | 32.93 mW, clock 6.36 mW (an estimate) | eco1-record-2 |
+| Bank read latency on the ECO's netlist | at most 6 | 6 at all 32 lanes and banks | latency-eco1-1 |
+| Scan shift, four-state, utilization, clock report, boxes, flat timing, signal layers, pads | as at release 1.1 | pass; 51.63%; insertion 4.625 ns, spread 0.893 ns; flat hold +0.001 ns | own checks on eco1-1 |
+
+
 The chip's and the lane's figures come from the release build, run
 signoff-clean-4: `make signoff` in a clean checkout of commit 747b817 (the RTL
 of commit 4ce6f93), with the runs made in that checkout after its flow
