@@ -264,7 +264,6 @@ ECO1_LOGS = $(ECO1_WORK_DIR)/logs/ihp-sg13g2/oleander/eco1
 ECO1_START := build/oleander/results/ihp-sg13g2/oleander/eco
 ECO1_SIGNOFF ?= build/signoff/oleander_eco1
 ECO1_THREADS ?= 4
-ECO1_CHECK ?= 0
 ECO1_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/oleander/config.mk) \
   WORK_HOME=$(ECO1_WORK) NUM_CORES=$(ECO1_THREADS) FLOW_VARIANT=eco1
 
@@ -305,14 +304,15 @@ eco1: eco1-start
 	  || { tail -n 20 $(ECO1_LOGS)/5_9_eco1_repair.log; exit 1; }
 	grep "^ECO repair" $(ECO1_LOGS)/5_9_eco1_repair.log
 	$(ECO1_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
-	$(MAKE) --no-print-directory eco1-timing ECO1_ODB=$(ECO1_RESULTS)/6_final.odb ECO1_TAG=final ECO1_CHECK=1
+	$(MAKE) --no-print-directory eco1-timing ECO1_ODB=$(ECO1_RESULTS)/6_final.odb ECO1_TAG=final
+	$(PYTHON) scripts/eco_slack_check.py $(ECO1_REPORTS)/5_9_eco1_final_func.tsv $(ECO1_REPORTS)/5_9_eco1_final_shift.tsv
 
 # the ECO's own timing, in a fresh session for each mode on a new extraction
 eco1-timing:
 	for mode in func shift; do \
 	  ECO1_MODE=$$mode ECO1_ODB=$(ECO1_ODB) ECO1_SPEF=$(ECO1_RESULTS)/5_9_eco1_$(ECO1_TAG).spef \
 	  ECO1_OUT=$(ECO1_REPORTS)/5_9_eco1_$(ECO1_TAG)_$$mode ECO1_CHANGES=$(ECO1_REPORTS)/5_9_eco1_changes.tsv \
-	  ECO1_THREADS=$(ECO1_THREADS) ECO1_CHECK=$(ECO1_CHECK) LANE_VIEWS=$(abspath $(LANE_RESULTS)) PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) \
+	  ECO1_THREADS=$(ECO1_THREADS) LANE_VIEWS=$(abspath $(LANE_RESULTS)) PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) \
 	  openroad -no_init -no_splash -exit eco/eco1_timing.tcl > $(ECO1_LOGS)/5_9_eco1_$(ECO1_TAG)_$$mode.log 2>&1 \
 	    || { tail -n 20 $(ECO1_LOGS)/5_9_eco1_$(ECO1_TAG)_$$mode.log; exit 1; }; \
 	  head -2 $(ECO1_REPORTS)/5_9_eco1_$(ECO1_TAG)_$$mode.rpt; \

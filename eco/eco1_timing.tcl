@@ -55,19 +55,3 @@ foreach inst [$block getInsts] {
   }
 }
 close $touched
-
-# After the repair every endpoint of the new and changed nets must be met.
-if {[info exists ::env(ECO1_CHECK)] && $::env(ECO1_CHECK)} {
-  set misses 0
-  set table [open $out.tsv]
-  gets $table
-  while {[gets $table line] >= 0} {
-    if {[lindex [split $line "\t"] 4] < 0} {
-      puts "ECO timing: missed at $line"
-      incr misses
-    }
-  }
-  close $table
-  if {$misses} { error "ECO timing: $misses endpoints of new or changed nets missed in $mode mode" }
-}
-
