@@ -602,6 +602,13 @@ it but the floorplan budget, a listed miss. The lane is signed off (runs
 lane-route-3, signoff-clean-2 and signoff-clean-4). Each open item stands as
 a row of ``signoff/pending`` (runs/release_1_1.rst).
 
+ECO 1 (release 1.2, STATUS.FILL_END) is made on that database and signed off
+under ``signoff/oleander_eco1.toml`` on the working build (runs/eco1.rst):
+every check passes there but the same two tool rows, tried again on the
+ECO's chip as ``oleander_eco1:routing:top_layer`` and
+``oleander_eco1:drc:rule/NW.b1`` (run eco1-layout-1). The release build of
+1.2 is still to be made.
+
 .. list-table:: Open items of the chip
    :header-rows: 1
 

@@ -107,11 +107,27 @@ the global and detailed routers route them. Its own lines:
 
 The run takes about 7 minutes on 4 threads. ``eco/eco1_timing.tcl`` then
 extracts the routed database and times it in a fresh session for each mode,
-and writes the slack of every input pin on a new or changed net. Every one
-has positive slack, the least being the hold of ``irq``'s D pin at +0.137 ns
-(fast corner), so no net needed repair and the ECO added no delay cell. The
-flow's fill, final report and GDS steps follow, and ``flow/gds`` adds the
-seal ring and fill (``make eco1-gds``).
+at the slow, typical and fast corners, and writes the slack of every input
+pin on a new or changed net. The repair round, ``eco/eco1_repair.tcl``, puts
+a delay cell in front of every such hold endpoint below the flow's 0.08 ns
+hold margin, in the filler sites beside it, routes the changed nets as the
+first round did, and stops on any setup miss among them. On ECO 1 every
+endpoint has positive slack, the least being the hold of ``irq``'s D pin at
++0.137 ns (fast corner), so the repair round found nothing to do:
+
+.. code-block:: text
+
+   ECO repair: 0 hold endpoints of new or changed nets below 0.08 ns
+
+To see the repair work, run eco1-repair-probe-1 ran it on the same route with
+a margin of 0.2 ns. It put 12 delay cells in front of the endpoints between
++0.137 and +0.20 ns, among them ``irq``'s D pin and the scan inputs of the new
+registers, and routed them; that database was only read and is not the
+ECO's. The flow's fill, final report and GDS steps follow, and
+``scripts/eco_slack_check.py`` fails the ECO if any endpoint of its nets
+misses on the final database. ``flow/gds`` adds the seal ring and fill
+(``make eco1-gds``). The refactored script with the repair round (run
+eco1-2) wrote a database byte for byte eco1-1's.
 
 A timing reading that agrees with sign-off
 ------------------------------------------
@@ -317,5 +333,6 @@ on it are listed in runs/runs.rst as they end. No run reads the new bits in
 test mode, and after a host or a TDM reset the first register access comes
 about 1 us after the release (doc/testbench.rst). The detailed router
 reroutes neighbours that the ECO did not touch, which we could not prevent.
-No repair was needed, so the ECO's repair of new and touched nets ran only
-as its check of their slack.
+No repair was needed on ECO 1. The repair round itself was run only on the
+probe eco1-repair-probe-1, with a margin that made it act, and that
+database did not go through sign-off.

@@ -1068,3 +1068,43 @@ taken.
      - -
      - 528,137 um2 of cells
      - eco1.rst
+   * - eco1-2
+     - ``make eco1`` of the refactored ECO with its repair round and the typical corner, in a scratch work folder
+     - the routed and final databases byte for byte eco1-1's; repair round: 0 hold endpoints below 0.08 ns
+     - +0.056 ns (own)
+     - -
+     - +0.011 ns (own)
+     - -
+     - 0
+     - -
+     - eco1.rst
+   * - eco1-repair-probe-1
+     - the repair round on eco1-2's route with a hold margin of 0.2 ns, to see it act
+     - 12 delay cells in front of the endpoints at +0.137 to +0.20 ns, 21 nets routed, 0 router markers; only read, not signed off
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - eco1.rst
+   * - latency-eco1-1
+     - ``make latency-eco1``: the latency run of the patched bench on the ECO's netlist and the lane's
+     - pass: 6 cycles at all 32 lanes and banks
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - latency.rst
+   * - handoff-eco1-1
+     - ``make handoff-eco1`` on the working build's ECO chip, a rehearsal of the release's hand-off
+     - 25 views; 33 model figures within 0.001 ns of flat timing
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - eco1.rst
