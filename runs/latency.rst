@@ -308,3 +308,19 @@ chip's GDS was written).
      - latency-netlist-clean4-1
      - 6
      - 32 of 32
+
+ECO 1's chip
+------------
+
+``make latency-eco1`` runs the patched copy's bench (``build/eco1/src``, from
+``eco/eco1.patch``) on the ECO's final netlist and the lane's, on the working
+build (run latency-eco1-1):
+
+.. code-block:: text
+
+   python3 scripts/latency_run.py --design build/eco1/src/design.json \
+     --netlist build/oleander/results/ihp-sg13g2/oleander/eco1/6_final.v \
+     build/lane/results/ihp-sg13g2/lane/base/6_final.v --out build/latency/eco1 --threads 3
+
+Every lane and bank read at 6 cycles (32 of 32), and the script ended
+``LATENCY PASS``. The run on the release build of 1.2 is still to be made.
