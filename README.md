@@ -198,7 +198,8 @@ Both are rows of `signoff/pending`, after three placements of the hub
 | `tb/`, `tests/cases/` | the chip's self-checking testbench and its generated vectors |
 | `model/` | Python reference model; Murphi models of the record protocol (`make model`) |
 | `flow/` | constraints by mode and level, the lane and top flows, floorplan generation, scan insertion |
-| `signoff/` | sign-off configuration, locked limits and the open items |
+| `eco/` | ECO 1: the patch of RTL, model and bench (`eco1.patch`), the ECO scripts on the routed database, its timing as sign-off reads it, and release 1.1's database checksums |
+| `signoff/` | sign-off configuration, locked limits and the open items; `oleander_eco1.toml` is the ECO's chip |
 | `scripts/` | the project's own checks: floorplan, flow logs, four-state, scan shift, cell count, utilization, supply current density, summed IR drop, clock report, flat timing, signal layers, pad list, latency, hand-off views |
 | `doc/` | specification, interface, budgets, floorplan, constraints, testbench, design review, integration notes, release notes |
 | `runs/` | the table of runs, their records, report excerpts and pictures |
@@ -217,8 +218,10 @@ The test command, which CI runs through `.ci/run`:
 
     make test
 
-It runs the model's unit tests, `signoff run --only lock,design,bench,coverage`,
-the mutants at both levels, the lane flow through global placement with its log
+It runs the model's unit tests (the ECO's model from the patch among them),
+`signoff run --only lock,design,bench,coverage`, the ECO's design and bench on
+a patched copy (`make eco1-bench`, which fails when `eco/eco1.patch` does not
+apply), the mutants at both levels, the lane flow through global placement with its log
 check and `--early` sign-off, the lane's abstract, the top's synthesis and its
 `--early` sign-off, and the top through global placement with the floorplan
 check. The top's early run gives SIGNOFF PARTIAL with one open item, an
@@ -230,9 +233,14 @@ whole run judges it on the stitched chip.
 lane-final`; `make top-final`, which places, builds the clock tree, routes
 globally with repair and diodes, routes in detail, extracts and runs the one
 post-route ECO stage, `flow/oleander/post_route_eco.tcl`; `make chip-gds`),
-runs `signoff run` at the lane and at the top, and then the project's own
-checks (`make own-checks`). It takes hours (217 minutes in run
-signoff-clean-4) and runs outside CI. The Makefile pins each stage's thread
+which is release 1.1's chip, then ECO 1 on it (`make eco1-synth eco1
+eco1-gds`: the patched copy's synthesis, the check of release 1.1's database
+against the release build's checksums, the ECO script, its repair round and
+timing, and the GDS). It runs `signoff run` on the lane and on the ECO's
+chip (`make signoff-eco1`), and then the project's own checks on the ECO's
+chip (`make own-checks-eco1`). Release 1.1's chip keeps its own targets
+(`make signoff-top`, `make own-checks`). It takes hours (217 minutes in run
+signoff-clean-4, for release 1.1) and runs outside CI. The Makefile pins each stage's thread
 count (`LANE_THREADS`, `TOP_THREADS`, `TOP_GRT_THREADS`, `TOP_ECO_THREADS`)
 to those of the recorded runs. A failing
 step does not stop the others, and the target fails at the end if any step
@@ -254,5 +262,7 @@ bond pads as signal routing above Metal5; `scripts/signal_layers.py` checks
 the final DEF instead (no signal wire or via above Metal5, and ports above it
 only on bond pads).
 
-Other targets: `make lane-place`, `make top-place` (placement, reports and the
+The ECO's hand-off views, reports and latency run are `make handoff-eco1`,
+`make reports-eco1` and `make latency-eco1`, and `make eco1-images` draws its
+cells. Other targets: `make lane-place`, `make top-place` (placement, reports and the
 layout picture), `make four-state`, `make cell-count`, `make model`.
