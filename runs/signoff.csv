@@ -32,6 +32,10 @@ oleander,setup_slack_ns,0.055633
 oleander,synth_cells,17834
 oleander,timed_endpoints,18776
 oleander,wire_length_um,6.15411e+06
+oleander_eco1,bench_bank_read_latency_cycles,6
+oleander_eco1,bench_lane_frame_cycles,393
+oleander_eco1,bench_traffic_end_ns,5.81731e+06
+oleander_eco1,bench_traffic_start_ns,3.56731e+06
 oleander_eco1,cell_area_um2,528137
 oleander_eco1,core_area_um2,8.71217e+06
 oleander_eco1,die_area_um2,1.35056e+07
