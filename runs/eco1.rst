@@ -239,8 +239,8 @@ both. The two survivors, 103 (the shaper's tail) and 104 (the RESET_CUT
 clear), are release 1.1's listed survivors under new numbers
 (``mutants_unkillable``).
 
-The own checks on the ECO's chip, each run by hand with the command that
-``make own-checks-eco1`` runs:
+The own checks on the ECO's chip, run by ``make own-checks-eco1`` with the
+sign-off reports of eco1-layout-1 (run own-eco1-1):
 
 .. list-table:: Own checks on the ECO's chip
    :header-rows: 1
@@ -263,8 +263,15 @@ The own checks on the ECO's chip, each run by hand with the command that
        +1.829 ns, shift hold +0.001 ns, as at release 1.1
    * - signal layers, pad list
      - pass
-   * - current density, summed IR drop, floorplan budget, SRAM wells
-     - taken from the whole run (below)
+   * - current density, both levels
+     - within the LEF's limits, 37.68% at worst (release 1.1: 37.60%)
+   * - summed IR drop
+     - 0.323% on the chip and 0.066% in the lane, 0.389% of 3%
+   * - SRAM wells
+     - pass
+   * - floorplan budget
+     - not met, with release 1.1's figures (8.53 to 8.96 ns against
+       8.491 ns, ``floorplan_budget``), since the ECO moves no hub part
 
 The typical corner's clock pin slew at the new FILL_IRQ_EN register reads
 138.8 ps against the 150 ps limit (release 1.1's worst was 74.2 ps). The

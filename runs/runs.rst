@@ -1108,3 +1108,33 @@ taken.
      - -
      - -
      - eco1.rst
+   * - own-eco1-1
+     - ``make own-checks-eco1`` with eco1-layout-1's sign-off reports
+     - every own check passes but the floorplan budget, as at release 1.1: scan shift (chain 1 with 2,655 flops), four-state, utilization 51.63%, current density 37.68%, IR sum 0.389%, clock insertion 4.625 ns and spread 0.893 ns, boxes, flat timing, signal layers, SRAM wells, pads
+     - +0.056 ns (flat)
+     - -
+     - +0.001 ns (flat)
+     - -
+     - -
+     - 51.63%
+     - eco1.rst
+   * - eco1-whole-1
+     - ``make signoff-eco1``, the whole sign-off run on the working build
+     - SIGNOFF FAIL, 30 passed: ``drc`` (NW.b1, whose row was added after the run had read the pending list) and ``record`` (the bench's four figures not yet in runs/signoff.csv) fail; routing open on its tool row; frozen, equiv, rtl, bench, gatesim, mutants, crossings, faults and goals pass
+     - +0.056 ns
+     - 0
+     - +0.011 ns
+     - -
+     - NW.b1 tool row
+     - -
+     - eco1.rst
+   * - ci-eco1-2
+     - ``.ci/run`` with an empty HOME in a clean clone of commit 26641bf
+     - pass, about 26 minutes at JOBS=6 on a loaded machine
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

@@ -85,8 +85,8 @@ cells at LANES = 4, against the first estimate of about 31,000
 These figures come from ECO 1's runs on the working build, whose release 1.1
 database carries the release build's checksums (runs/eco1.rst): eco1-1
 (`make eco1 eco1-gds`), sign-off runs eco1-layout-1, eco1-function-1,
-eco1-faults-1 and eco1-record-2, the own checks run by hand on the ECO's
-chip, and latency-eco1-1. The release build of 1.2 is still to be made.
+eco1-faults-1 and eco1-record-2, the own checks own-eco1-1 and
+latency-eco1-1. The release build of 1.2 is still to be made.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -104,7 +104,8 @@ chip, and latency-eco1-1. The release build of 1.2 is still to be made.
 | Chip routing, DRC | clean | the two tool rows only | eco1-layout-1 |
 | Power on the bench workload, typical corner | at most 45.80 mW | 32.93 mW, clock 6.36 mW (an estimate) | eco1-record-2 |
 | Bank read latency on the ECO's netlist | at most 6 | 6 at all 32 lanes and banks | latency-eco1-1 |
-| Scan shift, four-state, utilization, clock report, boxes, flat timing, signal layers, pads | as at release 1.1 | pass; 51.63%; insertion 4.625 ns, spread 0.893 ns; flat hold +0.001 ns | own checks on eco1-1 |
+| Scan shift, four-state, utilization, current density, summed IR drop, clock report, boxes, flat timing, signal layers, SRAM wells, pads | as at release 1.1 | pass; 51.63%; 37.68%; 0.389%; insertion 4.625 ns, spread 0.893 ns; flat hold +0.001 ns | own-eco1-1 |
+| Floorplan budget | met | **not met**, as release 1.1 (listed, `floorplan_budget`) | own-eco1-1 |
 
 
 The chip's and the lane's figures come from the release build, run
