@@ -1,3 +1,6 @@
+ECO 1 of release 1.2: STATUS bit 6 (FILL_END) and CTRL bit 6 (FILL_IRQ_EN), with the
+model and the testbench. make eco1-copy applies it to build/eco1/src with patch -p1.
+
 diff -ruN a/design.json b/design.json
 --- a/design.json
 +++ b/design.json
