@@ -196,7 +196,14 @@ Sign-off and own checks
 -----------------------
 
 Sign-off of the ECO's chip ran on the working build, whose release 1.1
-database carries the release build's checksums, in four runs:
+database carries the release build's checksums. The whole run
+``make signoff-eco1`` (eco1-whole-2) gives ``SIGNOFF OPEN`` with 31 checks
+passed, open only on the two tool rows, with frozen, equiv, rtl, bench,
+gatesim, mutants, crossings, faults, goals and record passing
+(runs/excerpts/eco1_whole.txt). An earlier whole run, eco1-whole-1, failed
+``drc`` because the NW.b1 row was added to ``signoff/pending`` after that run
+had read it, and ``record`` because the bench's four figures were not yet in
+runs/signoff.csv. The checks were first run in parts:
 
 .. list-table:: Sign-off of oleander_eco1
    :header-rows: 1

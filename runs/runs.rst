@@ -1138,3 +1138,23 @@ taken.
      - -
      - -
      - -
+   * - eco1-whole-2
+     - ``make signoff-eco1`` again, after the NW.b1 row and the bench figures were committed
+     - SIGNOFF OPEN, 31 passed, open only on the two tool rows (``routing:top_layer``, ``drc:rule/NW.b1``); frozen, equiv, rtl, bench, gatesim, mutants, crossings, faults, goals and record pass
+     - +0.056 ns
+     - 0
+     - +0.011 ns
+     - -
+     - NW.b1 tool row
+     - 528,137 um2 of cells
+     - eco1.rst, excerpts/eco1_whole.txt
+   * - ci-eco1-3
+     - ``.ci/run`` with an empty HOME in a clean clone of commit 70c194f
+     - pass
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

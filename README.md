@@ -26,8 +26,8 @@ the end of each playout fill (doc/interface.rst). The frozen design's RTL and
 flow stay as released, `eco/eco1.patch` carries the RTL, model and bench
 change, and `eco/eco1.tcl` adds 20 cells to release 1.1's final database with
 every release 1.1 cell in its place (runs/eco1.rst). Sign-off of the ECO's
-chip (`signoff/oleander_eco1.toml`, runs eco1-layout-1, eco1-function-1,
-eco1-faults-1 and eco1-record-2 on the working build) passes every check but
+chip (`signoff/oleander_eco1.toml`, `make signoff-eco1` on the working build,
+run eco1-whole-2) gives `SIGNOFF OPEN` with 31 checks passed, open only on
 the two tool rows of `signoff/pending`: setup +0.056 ns and hold +0.011 ns,
 as release 1.1, with the frozen table, equivalence with the patched RTL's
 synthesis, the patched bench on the RTL and on the ECO's netlist, mutants,
@@ -84,9 +84,10 @@ cells at LANES = 4, against the first estimate of about 31,000
 
 These figures come from ECO 1's runs on the working build, whose release 1.1
 database carries the release build's checksums (runs/eco1.rst): eco1-1
-(`make eco1 eco1-gds`), sign-off runs eco1-layout-1, eco1-function-1,
-eco1-faults-1 and eco1-record-2, the own checks own-eco1-1 and
-latency-eco1-1. The release build of 1.2 is still to be made.
+(`make eco1 eco1-gds`), the whole sign-off run eco1-whole-2 (`SIGNOFF OPEN`,
+31 passed, only the two tool rows open) and its parts eco1-layout-1,
+eco1-function-1, eco1-faults-1 and eco1-record-2, the own checks own-eco1-1
+and latency-eco1-1. The release build of 1.2 is still to be made.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
