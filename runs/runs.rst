@@ -1158,3 +1158,13 @@ taken.
      - -
      - -
      - -
+   * - reports-eco1-1
+     - ``make reports-eco1`` on the working build's ECO chip, with eco1-whole-2's reports
+     - pass: flat timing as release 1.1 (func setup +0.056 ns, hold +0.001 ns), IR within limit, bank read paths +0.195 to +1.21 ns
+     - +0.056 ns (flat)
+     - -
+     - +0.001 ns (flat)
+     - -
+     - -
+     - -
+     - excerpts/eco1_reports.txt
