@@ -1160,7 +1160,7 @@ taken.
      - -
    * - reports-eco1-1
      - ``make reports-eco1`` on the working build's ECO chip, with eco1-whole-2's reports
-     - pass: flat timing as release 1.1 (func setup +0.056 ns, hold +0.001 ns), IR within limit, bank read paths +0.195 to +1.21 ns
+     - pass: flat timing as release 1.1 (func setup +0.056 ns, hold +0.001 ns), IR within limit, bank read paths +0.195 to +1.645 ns, as release 1.1 (+0.20 to +1.65 ns)
      - +0.056 ns (flat)
      - -
      - +0.001 ns (flat)
