@@ -338,6 +338,19 @@ which the release build signoff-clean-4 signed off, and the ECO's.
      - the two tool rows
      - the two tool rows
 
+A clean build
+-------------
+
+``make signoff`` in a clean clone of an earlier commit of this work
+(signoff-clean-5) rebuilt release 1.1's levels from the locked files, and
+``make eco1-start`` found its final DEF and database byte for byte the
+release build's. Its ECO then wrote a routed database, final DEF and netlist
+byte for byte those of eco1-1, and read the same timing. That commit
+predates the repair round, the typical corner of the ECO's timing and the
+slack check, which leave the database unchanged (eco1-2), so the run is a
+rehearsal and not the release build. It was stopped with the session before
+its GDS and sign-off steps had ended.
+
 What was not run
 ----------------
 
