@@ -348,8 +348,9 @@ release build's. Its ECO then wrote a routed database, final DEF and netlist
 byte for byte those of eco1-1, and read the same timing. That commit
 predates the repair round, the typical corner of the ECO's timing and the
 slack check, which leave the database unchanged (eco1-2), so the run is a
-rehearsal and not the release build. It was stopped with the session before
-its GDS and sign-off steps had ended.
+rehearsal and not the release build. Its GDS with seal ring and fill is also byte for
+byte the working build's. It was stopped before its sign-off steps, which
+could not end within the session.
 
 What was not run
 ----------------

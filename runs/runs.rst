@@ -1170,7 +1170,7 @@ taken.
      - excerpts/eco1_reports.txt
    * - signoff-clean-5
      - ``make signoff JOBS=8`` in a clean clone of ffb6860, fast-forwarded to dc81f76 ten minutes in while the lane flow ran (the commits differ only in signoff/pending, README, the runs table and a picture); a rehearsal, since later commits add the repair round, the typical corner and the slack check
-     - release 1.1's final DEF and database byte for byte the release build's (``make eco1-start``: both OK); ECO 1's routed database, final DEF and netlist byte for byte the working build's eco1-1; the ECO's own timing +0.0557 / +0.0110 ns; stopped with the session before its GDS and sign-off steps ended
+     - release 1.1's final DEF and database byte for byte the release build's (``make eco1-start``: both OK); ECO 1's routed database, final DEF and netlist byte for byte the working build's eco1-1; the ECO's own timing +0.0557 / +0.0110 ns; its GDS with seal ring and fill byte for byte the working build's; stopped before its sign-off steps, which could not end before the session did
      - +0.056 ns (own)
      - -
      - +0.011 ns (own)

@@ -33,8 +33,8 @@ as release 1.1, with the frozen table, equivalence with the patched RTL's
 synthesis, the patched bench on the RTL and on the ECO's netlist, mutants,
 the new crossing and the ECO's goals all passing. A clean build of an earlier
 commit of this work (signoff-clean-5) rebuilt release 1.1's database byte for
-byte as released and the ECO's database byte for byte as on the working
-build, but stopped before its sign-off steps. The release build of 1.2
+byte as released and the ECO's database and GDS byte for byte as on the
+working build, but was stopped before its sign-off steps. The release build of 1.2
 (`make signoff` in a clean checkout of the release commit) and its hand-off,
 reports, latency and release runs are still to be made; until then the
 release below is 1.1 (commit 747b817).
