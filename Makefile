@@ -22,6 +22,8 @@ SYNTH_RESULTS := build/oleander/results/ihp-sg13g2/oleander/base
 TOP_RESULTS := build/oleander/results/ihp-sg13g2/oleander/$(TOP_VARIANT)
 # the chip's sign-off run folder, which the own checks and reports read
 TOP_SIGNOFF ?= build/signoff/oleander
+# the chip's constraints, which an ECO's patched copy replaces
+TOP_SDC_DIR ?= flow/constraints
 
 .PHONY: test model-test bench mutants lane-ci lane-place lane-abstract lane-final top-synth top-place handoff \
         early ci-flow four-state cell-count model clean signoff top-final chip-gds \
@@ -121,13 +123,14 @@ own-checks:
 	$(PYTHON) scripts/ir_sum.py --top $(TOP_SIGNOFF)/report.json || status=1; \
 	$(PYTHON) scripts/clock_report.py --odb $(LANE_RESULTS)/6_final.odb --sdc flow/constraints/lane_func.sdc \
 	  --spef $(LANE_RESULTS)/6_final.spef --liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib || status=1; \
-	$(PYTHON) scripts/clock_report.py --odb $(TOP_RESULTS)/6_final.odb --sdc flow/constraints/oleander_func.sdc \
+	$(PYTHON) scripts/clock_report.py --odb $(TOP_RESULTS)/6_final.odb --sdc $(TOP_SDC_DIR)/oleander_func.sdc \
 	  --spef $(TOP_RESULTS)/6_final.spef --liberty $(SLOW_LIBS) $(LANE_RESULTS)/lane_slow.lib \
 	  --max-insertion core_clk=5.0 --max-spread core_clk=1.0 || status=1; \
 	$(PYTHON) scripts/check_floorplan.py --odb $(TOP_RESULTS)/6_final.odb --stage final --only-regions \
 	  --regions $(TOP_FLOORPLAN)/floorplan.json || status=1; \
 	$(PYTHON) flow/floorplan/floorplan.py --out build/floorplan-budget --lane-lef $(LANE_RESULTS)/lane.lef --budget || status=1; \
-	$(PYTHON) scripts/flat_timing.py --top-netlist $(TOP_RESULTS)/6_final.v --top-spef $(TOP_RESULTS)/6_final.spef || status=1; \
+	$(PYTHON) scripts/flat_timing.py --top-netlist $(TOP_RESULTS)/6_final.v --top-spef $(TOP_RESULTS)/6_final.spef \
+	  --sdc func=$(TOP_SDC_DIR)/oleander_func.sdc --sdc shift=$(TOP_SDC_DIR)/oleander_shift.sdc || status=1; \
 	$(PYTHON) scripts/signal_layers.py --def $(TOP_RESULTS)/6_final.def || status=1; \
 	$(MAKE) -C flow/gds sram-wells || status=1; \
 	$(MAKE) pad-check || status=1; \
@@ -151,6 +154,7 @@ reports:
 	status=0; \
 	$(PYTHON) scripts/flat_timing.py --top-netlist $(TOP_RESULTS)/6_final.v --top-spef $(TOP_RESULTS)/6_final.spef \
 	  --lane-netlist $(LANE_RESULTS)/6_final.v --lane-spef $(LANE_RESULTS)/6_final.spef \
+	  --sdc func=$(TOP_SDC_DIR)/oleander_func.sdc --sdc shift=$(TOP_SDC_DIR)/oleander_shift.sdc \
 	  --out $(REPORTS_OUT)/timing --paths $(REPORT_PATHS) --path-list --threads $(THREADS) || status=1; \
 	$(PYTHON) scripts/ir_sum.py --top $(TOP_SIGNOFF)/report.json --lane build/signoff/lane/report.json \
 	  --top-odb $(TOP_RESULTS)/6_final.odb --lane-odb $(LANE_RESULTS)/6_final.odb --nets \
@@ -158,7 +162,7 @@ reports:
 	cat $(REPORTS_OUT)/ir_drop.txt; \
 	$(PYTHON) scripts/bank_paths.py --top-netlist $(TOP_RESULTS)/6_final.v --top-spef $(TOP_RESULTS)/6_final.spef \
 	  --lane-netlist $(LANE_RESULTS)/6_final.v --lane-spef $(LANE_RESULTS)/6_final.spef \
-	  --out $(REPORTS_OUT)/bank_paths --threads $(THREADS) || status=1; \
+	  --sdc $(TOP_SDC_DIR)/oleander_func.sdc --out $(REPORTS_OUT)/bank_paths --threads $(THREADS) || status=1; \
 	exit $$status
 
 four-state:
@@ -220,7 +224,7 @@ handoff:
 	cp $(LANE_RESULTS)/6_final.gds $(HANDOFF_OUT)/lane/lane.gds
 	cp $(LANE_RESULTS)/lane.lef $(LANE_RESULTS)/lane_slow.lib $(LANE_RESULTS)/lane_typ.lib $(LANE_RESULTS)/lane_fast.lib \
 	  $(HANDOFF_OUT)/lane/
-	cp flow/constraints/oleander_func.sdc flow/constraints/oleander_shift.sdc $(HANDOFF_OUT)/oleander/
+	cp $(TOP_SDC_DIR)/oleander_func.sdc $(TOP_SDC_DIR)/oleander_shift.sdc $(HANDOFF_OUT)/oleander/
 	cp flow/constraints/lane_func.sdc flow/constraints/lane_shift.sdc $(HANDOFF_OUT)/lane/
 
 	tclsh flow/handoff/spef.tcl $(TOP_RESULTS)/6_final.spef $(HANDOFF_OUT)/oleander/oleander
@@ -235,7 +239,7 @@ handoff:
 	  HANDOFF_LIBERTY="$(HANDOFF_STDCELL_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib" \
 	  openroad -no_init -threads $(HANDOFF_THREADS) -exit flow/handoff/views.tcl)
 
-	$(PYTHON) scripts/handoff.py model-sdc flow/constraints/oleander_func.sdc $(HANDOFF_WORK)/oleander_func_model.sdc
+	$(PYTHON) scripts/handoff.py model-sdc $(TOP_SDC_DIR)/oleander_func.sdc $(HANDOFF_WORK)/oleander_func_model.sdc
 	$(PYTHON) scripts/handoff.py readback-top --netlist $(TOP_RESULTS)/6_final.v --module oleander --cell oleander \
 	  $(HANDOFF_WORK)/readback_top.v
 	$(call handoff_corner,slow)
@@ -264,8 +268,10 @@ ECO1_LOGS = $(ECO1_WORK_DIR)/logs/ihp-sg13g2/oleander/eco1
 ECO1_START := build/oleander/results/ihp-sg13g2/oleander/eco
 ECO1_SIGNOFF ?= build/signoff/oleander_eco1
 ECO1_THREADS ?= 4
+# the patched copy's constraints
+ECO1_SDC_DIR = $(abspath $(ECO1_SRC))/flow/constraints
 ECO1_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/oleander/config.mk) \
-  WORK_HOME=$(ECO1_WORK) NUM_CORES=$(ECO1_THREADS) FLOW_VARIANT=eco1
+  WORK_HOME=$(ECO1_WORK) NUM_CORES=$(ECO1_THREADS) FLOW_VARIANT=eco1 SDC_FILE=$(ECO1_SDC_DIR)/oleander_func.sdc
 
 .PHONY: eco1-copy eco1-synth eco1-start eco1 eco1-timing eco1-gds eco1-bench signoff-eco1 own-checks-eco1 \
         eco1-images handoff-eco1 reports-eco1 latency-eco1
@@ -313,6 +319,7 @@ eco1-timing:
 	  ECO1_MODE=$$mode ECO1_ODB=$(ECO1_ODB) ECO1_SPEF=$(ECO1_RESULTS)/5_9_eco1_$(ECO1_TAG).spef \
 	  ECO1_OUT=$(ECO1_REPORTS)/5_9_eco1_$(ECO1_TAG)_$$mode ECO1_CHANGES=$(ECO1_REPORTS)/5_9_eco1_changes.tsv \
 	  ECO1_THREADS=$(ECO1_THREADS) LANE_VIEWS=$(abspath $(LANE_RESULTS)) PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) \
+	  ECO_SDC_DIR=$(ECO1_SDC_DIR) \
 	  openroad -no_init -no_splash -exit eco/eco1_timing.tcl > $(ECO1_LOGS)/5_9_eco1_$(ECO1_TAG)_$$mode.log 2>&1 \
 	    || { tail -n 20 $(ECO1_LOGS)/5_9_eco1_$(ECO1_TAG)_$$mode.log; exit 1; }; \
 	  head -2 $(ECO1_REPORTS)/5_9_eco1_$(ECO1_TAG)_$$mode.rpt; \
@@ -330,7 +337,7 @@ eco1-bench: eco1-copy
 	$(SIGNOFF) run signoff/oleander_eco1.toml --only lock,design,bench -j $(JOBS) --out build/signoff/ci-oleander_eco1-bench
 
 own-checks-eco1:
-	$(MAKE) own-checks TOP_VARIANT=eco1 TOP_SIGNOFF=$(ECO1_SIGNOFF)
+	$(MAKE) own-checks TOP_VARIANT=eco1 TOP_SIGNOFF=$(ECO1_SIGNOFF) TOP_SDC_DIR=$(ECO1_SRC)/flow/constraints
 
 # pictures of ECO 1's cells on the chip and where they stand (runs/images)
 eco1-images:
@@ -341,10 +348,12 @@ eco1-images:
 
 # hand-off views, reports and the latency run of ECO 1's chip
 handoff-eco1:
-	$(MAKE) handoff TOP_VARIANT=eco1 CHIP_GDS_DIR=build/eco1/gds HANDOFF_OUT=build/handoff-eco1
+	$(MAKE) handoff TOP_VARIANT=eco1 CHIP_GDS_DIR=build/eco1/gds HANDOFF_OUT=build/handoff-eco1 \
+	  TOP_SDC_DIR=$(ECO1_SRC)/flow/constraints
 
 reports-eco1:
-	$(MAKE) reports TOP_VARIANT=eco1 TOP_SIGNOFF=$(ECO1_SIGNOFF) REPORTS_OUT=build/reports-eco1
+	$(MAKE) reports TOP_VARIANT=eco1 TOP_SIGNOFF=$(ECO1_SIGNOFF) REPORTS_OUT=build/reports-eco1 \
+	  TOP_SDC_DIR=$(ECO1_SRC)/flow/constraints
 
 latency-eco1: eco1-copy
 	$(PYTHON) scripts/latency_run.py --design $(ECO1_SRC)/design.json \

@@ -130,18 +130,55 @@ Resets
        the reset tree's delay of a few ns. 250 ns, two ``tdm_clk`` periods,
        is the tested minimum with a wide margin.
    * - core
-     - drain up to 2,048 cycles, then 16 cycles
-     - a lane holds at most three frames of at most 480 cycles a stage, and
-       takes the frame that the dispatcher still holds, so a correct drain
-       ends within 1,920 cycles. The synchronizers release
-       within two cycles of the end.
+     - drain, at most 2,206 cycles and cut at 4,096, then the host stop, at
+       most 21 cycles, then 14 cycles
+     - the drain bound is derived below. The host stop takes one cycle for
+       ``host_stopping``, at most four ``host_clk`` edges (160 ns) and three
+       core cycles to see ``host_stopped``. The synchronizers release within
+       two cycles of the end.
    * - host
-     - 32 core cycles
-     - 7.8 ``host_clk`` periods, more than the two-stage synchronizer and the
-       FIFO's Gray pointers need
+     - 32 core cycles, the domain cleared from cycle 25
+     - ``host_ready`` stops within four ``host_clk`` edges (160 ns, 17 cycles)
+       of the start, before the clear at 244 ns. The clear lasts 8 cycles,
+       which the two-stage synchronizer and the FIFO's Gray pointers need
+       far less than.
    * - TDM
-     - 64 core cycles
-     - 5.2 ``tdm_clk`` periods, then the 250 us fill
+     - 64 core cycles, the domain cleared from cycle 57
+     - the highways stop within four ``tdm_clk`` edges (488 ns, 50 cycles) of
+       the start, before the clear at 557 ns. Then the 250 us fill.
+
+A correct drain ends when the frame that the dispatcher holds has left its
+lane. In the worst case every lane's three stages are full, the held frame's
+call X has just entered a first stage behind two other frames, and the held
+frame may enter a lane only once X has left every stage. We count the stage
+times from the RTL at L = 3 and H = 3, the longest search, and add every
+wait that another master can cause.
+
+.. list-table:: Drain bound
+   :header-rows: 1
+
+   * - Term
+     - Cycles
+   * - X's lane: the shaper finishes the two frames ahead of X and then X,
+       393 cycles a frame, with the encoder (266) and mapper (117) ahead of
+       it
+     - 1,174
+   * - the held frame: 4 cycles to reach an encoder, then encoder, mapper and
+       shaper (266 + 117 + 392)
+     - 779, so 1,953
+   * - the dispatcher's three quiet cycles and ``drain_done``
+     - 5, so 1,958
+   * - the playout writer's last port A write after the last write-back
+     - 8, so 1,966
+   * - waits for a bank (up to LANES = 4 cycles an access) and for the
+       playout writer (up to 24 cycles a write-back), for X's lane and for
+       the held frame
+     - 135 + 105, so 2,206
+
+The sum takes every wait at its worst at once, so it is an upper bound. The
+cut at 4,096 cycles lies well above it, so RESET_CUT marks only a drain that
+has stopped, and a host that waits 25 us after a core reset waits longer than
+any correct drain and stop take (22 us).
 
 Floorplan and utilization
 -------------------------

@@ -298,8 +298,19 @@ arrives two destination cycles later.
      - toggle into ``u_rsp_sync``; data held from before the toggle
      - crossings (synchroniser, qualified); SPI runs
    * - core, host and tdm
+     - host and TDM stops (release 1.2)
+     - ``host_stopping`` into ``u_host_stop_sync``, ``tdm_hold`` into
+       ``u_tdm_stop_sync``
+     - crossings (synchroniser); ``soft_reset_edges`` and the pin monitor in
+       every run
+   * - host, core
+     - host stop seen (release 1.2)
+     - ``host_stopped`` into ``u_host_stopped_sync``
+     - crossings (synchroniser); ``soft_reset_edges``, reset runs
+   * - core, host and tdm
      - soft resets
-     - asynchronous clear of the host and TDM reset synchronizers
+     - asynchronous clear of the host and TDM reset synchronizers, from
+       release 1.2 only after the stop
      - crossings (reset); reset runs
    * - core, spi
      - core reset of the SPI crossing registers
@@ -326,9 +337,26 @@ own.
      - Mode
      - Reason
    * - ``set_max_delay 9.765625`` and ``set_false_path -hold`` between each
-       pair of crossing clocks, six directions
+       pair of crossing clocks, four directions
      - func
      - crossings, as above
+   * - ``set_max_delay 9.765625`` and ``set_false_path -hold`` from
+       ``core_clk`` to the host side's synchronizers only: the FIFO's read
+       pointer (``u_rd_ptr_sync`` first stage), the host reset
+       (``u_host_sync``, both stages) and the host stop
+       (``u_host_stop_sync`` first stage)
+     - func
+     - crossings, as above. No ``core_clk`` path reaches another host-side
+       register or the ``host_ready`` pad, which keeps its 12 ns
+       clock-to-out on ``host_clk`` (release 1.2's SDC; release 1.1 bounds
+       every ``core_clk`` to ``host_clk`` path)
+   * - ``set_max_delay 9.765625`` and ``set_false_path -hold`` from
+       ``core_clk`` to the TDM side's synchronizers only: the TDM reset
+       (``u_tdm_sync``, both stages) and the TDM stop (``u_tdm_stop_sync``
+       first stage)
+     - func
+     - as above, for the ``tdm_hwy`` pads (release 1.2's SDC; release 1.1
+       bounds every ``core_clk`` to ``tdm_clk`` path)
    * - ``set_max_delay 20`` and ``set_false_path -hold`` from ``rst_n``
      - func
      - asynchronous assertion, synchronized release

@@ -15,7 +15,11 @@ R24 to R26 came from two reviewers' review of the plan for release 1.2 (ECO 1,
 STATUS.FILL_END), on limits, errors and mode changes, and are in the plan. The
 findings from R27 on came from one reviewer's reading of the specification
 change and of ``eco/eco1.patch`` against the requirements, before the ECO ran
-on the database. Bench runs are named by their ``+test`` argument
+on the database. Findings R31 to R34 are faults of release 1.1's RTL that
+ECO 1's patch left in place, and R35 is a fault in the specification's drain
+bound, all found by reading the patched RTL against the specification after
+ECO 1 was signed off on its working build. Release 1.2 mends all five. Bench
+runs are named by their ``+test`` argument
 (:doc:`testbench`), and the runs of release 1.2 are those of the patched
 bench.
 
@@ -131,8 +135,9 @@ bench.
        mixed held frame.
      - serious
      - A core reset drains first: the dispatcher stops, and the reset waits
-       until every lane and the loader are empty, up to 2,048 cycles. A
-       drain cut short sets RESET_CUT.
+       until every lane, the loader and the playout writer are idle (R31),
+       cut at 4,096 cycles (2,048 in release 1.1, R35). A drain cut short
+       sets RESET_CUT.
      - bench ``resets``: records read back after a core reset in mid-traffic
        are each wholly the model's state before or after the frame. The
        protocol model checks that a drained reset never leaves a mixed
@@ -174,8 +179,9 @@ bench.
        no longer clears RESET_CUT) survived the bench. Mutant 0 changes
        nothing at the pins, because the hub never grants a master in two
        cycles in a row. Mutant 102 changes an arm that no reachable state
-       selects. Mutant 103 needs RESET_CUT set, which needs a drain longer
-       than 2,048 cycles, and a correct drain ends within 1,920.
+       selects. Mutant 103 needs RESET_CUT set, which needs a drain that
+       reaches the cut, and a correct drain ends within 2,206 cycles
+       (:doc:`budgets`), below release 1.2's cut at 4,096 (R35).
      - minor
      - None in the RTL. A checker bound inside the bench
        (``tb/gate_checks.sv``: the low-count gate opens only while its
@@ -416,4 +422,70 @@ bench.
      - The model holds a core reset as running until ``core_reset_ended``,
        and a fill end in that time sets only FILL_DONE.
      - ``tests/test_eco1_model.py``
-
+   * - R31
+     - A core reset whose drain ends on a frame that the playout writer took
+       after the lanes' last write-back cuts the writer's six port A writes:
+       the reset clears ``port_men`` before octet 5 reaches the macro. The
+       call's record has moved on by six frames, and its frame P + 5 plays
+       0xFF or an octet of an earlier decision.
+     - serious
+     - The drain also waits until the writer is idle (nothing taken, nothing
+       written, no port A write pending). The core reset now also waits for
+       the host stop (R34), at least ten cycles, which alone would outlast
+       the writer's seven.
+     - ``+test=drain_writer`` (fails on the unmended RTL, run
+       mends-tests-1). The fault ``eco1_drain_without_writer`` survives, because
+       the host stop's wait covers the writer at every legal ``host_clk``.
+   * - R32
+     - ``rst_n`` inside an SPI transfer cleared ``spi_started``, so the
+       crossing was released at the next ``spi_sclk`` edge while the shift
+       logic, restarted by ``rst_n``, decoded the rest of the transfer as a
+       new one. Bytes of the host's own transfer could then write any
+       register, CTRL's soft resets included.
+     - serious
+     - ``spi_started`` is cleared by ``spi_cs_n`` alone (by ``rst_n`` in test
+       mode), so the crossing stays in reset to the end of the cut transfer.
+       The crossing entry for ``rst_n`` into the SPI slave names only the
+       shift registers and says why their release may meet ``spi_sclk``.
+     - ``+test=spi_pin_reset`` (``rst_n`` inside byte 2 of a write burst,
+       released with ``spi_sclk`` low and inside a 1.5 us pause; REC_CALL and
+       CTRL read 0); fault ``eco1_spi_start_on_reset``
+   * - R33
+     - With ``core_clk`` stopped, an SPI data byte carried a stale earlier
+       answer instead of 0x00. The slave took an answer as arrived when the
+       echo's parity matched the request toggle, which two unanswered
+       requests restore.
+     - moderate
+     - A request counts as answered only once the echo has differed from its
+       toggle since it was sent and then matches it (``rsp_moved`` in
+       ``spi_slave``).
+     - ``+test=spi_core_stopped`` (reads after a read burst, an unanswered
+       record read and an unanswered write, every data byte 0x00); fault
+       ``eco1_answer_parity``
+   * - R34
+     - A host or core reset cleared ``host_ready`` through the host reset
+       synchronizer's clear, at a ``core_clk`` edge and not at a
+       ``host_clk`` edge, and a TDM reset set the highways to idle in the
+       middle of a bit cell. The SDC's ``core_clk`` to ``host_clk`` and
+       ``tdm_clk`` bounds also covered these paths to the pads.
+     - moderate
+     - Each soft reset first stops ``host_ready`` or the highways through a
+       synchronizer on their own clock and clears the domain only late in
+       its pulse, and a core reset waits until it sees ``host_ready`` stopped.
+       Release 1.2's SDC bounds ``core_clk`` into the host and TDM sides only
+       at their synchronizers.
+     - ``+test=soft_reset_edges`` and the pin monitor, on in every run, that
+       lets ``host_ready`` and ``tdm_hwy`` change only within 12 ns after a
+       rising edge of their own clock; faults ``eco1_host_ready_unstopped``,
+       ``eco1_highway_unstopped`` and ``eco1_core_reset_no_wait``
+   * - R35
+     - The specification bounded a drain at 1,920 cycles by letting the held
+       frame enter its lane once the first stage is free, but a lane never
+       takes a frame of a call still inside one. Counted from the RTL with
+       every wait at its worst, a drain can take 2,206 cycles, beyond the
+       2,048-cycle cut, so a correct drain could be cut and set RESET_CUT.
+     - moderate
+     - The cut is moved to 4,096 cycles, the second pass of the 11-bit drain
+       count (``drain_long``), and the bound is derived in :doc:`budgets`.
+     - the derivation in :doc:`budgets`, Resets. No run reaches the cut
+       (R14).

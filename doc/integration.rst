@@ -148,10 +148,13 @@ stops no functional clock in normal operation, so these cases are derived and
 not simulated.
 
 - ``spi_sclk`` stops between transfers as a matter of course. It must be low
-  whenever ``rst_n`` rises.
+  whenever ``rst_n`` rises. A transfer that ``rst_n`` cuts is ignored to its
+  end, even if the master finishes it.
 - ``test_clk`` may stop in normal operation.
 - When ``host_clk`` stops, no byte moves. Nothing else is affected, and the
-  host bus goes on where it stopped once the clock returns.
+  host bus goes on where it stopped once the clock returns. A core reset
+  started then cannot see ``host_ready`` stop, so it goes ahead at the
+  drain's cut (4,096 core cycles) and sets RESET_CUT.
 - When ``tdm_clk`` stops, the highways hold their last bit and the frame count
   stands still. Decisions still arrive, so each running call soon runs more
   than ten frames ahead, is flagged OVERRUN and is placed again six frames
@@ -194,28 +197,34 @@ first bit.
      - nothing defined, so records must be written again
      - ``FILL_DONE`` or ``FILL_END`` before the first frame
    * - core, CTRL bit 0
-     - drain of up to 2,048 core cycles, then 16 cycles
+     - drain (at most 2,206 core cycles), host stop, then 16 cycles
      - core domain, both sides of the host FIFO and of the SPI crossing, the
        core's view of TDM signals, ``FILL_END`` and ``FILL_IRQ_EN``
      - records, playout buffer, TDM timing, ``RESET_CUT``, the fill end
        crossing
      - 25 us
    * - host, CTRL bit 1
-     - 32 core cycles
+     - 32 core cycles, the host side cleared from cycle 25
      - ``host_if`` and both sides of the host FIFO
      - everything else, with CTRL bits 7 and 6 as the write gives them
      - 1 us
    * - TDM, CTRL bit 2
-     - 64 core cycles, then the 250 us idle fill
+     - 64 core cycles, the TDM side cleared from cycle 57, then the 250 us
+       idle fill
      - ``tdm_tx``, the core's view of TDM signals, the fill end crossing and
        ``FILL_END``
      - records and calls, with CTRL bits 7 and 6 as the write gives them
      - 300 us, or ``FILL_END``
 
 The chip sets each soft reset's length itself. A core reset first waits until
-every lane and the table loader are empty, so that no record is left half
-written. If that takes more than 2,048 cycles the reset goes ahead and sets
-STATUS.RESET_CUT. Host messages still in the FIFO at a core or host reset are
+every lane, the table loader and the playout writer are idle, so that no
+record or playout write is left half done. If that takes more than 4,096
+cycles the reset goes ahead and sets STATUS.RESET_CUT. Before a soft reset
+clears the host or TDM side, it stops ``host_ready`` or the highways on their
+own clock, so these pins change only just after a rising edge of
+``host_clk`` or ``tdm_clk``, within the 12 ns clock-to-out, at a soft reset
+too. A core reset asserts two to four core cycles after ``host_ready`` has
+fallen. Host messages still in the FIFO at a core or host reset are
 lost and must be sent again. A core reset also clears STATUS bits 3 to 0,
 EVENT_CALL, FRAMES, the LAT registers, IRQ_EN and REC_CALL. When CTRL starts
 a core and a host reset together, ``host_ready`` rises after the host reset,

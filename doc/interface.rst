@@ -195,13 +195,20 @@ later. An early or late ``tdm_fsync`` restarts the frame at once, on the first
 edge of its pulse, so a pulse wider than one bit cell starts one frame.
 Pulses may come as close as two ``tdm_clk`` edges apart. The
 unplayed slots of a frame cut short by an early ``tdm_fsync`` keep their
-octets, which play 16 frames later unless a call overwrites them. A late
+octets, which play 16 frames later unless a call overwrites them, except the
+slot that port B read at the edge before E0. That slot is written idle, and
+only its most significant bit goes out, in the bit cell launched by E0. A late
 ``tdm_fsync`` after a free-running frame start moves f on by two.
 
 Call c plays on highway c div 120 in slot c mod 120. Slots 120 to 127 carry
 0xFF, and so does a call's slot in any frame that has no octet for it. Octet i
 of a decided frame, with playout pointer P, plays in the frame whose 12-bit
 number is P + i. The first frame that starts after the idle fill is number 0.
+A ``tdm_fsync`` sampled within one ``tdm_clk`` edge of the fill's end may or
+may not start frame 0. The two-stage TDM reset synchronizer releases the TDM
+side at the second or third rising edge after ``rst_n`` rises or a TDM reset
+ends, and the fill then writes at the next 2,048 edges, so the first edge that
+can start frame 0 is the 2,051st or the 2,052nd.
 
 An octet is {bit 7 = 1 for a positive symbol, the magnitude code inverted}, so
 0xFF, the idle code, is also positive zero. A test that must tell them apart
@@ -235,15 +242,16 @@ and is 0 while ``spi_cs_n`` is high.
        of the record of call REC_CALL, most significant byte first
 
 The command byte is compared whole, so other values (0x81, say) do nothing and
-read zeros. MISO carries no data during the command and address bytes. During a register read the chip
+read zeros. MISO is 0 during the command and address bytes. During a register read the chip
 fetches the next address at the first rising edge of each data byte, so a
 burst that ends at one address has also read the next one (a burst ending at
-0x07 refreshes the held FRAMES_LO). A data byte whose answer has not arrived in
+0x07 refreshes the held FRAMES_LO). Burst addresses wrap from 0xFF to 0x00. A data byte whose answer has not arrived in
 time is sent as 0x00, and a record read longer than eight bytes sends zeros.
 A REC_CALL of 480 or more reads the spare words 960 to 1023 of its bank. During the turnaround byte MISO is 0
 and the chip fetches the data: from the last rising edge of the address byte
 to the first falling edge of data there are 750 ns at 10 MHz. A register write
-takes effect within 200 ns of the last rising edge of its data byte.
+takes effect within 200 ns of the last rising edge of its data byte, and a
+data byte cut short by ``spi_cs_n`` rising writes nothing.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -278,7 +286,8 @@ takes effect within 200 ns of the last rising edge of its data byte.
    * - 0x05
      - EVENT_CALL_LO
      - R
-     - call[7:0] of that event
+     - call[7:0] of that event. EVENT_CALL has no hold, so a burst read can
+       give EVENT_CALL_HI of one event and EVENT_CALL_LO of the next.
    * - 0x06
      - REC_CALL_HI
      - R/W
@@ -302,7 +311,8 @@ takes effect within 200 ns of the last rising edge of its data byte.
      - bits 3:0: largest read latency of lane l at bank b, in core cycles,
        among reads granted at once
 
-Unused addresses read 0 and ignore writes. ``irq`` is high while IRQ_EN is set
+Unused addresses read 0 and ignore writes. Bits that the table does not name
+read 0 and ignore writes. ``irq`` is high while IRQ_EN is set
 and any of STATUS bits 4 to 0 is set, or while IRQ_EN and FILL_IRQ_EN are both
 set and FILL_END is set. It comes from a core register, one core cycle after
 the bits that raise it, and is valid at its pad within 20 ns of the core clock
@@ -357,8 +367,11 @@ FILL_DONE reads 0.
 STATUS bits 3 to 0, FILL_END, EVENT_CALL, FRAMES, LAT, IRQ_EN, FILL_IRQ_EN and
 REC_CALL are cleared by a core reset and by ``rst_n``. When several lanes report an event in one
 cycle, EVENT_CALL takes the call of the lowest lane. RESET_CUT is cleared only by ``rst_n`` or a write of 1. CTRL bit 0
-reads 1 from the write until the core reset is asserted at the end of the
-drain. SPI transfers work as usual during the drain. A transfer that overlaps
+reads 1 from the write until the core reset is asserted after the drain and
+the host stop. A soft reset stops ``host_ready`` on ``host_clk``, and the
+highways on ``tdm_clk``, before it clears their side, so at a soft reset too
+they change only just after a rising edge of their own clock. The highways
+go idle at most four ``tdm_clk`` edges after a TDM reset starts. SPI transfers work as usual during the drain. A transfer that overlaps
 the core reset itself is ignored whole (MISO 0, no register changed), and the
 first transfer that starts after the release works from its first bit. A host
 should wait 25 us after starting a core reset, 1 us after a host reset and
@@ -398,7 +411,9 @@ Where requests meet
        that overlaps the core reset is ignored whole, and the first transfer
        that starts after the release is served.
    * - A host message during a core or host reset
-     - Not taken: ``host_ready`` is low.
+     - Not taken: ``host_ready`` is low. A message cut by the reset is lost,
+       and its bytes sent after the reset, which have no ``host_start``, are
+       dropped as bytes outside a message and set HOST_ERR.
    * - A write of 1 to STATUS bit 6 in the cycle of a fill end
      - The fill end wins and FILL_END stays set.
    * - A fill end against a TDM reset started by CTRL

@@ -201,7 +201,8 @@ without gaps.
 A held frame stores its six symbols as octets, symbol i in bits 8i+7 to 8i, each
 the data sign in bit 7 and the magnitude code u in bits 6 to 0. The data sign
 is stored before inversion, because the inversion of a held frame is decided
-later.
+later. A preloaded held frame is used as written, so the host writes 0 in bit 7
+of its symbol 0.
 
 The host starts a call by writing all 16 words with H = 0, A = 0 and a zero
 filter state. It can also preload held frames, and A = 1 with a chosen P, which
@@ -403,7 +404,9 @@ The TDM side counts bit cells, slots and frames. Its 12-bit frame counter f is
 the frame being played. The core sees f through a 12-bit Gray-coded counter
 and a two-stage synchronizer. Before slot s of frame f starts, port B reads
 word {f[3:0], s} into the serializers and then writes 0xFFFFFFFF back to it,
-so a call that misses a frame plays idle and not stale octets. Port A never
+so a call that misses a frame plays idle and not stale octets, except in the
+unplayed slots of a frame cut short by an early ``tdm_fsync`` (:doc:`interface`,
+Highways). Port A never
 writes frame f or f + 1 of a running call, because the lane keeps P - f at 2
 or more, which covers the synchronizer's lag of a few core cycles.
 
@@ -475,10 +478,19 @@ data held stable and qualified by a synchronized handshake.
      - toggle through a synchronizer; held data
    * - core, spi
      - read data
-     - held stable from before the first data edge, 750 ns after the request
+     - held stable from before the first data edge, 750 ns after the request,
+       and loaded only once the answer toggle has left and then reached the
+       request's own toggle (release 1.2)
+   * - core, host and tdm
+     - host and TDM stops (release 1.2)
+     - level through a synchronizer on the domain's clock
+   * - host, core
+     - host stop seen (release 1.2)
+     - level through a synchronizer
    * - core, host and tdm
      - soft resets
-     - asynchronous assertion, release through each domain's synchronizer
+     - asynchronous assertion after the stop, release through each domain's
+       synchronizer
    * - core, spi
      - core reset of the SPI crossing registers
      - asynchronous assertion, release on ``spi_sclk`` in the next transfer
@@ -491,7 +503,11 @@ released through a two-stage synchronizer in the core, host and TDM domains.
 The SPI shift logic has no synchronizer, because ``spi_sclk`` stops between
 transfers. It is held in reset while ``spi_cs_n`` is high, and ``spi_cs_n``
 falling releases it half a period before the first rising edge, which the SDC
-times as a recovery check.
+times as a recovery check. ``rst_n`` holds it too. The flag that arms the SPI
+crossing's release (``spi_started``) is cleared by ``spi_cs_n`` alone, so a
+transfer that ``rst_n`` cuts leaves it set, and the crossing stays in reset to
+the end of that transfer, whatever the shift logic decodes after ``rst_n``
+rises.
 
 The CTRL register starts a reset of one domain. A reset of either side of a
 crossing resets the crossing's registers on both sides, so no half of a
@@ -511,6 +527,23 @@ TDM reset assert and a core reset does not, and test mode bypasses it to
 write until CTRL.TDM_RST reads 0, and that clear wins over a fill end, so a
 fill thrown away by the reset never sets FILL_END.
 
+A soft reset stops the pins of the domain that it clears, on that domain's
+own clock, before it clears the domain. So ``host_ready`` falls, and the
+highways go idle, just after a rising edge of ``host_clk`` or ``tdm_clk`` and
+never between two. The stop (``host_stopping``, or ``tdm_hold`` for the TDM
+side) is a level through a two-stage synchronizer on the domain's clock
+(``u_host_stop_sync``, ``u_tdm_stop_sync``). At the next edge ``host_ready``
+takes 0, and the last stage of each highway's serializer takes 1. That is at
+most four edges, 160 ns on ``host_clk`` and 488 ns on ``tdm_clk``. A host
+reset therefore clears the host domain and both sides of the host FIFO only
+from its 25th cycle (``host_late``, 244 ns), and a TDM reset clears the TDM
+domain only from its 57th (``tdm_late``, 557 ns). A core reset waits after
+its drain until it sees ``host_stopped``, the host-clock register that changes
+at the edge where ``host_ready`` falls, through a synchronizer on the core
+clock (``u_host_stopped_sync``). It asserts two to four core cycles after
+``host_ready`` falls. While ``host_clk`` is stopped the wait ends at the
+drain's cut.
+
 .. list-table:: Resets
    :header-rows: 1
 
@@ -526,29 +559,34 @@ fill thrown away by the reset never sets FILL_END.
      - core domain, both sides of the host FIFO and of the SPI crossing, the
        core's synchronizers of TDM signals
      - records, playout buffer, TDM timing, RESET_CUT, the fill end crossing
-     - drain of up to 2,048 cycles, then 16 cycles asserted and release
-       through the synchronizer
+     - drain (at most 4,096 cycles), host stop, then 14 cycles asserted and
+       release through the synchronizer
    * - host (CTRL bit 1)
      - ``host_if``, both sides of the host FIFO
      - everything else
-     - 32 core cycles asserted, release through the host synchronizer
+     - 32 core cycles: host stop, domain cleared from cycle 25, release
+       through the host synchronizer
    * - TDM (CTRL bit 2)
      - ``tdm_tx``, the core's synchronizers of TDM signals, the fill end
        crossing and FILL_END
      - records, calls
-     - 64 core cycles asserted, release through the TDM synchronizer, then
-       the 250 us idle fill
+     - 64 core cycles: TDM stop, domain cleared from cycle 57, release
+       through the TDM synchronizer, then the 250 us idle fill
 
 A record write-back is four bank writes, so a core reset in the middle of one
 would leave a record that is part old and part new. A core reset therefore
 drains first: the dispatcher takes no more messages from the host FIFO, and
-``clock_reset`` waits until every lane and the loader are empty before it
-asserts the reset. A lane holds at most three frames, one a stage (the
-encoder's registers are its input slot), each stage at most 480 cycles. The
-frame that the dispatcher already holds is still sent, and enters its lane
-once the first stage is free, so a correct drain ends within 4 x 480 = 1,920
-cycles. If it has not ended after 2,048 cycles the reset goes
-ahead and STATUS.RESET_CUT is set, a flag that only ``rst_n`` or a write of 1
+``clock_reset`` waits until every lane, the loader and the playout writer are
+idle before it asserts the reset. The writer counts because it writes a
+decided frame's six octets on port A in the six cycles after it takes the
+frame, which can end after the lane's last write-back. A lane holds at most
+three frames, one a stage (the encoder's registers are its input slot). The
+frame that the dispatcher already holds is still sent, but a lane never takes
+a frame of a call that is still inside one, so it first waits until its call
+has left every stage and then passes all three stages itself. A correct drain
+therefore ends within 2,206 cycles (:doc:`budgets`, Resets). If it has not
+ended after 4,096 cycles, on the second pass of the 11-bit drain count, the
+reset goes ahead and STATUS.RESET_CUT is set, a flag that only ``rst_n`` or a write of 1
 clears. Messages still in the host FIFO are lost and must be sent again.
 
 The SPI side of the crossing (the request toggle and fields in ``spi_slave``
@@ -567,7 +605,7 @@ core reset has ended, well before that transfer's first request at the end of
 its address byte (the 16th rising edge).
 
 For the host, a transfer starts at its first rising edge of ``spi_sclk``. The
-core is in reset from the end of the drain until its release, and after
+core is in reset from the end of the host stop until its release, and after
 ``rst_n`` until the core's synchronizer releases it. SPI transfers meet the
 core reset as follows:
 
@@ -577,6 +615,8 @@ core reset as follows:
   same way from the assertion on. A data byte that MISO has begun to send
   goes out whole, and a register write whose last rising edge came less than
   200 ns before the assertion can be lost.
+* A transfer that is running when ``rst_n`` falls is ignored whole, even if
+  ``rst_n`` rises during it and the master then finishes it.
 * The first transfer that starts after the release works from its first bit,
   and so does every later one until the next core reset.
 * A transfer whose first rising edge comes within one core cycle of the
@@ -589,12 +629,14 @@ transfer is lost. The same transfers starting 100 ns after the release return
 
 Note that ``host_ready`` does not mark the end of a core reset that CTRL starts
 together with a host reset. It rises after the 32-cycle host reset, which can
-be during the drain, and falls again when the core reset is asserted. A host
+be during the drain, and falls again on ``host_clk`` just before the core
+reset is asserted. A host
 that must not lose an SPI transfer waits as long as :doc:`interface` gives
 for a core reset.
 
 No port takes a transfer while the logic behind it is in reset. ``host_ready``
-is low while either side of the host FIFO is in reset, the SPI slave ignores
+is low while either side of the host FIFO is in reset, and falls on
+``host_clk`` before either side is cleared. The SPI slave ignores
 transfers as described above, and the highways carry 0xFF.
 
 Modes and test

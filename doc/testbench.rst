@@ -566,8 +566,9 @@ not been read yet.
        inside the design could catch it.
    * - top 103 (control)
      - the STATUS write no longer clears RESET_CUT
-     - RESET_CUT is set only by a drain that runs past 2,048 cycles, and the
-       specification bounds a correct drain at 1,920, so no run can set it.
+     - RESET_CUT is set only by a drain that reaches the cut (2,048 cycles in
+       release 1.1, 4,096 in release 1.2), and a correct drain ends within
+       2,206 cycles (:doc:`budgets`), so no run of release 1.2 can set it.
        The clear strobe has no name in sign-off's mutant build, so a check
        inside the design could not watch it either.
    * - lane 10
@@ -663,11 +664,89 @@ against the prediction, so a wrong prediction fails the run.
        order from random start states, with CTRL and STATUS read in the
        first transfer after each and one FILL_END for each new fill.
      - R24, R25
+   * - ``drain_writer``
+     - Twelve rounds, each one frame of twelve calls behind a frame that
+       holds them in the dispatcher, then a core reset written 0 to 1,600
+       core cycles after the last host byte, so that drains end while the
+       playout writer takes a frame. All six octets of every decided frame
+       must play.
+     -
+   * - ``spi_pin_reset``
+     - ``rst_n`` inside a register write burst, rising 5 ns after the last
+       falling edge of byte 2 or inside a 1.5 us pause of ``spi_sclk``. The
+       rest of the burst must be ignored, so REC_CALL and CTRL read as
+       ``rst_n`` left them.
+     -
+   * - ``spi_core_stopped``
+     - Record and register reads with ``core_clk`` stopped low, after a read
+       that also fetched REC_CALL_HI, after one that ended there and after an
+       unanswered write. Every data byte must read 0x00.
+     -
+   * - ``soft_reset_edges``
+     - Host resets while the host streams record words, core resets with
+       ``host_ready`` high and nothing to drain, and a TDM reset asserted in
+       the three zero bits of a call's octet.
+     -
 
-Against the release 1.1 RTL all three runs fail (STATUS reads 0x20 after a
-fill). Six faults of the new logic in ``tests/faults/`` are run by the
-sign-off command's ``faults`` check, and the bench fails on each. The three
-runs take about 11 s of the bench's time.
+Against the release 1.1 RTL the three fill runs fail (STATUS reads 0x20
+after a fill). Six faults of the new logic in ``tests/faults/`` are run by the
+sign-off command's ``faults`` check, and the bench fails on each.
+
+Programs in one run
+~~~~~~~~~~~~~~~~~~~
+
+Sign-off allows a bench twelve runs at most, and release 1.2 has sixteen
+programs, so one run can play several programs in turn. The run
+``+test=fill_irq+fill_race+fill_resets`` plays ``fill_irq``, then
+``fill_race``, then ``fill_resets``, each from its own program and highway
+table. ``+test=fill_race`` still plays that program alone.
+
+Every program opens with its own ``rst_n`` sequence, and the bench fails a
+later program that drives or reads anything before it pulls ``rst_n`` low.
+The bench starts each later program just after a falling edge of
+``tdm_clk``, as a run starts at time 0, so its ``tdm_clk`` edge numbers and
+its reset fall where they would in a run of its own. Only the phase of
+``core_clk`` and ``host_clk`` differs, which the generator's bounds allow for
+and the fill races measure from the pins. ``core_clk`` is restarted if the
+program before stopped it. The highway checker, the host driver, the SPI
+master, the watchdogs, the pin records, the fill measurements and the
+``+seed`` draws all start again, and nothing is judged before the program's
+own ``rst_n`` falls. A test-mode program must come last, because the bench
+cannot bring the functional clocks back.
+
+Every failure line names its program. The run ends with
+``BENCH FAIL program <name>`` after the first program that fails, and prints
+``BENCH PASS`` only after its last program has passed.
+
+In every program ``host_ready`` and ``tdm_hwy`` may change only within 12 ns
+after a rising edge of their own clock (``test_clk`` in test mode), or within
+20 ns after ``rst_n`` falls. The check starts at the program's first fall of
+``rst_n``, and opcode 0x3E can set another window. All nine release 1.1 runs
+pass it on the release 1.2 RTL. On the ECO 1 RTL before the soft reset
+mend, ``resets`` and ``spi_reset`` fail it, because ``host_ready`` falls 17 to
+35 ns after a ``host_clk`` edge.
+
+.. list-table:: Runs of the release 1.2 bench
+   :header-rows: 1
+
+   * - Run
+     - Simulated
+     - Wall clock
+   * - ``workload`` to ``spi_reset``, one program each
+     - as above
+     - as above
+   * - ``fill_irq+fill_race+fill_resets``
+     - 10.0 ms
+     - 15 to 19 s
+   * - ``drain_writer``
+     - 3.3 ms
+     - 4.9 to 6.7 s
+   * - ``spi_pin_reset+spi_core_stopped+soft_reset_edges``
+     - 1.6 ms
+     - 2.3 to 2.8 s
+
+Sign-off reported 70 and 81 s for all twelve runs together on a shared
+machine, well over the 40 s after which gate-level and mutant runs slow down.
 
 Not covered
 -----------

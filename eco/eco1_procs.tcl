@@ -92,6 +92,77 @@ proc tree_copy {net point {kind signal}} {
   return [lindex [lsort -integer -index 0 [lsort -integer -index 1 $best]] 0 2]
 }
 
+# As tree_copy, but where every copy is full a new buffer on the copy that
+# drives registers nearest to the point takes over that copy's sink nearest
+# to the point, and its net takes the new sinks. Not for clocks, whose tree
+# stays as built.
+proc tree_room {net point} {
+  if {![catch {tree_copy $net $point} copy]} { return $copy }
+  set name u_core/eco1_buffer_[incr ::eco1_buffers]
+  lassign $point px py
+  set best ""
+  set best_distance 0
+  foreach candidate [tree_copies $net] {
+    set leaf 1
+    foreach iterm [$candidate getITerms] {
+      if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} { set leaf 0 }
+    }
+    if {!$leaf} continue
+    lassign [center [[driver $candidate] getInst]] x y
+    set distance [expr {abs($x - $px) + abs($y - $py)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $candidate
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} { error "ECO: no copy of [$net getName] to buffer" }
+
+  set moved ""
+  set moved_distance 0
+  foreach iterm [$best getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [center [$iterm getInst]] x y
+    set distance [expr {abs($x - $px) + abs($y - $py)}]
+    if {$moved eq "" || $distance < $moved_distance} {
+      set moved $iterm
+      set moved_distance $distance
+    }
+  }
+  set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster sg13g2_buf_2] $name]
+  place_near $buffer $point
+  lappend ::new_cells $name
+  set copy [add_net ${name}_net]
+  $moved disconnect
+  $moved connect $copy
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm X] connect $copy
+  puts "ECO: $name on [$best getName] takes [[$moved getInst] getName]"
+  return $copy
+}
+
+# every net of a buffer tree, from its root
+proc tree_copies {net} {
+  set root $net
+  while 1 {
+    set source [driver $root]
+    if {$source eq "NULL"} break
+    set master [[$source getInst] getMaster]
+    if {![string match sg13g2_buf_* [$master getName]]} break
+    set root [pin_net [$source getInst] A]
+  }
+  set copies [list $root]
+  for {set index 0} {$index < [llength $copies]} {incr index} {
+    foreach iterm [[lindex $copies $index] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+        set output [[[$iterm getInst] findITerm X] getNet]
+        if {$output ne "NULL"} { lappend copies $output }
+      }
+    }
+  }
+  return $copies
+}
+
 proc net_signature {net} {
   set items {}
   foreach iterm [$net getITerms] {
@@ -151,6 +222,7 @@ proc eco1_open {fill_prefix} {
   set ::removed_fillers {}
   set ::added_fillers {}
   set ::new_cells {}
+  set ::eco1_buffers 0
 }
 
 # The nearest run of abutting fillers in one row that is wide enough takes

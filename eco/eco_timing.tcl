@@ -58,7 +58,11 @@ proc eco_timing_load {corners mode spef} {
   # scan_en and scan_in stay at the SDC's constants here. eco_load frees
   # them for repair, which puts shift paths into its func figures.
   set ::clock_tree_built 1
-  source [file join $::eco_timing_root flow constraints oleander_$mode.sdc]
+  if {[info exists ::env(ECO_SDC_DIR)]} {
+    source [file join $::env(ECO_SDC_DIR) oleander_$mode.sdc]
+  } else {
+    source [file join $::eco_timing_root flow constraints oleander_$mode.sdc]
+  }
   foreach clock [all_clocks] {
     if {![$clock is_virtual]} { set_propagated_clock $clock }
   }

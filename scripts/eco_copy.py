@@ -11,8 +11,8 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[1]
 
-# what the patch may change: sources, bench, model and the design file
-COPIED = ["rtl", "tb", "model", "design.json"]
+# what the patch may change: sources, bench, model, constraints and the design file
+COPIED = ["rtl", "tb", "model", "design.json", "flow/constraints"]
 
 
 def prefixed(path: str, folder: Path) -> str:
@@ -28,6 +28,7 @@ def write_design(folder: Path):
     design["files"] = [prefixed(path, folder) for path in design["files"]]
     design["bench"]["files"] = [prefixed(path, folder) for path in design["bench"]["files"]]
     design["model"] = prefixed(design["model"], folder)
+    design["flow"]["sdc"] = [prefixed(path, folder) for path in design["flow"]["sdc"]]
     design_file.write_text(json.dumps(design, indent=2) + "\n")
 
 

@@ -17,14 +17,14 @@ synth = "build/eco1/synth/results/ihp-sg13g2/oleander/base/1_2_yosys.v"
 odb = "$work/results/ihp-sg13g2/oleander/$variant/6_final.odb"
 gds = "build/eco1/gds/oleander.gds"
 
-# constraints, one SDC a mode
+# constraints, one SDC a mode, from the patched copy
 [[mode]]
 name = "func"
-sdc = ["flow/constraints/oleander_func.sdc"]
+sdc = ["build/eco1/src/flow/constraints/oleander_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["flow/constraints/oleander_shift.sdc"]
+sdc = ["build/eco1/src/flow/constraints/oleander_shift.sdc"]
 
 # scan shift: the tester drives and strobes the pins on test_clk
 [[timing.port]]
@@ -70,6 +70,12 @@ to = ["u_core.u_spi_regs.u_fill_end_sync.meta"]
 reason = "the TDM fill level again, for STATUS.FILL_END: its own synchronizer and edge register on fill_crossing_rst_n, which rst_n and a TDM reset assert and a core reset does not"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["*"]
+to = ["u_core.u_clock_reset.u_host_stop_sync.u_sync.meta", "u_core.u_clock_reset.u_tdm_stop_sync.u_sync.meta", "u_core.u_clock_reset.u_host_stopped_sync.meta"]
+reason = "the host and TDM stops into host_clk and tdm_clk, which stop host_ready and the highways on their own clocks before a soft reset clears their domain, and the host stop seen back on core_clk, which a core reset waits for"
+
+[[crossing]]
 scheme = "qualified"
 from = ["*spi_req_write*", "*spi_req_record*", "*spi_req_addr*", "*spi_req_data*"]
 reason = "SPI request fields, held by the slave from the request toggle until the next request and taken by the core after the synchronized toggle changes"
@@ -99,8 +105,8 @@ reason = "a lane takes scan_in only while scan_en is high, in shift, where test_
 scheme = "other"
 modes = ["func"]
 from = ["rst_n"]
-to = ["u_core.u_spi_slave.*", "spi_miso_core", "u_core.u_clock_reset.spi_started"]
-reason = "rst_n and spi_cs_n hold the SPI shift logic and spi_started in reset, and spi_cs_n falling releases them half a period before the first rising edge, which the SDC times as a recovery check. spi_sclk is stopped whenever rst_n rises"
+to = ["u_core.u_spi_slave.phase", "u_core.u_spi_slave.op", "u_core.u_spi_slave.bit_count", "u_core.u_spi_slave.shift_in", "u_core.u_spi_slave.next_addr", "u_core.u_spi_slave.byte_index", "u_core.u_spi_slave.shift_out", "spi_miso_core"]
+reason = "rst_n and spi_cs_n hold the SPI shift registers in reset, and spi_cs_n falling releases them half a period before the first rising edge, which the SDC times as a recovery check. When rst_n rises inside a transfer, spi_sclk is low but may rise at any time after, so these registers can leave reset against it. What they then decode is thrown away: spi_started, which spi_cs_n alone clears, stays set from that transfer, so the crossing registers stay in reset until the next transfer, no request reaches the core and no answer is counted, and shift_out loads only zeros"
 
 [[crossing]]
 scheme = "other"
@@ -192,15 +198,16 @@ plusargs = ["+test=testmode"]
 start = "$work/results/ihp-sg13g2/oleander/eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["TopMetal1", "TopMetal2"]
-except = ["u_core.u_clock_reset.u_fill_crossing_sync.u_sync.meta$_DFF_PN0_", "u_core.u_clock_reset.u_fill_crossing_sync.u_sync.sync_out$_DFF_PN0_", "u_core.u_spi_regs.u_fill_end_sync.meta$_DFF_PN0_", "u_core.u_spi_regs.u_fill_end_sync.sync_out$_DFF_PN0_", "u_core.u_spi_regs.fill_end_last$_DFF_PN0_", "u_core.u_spi_regs.fill_end$_DFFE_PN0P_", "u_core.u_spi_regs.fill_irq_en$_DFFE_PN0P_"]
-reason = "the seven new registers of ECO 1 (the fill end crossing's reset synchronizer, the fill end synchronizer and edge register, FILL_END and FILL_IRQ_EN), each a new sink on the core clock tree's nearest leaf with room under the fanout limit of 8; no tree cell or other sink changes"
+except = ["u_core.u_clock_reset.u_fill_crossing_sync.u_sync.meta$_DFF_PN0_", "u_core.u_clock_reset.u_fill_crossing_sync.u_sync.sync_out$_DFF_PN0_", "u_core.u_spi_regs.u_fill_end_sync.meta$_DFF_PN0_", "u_core.u_spi_regs.u_fill_end_sync.sync_out$_DFF_PN0_", "u_core.u_spi_regs.fill_end_last$_DFF_PN0_", "u_core.u_spi_regs.fill_end$_DFFE_PN0P_", "u_core.u_spi_regs.fill_irq_en$_DFFE_PN0P_", "u_core.u_clock_reset.core_stop$_DFF_PN0_", "u_core.u_clock_reset.drain_long$_DFF_PN0_", "u_core.u_clock_reset.u_host_stopped_sync.meta$_DFF_PN0_", "u_core.u_clock_reset.u_host_stopped_sync.sync_out$_DFF_PN0_", "u_core.u_clock_reset.host_stopping$_DFF_PN0_", "u_core.u_clock_reset.host_late$_DFF_PN0_", "u_core.u_clock_reset.tdm_late$_DFF_PN0_", "u_core.u_clock_reset.u_host_stop_sync.u_sync.meta$_DFF_PN0_", "u_core.u_clock_reset.u_host_stop_sync.u_sync.sync_out$_DFF_PN0_", "u_core.u_clock_reset.host_stopped$_DFF_PN0_", "u_core.u_clock_reset.u_tdm_stop_sync.u_sync.meta$_DFF_PN0_", "u_core.u_clock_reset.u_tdm_stop_sync.u_sync.sync_out$_DFF_PN0_", "u_core.u_spi_slave.rsp_moved$_DFFE_PN0P_"]
+reason = "the twenty new registers of release 1.2, each a new sink on its clock tree's nearest leaf with room under the fanout limit of 8: ECO 1's seven on core_clk (the fill end crossing's reset synchronizer, the fill end synchronizer and edge register, FILL_END and FILL_IRQ_EN), and the mends' thirteen (on core_clk the host stop request, its seen synchronizer, the drain's stop and second-pass flags and the late parts of the host and TDM pulses; on host_clk the host stop synchronizer and the register at whose edge host_ready falls; on tdm_clk the TDM stop synchronizer; on spi_sclk the answer's echo flag); no tree cell or other sink changes"
 
-# ECO 1's estimate (runs/eco1.rst): the gate mapping's 20 cells, no cell
-# resized, moved or removed, and 80 nets routed again, 48 whose pins change
-# and the detailed router's neighbours
+# The estimate (runs/eco1.rst, runs/eco1_mends.rst): ECO 1's 20 cells and the
+# mends' 43 with up to four buffers on full reset and scan enable trees, no
+# cell resized, moved or removed, and up to 240 nets routed again, about 150
+# whose pins change and the detailed router's neighbours
 [[goal]]
 figure = "cells_added"
-max = 20
+max = 67
 
 [[goal]]
 figure = "cells_removed"
@@ -216,7 +223,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 80
+max = 240
 
 # Faults of ECO 1's new logic, each planted in the patched copy: the bench
 # must fail on every one (the draw of the mutants check may miss the new
@@ -244,4 +251,30 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/faults/eco1_no_edge.patch"
+fails = "bench"
+
+# Faults of the mends of the drain, the SPI release and answer, and the
+# soft resets' stops
+[[fault]]
+patch = "tests/faults/eco1_drain_without_writer.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco1_spi_start_on_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco1_answer_parity.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco1_host_ready_unstopped.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco1_highway_unstopped.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco1_core_reset_no_wait.patch"
 fails = "bench"

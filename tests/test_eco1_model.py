@@ -15,7 +15,7 @@ ROOT = Path(__file__).resolve().parents[1]
 @pytest.fixture(scope="module")
 def om(tmp_path_factory):
     copy = tmp_path_factory.mktemp("eco1")
-    for name in ("rtl", "tb", "model"):
+    for name in ("rtl", "tb", "model", "flow/constraints"):
         shutil.copytree(ROOT / name, copy / name)
     shutil.copy2(ROOT / "design.json", copy / "design.json")
     subprocess.run(["patch", "-p1", "--batch", "--forward", "-d", str(copy), "-i", str(ROOT / "eco" / "eco1.patch")],

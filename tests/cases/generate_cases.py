@@ -40,6 +40,9 @@ SOFT_EFFECT_NS = 200.0
 # through a two-stage synchronizer. host_ready falls as it is asserted.
 RELEASE_CYCLES = (16, 20)
 
+# A correct drain ends within 4 x 480 cycles of the hold.
+DRAIN_CYCLES = 4 * STAGE_CYCLES
+
 # A wait for irq that reads STATUS meanwhile sees irq up to one read and a
 # 10 us pause late.
 IRQ_POLL_NS = 15000.0
@@ -113,6 +116,7 @@ OP = {
     "EXPECT_IRQ": 0x30, "NOTE": 0x31, "FIGURE_TIME": 0x32,
     "IRQ_WAIT": 0x33, "IRQ_COUNT": 0x34, "WRITE_ALIGNED": 0x35, "FILL_TRIGGER": 0x36,
     "FILL_LEARN": 0x37, "FILL_RACE": 0x38, "RACE_COVER": 0x39, "WAIT_RANDOM": 0x3A,
+    "CORE_CLOCK": 0x3B, "SPI_ZEROS": 0x3C, "SPI_PIN_RESET": 0x3D, "PIN_WINDOW": 0x3E, "WAIT_HOST_EDGE": 0x3F,
 }
 
 # fill races of tb/oleander_tb.sv
@@ -364,6 +368,8 @@ class Chip:
         self.parser_bytes = []
         self.before_ready = []
         self.track_fill_end = False
+        self.whole_at_core_reset = False
+        self.drain_bound = False
 
     # TDM side
 
@@ -543,7 +549,7 @@ class Chip:
     def settle(self, job: Job, fate: str):
         """Marks a job lost or uncertain and winds its call back to match."""
         later = [other for other in self.jobs if other.call == job.call and other.order > job.order and other.fate != "lost"]
-        if later and fate != "lost":
+        if later and fate != "lost" and not self.whole_at_core_reset:
             raise ScheduleError(f"call {job.call}: more than one message in doubt at a reset")
         job.fate = fate
         if fate == "lost":
@@ -568,6 +574,14 @@ class Chip:
         drain_end = Span(effect.lo, effect.hi)
         drained = []
         waiting = 0
+
+        # With drain_bound the specification's own bound on a correct drain
+        # (1,920 cycles from the hold) also bounds every frame that it holds.
+        latest = effect.hi + DRAIN_CYCLES * CORE_NS
+        if self.drain_bound:
+            for job in self.pending(effect.lo):
+                if job.dispatch.lo <= effect.hi and job.done.hi > latest:
+                    job.done.hi = max(job.done.lo, latest)
         for job in self.pending(effect.lo):
             if job.dispatch.hi < effect.lo:
                 drain_end = drain_end.at_least(Span(job.done.lo, job.done.hi))
@@ -579,10 +593,17 @@ class Chip:
                 if job.kind == "frame" and job.dispatch.lo > effect.hi:
                     raise ScheduleError(f"call {job.call}: a frame that may be held on the bus through a core reset")
                 self.settle(job, "maybe")
+
+                # A frame that the dispatcher may not have taken is either
+                # lost in the FIFO or drained whole. A call's messages stay
+                # in order, so its frames in doubt run as a prefix.
+                if self.whole_at_core_reset and job.kind == "frame":
+                    for write in job.writes:
+                        write.whole = True
                 drain_end = drain_end.at_least(Span(effect.lo, job.done.hi))
                 drained.append(job)
                 waiting += 1
-        if drain_end.hi - effect.lo > DRAIN_LIMIT_NS:
+        if drain_end.hi - effect.lo > DRAIN_LIMIT_NS and not (self.drain_bound and drain_end.hi <= latest):
             raise ScheduleError("the drain would run past 2,048 cycles")
         asserted = Span(drain_end.lo, drain_end.hi + 2 * CORE_NS)
         if self.track_fill_end:
@@ -962,6 +983,37 @@ class Run:
             raise ScheduleError(f"{self.name}: a transfer may end before the release")
         end = asserted.shift(last_edge + 1.5 * SPI_BIT_NS)
         self.now = Span(max(self.now.lo, end.lo), max(self.now.hi, end.hi))
+
+    def spi_zeros(self, command: int, address: int, count: int, comment: str):
+        """A read whose every data byte must be 0x00."""
+        self.emit("SPI_ZEROS", (count << 16) | (command << 8) | address, 0, comment)
+        self.advance(spi_ns(count + 3))
+
+    def spi_pin_reset(self, data: bytes, last_byte: int, rise_after: int, low: int, pause: int = 0,
+                      comment: str | None = None):
+        """A write burst with rst_n low for low ns, rising rise_after ns after
+        the last falling edge of byte last_byte (from 0) while spi_sclk is
+        low. With pause, spi_sclk stays low for pause ns after that edge."""
+        edge = 8 * (last_byte + 1) * SPI_BIT_NS
+        gap = max(pause, 0.5 * SPI_BIT_NS)
+        if not 0 < rise_after < gap or rise_after - low < -(8 * SPI_BIT_NS - 0.5 * SPI_BIT_NS) or low < 250:
+            raise ScheduleError(f"{self.name}: rst_n must rise with spi_sclk low after byte {last_byte}")
+        self.emit("SPI_PIN_RESET", (last_byte << 4) | len(data), int.from_bytes(data, "big"), comment)
+        self.emit("ALTERNATIVE", 0, (pause << 32) | (low << 16) | rise_after)
+        fall, rise = edge + rise_after - low, edge + rise_after
+        self.chip.pin_reset(self.now.hi + fall, self.now.lo + rise)
+        self.ctrl = 0
+        self.rec_call = None
+        self.host = Span(self.now.lo + rise + 2 * HOST_NS, self.now.hi + rise + 5 * HOST_NS)
+        self.advance(spi_ns(len(data)) + gap - 0.5 * SPI_BIT_NS)
+
+    def core_clock(self, running: bool, comment: str):
+        self.emit("CORE_CLOCK", int(running), 0, comment)
+        self.advance(0, 2 * CORE_NS)
+
+    def wait_host_edge(self, offset_ns: float, comment: str | None = None):
+        self.emit("WAIT_HOST_EDGE", 0, int(round(offset_ns * 1000)), comment)
+        self.advance(offset_ns, HOST_NS + offset_ns)
 
     def fetch_span(self, count_before_data: int = 2) -> Span:
         return Span(self.now.lo + 0.5 * SPI_BIT_NS + 8 * count_before_data * SPI_BIT_NS,
@@ -2336,6 +2388,227 @@ def fill_race() -> Run:
     return run
 
 
+def drain_writer() -> Run:
+    run = Run("drain_writer", seed=13)
+    run.chip.whole_at_core_reset = True
+    run.chip.drain_bound = True
+    epoch = start_run(run)
+
+    # Six sets of twelve calls take turns, one set a TDM frame. Each trial
+    # writes a call's vector afresh with P = f + 4 and H = L + 1 - n for its
+    # n frames, so that only the last of them decides and a call decides once
+    # every six frames.
+    sets = [[(41 * index + 7 * turn) % model.CALLS for index in range(12)] for turn in range(6)]
+    if len({call for calls in sets for call in calls}) != 72:
+        raise ScheduleError(f"{run.name}: the sets share a call")
+    run.note(1, "records of 72 calls, with the same masks in each set")
+    for calls in sets:
+        masks = random_masks(run.random, 40, 127)
+        for call in calls:
+            record = new_record(run.random, lookahead=0)
+            record.masks, record.k_bits = masks, usable_k(masks)
+            run.write_record(call, record)
+    run.host_sync()
+    start = max(epoch.first_frame, frame_at(run.now.hi) + 1)
+
+    def trial(number: int, frame: int, offset: int):
+        chip_frame = frame - epoch.first_frame
+        calls = sets[number % 6]
+        lookahead = run.random.randint(0, 3)
+        template = new_record(run.random, lookahead=lookahead, held=lookahead,
+                              pointer=(chip_frame + 4) % model.FRAME_MODULUS, active=True)
+        template.masks = model.Record.from_words(list(run.chip.states[calls[0]][0])).masks
+        template.k_bits = usable_k(template.masks)
+        magnitude, signs = random_frame(run.random, template)
+        run.wait_frame(frame, phase=10, comment=f"trial {number}")
+
+        # The first call's second frame waits in the dispatcher until its
+        # first has left the lane, and holds the rest behind it. The others
+        # then enter the lanes within a few cycles and, being the same
+        # frame of the same record, leave them together.
+        for index, call in enumerate(calls):
+            fresh = copy.deepcopy(template)
+            if index == 0:
+                fresh.lookahead = max(lookahead, 1)
+                fresh.held_count = fresh.lookahead - 1
+            run.send_words(call, {word: fresh.to_words()[word] for word in range(12, 16)})
+        run.send_frame(calls[0], magnitude, signs, "a frame that holds the queue behind it")
+        for call in calls:
+            run.send_frame(call, magnitude, signs)
+        run.host_sync()
+        run.wait_core(max(offset, 1))
+        run.soft_reset(0x01, f"CTRL.CORE_RST {offset} core cycles after the last host byte")
+        run.wait_ns(25000)
+
+    # The CTRL write starts 0 to 1,600 core cycles after the last host byte.
+    # A round leaves the lanes within about 600 cycles, so most offsets lie
+    # below that. A round whose drain the bounds leave open is drawn again.
+    offsets = [0, 70, 140, 210, 280, 350, 420, 490, 640, 960, 1280, 1600]
+    trials = len(offsets)
+    run.note(2, "rounds of frames, each followed by a core reset")
+    for number, offset in enumerate(offsets):
+        for attempt in range(20):
+            saved = copy.deepcopy(run.__dict__)
+            try:
+                trial(number, start + number, offset)
+                break
+            except ScheduleError as error:
+                reason = error
+                run.__dict__.clear()
+                run.__dict__.update(saved)
+        else:
+            raise ScheduleError(f"{run.name}: no round found for trial {number}: {reason}")
+
+    run.wait_frame(start + trials + 4 + 6)
+    run.finish()
+    return run
+
+
+def spi_core_stopped() -> Run:
+    run = Run("spi_core_stopped", seed=14)
+    start_run(run)
+
+    def restart(comment: str):
+        run.core_clock(True, comment)
+        run.wait_ns(2000)
+        run.spi_read(REG_ID, (0x4F << 8) | LANES, count=2, mask=0xFFFF, comment="ID and CONFIG")
+
+    run.note(1, "a record read and a register read with core_clk stopped, after a read that also fetched REC_CALL_HI")
+    run.spi_write(REG_REC_CALL, [0x01, 0x23], "REC_CALL 0x123")
+    run.spi_read(REG_EVENT + 1, 0x00, comment="EVENT_CALL_LO; the chip also fetches REC_CALL_HI (0x01)")
+    run.core_clock(False, "core_clk stops low")
+    run.spi_zeros(0xC0, 0x0C, 8, "record word 12: no answer, so zeros")
+    run.spi_zeros(0x80, REG_ID, 3, "ID, CONFIG and CTRL: no answer, so zeros")
+    restart("core_clk runs again")
+
+    run.note(2, "a register read with core_clk stopped, after a read that ended at REC_CALL_HI")
+    run.spi_read(REG_REC_CALL, 0x01, 0x01, comment="REC_CALL_HI, which also fetches REC_CALL_LO (0x23)")
+    run.core_clock(False, "core_clk stops low")
+    run.spi_zeros(0x80, REG_ID, 3, "ID, CONFIG and CTRL: no answer, so zeros")
+    run.spi_zeros(0x80, REG_REC_CALL, 2, "REC_CALL: no answer, so zeros")
+    restart("core_clk runs again")
+
+    run.note(3, "a register read with core_clk stopped, after an unanswered write")
+    run.spi_read(REG_ID, 0x4F, comment="ID, which also fetches CONFIG")
+    run.core_clock(False, "core_clk stops low")
+    run.spi_write(0x0A, [0x5A], "a write of an unused address, with no answer")
+    run.spi_zeros(0x80, REG_ID, 3, "ID, CONFIG and CTRL: no answer, so zeros")
+    run.spi_zeros(0xC0, 0x0C, 8, "record word 12: no answer, so zeros")
+    restart("core_clk runs again")
+    run.spi_read(REG_REC_CALL, 0x0123, 0x01FF, count=2, comment="REC_CALL as written")
+    run.finish()
+    return run
+
+
+def spi_pin_reset() -> Run:
+    run = Run("spi_pin_reset", seed=15)
+    start_run(run)
+
+    # rst_n falls inside byte 2 and rises 5 to 45 ns after its last falling
+    # edge, or stays low inside a 1.5 us pause of spi_sclk after byte 2. The
+    # rest of the burst would write REC_CALL_LO or CTRL if it were decoded
+    # as a new transfer.
+    cases = [(0x92, 5, 250, 0), (0x5A, 25, 400, 0), (0x33, 45, 550, 0),
+             (0x92, 550, 250, 1500), (0x6C, 1250, 550, 1500), (0xA5, 900, 400, 1500)]
+    tails = [(bytes([0x40, REG_CTRL, 0x80]), 15, 300, 0), (bytes([0x40, REG_CTRL, 0x80]), 800, 400, 1500)]
+    trials = [(bytes([0x40, 0x0A, 0xC3, 0x40, REG_REC_CALL + 1, value]), rise, low, pause, "REC_CALL_LO")
+              for value, rise, low, pause in cases]
+    trials += [(bytes([0x40, 0x0A, 0xC3]) + tail, rise, low, pause, "CTRL") for tail, rise, low, pause in tails]
+
+    run.note(1, "rst_n inside a register write burst, with spi_sclk low as it rises")
+    for index, (burst, rise, low, pause, target) in enumerate(trials):
+        # A trial whose idle fill would end near a frame start waits a little.
+        for attempt in range(40):
+            saved = copy.deepcopy(run.__dict__)
+            try:
+                run.wait_ns(2000 + 3000 * attempt)
+                run.spi_pin_reset(burst, 2, rise, low, pause,
+                                  f"burst {burst.hex()}, rst_n low {low} ns, rising {rise} ns after byte 2"
+                                  + (f" in a {pause} ns pause" if pause else ""))
+                break
+            except ScheduleError:
+                run.__dict__.clear()
+                run.__dict__.update(saved)
+        else:
+            raise ScheduleError(f"{run.name}: no time found for trial {index}")
+        run.spi_read(REG_REC_CALL, 0x0000, 0x01FF, count=2, comment=f"REC_CALL as rst_n left it, not written by the {target} tail")
+        run.spi_read(REG_CTRL, 0x00, 0xFF, comment="CTRL as rst_n left it")
+        run.read_id("ID")
+    run.finish()
+    return run
+
+
+def soft_reset_edges() -> Run:
+    run = Run("soft_reset_edges", seed=16)
+    run.emit("PIN_WINDOW", 0, 12000, "host_ready and tdm_hwy change only within 12 ns after an edge of their own clock")
+    epoch = start_run(run)
+    first = epoch.first_frame
+    scratch = 478
+
+    # Codes 112 to 127 make bits 6 to 4 of every octet 0, so a highway holds
+    # 0 for three bit cells of each of these calls' slots. P = 3 plays the
+    # octets of a decision in chip frame 0 from chip frame 3 on.
+    slot = 40
+    pointer = 3
+    calls = [highway * model.CALLS_PER_HIGHWAY + slot for highway in range(4)]
+    run.note(1, "four calls in one slot, with codes whose octets carry 000 after the sign bit")
+    for call in calls:
+        record = new_record(run.random, lookahead=0, pointer=pointer, active=True)
+        record.masks = [((1 << 16) - 1) << 112 for _ in range(model.SYMBOLS)]
+        record.k_bits = usable_k(record.masks)
+        run.write_record(call, record)
+    run.write_record(scratch, new_record(run.random, lookahead=0))
+    run.host_sync()
+
+    run.note(2, "host resets while the host streams record words, one every 5 ns of host_clk phase")
+    stream = model.Record.from_words(list(run.chip.states[scratch][0])).to_words()[5]
+    for step in range(8):
+        run.sync_time()
+        for _ in range(24):
+            run.send_words(scratch, {5: stream})
+        run.wait_ns(2000)
+        run.wait_host_edge(5.0 * step)
+        effect, asserted, ready, _ = run.soft_reset(0x02, f"CTRL.HOST_RST, started {5 * step} ns after a host_clk edge")
+        run.wait_ready(0, asserted)
+        run.wait_ready(1, ready)
+        run.host_sync()
+        run.clear_status(HOST_ERR)
+
+    run.note(3, "core resets with host_ready high and nothing to drain")
+    for step in range(4):
+        run.sync_time()
+        run.wait_host_edge(10.0 * step + 2.5)
+        effect, asserted, ready, _ = run.soft_reset(0x01, f"CTRL.CORE_RST, started {10 * step + 2.5} ns after a host_clk edge")
+        run.wait_ready(0, asserted)
+        run.wait_ready(1, ready)
+        run.read_id("ID, first transfer after the core reset")
+
+    run.note(4, "a TDM reset while the calls' octets play, asserted in bits 6 to 4 of their slot")
+    run.wait_frame(first, phase=10)
+    for call in calls:
+        magnitude, signs = random_frame(run.random, run.chip.states[call][0])
+        run.send_frame(call, magnitude, signs, f"decided in chip frame 0, plays from frame {pointer}")
+    run.host_sync()
+
+    # The write's last rising edge comes 2,350 ns after its start and the
+    # reset acts within 200 ns of it. Starting 17 cells and 113 ns before the
+    # slot puts that window in cells 3.2 to 4.8, inside the three zero bits
+    # and clear of the edges that launch them.
+    playing = first + pointer + 1
+    run.wait_frame(playing, phase=8 * slot - 17, comment=f"17 bit cells before slot {slot} of the calls' second octet")
+    run.wait_ns(113)
+    start = run.now.lo - frame_time(playing)
+    low = (start + 23.5 * SPI_BIT_NS) / TDM_NS - 8 * slot
+    high = (start + 23.5 * SPI_BIT_NS + SOFT_EFFECT_NS) / TDM_NS - 8 * slot
+    if low < 2.0 or high > 5.0:
+        raise ScheduleError(f"{run.name}: the TDM reset lands in cells {low:.2f} to {high:.2f} of the slot")
+    effect, asserted, ready, tdm_epoch = run.soft_reset(0x04, "CTRL.TDM_RST")
+    run.wait_frame(tdm_epoch.first_frame + 1)
+    run.check_status(ignore=UNDERRUN | OVERRUN, comment="FILL_DONE after the TDM reset")
+    run.finish()
+    return run
+
+
 def cross_check(run: Run):
     """Replays a run without mid-run resets through the model's own ChipModel
     and compares records and octets with the generator's bookkeeping."""
@@ -2371,6 +2644,10 @@ RUNS = {
     "fill_irq": fill_irq,
     "fill_race": fill_race,
     "fill_resets": fill_resets,
+    "drain_writer": drain_writer,
+    "spi_core_stopped": spi_core_stopped,
+    "spi_pin_reset": spi_pin_reset,
+    "soft_reset_edges": soft_reset_edges,
 }
 
 

@@ -1,0 +1,112 @@
+Release 1.2 mends: drain, SPI release and answer, soft-reset stops
+====================================================================
+
+Four faults of release 1.1's RTL, which ECO 1's patch left in place, and one
+fault in the specification's drain bound (doc/design_review.rst, R31 to R35)
+are mended in the same ECO as FILL_END, on release 1.1's routed database. The
+RTL, bench and constraint changes are in ``eco/eco1.patch``, and the gate
+edits in ``eco/eco1.tcl`` after ECO 1's own.
+
+The faults
+----------
+
+* **A core reset cut the playout writer's last writes (R31).** The drain
+  counted the dispatcher, the lanes and the loader but not the writer, whose
+  six port A writes can end up to seven cycles after the lanes' last
+  write-back. The reset then cleared ``port_men`` before octet 5 reached the
+  macro, and the call played 0xFF or an older octet in frame P + 5.
+* **rst_n inside an SPI transfer reopened the crossing (R32).** ``rst_n``
+  cleared ``spi_started``, so the crossing was released at the next edge
+  while the shift logic decoded the rest of the transfer as a new one.
+* **Stale SPI answers with core_clk stopped (R33).** The slave compared the
+  echo's parity with the request toggle, which two unanswered requests
+  restore.
+* **Soft resets dropped host_ready and the highways off their clock (R34).**
+  The clears were asserted at a ``core_clk`` edge straight into the host and
+  TDM domains.
+* **The drain bound (R35).** The 1,920-cycle bound let the held frame enter
+  its lane once the first stage is free, which the dispatcher does not allow.
+  Counted from the RTL with every wait at its worst, a drain can take 2,206
+  cycles (doc/budgets.rst), beyond the 2,048-cycle cut.
+
+The change
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - RTL
+     - Constraints and sign-off
+   * - R31
+     - ``playout_writer.idle`` (no frame taken or written, no port A write
+       pending) joins the drain's end
+     - none
+   * - R32
+     - ``spi_started`` is cleared by ``spi_cs_n`` alone, by ``rst_n`` in test
+       mode
+     - the ``rst_n`` crossing entry names only the SPI shift registers, with
+       the reason why their release may meet ``spi_sclk``
+   * - R33
+     - ``rsp_moved`` in ``spi_slave``: the echo must leave the request's
+       toggle before it can answer it
+     - none
+   * - R34
+     - ``u_host_stop_sync`` and ``u_tdm_stop_sync`` stop ``host_ready`` and
+       the highways' last serializer stages on their own clocks; the host and
+       TDM domains are cleared only from cycles 25 and 57 of their pulses; a
+       core reset waits for ``host_stopped`` through ``u_host_stopped_sync``
+       and is then held 14 cycles, so that it ends 18 to 20 cycles after
+       ``host_ready`` falls (18 in release 1.1)
+     - the patched SDC bounds ``core_clk`` into the host and TDM sides only
+       at their synchronizers; a synchroniser entry for the three new
+       synchronizers
+   * - R35
+     - the cut comes on the drain count's second pass (``drain_long``), at
+       4,096 cycles
+     - none
+
+The bench has four new programs (``drain_writer``, ``spi_pin_reset``,
+``spi_core_stopped``, ``soft_reset_edges``), a pin monitor that checks every
+change of ``host_ready`` and ``tdm_hwy`` in every run, and plays several
+programs in one run, because sign-off takes at most twelve runs.
+
+The estimate
+------------
+
+The gate edits were tried first on the clock-tree database of the rebuild
+(``4_cts.odb``, with fillers placed), without routing, and the netlist that
+this wrote was compared with the patched synthesis by sign-off's ``equiv``
+and ``rtl`` checks (run mends-dry-2, both pass; run mends-dry-1 had found
+count bits 3 to 1 no longer cleared at the reset's new end, and the script
+now clears them).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ECO 1
+     - Mends
+     - Estimate
+   * - cells added
+     - 20
+     - 43 gates and registers, and a buffer where a reset or scan enable
+       tree has no room under the fanout limit of 8
+     - 67
+   * - cells resized, removed, moved
+     - 0
+     - 0
+     - 0
+   * - nets whose pins change
+     - 48
+     - about 100
+     - 150 (dry run)
+   * - nets routed again, with the router's neighbours
+     - 80
+     - -
+     - at most 240
+
+The new registers are scan flops stitched next to registers of their own
+clock tree: seven on ``core_clk`` beside the core sequencer, three on
+``host_clk`` beside ``host_ready``, two on ``tdm_clk`` in the serializer and
+one on ``spi_sclk`` beside the answer synchronizer.
