@@ -1178,3 +1178,53 @@ taken.
      - -
      - -
      - eco1.rst
+   * - mends-tests-1
+     - the four new bench programs (drain_writer, spi_pin_reset, spi_core_stopped, soft_reset_edges) on release 1.1's RTL with ECO 1's patch, before the mends
+     - each fails for its fault: drain_writer plays 0xFF where an octet was due (9 errors), REC_CALL reads 0x0092 and CTRL 0x80 after rst_n inside a burst, reads with core_clk stopped return 01 00 01, host_ready changes 29 ns and tdm_hwy 67 ns after their last rising edge; the twelve other runs pass
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - eco1_mends.rst
+   * - mends-bench-1
+     - ``signoff run --only design,bench`` on the mended patched copy, twelve runs with several programs a run and the pin monitor on in every run
+     - design 14 of 14, bench 19 of 19 (simulation 70 s in all); without the mends the frozen runs resets and spi_reset also fail the pin monitor
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - eco1_mends.rst
+   * - mends-function-1
+     - ``signoff run signoff/oleander_eco1.toml --only lock,design,bench,coverage,faults``
+     - lock, design, bench and coverage pass (lines 98.4%, branches 98.1%); faults 10 of 12: eco1_drain_without_writer survives, since the core reset's wait for the host stop outlasts the writer, and eco1_highway_unstopped survives, since soft_reset_edges placed its zero bits for the old clear instant
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - eco1_mends.rst
+   * - mends-dry-1
+     - eco/eco1.tcl's gate edits on the rebuild's 4_cts.odb with fillers placed, without routing, then sign-off's equiv against the patched synthesis
+     - 67 cells added, 150 nets with changed pins; equiv fails on core_count[3:1], which no longer wrap to 0 at the reset's new end (count 13)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - eco1_mends.rst
+   * - mends-dry-2
+     - as mends-dry-1 with count bits 3 to 1 cleared at the reset's end; equiv, rtl and crossings
+     - equiv 6 of 6, rtl 6 of 6, crossings 15 of 15; every core_clk path into host_clk and tdm_clk ends at a synchronizer, and none reaches host_ready or tdm_hwy (STA on the patched SDC)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - eco1_mends.rst

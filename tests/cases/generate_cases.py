@@ -2545,22 +2545,9 @@ def soft_reset_edges() -> Run:
     first = epoch.first_frame
     scratch = 478
 
-    # Codes 112 to 127 make bits 6 to 4 of every octet 0, so a highway holds
-    # 0 for three bit cells of each of these calls' slots. P = 3 plays the
-    # octets of a decision in chip frame 0 from chip frame 3 on.
-    slot = 40
-    pointer = 3
-    calls = [highway * model.CALLS_PER_HIGHWAY + slot for highway in range(4)]
-    run.note(1, "four calls in one slot, with codes whose octets carry 000 after the sign bit")
-    for call in calls:
-        record = new_record(run.random, lookahead=0, pointer=pointer, active=True)
-        record.masks = [((1 << 16) - 1) << 112 for _ in range(model.SYMBOLS)]
-        record.k_bits = usable_k(record.masks)
-        run.write_record(call, record)
+    run.note(1, "host resets while the host streams record words, one every 5 ns of host_clk phase")
     run.write_record(scratch, new_record(run.random, lookahead=0))
     run.host_sync()
-
-    run.note(2, "host resets while the host streams record words, one every 5 ns of host_clk phase")
     stream = model.Record.from_words(list(run.chip.states[scratch][0])).to_words()[5]
     for step in range(8):
         run.sync_time()
@@ -2574,7 +2561,7 @@ def soft_reset_edges() -> Run:
         run.host_sync()
         run.clear_status(HOST_ERR)
 
-    run.note(3, "core resets with host_ready high and nothing to drain")
+    run.note(2, "core resets with host_ready high and nothing to drain")
     for step in range(4):
         run.sync_time()
         run.wait_host_edge(10.0 * step + 2.5)
@@ -2583,25 +2570,42 @@ def soft_reset_edges() -> Run:
         run.wait_ready(1, ready)
         run.read_id("ID, first transfer after the core reset")
 
-    run.note(4, "a TDM reset while the calls' octets play, asserted in bits 6 to 4 of their slot")
+    # Every index at the top rank of codes 112 to 127 gives code 127, and a
+    # large y2_prev with a2 near 1 makes the search invert the frame, so all
+    # six octets are 0x00. P = 3 plays a decision of chip frame 0 in chip
+    # frames 3 to 8, where highway 0 then sends 0 from slot 40 to slot 45.
+    run.note(3, "a TDM reset while highway 0 sends 0 from slot 40 to slot 45")
+    slots = range(40, 46)
+    pointer = 3
+    magnitude = (1 << 24) - 1
+    for call in slots:
+        record = new_record(run.random, lookahead=0, pointer=pointer, active=True)
+        record.masks = [((1 << 16) - 1) << 112 for _ in range(model.SYMBOLS)]
+        record.k_bits = usable_k(record.masks)
+        record.a1, record.b1, record.a2, record.b2 = 0, 0, 127, 0
+        record.y2_prev = 400000
+        if model.process_frame(record, magnitude, 0, 0).octets != [0x00] * model.SYMBOLS:
+            raise ScheduleError(f"{run.name}: call {call} does not decide a frame of 0x00 octets")
+        run.write_record(call, record)
     run.wait_frame(first, phase=10)
-    for call in calls:
-        magnitude, signs = random_frame(run.random, run.chip.states[call][0])
-        run.send_frame(call, magnitude, signs, f"decided in chip frame 0, plays from frame {pointer}")
+    for call in slots:
+        run.send_frame(call, magnitude, 0, f"decided in chip frame 0, plays 0x00 from frame {pointer}")
     run.host_sync()
 
-    # The write's last rising edge comes 2,350 ns after its start and the
-    # reset acts within 200 ns of it. Starting 17 cells and 113 ns before the
-    # slot puts that window in cells 3.2 to 4.8, inside the three zero bits
-    # and clear of the edges that launch them.
+    # The late clear of a TDM reset sets the highways to idle on a core edge
+    # between cycles 57 and 64 of its pulse. A chip that does not stop them
+    # on tdm_clk first then changes a highway in mid-cell only where it sends
+    # 0, so highway 0 must send 0 from the CTRL write's effect to the pulse's
+    # end. The write's last rising edge comes 2,350 ns after its start and
+    # the reset acts within 200 ns of it. Starting at cell 1 of slot 40 keeps
+    # that span about 20 cells inside both ends of the 48 zero cells.
     playing = first + pointer + 1
-    run.wait_frame(playing, phase=8 * slot - 17, comment=f"17 bit cells before slot {slot} of the calls' second octet")
-    run.wait_ns(113)
+    run.wait_frame(playing, phase=8 * slots[0] + 2, comment=f"cell 1 of slot {slots[0]} in the calls' second octet")
     start = run.now.lo - frame_time(playing)
-    low = (start + 23.5 * SPI_BIT_NS) / TDM_NS - 8 * slot
-    high = (start + 23.5 * SPI_BIT_NS + SOFT_EFFECT_NS) / TDM_NS - 8 * slot
-    if low < 2.0 or high > 5.0:
-        raise ScheduleError(f"{run.name}: the TDM reset lands in cells {low:.2f} to {high:.2f} of the slot")
+    low = (start + 23.5 * SPI_BIT_NS) / TDM_NS - 1 - 8 * slots[0]
+    high = (start + 23.5 * SPI_BIT_NS + SOFT_EFFECT_NS + 65 * CORE_NS) / TDM_NS - 1 - 8 * slots[0]
+    if low < 2.0 or high > 8 * len(slots) - 2.0:
+        raise ScheduleError(f"{run.name}: the TDM reset spans cells {low:.2f} to {high:.2f} of the zero run")
     effect, asserted, ready, tdm_epoch = run.soft_reset(0x04, "CTRL.TDM_RST")
     run.wait_frame(tdm_epoch.first_frame + 1)
     run.check_status(ignore=UNDERRUN | OVERRUN, comment="FILL_DONE after the TDM reset")
