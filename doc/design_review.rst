@@ -434,8 +434,12 @@ bench.
        the host stop (R34), at least ten cycles, which alone would outlast
        the writer's seven.
      - ``+test=drain_writer`` (fails on the unmended RTL, run
-       mends-tests-1). The fault ``eco1_drain_without_writer`` survives, because
-       the host stop's wait covers the writer at every legal ``host_clk``.
+       mends-tests-1). A fault that drops the writer from the drain shows at
+       no pin in a zero-delay run: after a core reset alone the host stop's
+       wait covers the writer, and after CTRL = 0x03, whose host reset has
+       already stopped ``host_ready``, the dispatcher's three quiet cycles end
+       on the edge that stores the writer's last octet, with no margin left
+       (runs/eco1_mends.rst).
    * - R32
      - ``rst_n`` inside an SPI transfer cleared ``spi_started``, so the
        crossing was released at the next ``spi_sclk`` edge while the shift

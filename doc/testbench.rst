@@ -684,8 +684,9 @@ against the prediction, so a wrong prediction fails the run.
      -
    * - ``soft_reset_edges``
      - Host resets while the host streams record words, core resets with
-       ``host_ready`` high and nothing to drain, and a TDM reset asserted in
-       the three zero bits of a call's octet.
+       ``host_ready`` high and nothing to drain, and a TDM reset while
+       highway 0 sends 0 through slots 40 to 45 (six calls deciding 0x00
+       octets), from the CTRL write's effect to the end of the pulse.
      -
 
 Against the release 1.1 RTL the three fill runs fail (STATUS reads 0x20

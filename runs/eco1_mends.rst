@@ -110,3 +110,26 @@ The new registers are scan flops stitched next to registers of their own
 clock tree: seven on ``core_clk`` beside the core sequencer, three on
 ``host_clk`` beside ``host_ready``, two on ``tdm_clk`` in the serializer and
 one on ``spi_sclk`` beside the answer synchronizer.
+
+Tests and faults
+----------------
+
+Each new program fails on the unmended RTL for its fault (run mends-tests-1)
+and passes on the mended one, with every other run (mends-bench-1). The pin
+monitor also fails the frozen runs ``resets`` and ``spi_reset`` on the
+unmended RTL, where ``host_ready`` falls 17 to 35 ns after a ``host_clk``
+edge.
+
+Five planted faults of the mends sit beside ECO 1's six under ``[[fault]]``.
+In mends-function-1 the first ``soft_reset_edges`` let the unstopped
+highways pass, because its zero bits were placed for the old clear instant;
+the program now keeps highway 0 at 0 from the CTRL write's effect to the end
+of the pulse, and the fault fails it (tdm_hwy changes 17.9 ns after its
+edge). A sixth fault, a drain that ignores the playout writer, shows at no
+pin in a zero-delay run and is not listed. After a core reset alone, the
+host stop's wait (at least about 12 cycles) outlasts the writer's last write
+(at most 7). After CTRL = 0x03, whose host reset has already stopped
+``host_ready``, the core reset follows the drain's end by two cycles, and a
+probe of 21 such trials showed the dispatcher's three quiet cycles ending on
+the very edge that stores the writer's sixth octet: the frame is written
+whole, but with no margin, which only the mend restores.
