@@ -133,3 +133,40 @@ host stop's wait (at least about 12 cycles) outlasts the writer's last write
 probe of 21 such trials showed the dispatcher's three quiet cycles ending on
 the very edge that stores the writer's sixth octet: the frame is written
 whole, but with no margin, which only the mend restores.
+
+The ECO run
+-----------
+
+Run mends-eco-1 is ``make eco1`` on release 1.1's final database, which the
+rebuild of this session (``make lane-final top-final`` from committed files)
+wrote byte for byte as the release build did: ``make eco1-start`` found both
+``6_final.def`` and ``6_final.odb`` equal to ``eco/release_1_1.sha256``.
+
+.. code-block:: text
+
+   ECO: u_core/eco1_buffer_1 on net6970 takes u_core/u_clock_reset/tdm_count\[4\]$_DFFE_PN0P_
+   ECO: 7 flops join the chain between u_core/u_clock_reset/core_hold$_DFFE_PN0P_ and u_core/u_spi_regs/addr[7]$_DFFE_PN0P_
+   ECO: 3 flops join the chain between u_core/u_host_if/host_ready$_DFF_PN0_ and u_core/u_host_fifo/wr_bin[0]$_DFFE_PN0P_
+   ECO: 2 flops join the chain between u_core/u_tdm/shift[12]$_DFF_PN1_ and u_core/u_tdm/shift[5]$_DFF_PN1_
+   ECO: 1 flops join the chain between u_core/u_spi_slave/u_rsp_sync/sync_out$_DFF_PN0_ and u_core/u_spi_slave/u_rsp_sync/meta$_DFF_PN0_
+   ECO: 64 cells added, 166 fillers removed, 98 fillers added, 155 nets to route
+   func slow setup worst 0.0087 ns
+   func fast hold worst 0.0139 ns
+   shift slow setup worst 3.0735 ns
+   shift fast hold worst 0.0139 ns
+   ECO repair: 0 hold endpoints of new or changed nets below 0.08 ns
+   ECO SLACK PASS: 748 endpoint checks of new and changed nets met
+
+Only the ``por_n`` tree needed a new buffer; the scan enable tree of the
+routed chip had room. The detailed router started from 8,279 markers,
+where ECO 1 alone had 309, and took 14 passes and 37 minutes to reach
+none. Its last markers were shorts among the hub's nets near (2,060 um,
+1,627 um), neighbours that it had ripped up.
+
+Setup fell from +0.056 ns to +0.009 ns. The worst path now runs from the
+dispatcher's ``frm_call[3]`` through its record logic and ``rec_valid`` into
+the loader's ``mem_req_wdata[0]``. None of its 21 nets is among the nets
+whose pins the ECO changed (``5_9_eco1_changes.tsv``), so the loss comes
+from wires that the detailed router moved or rerouted around it while it
+cleared its markers. Which wires those are was not traced. Hold rose from
++0.011 ns to +0.014 ns.
