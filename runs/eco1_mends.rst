@@ -170,3 +170,62 @@ whose pins the ECO changed (``5_9_eco1_changes.tsv``), so the loss comes
 from wires that the detailed router moved or rerouted around it while it
 cleared its markers. Which wires those are was not traced. Hold rose from
 +0.011 ns to +0.014 ns.
+
+Sign-off and own checks
+-----------------------
+
+The function checks passed first on the final patch (mends-function-2): the
+bench (12 runs, 16 programs), coverage (98.4% of lines, 98.1% of branches),
+mutants (29 of 30 and 19 of 20; the survivor is the listed RESET_CUT clear,
+and the drawn mutants of the new logic, in ``reset_retime``,
+``playout_writer.idle`` and the drain's ``core_stop``, were all caught) and
+11 of 11 planted faults.
+
+The whole run ``make signoff-eco1`` on mends-eco-1 is mends-whole-1. Every
+check of function, netlist and constraints passes: equivalence and the RTL
+comparison, the gate-level bench (24 of 24), crossings (15 of 15, with the
+three new synchronizers and the restated ``rst_n`` entry), frozen (9 of 9),
+slack, constraints, power (33.04 mW), IR drop (0.324%) and LVS (26 of 26).
+It fails on four checks of the layout, which the subset run mends-layout-1
+had shown first:
+
+.. code-block:: text
+
+   FAIL  electrical   fail slew/func/slow_1p08V_125C: 2 pins over; worst u_core/u_clock_reset/drain_busy_gate/C 3.615 ns (at most 2.507), u_core/u_writer/idle_gate/Y 3.614 ns
+                      fail fanout/func/*: 1 pins over; worst u_core/u_clock_reset/tdm_reset_busy$_DFF_PN0_/Q 9 (at most 8)
+   FAIL  antenna      fail nets: 19 nets break an antenna rule: u_core/u_hub/net7446 on Metal3 (ratio 229.50, at most 200.00), u_core/u_writer/net7008 on Metal3 (ratio 388.36) ...
+   FAIL  clocks       fail slew/func/typ_1p20V_25C: 202.62 ps (at most 150), u_core/u_clock_reset/u_host_stopped_sync/sync_out$_DFF_PN0_/CLK; 25 of 3863 pins over
+   FAIL  goals        fail nets_rerouted: 1367 (at most 240)
+
+Causes, read from the database and the reports:
+
+* The NOR4 of ``writer_idle`` sits by the writer and drives 678 um to the
+  drain's NAND3, whose own output runs 624 um: ``place_near`` found the
+  nearest free filler runs far from the congested ``clock_reset``.
+* ``tdm_reset_busy`` had 8 sinks, and the TDM pulse's late flag took a ninth
+  from the register itself rather than from a tree copy.
+* Fourteen new registers stand more than 60 um from the driver of the clock
+  leaf that ``tree_copy`` gave them, the nearest leaf with room, so those
+  leaves' wires grew and their 25 pins' slew passed 150 ps at typical.
+* The first round's router ripped up and rerouted about 1,200 neighbouring
+  nets while it cleared its 8,279 first-pass markers, and ran no antenna
+  repair, which left 19 of them over the ratio. The same rip-up is the
+  nets_rerouted miss.
+
+The own checks (own-mends-1) pass as at release 1.1: scan shift through every
+chain (13,336 cycles), four-state, utilization 51.64%, the clock report
+(insertion 4.624 ns, spread 0.897 ns), boxes and channels, flat timing,
+signal layers, the SRAM wells and the pads. The floorplan budget fails as
+listed.
+
+The fix round
+-------------
+
+``eco/eco1_fix.tcl`` (``make eco1-fix``) works on the routed ECO: a buffer
+takes the excess sinks of a changed net over the fanout limit, a ``buf_4``
+drives each new gate's net that runs more than 200 um, each new register
+more than 60 um from its clock leaf's driver moves beside it, and up to three
+rounds of ``repair_antennas`` follow the incremental route. Its trial
+mends-fix-1 on a copy of mends-eco-1 added 3 buffers, moved 14 registers and
+routed 70 nets again. Its first detailed-route pass left 15,114 markers,
+which fell to 790 by the sixth pass. The trial had not ended when this record was written.

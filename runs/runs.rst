@@ -1228,3 +1228,63 @@ taken.
      - -
      - -
      - eco1_mends.rst
+   * - rebuild-1
+     - ``make lane-final top-final JOBS=8`` from committed files on an empty build cache (commit 7ed6e21's flow, which is release 1.1's)
+     - lane and chip to GDS in 3 h; ``make eco1-start``: release 1.1's 6_final.def and 6_final.odb byte for byte the release build's
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - eco1_mends.rst
+   * - lane-rebuild-1
+     - ``make signoff-lane`` on rebuild-1's lane
+     - SIGNOFF PASS, 28 passed; setup +0.401 ns, hold +0.004 ns, as lane-route-3
+     - +0.401 ns
+     - -
+     - +0.004 ns
+     - -
+     - clean
+     - -
+     - eco1_mends.rst
+   * - mends-function-2
+     - ``signoff run signoff/oleander_eco1.toml --only lock,design,bench,coverage,mutants,faults`` on the final patch
+     - all pass: bench 19 of 19, coverage 98.4% / 98.1%, mutants 29 of 30 and 19 of 20 (survivor: the RESET_CUT clear), faults 11 of 11
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - eco1_mends.rst
+   * - mends-eco-1
+     - ``make eco1 eco1-gds`` on rebuild-1's release 1.1 database: ECO 1 and the mends
+     - 64 cells added, 155 nets with changed pins; detailed route from 8,279 markers to 0 in 14 passes (37 min); no hold repair; ECO's own timing +0.0087 / +0.0139 ns; slack check passes
+     - +0.009 ns (own)
+     - -
+     - +0.014 ns (own)
+     - -
+     - 0
+     - -
+     - eco1_mends.rst
+   * - mends-layout-1
+     - ``signoff run --only`` of the layout and netlist checks on mends-eco-1, beside its GDS
+     - fails antenna (19 nets), clocks (clock-pin slew 202.6 ps, 25 pins), electrical (2 pins over slew on writer_idle, tdm_reset_busy fanout 9) and goals (nets_rerouted 1,367 of at most 240); equiv, rtl, crossings, frozen, slack, power (33.04 mW), IR (0.324%) pass
+     - +0.0087 ns
+     - -
+     - +0.0137 ns
+     - -
+     - -
+     - -
+     - eco1_mends.rst
+   * - own-mends-1
+     - ``make own-checks`` on mends-eco-1 (TOP_VARIANT=eco1, the patched SDC)
+     - scan shift and four-state pass, utilization 51.64%, clock report insertion 4.624 ns and spread 0.897 ns, boxes, flat timing, signal layers, wells and pads pass; floorplan budget fails as listed; current density and the IR sum read a sign-off folder that was still running and failed, and were run again on mends-whole-1
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - eco1_mends.rst

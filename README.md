@@ -11,33 +11,38 @@ leaves the north-east corner free for a later clock synthesizer.
 
 ![Routed chip](runs/images/chip_routed_eco1.png)
 
-*The routed chip after ECO 1 (run eco1-1) on its 3,675 um die: banks 0 to 5
-on the west edge, the east pair under the empty notch, the playout macros on
-the south edge, and the four lane blocks (cyan) in a column east of the hub.
-The ECO's 20 cells stand among `u_spi_regs` and `u_clock_reset` near the
-chip's centre (runs/images/eco1_chip.png, eco1_u_spi_regs.png and
-eco1_u_clock_reset.png mark them). The picture is the flow's final routing
-view.*
+*The routed chip of release 1.2 (run mends-eco-1) on its 3,675 um die: banks 0
+to 5 on the west edge, the east pair under the empty notch, the playout
+macros on the south edge, and the four lane blocks (cyan) in a column east of
+the hub. The ECO's 64 cells stand among `u_spi_regs`, `u_clock_reset`,
+`u_host_if`, `u_tdm` and `u_spi_slave` (runs/images/eco1_chip.png marks
+them). The picture is the flow's final routing view.*
 
-**Status: ECO 1 for release 1.2 is made on release 1.1's routed chip; release
+**Status: release 1.2 is made as one ECO on release 1.1's routed chip; release
 1.2 is not cut yet, and the chip is not signed off.** Release 1.2 adds
 STATUS.FILL_END and CTRL.FILL_IRQ_EN, so that the host can wait for `irq` at
-the end of each playout fill (doc/interface.rst). The frozen design's RTL and
-flow stay as released, `eco/eco1.patch` carries the RTL, model and bench
-change, and `eco/eco1.tcl` adds 20 cells to release 1.1's final database with
-every release 1.1 cell in its place (runs/eco1.rst). Sign-off of the ECO's
-chip (`signoff/oleander_eco1.toml`, `make signoff-eco1` on the working build,
-run eco1-whole-2) gives `SIGNOFF OPEN` with 31 checks passed, open only on
-the two tool rows of `signoff/pending`: setup +0.056 ns and hold +0.011 ns,
-as release 1.1, with the frozen table, equivalence with the patched RTL's
-synthesis, the patched bench on the RTL and on the ECO's netlist, mutants,
-the new crossing and the ECO's goals all passing. A clean build of an earlier
-commit of this work (signoff-clean-5) rebuilt release 1.1's database byte for
-byte as released and the ECO's database and GDS byte for byte as on the
-working build, but was stopped before its sign-off steps. The release build of 1.2
-(`make signoff` in a clean checkout of the release commit) and its hand-off,
-reports, latency and release runs are still to be made; until then the
-release below is 1.1 (commit 747b817).
+the end of each playout fill (doc/interface.rst), and mends four faults of
+release 1.1's RTL and the drain bound (doc/design_review.rst, R31 to R35): a
+core reset now waits for the playout writer and for `host_ready`'s stop, a
+transfer cut by `rst_n` stays ignored, an SPI answer must belong to its own
+request, every soft reset stops `host_ready` and the highways on their own
+clocks before it clears their domain, and the drain is cut at 4,096 cycles,
+above its derived bound of 2,206. The frozen design's RTL and flow stay as
+released, `eco/eco1.patch` carries the RTL, model, bench and constraint
+change, and `eco/eco1.tcl` adds 64 cells to release 1.1's final database with
+every release 1.1 cell in its place (runs/eco1.rst, runs/eco1_mends.rst).
+Release 1.1's database was rebuilt here byte for byte as released, and the
+ECO's whole sign-off run (`make signoff-eco1`, run mends-whole-1) passes
+every check of function, netlist and constraints, with setup +0.009 ns and
+hold +0.014 ns, but **fails four layout checks**: antennas (19 nets that the
+router moved), clock-pin slew (202.6 ps against 150 ps on the leaves that the
+new registers joined), slew and fanout on two of the mends' nets, and the
+goal on nets routed again (1,367 against the estimate of 240). A fix round
+for the first three (`make eco1-fix`) is on trial and not yet part of
+`make signoff`. The release build of 1.2 (`make signoff` in a clean
+checkout of the release commit) and its hand-off, reports, latency and
+release runs are still to be made; until then the release below is 1.1
+(commit 747b817).
 
 Release 1.1 is also not signed off. `make signoff` in a clean checkout of
 its release commit, with the lock beside it (run signoff-clean-4), rebuilt
@@ -83,34 +88,43 @@ cells at LANES = 4, against the first estimate of about 31,000
 
 ## Targets and results
 
-### ECO 1 (release 1.2, not cut)
+### Release 1.2: ECO 1 with the mends (not cut)
 
-These figures come from ECO 1's runs on the working build, whose release 1.1
-database carries the release build's checksums (runs/eco1.rst): eco1-1
-(`make eco1 eco1-gds`), the whole sign-off run eco1-whole-2 (`SIGNOFF OPEN`,
-31 passed, only the two tool rows open) and its parts eco1-layout-1,
-eco1-function-1, eco1-faults-1 and eco1-record-2, the own checks own-eco1-1
-and latency-eco1-1. The release build of 1.2 is still to be made.
+These figures come from this work's rebuild from committed files: `make
+lane-final top-final` wrote release 1.1's database byte for byte as the
+release build did, and `make eco1 eco1-gds` (run mends-eco-1) made the ECO's
+chip on it. The whole sign-off run `make signoff-eco1` on that chip is
+mends-whole-1, its earlier parts are mends-function-2 and mends-layout-1,
+and the own checks are own-mends-1 (runs/eco1_mends.rst). The fix round that
+the whole run called for (`eco/eco1_fix.tcl`, run mends-fix-1) is described
+below the table. The release build of 1.2 is still to be made.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Frozen: ports, pins, pin order, outline, placement, clock tree, TopMetal1 and TopMetal2 | unchanged but the new registers | unchanged; the seven new registers are new sinks of the core clock tree | eco1-layout-1 |
-| Cells added, removed, resized, moved | 20, 0, 0, 0 (the gate mapping's estimate) | 20, 0, 0, 0 | eco1-layout-1 |
-| Nets routed again | 48 whose pins change (estimate), goal 80 | 80: the 48 and the detailed router's neighbours | eco1-layout-1 |
-| Equivalence with the patched RTL's synthesis; comparison with the patched RTL | pass | 6 of 6, 6 of 6 | eco1-layout-1 |
-| Patched bench on the RTL and on the ECO's netlist | pass | 12 runs; gate-level 24 of 24 | eco1-function-1 |
-| Mutants on the patched copy (all, control); faults of the new logic | 26 of 30, 14 of 20; all caught | 29 of 30, 18 of 20; 6 of 6 | eco1-function-1, eco1-faults-1 |
-| The new crossing | a listed scheme | synchroniser, passes with the other 13 | eco1-layout-1 |
-| Chip setup and hold, func and shift, extracted, 5% OCV | at least 0 | setup +0.056 ns, hold +0.011 ns, as release 1.1 | eco1-layout-1 |
-| The ECO's own timing against sign-off | within 10 ps | within 0.1 ps on the worst setup and hold paths | eco1-1, eco1-layout-1 |
-| Chip slew, capacitance, fanout, clock-pin slew | Liberty's limits, 150 ps | no pin over; clock-pin slew 138.8 ps at the new FILL_IRQ_EN register (74.2 ps at release 1.1), a listed weakness | eco1-layout-1 |
-| Chip antennas, LVS, grid, IR drop (2%) | clean, 2% | clean, 0.323% | eco1-layout-1 |
-| Chip routing, DRC | clean | the two tool rows only | eco1-layout-1 |
-| Power on the bench workload, typical corner | at most 45.80 mW | 32.93 mW, clock 6.36 mW (an estimate) | eco1-record-2 |
-| Bank read latency on the ECO's netlist | at most 6 | 6 at all 32 lanes and banks | latency-eco1-1 |
-| Scan shift, four-state, utilization, current density, summed IR drop, clock report, boxes, flat timing, signal layers, SRAM wells, pads | as at release 1.1 | pass; 51.63%; 37.68%; 0.389%; insertion 4.625 ns, spread 0.893 ns; flat hold +0.001 ns | own-eco1-1 |
-| Floorplan budget | met | **not met**, as release 1.1 (listed, `floorplan_budget`) | own-eco1-1 |
+| Release 1.1's database as the ECO's start | byte for byte the release build's | `6_final.def` and `6_final.odb` match `eco/release_1_1.sha256` | mends-eco-1 |
+| New bench programs against the faults | each fails on the unmended RTL | all four fail, each for its fault | mends-tests-1 |
+| Patched bench on the RTL and on the ECO's netlist | pass, at most twelve runs | 12 runs, 16 programs, the pin monitor in every run; gate-level 24 of 24 | mends-function-2, mends-whole-1 |
+| Mutants on the patched copy (all, control); planted faults of the new logic | 26 of 30, 14 of 20; all caught | 29 of 30, 19 of 20 (the survivor is the listed RESET_CUT clear); 11 of 11 | mends-function-2 |
+| Equivalence with the patched synthesis; comparison with the patched RTL | pass | 6 of 6, 6 of 6 | mends-whole-1 |
+| Crossings, with the three new synchronizers and the restated `rst_n` entry | pass | 15 of 15 | mends-whole-1 |
+| Frozen: ports, pins, pin order, outline, placement, clock tree, TopMetal1 and TopMetal2 | unchanged but the new registers | 9 of 9 | mends-whole-1 |
+| Cells added, removed, resized, moved | 67, 0, 0, 0 (estimate) | 64, 0, 0, 0 | mends-whole-1 |
+| Nets routed again | at most 240 (estimate) | **1,367**: 155 whose pins changed and the detailed router's neighbours (listed) | mends-whole-1 |
+| Chip setup and hold, func and shift, extracted, 5% OCV | at least 0 | setup +0.009 ns, hold +0.014 ns (release 1.1: +0.056, +0.011) | mends-whole-1 |
+| The ECO's own timing against sign-off | within 10 ps | +0.0087 / +0.0139 ns against sign-off's +0.008745 / +0.013696 ns, within 0.3 ps | mends-eco-1, mends-whole-1 |
+| Chip slew, capacitance, fanout | Liberty's limits | **2 pins over slew** (the drain's new gate on `writer_idle`, 3.6 ns) and **one over fanout** (`tdm_reset_busy`, 9) | mends-whole-1 |
+| Clock-pin slew | 150 ps | **202.6 ps**, 25 pins over, on the leaves that the new registers joined | mends-whole-1 |
+| Antennas | clean | **19 nets over**, nets that the router moved | mends-whole-1 |
+| LVS, grid, IR drop (2%), power | clean, 2%, at most 45.80 mW | clean, 0.324%, 33.04 mW, clock 6.43 mW (release 1.1: 32.87, 6.32) | mends-whole-1 |
+| Chip routing, DRC | clean | the two tool rows only (routing: 36 bond pads read as routing above Metal5; DRC: see runs/eco1_mends.rst) | mends-whole-1 |
+| Scan shift, four-state, utilization, clock report, boxes, flat timing, signal layers, SRAM wells, pads | as at release 1.1 | pass; 51.64%; insertion 4.624 ns, spread 0.897 ns | own-mends-1 |
+| Floorplan budget | met | **not met**, as release 1.1 (listed, `floorplan_budget`) | own-mends-1 |
 
+The fix round `eco/eco1_fix.tcl` buffers the two long nets and the net over
+the fanout limit, moves each new register beside the driver of its clock
+leaf, and repairs antennas after its incremental route. Its trial
+(mends-fix-1, on a copy of mends-eco-1) had not ended its detailed routing
+when this record was written, so none of its figures is given here.
 
 The chip's and the lane's figures come from the release build, run
 signoff-clean-4: `make signoff` in a clean checkout of commit 747b817 (the RTL
