@@ -186,8 +186,12 @@ check of function, netlist and constraints passes: equivalence and the RTL
 comparison, the gate-level bench (24 of 24), crossings (15 of 15, with the
 three new synchronizers and the restated ``rst_n`` entry), frozen (9 of 9),
 slack, constraints, power (33.04 mW), IR drop (0.324%) and LVS (26 of 26).
-It fails on four checks of the layout, which the subset run mends-layout-1
-had shown first:
+The verdict is ``SIGNOFF FAIL`` with 26 checks passed. It is open only on the
+two tool rows, tried again here (the 36 bond pads, and 260 NW.b1 markers in
+the black-boxed SRAMs with every other DRC rule clean), and fails on four
+checks of the layout, which the subset run mends-layout-1 had shown first,
+and on ``record``, since ``runs/signoff.csv`` still holds ECO 1's rows
+(excepted endpoints 417 against 399; the mends' synchronizers add them):
 
 .. code-block:: text
 
@@ -212,8 +216,9 @@ Causes, read from the database and the reports:
   repair, which left 19 of them over the ratio. The same rip-up is the
   nets_rerouted miss.
 
-The own checks (own-mends-1) pass as at release 1.1: scan shift through every
-chain (13,336 cycles), four-state, utilization 51.64%, the clock report
+The own checks (own-mends-1, own-mends-1b) pass as at release 1.1: scan shift
+through every chain (13,336 cycles), four-state, utilization 51.64%, current
+density (37.77% at worst), the summed IR drop (0.390%), the clock report
 (insertion 4.624 ns, spread 0.897 ns), boxes and channels, flat timing,
 signal layers, the SRAM wells and the pads. The floorplan budget fails as
 listed.
@@ -228,4 +233,15 @@ more than 60 um from its clock leaf's driver moves beside it, and up to three
 rounds of ``repair_antennas`` follow the incremental route. Its trial
 mends-fix-1 on a copy of mends-eco-1 added 3 buffers, moved 14 registers and
 routed 70 nets again. Its first detailed-route pass left 15,114 markers,
-which fell to 790 by the sixth pass. The trial had not ended when this record was written.
+which fell to 380 by the ninth. The trial had not ended when this record
+was written, so whether it clears the four failures is not known.
+
+What was not run
+----------------
+
+* The whole sign-off run of the fixed chip, and the fix round to its end.
+* The release build of 1.2 from a clean checkout, its hand-off, reports,
+  latency and ``--release`` runs.
+* ``runs/signoff.csv`` was not recorded again for this chip.
+* The pin monitor's window cannot see a change within 12 ns after an edge in
+  a zero-delay run; the TDM stop's fault shows at 17.9 ns after its edge.

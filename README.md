@@ -32,12 +32,14 @@ released, `eco/eco1.patch` carries the RTL, model, bench and constraint
 change, and `eco/eco1.tcl` adds 64 cells to release 1.1's final database with
 every release 1.1 cell in its place (runs/eco1.rst, runs/eco1_mends.rst).
 Release 1.1's database was rebuilt here byte for byte as released, and the
-ECO's whole sign-off run (`make signoff-eco1`, run mends-whole-1) passes
-every check of function, netlist and constraints, with setup +0.009 ns and
-hold +0.014 ns, but **fails four layout checks**: antennas (19 nets that the
+ECO's whole sign-off run (`make signoff-eco1`, run mends-whole-1) gives
+`SIGNOFF FAIL` with 26 checks passed: every check of function, netlist and
+constraints passes, with setup +0.009 ns and hold +0.014 ns, and LVS is
+clean, but it **fails four layout checks**: antennas (19 nets that the
 router moved), clock-pin slew (202.6 ps against 150 ps on the leaves that the
 new registers joined), slew and fanout on two of the mends' nets, and the
-goal on nets routed again (1,367 against the estimate of 240). A fix round
+goal on nets routed again (1,367 against the estimate of 240), and the
+record check, since `runs/signoff.csv` still holds ECO 1's rows. A fix round
 for the first three (`make eco1-fix`) is on trial and not yet part of
 `make signoff`. The release build of 1.2 (`make signoff` in a clean
 checkout of the release commit) and its hand-off, reports, latency and
@@ -116,15 +118,17 @@ below the table. The release build of 1.2 is still to be made.
 | Clock-pin slew | 150 ps | **202.6 ps**, 25 pins over, on the leaves that the new registers joined | mends-whole-1 |
 | Antennas | clean | **19 nets over**, nets that the router moved | mends-whole-1 |
 | LVS, grid, IR drop (2%), power | clean, 2%, at most 45.80 mW | clean, 0.324%, 33.04 mW, clock 6.43 mW (release 1.1: 32.87, 6.32) | mends-whole-1 |
-| Chip routing, DRC | clean | the two tool rows only (routing: 36 bond pads read as routing above Metal5; DRC: see runs/eco1_mends.rst) | mends-whole-1 |
-| Scan shift, four-state, utilization, clock report, boxes, flat timing, signal layers, SRAM wells, pads | as at release 1.1 | pass; 51.64%; insertion 4.624 ns, spread 0.897 ns | own-mends-1 |
+| Chip routing, DRC | clean | the two tool rows only: 36 bond pads read as routing above Metal5, and 260 NW.b1 markers in the black-boxed SRAMs with every other rule clean | mends-whole-1 |
+| Scan shift, four-state, utilization, current density, summed IR drop, clock report, boxes, flat timing, signal layers, SRAM wells, pads | as at release 1.1 | pass; 51.64%; 37.77%; 0.390%; insertion 4.624 ns, spread 0.897 ns | own-mends-1, own-mends-1b |
 | Floorplan budget | met | **not met**, as release 1.1 (listed, `floorplan_budget`) | own-mends-1 |
 
 The fix round `eco/eco1_fix.tcl` buffers the two long nets and the net over
 the fanout limit, moves each new register beside the driver of its clock
 leaf, and repairs antennas after its incremental route. Its trial
-(mends-fix-1, on a copy of mends-eco-1) had not ended its detailed routing
-when this record was written, so none of its figures is given here.
+(mends-fix-1, on a copy of mends-eco-1) added 3 buffers, moved 14 registers
+and routed 70 nets again; its detailed routing had come down from 15,114
+markers to 380 and had not ended when this record was written, so none of
+its sign-off figures exists.
 
 The chip's and the lane's figures come from the release build, run
 signoff-clean-4: `make signoff` in a clean checkout of commit 747b817 (the RTL
