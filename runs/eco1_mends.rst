@@ -233,13 +233,21 @@ more than 60 um from its clock leaf's driver moves beside it, and up to three
 rounds of ``repair_antennas`` follow the incremental route. Its trial
 mends-fix-1 on a copy of mends-eco-1 added 3 buffers, moved 14 registers and
 routed 70 nets again. Its first detailed-route pass left 15,114 markers,
-which fell to 380 by the ninth. The trial had not ended when this record
-was written, so whether it clears the four failures is not known.
+which fell to none by the fifteenth, about 55 minutes in. ``check_antennas``
+then found 46 nets over the ratio, where the first round had left 19: the
+second rip-up moved more neighbours again. The first ``repair_antennas``
+round stopped on DPL-0036, because its diodes found no legal site among the
+fillers and the locked cells. The round wrote no database, so its effect on
+the clock-pin slew and the electrical checks was not read. Before it can run
+again it must take the fillers out around each diode site, keep every
+release 1.1 cell locked while the diodes are placed, and fill again; and the
+rip-up of neighbours, now the cause of every antenna net and of the
+nets_rerouted miss, needs a cause of its own.
 
 What was not run
 ----------------
 
-* The whole sign-off run of the fixed chip, and the fix round to its end.
+* The fix round to its end, and the whole sign-off run of a fixed chip.
 * The release build of 1.2 from a clean checkout, its hand-off, reports,
   latency and ``--release`` runs.
 * ``runs/signoff.csv`` was not recorded again for this chip.

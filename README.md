@@ -126,9 +126,11 @@ The fix round `eco/eco1_fix.tcl` buffers the two long nets and the net over
 the fanout limit, moves each new register beside the driver of its clock
 leaf, and repairs antennas after its incremental route. Its trial
 (mends-fix-1, on a copy of mends-eco-1) added 3 buffers, moved 14 registers
-and routed 70 nets again; its detailed routing had come down from 15,114
-markers to 380 and had not ended when this record was written, so none of
-its sign-off figures exists.
+and routed 70 nets again, with no routing marker left, but then found 46
+antenna nets and stopped in its first antenna round (DPL-0036: no legal site
+for the diodes among the fillers and locked cells). It wrote no database, so
+the fix is not shown to work, and `make eco1-fix` is kept out of `make
+signoff`.
 
 The chip's and the lane's figures come from the release build, run
 signoff-clean-4: `make signoff` in a clean checkout of commit 747b817 (the RTL
