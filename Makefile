@@ -267,13 +267,13 @@ ECO1_REPORTS = $(ECO1_WORK_DIR)/reports/ihp-sg13g2/oleander/eco1
 ECO1_LOGS = $(ECO1_WORK_DIR)/logs/ihp-sg13g2/oleander/eco1
 ECO1_START := build/oleander/results/ihp-sg13g2/oleander/eco
 ECO1_SIGNOFF ?= build/signoff/oleander_eco1
-ECO1_THREADS ?= 4
+ECO1_THREADS ?= 8
 # the patched copy's constraints
 ECO1_SDC_DIR = $(abspath $(ECO1_SRC))/flow/constraints
 ECO1_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/oleander/config.mk) \
   WORK_HOME=$(ECO1_WORK) NUM_CORES=$(ECO1_THREADS) FLOW_VARIANT=eco1 SDC_FILE=$(ECO1_SDC_DIR)/oleander_func.sdc
 
-.PHONY: eco1-copy eco1-synth eco1-start eco1 eco1-fix eco1-timing eco1-gds eco1-bench signoff-eco1 own-checks-eco1 \
+.PHONY: eco1-copy eco1-synth eco1-start eco1 eco1-timing eco1-gds eco1-bench signoff-eco1 own-checks-eco1 \
         eco1-images handoff-eco1 reports-eco1 latency-eco1
 
 # the patched copy; fails when the patch does not apply whole
@@ -309,17 +309,13 @@ eco1: eco1-start
 	$(ECO1_ORFS) --quiet run RUN_SCRIPT=$(abspath eco/eco1_repair.tcl) > $(ECO1_LOGS)/5_9_eco1_repair.log 2>&1 \
 	  || { tail -n 20 $(ECO1_LOGS)/5_9_eco1_repair.log; exit 1; }
 	grep "^ECO repair" $(ECO1_LOGS)/5_9_eco1_repair.log
-	$(ECO1_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
-	$(MAKE) --no-print-directory eco1-timing ECO1_ODB=$(ECO1_RESULTS)/6_final.odb ECO1_TAG=final
-	$(PYTHON) scripts/eco_slack_check.py $(ECO1_REPORTS)/5_9_eco1_final_func.tsv $(ECO1_REPORTS)/5_9_eco1_final_shift.tsv
-
-# The fix round on the routed ECO (fanout, slew, the new registers' clock
-# pins and antennas), then the final steps again. It is on trial and not yet
-# part of eco1 (runs/eco1_mends.rst).
-eco1-fix:
-	$(ECO1_ORFS) --quiet run RUN_SCRIPT=$(abspath eco/eco1_fix.tcl) > $(ECO1_LOGS)/5_9_eco1_fix.log 2>&1 \
-	  || { tail -n 20 $(ECO1_LOGS)/5_9_eco1_fix.log; exit 1; }
-	grep "^ECO" $(ECO1_LOGS)/5_9_eco1_fix.log
+	# up to three antenna rounds, each on the check of the round before
+	for round in 1 2 3; do \
+	  ECO_ANTENNA_ROUND=$$round $(ECO1_ORFS) --quiet run RUN_SCRIPT=$(abspath eco/eco1_antenna.tcl) \
+	    > $(ECO1_LOGS)/5_9_eco1_antenna_$$round.log 2>&1 || { tail -n 20 $(ECO1_LOGS)/5_9_eco1_antenna_$$round.log; exit 1; }; \
+	  grep "^ECO antenna: round" $(ECO1_LOGS)/5_9_eco1_antenna_$$round.log; \
+	  grep -q "finds 0 nets" $(ECO1_LOGS)/5_9_eco1_antenna_$$round.log && break; \
+	done
 	$(ECO1_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	$(MAKE) --no-print-directory eco1-timing ECO1_ODB=$(ECO1_RESULTS)/6_final.odb ECO1_TAG=final
 	$(PYTHON) scripts/eco_slack_check.py $(ECO1_REPORTS)/5_9_eco1_final_func.tsv $(ECO1_REPORTS)/5_9_eco1_final_shift.tsv

@@ -56,7 +56,7 @@ join_pin $released D [wire $sync/u_sync/meta]
 join_pin $released RESET_B $tdm_clear_n
 join_pin $released Q [add_net $sync/released]
 join_pin $bypass A0 [wire $sync/released]
-join_pin $bypass A1 [tree_copy $chip_reset [center $bypass]]
+join_pin $bypass A1 [tree_room $chip_reset [center $bypass]]
 join_pin $bypass S $test_mode
 set fill_crossing_rst_n [add_net u_core/fill_crossing_rst_n]
 join_pin $bypass X $fill_crossing_rst_n
@@ -102,7 +102,7 @@ join_pin $next A $tdm_hold_n
 join_pin $next B [wire $spi/fill_end_held]
 join_pin $next X [add_net $spi/fill_end_next]
 join_pin $fill_end D [wire $spi/fill_end_next]
-join_pin $fill_end RESET_B [tree_copy $core_reset [center $fill_end]]
+join_pin $fill_end RESET_B [tree_room $core_reset [center $fill_end]]
 
 # CTRL bit 6
 set irq_enable [add_cell sg13g2_sdfrbpq_1 $spi/fill_irq_en\$_DFFE_PN0P_ [list $spi/irq_en\$_DFFE_PN0P_]]
@@ -114,7 +114,7 @@ join_pin $irq_enable_mux A1 $irq_enable_q
 join_pin $irq_enable_mux S $write_ctrl_n
 join_pin $irq_enable_mux X [add_net $spi/fill_irq_en_next]
 join_pin $irq_enable D [wire $spi/fill_irq_en_next]
-join_pin $irq_enable RESET_B [tree_copy $core_reset [center $irq_enable]]
+join_pin $irq_enable RESET_B [tree_room $core_reset [center $irq_enable]]
 
 # irq: FILL_END with both enables
 set fill_irq [add_cell sg13g2_nand3_1 $spi/fill_irq_n_gate [list $spi/irq\$_DFF_PN0_]]
@@ -167,7 +167,8 @@ set loader_idle [pin_net $clocks/_142_ A]
 set dispatcher_idle [pin_net $clocks/_142_ B]
 
 # writer idle: nothing taken, nothing written, no port A write pending
-set writer_idle [add_cell sg13g2_nor4_1 $writer/idle_gate [list $writer/taking\$_DFF_PN0_ $writer/writing\$_DFF_PN0_]]
+set writer_idle [add_cell sg13g2_nor4_1 $writer/idle_gate [list $writer/taking\$_DFF_PN0_ $writer/writing\$_DFF_PN0_ \
+  $writer/port_men\[0\]\$_DFF_PN0_ $writer/port_men\[1\]\$_DFF_PN0_]]
 join_pin $writer_idle A [pin_net $writer/taking\$_DFF_PN0_ Q]
 join_pin $writer_idle B [pin_net $writer/writing\$_DFF_PN0_ Q]
 join_pin $writer_idle C [pin_net $writer/port_men\[0\]\$_DFF_PN0_ Q]
@@ -214,7 +215,8 @@ foreach flop [list $stopped_meta $stopped_seen] {
 }
 
 # the old drain condition now reads the stop, with the dispatcher's place
-set stop_done [add_cell sg13g2_and2_1 $clocks/stop_seen_gate [list $clocks/_142_]]
+# beside the stop's registers, so that one net runs to the dispatcher's place
+set stop_done [add_cell sg13g2_and2_1 $clocks/stop_seen_gate [list $clocks/core_hold\$_DFFE_PN0P_]]
 join_pin $stop_done A $core_stop_q
 join_pin $stop_done B [wire $clocks/host_stopped_seen]
 join_pin $stop_done X [add_net $clocks/stop_seen]
@@ -287,7 +289,7 @@ join_pin $host_late Q [add_net $clocks/host_late]
 join_pin $clocks/_179_ A2 [wire $clocks/host_late]
 set tdm_late [add_cell sg13g2_sdfrbpq_1 $clocks/tdm_late\$_DFF_PN0_ [list $clocks/tdm_count\[5\]\$_DFFE_PN0P_]]
 set tdm_late_and [add_cell sg13g2_and4_1 $clocks/tdm_late_next_gate [list $clocks/tdm_count\[5\]\$_DFFE_PN0P_]]
-join_pin $tdm_late_and A $tdm_busy
+join_pin $tdm_late_and A [tree_room $tdm_busy [center $tdm_late_and]]
 join_pin $tdm_late_and B [pin_net $clocks/tdm_count\[5\]\$_DFFE_PN0P_ Q]
 join_pin $tdm_late_and C [pin_net $clocks/tdm_count\[4\]\$_DFFE_PN0P_ Q]
 join_pin $tdm_late_and D [pin_net $clocks/tdm_count\[3\]\$_DFFE_PN0P_ Q]
@@ -322,7 +324,7 @@ join_pin $host_running D [wire $host_stop/u_sync/meta]
 join_pin $host_running Q [add_net $host_stop/running]
 set host_bypass [add_cell sg13g2_mux2_1 $host_stop/bypass [list $host_ready_flop]]
 join_pin $host_bypass A0 [wire $host_stop/running]
-join_pin $host_bypass A1 [tree_copy $chip_reset [center $host_bypass]]
+join_pin $host_bypass A1 [tree_room $chip_reset [center $host_bypass]]
 join_pin $host_bypass S $test_mode
 join_pin $host_bypass X [add_net u_core/host_stop_n]
 set host_stopped [add_cell sg13g2_sdfrbpq_1 $clocks/host_stopped\$_DFF_PN0_ [list $host_ready_flop]]
@@ -338,7 +340,7 @@ join_pin $ready_gate B [wire u_core/host_stop_n]
 join_pin $ready_gate X [add_net u_core/u_host_if/host_ready_next]
 join_pin $host_ready_flop D [wire u_core/u_host_if/host_ready_next]
 foreach flop [list $host_meta $host_running $host_stopped] {
-  join_pin $flop RESET_B [tree_copy $pad_reset [center $flop]]
+  join_pin $flop RESET_B [tree_room $pad_reset [center $flop]]
 }
 
 # TDM stop on tdm_clk: each highway's register sends idle from the next edge
@@ -353,11 +355,11 @@ join_pin $tdm_running D [wire $tdm_stop/u_sync/meta]
 join_pin $tdm_running Q [add_net $tdm_stop/running]
 set tdm_bypass [add_cell sg13g2_mux2_1 $tdm_stop/bypass $highway_flops]
 join_pin $tdm_bypass A0 [wire $tdm_stop/running]
-join_pin $tdm_bypass A1 [tree_copy $chip_reset [center $tdm_bypass]]
+join_pin $tdm_bypass A1 [tree_room $chip_reset [center $tdm_bypass]]
 join_pin $tdm_bypass S $test_mode
 join_pin $tdm_bypass X [add_net u_core/tdm_stop_n]
 foreach flop [list $tdm_meta $tdm_running] {
-  join_pin $flop RESET_B [tree_copy $pad_reset [center $flop]]
+  join_pin $flop RESET_B [tree_room $pad_reset [center $flop]]
 }
 # the register holds the inverted bit, so idle is a 0 at D
 foreach h {0 1 2 3} flop $highway_flops {
@@ -390,22 +392,23 @@ join_pin $moved_next A [tree_copy [pin_net $slave/_578_ B] [center $moved_next]]
 join_pin $moved_next B_N [wire $slave/rsp_moved_keep]
 join_pin $moved_next Y [add_net $slave/rsp_moved_next]
 join_pin $moved D [wire $slave/rsp_moved_next]
-join_pin $moved RESET_B [tree_copy [pin_net $slave/req_toggle\$_DFFE_PN0P_ RESET_B] [center $moved]]
+join_pin $moved RESET_B [tree_room [pin_net $slave/req_toggle\$_DFFE_PN0P_ RESET_B] [center $moved]]
 set answered [add_cell sg13g2_and2_1 $slave/answered_gate [list $slave/_362_]]
 join_pin $answered A $moved_q
 join_pin $answered B $matched
 join_pin $answered X [add_net $slave/answered]
 join_pin $slave/_362_ B [wire $slave/answered]
 
-# clock, scan enable and the nearest chain for the new flops
+# Clocks: the new registers of each place get a new leaf of their clock's
+# tree beside them, since the leaves near them are full. The two on tdm_clk
+# take a leaf with room within 30 um, and the one on spi_sclk the leaf with
+# room 130 um away, since no net above the SPI leaves has room.
 set core_flops [list $meta $released $seen_meta $seen $last $fill_end $irq_enable \
   $core_stop $drain_long $stopped_meta $stopped_seen $stopping $host_late $tdm_late]
-foreach flop $core_flops {
-  join_pin $flop CLK [tree_copy $core_leaf [center $flop] clock]
-}
-foreach flop [list $host_meta $host_running $host_stopped] {
-  join_pin $flop CLK [tree_copy $host_leaf [center $flop] clock]
-}
+clock_leaf [list $meta $released $core_stop $drain_long $stopped_meta $stopped_seen] $core_leaf u_core/eco1_clock_leaf_0
+clock_leaf [list $stopping $host_late $tdm_late] $core_leaf u_core/eco1_clock_leaf_1
+clock_leaf [list $seen_meta $seen $last $fill_end $irq_enable] $core_leaf u_core/eco1_clock_leaf_2
+clock_leaf [list $host_meta $host_running $host_stopped] $host_leaf u_core/eco1_clock_leaf_3
 foreach flop [list $tdm_meta $tdm_running] {
   join_pin $flop CLK [tree_copy $tdm_leaf [center $flop] clock]
 }
@@ -494,6 +497,10 @@ stitch [list $moved]
 set order_out [open $reports/scan_order.txt w]
 puts $order_out [join $order_lines "\n"]
 close $order_out
+
+# long new wires get a strong driver, and no net goes over the fanout limit
+drive_far
+check_fanout
 
 eco1_close eco1
 orfs_write_db $results/5_9_eco1_route.odb

@@ -92,31 +92,54 @@ proc tree_copy {net point {kind signal}} {
   return [lindex [lsort -integer -index 0 [lsort -integer -index 1 $best]] 0 2]
 }
 
-# As tree_copy, but where every copy is full a new buffer on the copy that
-# drives registers nearest to the point takes over that copy's sink nearest
-# to the point, and its net takes the new sinks. Not for clocks, whose tree
-# stays as built.
-proc tree_room {net point} {
-  if {![catch {tree_copy $net $point} copy]} { return $copy }
-  set name u_core/eco1_buffer_[incr ::eco1_buffers]
+# The distance from a point to the nearest pin of a net, which is about what
+# a new sink adds to its wire
+proc pin_reach {net point} {
   lassign $point px py
+  set best -1
+  foreach iterm [$net getITerms] {
+    lassign [center [$iterm getInst]] x y
+    set distance [expr {abs($x - $px) + abs($y - $py)}]
+    if {$best < 0 || $distance < $best} { set best $distance }
+  }
+  return $best
+}
+
+# For a new sink on a buffer tree (a reset or scan enable): the copy with
+# room whose nearest pin lies nearest to the point, since that is about what
+# the sink adds to the wire, where that pin is within 200 um. Otherwise, where
+# a copy that drives registers has a pin within 200 um, a new buffer on it
+# takes over its sink nearest to the point, and the buffer's net takes the
+# new sinks. Otherwise the nearest copy with room takes the sink, and
+# drive_far gives it a driver of its own. Not for clocks, whose new sinks get
+# leaves of their own (clock_leaf).
+proc tree_room {net point} {
+  set near [expr {200 * [$::block getDbUnitsPerMicron]}]
+  set room ""
+  set room_distance 0
   set best ""
   set best_distance 0
-  foreach candidate [tree_copies $net] {
+  foreach copy [tree_copies $net] {
+    if {[driver $copy] eq "NULL"} continue
+    set distance [pin_reach $copy $point]
+    if {[sinks $copy] < 8 && ($room eq "" || $distance < $room_distance)} {
+      set room $copy
+      set room_distance $distance
+    }
     set leaf 1
-    foreach iterm [$candidate getITerms] {
+    foreach iterm [$copy getITerms] {
       if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} { set leaf 0 }
     }
-    if {!$leaf} continue
-    lassign [center [[driver $candidate] getInst]] x y
-    set distance [expr {abs($x - $px) + abs($y - $py)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $candidate
+    if {$leaf && ($best eq "" || $distance < $best_distance)} {
+      set best $copy
       set best_distance $distance
     }
   }
+  if {$room ne "" && ($room_distance <= $near || $best eq "" || $best_distance > $near)} { return $room }
   if {$best eq ""} { error "ECO: no copy of [$net getName] to buffer" }
 
+  set name u_core/eco1_buffer_[incr ::eco1_buffers]
+  lassign $point px py
   set moved ""
   set moved_distance 0
   foreach iterm [$best getITerms] {
@@ -129,7 +152,7 @@ proc tree_room {net point} {
     }
   }
   set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster sg13g2_buf_2] $name]
-  place_near $buffer $point
+  place_near $buffer [center [$moved getInst]]
   lappend ::new_cells $name
   set copy [add_net ${name}_net]
   $moved disconnect
@@ -138,6 +161,188 @@ proc tree_room {net point} {
   [$buffer findITerm X] connect $copy
   puts "ECO: $name on [$best getName] takes [[$moved getInst] getName]"
   return $copy
+}
+
+# A new leaf of a clock tree for a group of new registers: a buffer of the
+# tree's leaf size beside them, driven by the net one level above the leaves
+# that runs nearest to them and has room under the fanout limit of 8. A net
+# qualifies when its every sink is a buffer and no buffer on it clocks a
+# lane or a macro directly, so that no balanced macro clock gets a sibling.
+proc clock_leaf {flops leaf name} {
+  set xs {}
+  set ys {}
+  foreach flop $flops {
+    lassign [center $flop] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set point [list [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
+                  [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]]
+  set best ""
+  set best_distance 0
+  set best_master ""
+  foreach copy [tree_copies $leaf] {
+    if {[sinks $copy] >= 8} continue
+    set parent 1
+    set nearest ""
+    set nearest_distance 0
+    foreach iterm [$copy getITerms] {
+      if {![$iterm isInputSignal] && ![$iterm isClocked]} continue
+      set inst [$iterm getInst]
+      if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} { set parent 0; break }
+      set output [[$inst findITerm X] getNet]
+      # the tree builder's dummy loads drive nothing
+      if {$output eq "NULL"} continue
+      set leaf_buffer 1
+      foreach sink [$output getITerms] {
+        if {[$sink isOutputSignal]} continue
+        set master [[$sink getInst] getMaster]
+        if {[$master isBlock]} { set parent 0 }
+        if {[string match sg13g2_buf_* [$master getName]]} { set leaf_buffer 0 }
+      }
+      if {!$leaf_buffer} { set parent 0 }
+      lassign [center $inst] x y
+      set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+      if {$nearest eq "" || $distance < $nearest_distance} {
+        set nearest $inst
+        set nearest_distance $distance
+      }
+    }
+    if {!$parent || $nearest eq ""} continue
+    if {$best eq "" || $nearest_distance < $best_distance} {
+      set best $copy
+      set best_distance $nearest_distance
+      set best_master [[$nearest getMaster] getName]
+    }
+  }
+  if {$best eq ""} { error "ECO: no clock net above the leaves of [$leaf getName] with room" }
+  set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $best_master] $name]
+  place_near $buffer $point
+  lappend ::new_cells $name
+  set net [add_net ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm X] connect $net
+  foreach flop $flops { join_pin $flop CLK $net }
+  puts "ECO: $name ($best_master) on [$best getName], [expr {$best_distance / [$::block getDbUnitsPerMicron]}] um from its nearest leaf, clocks [llength $flops] registers"
+  return $net
+}
+
+# A changed net whose new sinks lie more than 200 um from every pin that it
+# had: a buf_4 beside its pin nearest to them drives them, so that the net
+# keeps its old reach and the new wire has a strong driver. A new net counts
+# only its driver as old. Clocks and nets that a pad drives are left alone.
+proc drive_far {} {
+  set far [expr {200 * [$::block getDbUnitsPerMicron]}]
+  set count 0
+  foreach net [$::block getNets] {
+    if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+    set name [$net getName]
+    set signature [net_signature $net]
+    if {[dict exists $::start_nets $name] && [dict get $::start_nets $name] eq $signature} continue
+    set source [driver $net]
+    if {$source eq "NULL" || [llength [$net getBTerms]]} continue
+    set master [[$source getInst] getMaster]
+    if {[string match sg13g2_IOPad* [$master getName]] || [string match *clock_leaf* [[$source getInst] getName]]} continue
+    set old {}
+    if {[dict exists $::start_nets $name]} { set old [dict get $::start_nets $name] }
+    set homes [list [$source getInst]]
+    set new_sinks {}
+    foreach iterm [$net getITerms] {
+      set item "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      if {[lsearch -exact $old $item] >= 0} {
+        lappend homes [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        lappend new_sinks $iterm
+      }
+    }
+    set far_sinks {}
+    foreach iterm $new_sinks {
+      lassign [center [$iterm getInst]] x y
+      set reach -1
+      foreach home $homes {
+        lassign [center $home] hx hy
+        set distance [expr {abs($x - $hx) + abs($y - $hy)}]
+        if {$reach < 0 || $distance < $reach} { set reach $distance }
+      }
+      if {$reach > $far} { lappend far_sinks $iterm }
+    }
+    if {![llength $far_sinks]} continue
+    # far sinks within 300 um of each other share a buffer
+    set groups {}
+    while {[llength $far_sinks]} {
+      set first [lindex $far_sinks 0]
+      lassign [center [$first getInst]] fx fy
+      set group {}
+      set rest {}
+      foreach iterm $far_sinks {
+        lassign [center [$iterm getInst]] x y
+        if {abs($x - $fx) + abs($y - $fy) <= 300 * [$::block getDbUnitsPerMicron]} {
+          lappend group $iterm
+        } else {
+          lappend rest $iterm
+        }
+      }
+      lappend groups $group
+      set far_sinks $rest
+    }
+    foreach group $groups {
+      set xs 0
+      set ys 0
+      foreach iterm $group {
+        lassign [center [$iterm getInst]] x y
+        incr xs $x
+        incr ys $y
+      }
+      set target [list [expr {$xs / [llength $group]}] [expr {$ys / [llength $group]}]]
+      set home [lindex $homes 0]
+      set home_distance -1
+      foreach candidate $homes {
+        lassign [center $candidate] hx hy
+        set distance [expr {abs([lindex $target 0] - $hx) + abs([lindex $target 1] - $hy)}]
+        if {$home_distance < 0 || $distance < $home_distance} {
+          set home $candidate
+          set home_distance $distance
+        }
+      }
+      set buffer_name u_core/eco1_drive_$count
+      set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster sg13g2_buf_4] $buffer_name]
+      place_near $buffer [center $home]
+      lappend ::new_cells $buffer_name
+      set copy [add_net ${buffer_name}_net]
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $copy
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $copy
+      puts "ECO: $buffer_name beside [$home getName] drives [llength $group] far sinks of $name, [expr {$home_distance / [$::block getDbUnitsPerMicron]}] um away"
+      incr count
+    }
+  }
+}
+
+# No changed net may end over the fanout limit of 8 where it was within it.
+# Nets that release 1.1 has over it are the pad nets of test_mode and scan
+# enable, which sign-off's case analysis holds constant.
+proc check_fanout {} {
+  foreach net [$::block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {[dict exists $::start_nets $name] && [dict get $::start_nets $name] eq [net_signature $net]} continue
+    set count 0
+    foreach iterm [$net getITerms] {
+      if {([$iterm isInputSignal] || [$iterm isClocked]) && [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} { incr count }
+    }
+    set before 0
+    if {[dict exists $::start_nets $name]} {
+      foreach item [dict get $::start_nets $name] {
+        if {![string match port:* $item] && ![string match ANTENNA* $item]} { incr before }
+      }
+      incr before -1
+    }
+    if {$count > 8 && $before <= 8} { error "ECO: $name has $count sinks" }
+  }
 }
 
 # every net of a buffer tree, from its root
@@ -188,12 +393,13 @@ proc eco1_open {fill_prefix} {
   }
 
   # The global router follows every netlist change from here, and routes the
-  # nets that lose their wires at the end. The pad ring is closed to it up to
-  # 25 um short of the pads' inner edge, as in the post-route ECO stage,
-  # because the pads' supply rings cost it no capacity.
+  # nets that lose their wires at the end. It sees the other nets' wires as
+  # obstacles (eco1_close), so no layer is derated on top. The pad ring is
+  # closed to it up to 25 um short of the pads' inner edge, as in the
+  # post-route ECO stage, because the pads' supply rings cost it no capacity.
   source $::env(FASTROUTE_TCL)
-  foreach {layer adjustment} {Metal2 0.3 Metal3 0.15 Metal4 0.05 Metal5 0.05} {
-    set_global_routing_layer_adjustment $layer $adjustment
+  foreach layer {Metal2 Metal3 Metal4 Metal5} {
+    set_global_routing_layer_adjustment $layer 0.0
   }
   set die [$::block getDieArea]
   set dbu [$::block getDbUnitsPerMicron]
@@ -331,7 +537,23 @@ proc eco1_close {tag} {
   }
   puts "ECO: [llength $::new_cells] cells added, [llength $::removed_fillers] fillers removed,\
   [llength $::added_fillers] fillers added, [llength $::rerouted] nets to route"
-  global_route -end_incremental -congestion_iterations 10
+  # The other nets' wires are marked fixed while the global router runs.
+  # Without that it counts none of them, sends the new nets through the full
+  # corridors of the hub, and reroutes every net that crosses a corridor it
+  # then finds over capacity; the detailed router reroutes each net whose
+  # guides change and rips up more round the shorts (mends-eco-2: 454 nets
+  # with new guides, 1,593 nets that the ECO did not change with new wires).
+  # A few gcells stay over capacity, which the detailed router resolves. The
+  # detailed router ignores the mark (mends-probe-2), which is taken off
+  # before it runs.
+  set kept {}
+  foreach net [$::block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    lappend kept $net [$net getWireType]
+    $net setWireType FIXED
+  }
+  global_route -end_incremental -congestion_iterations 10 -allow_congestion
+  foreach {net type} $kept { $net setWireType $type }
 
   # the router keeps every other wire
   set reports $::env(REPORTS_DIR)

@@ -39,7 +39,41 @@ dict for {pin slack} $hold {
   if {$slack < $margin} { lappend short $pin }
 }
 puts "ECO repair: [llength $short] hold endpoints of new or changed nets below $margin ns"
-if {![llength $short]} { exit }
+
+# Nets of the ECO over Liberty's slew limit in the same timing run. The
+# global router may take a changed net round the fixed wires of the hub
+# (mends-eco-3: dispatcher_idle from 150 to 804 um behind a release 1.1
+# gate), which no estimate from the pins foresees. The pad pins face the
+# board and are left to sign-off's own reading of them.
+set changed {}
+set list [open $reports/5_9_eco1_changes.tsv]
+gets $list
+while {[gets $list line] >= 0} {
+  lassign [split $line "\t"] kind name
+  if {$kind eq "net_rerouted"} { dict set changed $name 1 }
+}
+close $list
+set slow_nets {}
+foreach mode {func shift} {
+  set in [open $reports/5_9_eco1_route_${mode}_electrical.rpt]
+  set section ""
+  while {[gets $in line] >= 0} {
+    if {[regexp {^max (slew|fanout|capacitance)} $line -> section]} continue
+    if {$section ne "slew" || ![string match *VIOLATED* $line]} continue
+    set name [lindex $line 0]
+    if {[string match u_pad_* $name]} continue
+    set term [pin [cell [file dirname $name]] [file tail $name]]
+    set net [$term getNet]
+    if {$net eq "NULL"} { error "ECO repair: $name has no net" }
+    if {![dict exists $changed [$net getName]]} {
+      error "ECO repair: $name over its slew limit on a net that the ECO did not change"
+    }
+    if {[lsearch -exact $slow_nets $net] < 0} { lappend slow_nets $net }
+  }
+  close $in
+}
+puts "ECO repair: [llength $slow_nets] nets of the ECO over their slew limit"
+if {![llength $short] && ![llength $slow_nets]} { exit }
 
 # A delay cell takes about 0.4 ns at the fast corner and 1 ns at the slow
 # one, so an endpoint without that setup room is left to the record.
@@ -58,6 +92,24 @@ foreach pin $short {
   join_pin $delay X $delayed
   join_pin $inst [file tail $pin] $delayed
   puts "ECO repair: [$delay getName] in front of $pin (hold [dict get $hold $pin] ns)"
+  incr count
+}
+
+# A buf_4 beside the driver of each slow net takes all its sinks.
+set count 0
+foreach net $slow_nets {
+  set source [driver $net]
+  if {$source eq "NULL"} { error "ECO repair: [$net getName] has no driver" }
+  set buffer [add_cell sg13g2_buf_4 u_core/eco1_slew_$count [list [[$source getInst] getName]]]
+  set copy [add_net u_core/eco1_slew_${count}_net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    $iterm disconnect
+    $iterm connect $copy
+  }
+  join_pin $buffer A $net
+  join_pin $buffer X $copy
+  puts "ECO repair: [$buffer getName] beside [[$source getInst] getName] drives [$net getName]"
   incr count
 }
 eco1_close eco1_repair
