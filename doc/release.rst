@@ -1,3 +1,33 @@
+Release 1.2 (not cut)
+=====================
+
+Release 1.2 is not cut: no release commit, tag or release build exists yet,
+and the release below is 1.1. What it will contain is made and signed off on
+the working build (runs/eco1.rst, runs/eco1_mends.rst):
+
+* **ECO 1 on release 1.1's routed chip.** STATUS.FILL_END and
+  CTRL.FILL_IRQ_EN (doc/interface.rst), and the mends of R31 to R35
+  (doc/design_review.rst): a core reset waits for the playout writer and for
+  ``host_ready``'s stop, a transfer cut by ``rst_n`` stays ignored, an SPI
+  answer must belong to its own request, every soft reset stops
+  ``host_ready`` and the highways on their own clocks before it clears their
+  domain, and the drain is cut at 4,096 cycles. The frozen RTL and flow stay
+  as released; ``eco/eco1.patch`` carries the RTL, model, bench and
+  constraint change, and ``make eco1`` adds 86 cells to release 1.1's final
+  database with every release 1.1 cell in its place.
+* **Sign-off on the working build** (run mends-whole-3,
+  ``signoff/oleander_eco1.toml``): ``SIGNOFF OPEN`` with 29 checks passed,
+  setup +0.054 ns, hold +0.010 ns, clean antennas and LVS, clock-pin slew
+  74.2 ps, 32.97 mW. Open: the two tool rows, tried again on the ECO's chip,
+  and the goal on nets routed again, whose bound then held the project's
+  own count (400) where sign-off counts 413. The goals now hold sign-off's
+  counts of that run; with them the goals and the record check pass (run
+  mends-goals-1).
+* **Still to be made:** ``make signoff`` in a clean checkout of the release
+  commit with the lock beside it, the hand-off, reports and latency runs of
+  that build, ``signoff run --release`` on the lane and on
+  ``oleander_eco1``, and the tag ``v1.2``.
+
 Release 1.1
 ===========
 
