@@ -125,6 +125,7 @@ runs/eco1_mends.rst. The release build of 1.2 is still to be made.
 | Scan shift, four-state, utilization, current density, summed IR drop, clock report, boxes, flat timing, signal layers, SRAM wells, pads | as at release 1.1 | pass; 51.65%; 37.70%; 0.389%; core clock insertion 4.628 ns, spread with the lanes 0.895 ns | own-mends-2, own-mends-2b |
 | Floorplan budget | met | **not met**, as release 1.1 (listed, `floorplan_budget`) | own-mends-2 |
 | Flat timing of both netlists; bank read paths; hand-off timing models read back (rehearsals on the working build) | met; met; within 0.05 ns | setup +0.054 ns, hold +0.001 ns; +0.201 to +1.646 ns; 33 of 33 within 0.001 ns | reports-mends-1, handoff-mends-1 |
+| Bank read latency on the ECO's netlist, every lane and bank | at most 6 | 6 at all 32 | latency-mends-1 |
 
 The chip's and the lane's figures come from the release build, run
 signoff-clean-4: `make signoff` in a clean checkout of commit 747b817 (the RTL
