@@ -13,7 +13,7 @@ the working build (runs/eco1.rst, runs/eco1_mends.rst):
   ``host_ready`` and the highways on their own clocks before it clears their
   domain, and the drain is cut at 4,096 cycles. The frozen RTL and flow stay
   as released; ``eco/eco1.patch`` carries the RTL, model, bench and
-  constraint change, and ``make eco1`` adds 86 cells to release 1.1's final
+  constraint change, and ``make eco1`` adds 86 cells (84 as sign-off counts them) to release 1.1's final
   database with every release 1.1 cell in its place.
 * **Sign-off on the working build** (run mends-whole-3,
   ``signoff/oleander_eco1.toml``): ``SIGNOFF OPEN`` with 29 checks passed,

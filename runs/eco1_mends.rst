@@ -387,7 +387,8 @@ gate-level bench 24 of 24, crossings 15 of 15, frozen 9 of 9, faults 11 of
 11, mutants 96.7% and 95.0% by the design's own bench (the survivor is the
 listed RESET_CUT clear). The goals then held the project's own counts of
 mends-eco-4 (86 cells in the ECO's list, 398 nets with changed wires), where
-sign-off counts 84 cells (the list has two antenna diodes) and 413 nets. The
+sign-off counts 84 cells (the two-cell difference from the ECO's list was
+not traced) and 413 nets. The
 goals now hold sign-off's counts of this run, 84 and 413, so that a rebuild
 must repeat them; the estimate before mends-eco-1, 67 cells and 240 nets,
 was missed and the record keeps it. mends-goals-1 runs the checks that give

@@ -209,8 +209,8 @@ reason = "the twenty new registers of release 1.2 and four new clock leaves for 
 # of far new sinks, the tree and slew buffers and the antenna diodes, and
 # keeps the other nets' wires out of the global route. The bounds are the
 # counts of its run mends-eco-4 as sign-off counts them in mends-whole-3
-# (84 cells, where the ECO's list of 86 has two antenna diodes; 413 nets,
-# where the project's own count of changed wires reads 398), which a rebuild must
+# (84 cells, where the ECO's own list names 86, a difference not traced;
+# 413 nets, where the project's own count of changed wires reads 398), which a rebuild must
 # repeat: no cell resized, moved or removed.
 [[goal]]
 figure = "cells_added"

@@ -30,7 +30,7 @@ request, every soft reset stops `host_ready` and the highways on their own
 clocks before it clears their domain, and the drain is cut at 4,096 cycles,
 above its derived bound of 2,206. The frozen design's RTL and flow stay as
 released, `eco/eco1.patch` carries the RTL, model, bench and constraint
-change, and `eco/eco1.tcl` adds 86 cells to release 1.1's final database with
+change, and `eco/eco1.tcl` adds 86 cells (84 as sign-off counts them) to release 1.1's final database with
 every release 1.1 cell in its place (runs/eco1.rst, runs/eco1_mends.rst).
 Release 1.1's database was rebuilt here byte for byte as released. The
 ECO's whole sign-off run (`signoff run signoff/oleander_eco1.toml --record`,
