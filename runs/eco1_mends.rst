@@ -286,8 +286,8 @@ mends-probe-3 ran the incremental global route alone. Its congestion report
 counts a demand of about 1% of the grid, so it does not count the routed
 wires, and it routed 590 nets where 171 had changed pins, giving 451 other
 nets new guides (its incremental mode adds the nets through gcells that it
-finds over capacity; with no derating it still routed 439). The detailed router reroutes each net whose guides change
-(all 454 such nets of mends-eco-2 have new wires) and rips up more round the
+finds over capacity; with no derating it still routed 439). The detailed
+router reroutes each net whose guides change (all 454 such nets of mends-eco-2 have new wires) and rips up more round the
 shorts. With every other net's wires marked FIXED while the global router
 runs, and no derating on top, it routed the 171 changed nets alone, with 20
 gcell edges left over by one track. The detailed router ignores the mark
@@ -299,9 +299,9 @@ Repair after the route:
 * ``eco/eco1_repair.tcl`` also reads the ECO's own electrical report of the
   routed chip: a changed net over its slew limit gets a ``buf_4`` beside its
   driver, and a net over it that the ECO did not change stops the ECO. In
-  mends-eco-3 the global router took ``dispatcher_idle`` round the fixed
-  wires of the hub, from 150 to 804 um behind a release 1.1 gate, and its
-  slew read 3.4 ns (sign-off's electrical check in mends-whole-2 failed on
+  mends-eco-3 ``dispatcher_idle``, whose pins moved only a few um, came out
+  804 um long where it had been 150 um, behind a release 1.1 gate, most
+  likely routed round the fixed wires of the hub, and its slew read 3.4 ns (sign-off's electrical check in mends-whole-2 failed on
   it alone).
 * ``eco/eco1_antenna.tcl``, up to three rounds in ``make eco1``: each gate
   pin that ``check_antennas`` reports over a ratio gets an
