@@ -176,9 +176,17 @@ wait that another master can cause.
      - 135 + 105, so 2,206
 
 The sum takes every wait at its worst at once, so it is an upper bound. The
-cut at 4,096 cycles lies well above it, so RESET_CUT marks only a drain that
-has stopped, and a host that waits 25 us after a core reset waits longer than
-any correct drain and stop take (22 us).
+cut at 4,096 cycles lies well above it, so with ``host_clk`` running
+RESET_CUT marks only a drain that has stopped, and a host that waits 25 us
+after a core reset waits longer than any correct drain and stop take (22 us).
+
+RESET_CUT also marks a core reset that went ahead without seeing
+``host_ready`` stop, because ``host_clk`` was stopped. Such a reset is
+asserted at the cut, 4,096 cycles (40.0 us) after the CTRL write takes
+effect, which is within 200 ns of the last rising edge of its data byte. It
+is held 14 cycles and released through the two-stage synchronizer, 40.4 us
+after that edge at most, so a host waits 41 us while ``host_clk`` is
+stopped.
 
 Floorplan and utilization
 -------------------------

@@ -151,10 +151,10 @@ not simulated.
   whenever ``rst_n`` rises. A transfer that ``rst_n`` cuts is ignored to its
   end, even if the master finishes it.
 - ``test_clk`` may stop in normal operation.
-- When ``host_clk`` stops, no byte moves. Nothing else is affected, and the
-  host bus goes on where it stopped once the clock returns. A core reset
-  started then cannot see ``host_ready`` stop, so it goes ahead at the
-  drain's cut (4,096 core cycles) and sets RESET_CUT.
+- When ``host_clk`` stops, no byte moves. Nothing else but a core reset is
+  affected, and the host bus goes on where it stopped once the clock
+  returns. A core reset started then cannot see ``host_ready`` stop, so it
+  goes ahead at the drain's cut (4,096 core cycles) and sets RESET_CUT.
 - When ``tdm_clk`` stops, the highways hold their last bit and the frame count
   stands still. Decisions still arrive, so each running call soon runs more
   than ten frames ahead, is flagged OVERRUN and is placed again six frames
@@ -197,12 +197,12 @@ first bit.
      - nothing defined, so records must be written again
      - ``FILL_DONE`` or ``FILL_END`` before the first frame
    * - core, CTRL bit 0
-     - drain (at most 2,206 core cycles), host stop, then 16 cycles
+     - drain (at most 2,206 core cycles), host stop, then 14 cycles
      - core domain, both sides of the host FIFO and of the SPI crossing, the
        core's view of TDM signals, ``FILL_END`` and ``FILL_IRQ_EN``
      - records, playout buffer, TDM timing, ``RESET_CUT``, the fill end
        crossing
-     - 25 us
+     - 25 us, or 41 us while ``host_clk`` is stopped
    * - host, CTRL bit 1
      - 32 core cycles, the host side cleared from cycle 25
      - ``host_if`` and both sides of the host FIFO
@@ -331,8 +331,9 @@ call REC_CALL. The full register map is in :doc:`interface`.
    * - STATUS (0x03)
      - RANGE (a frame dropped as out of range), UNDERRUN and OVERRUN (a running
        call resynchronized late or early), HOST_ERR (a host message dropped),
-       RESET_CUT (a core reset cut its drain short), FILL_DONE, and from
-       release 1.2 FILL_END (a playout fill ended)
+       RESET_CUT (a core reset cut its drain short, or went ahead without
+       seeing ``host_ready`` stop, because ``host_clk`` was stopped),
+       FILL_DONE, and from release 1.2 FILL_END (a playout fill ended)
    * - EVENT_CALL (0x04, 0x05)
      - the call of the latest RANGE, UNDERRUN or OVERRUN event
    * - FRAMES (0x08, 0x09)

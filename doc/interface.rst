@@ -374,8 +374,8 @@ they change only just after a rising edge of their own clock. The highways
 go idle at most four ``tdm_clk`` edges after a TDM reset starts. SPI transfers work as usual during the drain. A transfer that overlaps
 the core reset itself is ignored whole (MISO 0, no register changed), and the
 first transfer that starts after the release works from its first bit. A host
-should wait 25 us after starting a core reset, 1 us after a host reset and
-300 us after a TDM reset. ``host_ready`` does not mark the end of a core reset
+should wait 25 us after starting a core reset, or 41 us while ``host_clk`` is
+stopped, 1 us after a host reset and 300 us after a TDM reset. ``host_ready`` does not mark the end of a core reset
 that CTRL starts together with a host reset, since it rises after the host
 reset, which can end during the drain.
 

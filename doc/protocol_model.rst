@@ -85,7 +85,7 @@ In the lane RTL the encoder's registers are the input slot, so a lane holds
 one frame fewer than the model's and ``frm_take`` comes when the encoder hands
 on the frame. With two calls no lane ever holds more than two frames, so this
 changes nothing that the model checks. The model also leaves out SPI record
-reads, the 2,048-cycle drain limit and RESET_CUT, host and TDM resets, frames
+reads, the 4,096-cycle drain cut and RESET_CUT, host and TDM resets, frames
 dropped as out of range, the lanes' cycle timing and the FIFO's third and
 fourth entries. The encoder and the mapper each read one word instead of
 thirteen and twelve, and the shaper reads and writes two words instead of

@@ -542,7 +542,7 @@ its drain until it sees ``host_stopped``, the host-clock register that changes
 at the edge where ``host_ready`` falls, through a synchronizer on the core
 clock (``u_host_stopped_sync``). It asserts two to four core cycles after
 ``host_ready`` falls. While ``host_clk`` is stopped the wait ends at the
-drain's cut.
+drain's cut, which sets RESET_CUT.
 
 .. list-table:: Resets
    :header-rows: 1

@@ -97,11 +97,13 @@ Transfers across a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The ``spi_reset`` run places SPI transfers against the end of a core reset.
-The bench cannot see the release, but it can see the assertion. A core reset
-clears both sides of the host FIFO, so ``host_ready`` falls at the moment the
-drain ends and the reset is asserted. The release comes after 16 cycles
-asserted and the two-stage synchronizer, 176 ns after the fall on the RTL,
-and the generator allows 16 to 20 cycles.
+The bench cannot see the release, but it can see the fall of ``host_ready``.
+After the drain the core reset stops ``host_ready`` on ``host_clk`` and is
+asserted two to four core cycles after the fall. The release comes after 14
+cycles asserted and the two-stage synchronizer, 18 to 20 cycles after the
+fall. On the RTL a first rising edge 176 ns after the fall is ignored and one
+at 186 ns is served (run mends-whole-3), and the generator allows 16 to 20
+cycles.
 
 Each trial sends one frame of a call at L = 3 with three held frames just
 before it writes CTRL.CORE_RST, so the drain lasts at least the frame's search
@@ -212,7 +214,7 @@ from the bench's timing and from limits that the specification sets:
    * - frame with the full search
      - at least 384 core cycles from dispatch to leaving the lane
    * - core reset release
-     - 16 to 20 core cycles after ``host_ready`` falls at the end of the drain
+     - 16 to 20 core cycles after ``host_ready`` falls in the host stop
 
 In the ``testmode`` and ``fill`` runs the core, host and TDM periods are all
 40 ns, the cycle counts above scale with them, the message crossing may take
@@ -770,8 +772,8 @@ starts alone. It has no transfer across the release of ``rst_n``, no register
 write whose last edge comes less than 200 ns before the assertion (which the
 specification lets the chip lose) and no core reset started together with a
 host reset, where ``host_ready`` does not mark the assertion. It infers the
-release from the fall of ``host_ready`` and the specification's 16 to 20
-cycles, and does not see it.
+release from the fall of ``host_ready`` and the generator's 16 to 20 cycles,
+and does not see it.
 
 The release 1.2 runs read no new bit in test mode, where the new reset
 synchronizer is bypassed to ``rst_n``, so the bypass is covered only by the
