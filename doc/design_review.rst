@@ -18,7 +18,9 @@ change and of ``eco/eco1.patch`` against the requirements, before the ECO ran
 on the database. Findings R31 to R34 are faults of release 1.1's RTL that
 ECO 1's patch left in place, and R35 is a fault in the specification's drain
 bound, all found by reading the patched RTL against the specification after
-ECO 1 was signed off on its working build. Release 1.2 mends all five. Bench
+ECO 1 was signed off on its working build. Release 1.2 mends all five. R36 is
+a fault in the specification, found by the pin monitor on the release 1.2
+bench's run of a core reset with ``host_clk`` stopped. Bench
 runs are named by their ``+test`` argument
 (:doc:`testbench`), and the runs of release 1.2 are those of the patched
 bench.
@@ -179,16 +181,21 @@ bench.
        no longer clears RESET_CUT) survived the bench. Mutant 0 changes
        nothing at the pins, because the hub never grants a master in two
        cycles in a row. Mutant 102 changes an arm that no reachable state
-       selects. Mutant 103 needs RESET_CUT set, which needs a drain that
-       reaches the cut, and a correct drain ends within 2,206 cycles
-       (:doc:`budgets`), below release 1.2's cut at 4,096 (R35).
+       selects. Mutant 103 needs RESET_CUT set, which release 1.1 does only
+       when a drain reaches its 2,048-cycle cut, and no run of its bench
+       brings a drain there.
      - minor
      - None in the RTL. A checker bound inside the bench
        (``tb/gate_checks.sv``: the low-count gate opens only while its
        encoder holds a frame) runs as an extra bench, since sign-off refuses
-       a bind in the main bench. No test can reach 102 or 103.
+       a bind in the main bench. No test can reach 102. Release 1.2 sets
+       RESET_CUT at a core reset with ``host_clk`` stopped, so its bench
+       reaches 103 (106 on the patched copy).
      - sign-off mutants: 29 of 30 and 18 of 20 with the main bench, 30 of 30
-       with the extra bench, which does not count at a release
+       with the extra bench, which does not count at a release. Release 1.2:
+       ``+test=core_reset_host_stopped`` and fault ``eco1_reset_cut_kept``;
+       on the patched copy 29 of 30 and 20 of 20 with the main bench, 30 of
+       30 with the extra bench (run reset-cut-whole-1)
    * - R15
      - On the eighth ECO round's chip, flat timing read fast hold -0.069 ns at
        bank 0's ``A_DIN[20]`` where sign-off read it met. The flat script
@@ -491,5 +498,24 @@ bench.
      - moderate
      - The cut is moved to 4,096 cycles, the second pass of the 11-bit drain
        count (``drain_long``), and the bound is derived in :doc:`budgets`.
-     - the derivation in :doc:`budgets`, Resets. No run reaches the cut
-       (R14).
+     - the derivation in :doc:`budgets`, Resets. No run brings a drain to
+       the cut. ``+test=core_reset_host_stopped`` reaches it with
+       ``host_clk`` stopped and checks that ``host_ready`` falls within the
+       span of 4,096 to 4,098 cycles after the write takes effect; fault
+       ``eco1_cut_first_pass`` (the cut at 2,048 cycles)
+   * - R36
+     - With ``host_clk`` stopped, a core reset goes ahead at the drain's cut
+       and clears the host side through its reset synchronizer, so
+       ``host_ready`` falls with no ``host_clk`` edge. The specification said
+       that at every soft reset it changes only just after an edge, and the
+       bench's pin monitor failed ``+test=core_reset_host_stopped`` on the
+       release 1.2 RTL, 42.4 us after the last edge.
+     - minor
+     - None in the RTL. With the clock stopped nothing samples the pin, and
+       it is low at the first edge once the clock returns. The specification
+       and the interface state the exception, and the integration notes ask
+       a host not to restart ``host_clk`` within 39 to 41 us of the CTRL
+       write, where the fall could come just before an edge.
+     - ``+test=core_reset_host_stopped``, whose monitor allows this one fall
+       only while ``host_clk`` is stopped and within the span of the
+       assertion (opcode 0x41); fault ``eco1_cut_first_pass``

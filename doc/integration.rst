@@ -143,9 +143,10 @@ the 640,000 that 480 calls need. The bench measures a sustained rate of 393
 core cycles a frame for each lane, against at most 480 (``lane_frame_cycles``,
 run lane-route-3).
 
-When a clock stops, the specified behaviour gives the following. The bench
-stops no functional clock in normal operation, so these cases are derived and
-not simulated.
+When a clock stops, the specified behaviour gives the following. Release
+1.2's bench simulates two of these cases, SPI reads with ``core_clk`` stopped
+(``spi_core_stopped``) and a core reset with ``host_clk`` stopped
+(``core_reset_host_stopped``). The rest are derived and not simulated.
 
 - ``spi_sclk`` stops between transfers as a matter of course. It must be low
   whenever ``rst_n`` rises. A transfer that ``rst_n`` cuts is ignored to its
@@ -155,6 +156,11 @@ not simulated.
   affected, and the host bus goes on where it stopped once the clock
   returns. A core reset started then cannot see ``host_ready`` stop, so it
   goes ahead at the drain's cut (4,096 core cycles) and sets RESET_CUT.
+  ``host_ready`` then falls at the assertion with no ``host_clk`` edge, and
+  is low when the clock returns. A host that restarts ``host_clk`` during
+  such a reset should do so less than 39 us or more than 41 us after the
+  CTRL write, because near the cut ``host_ready`` can fall just before an
+  edge.
 - When ``tdm_clk`` stops, the highways hold their last bit and the frame count
   stands still. Decisions still arrive, so each running call soon runs more
   than ten frames ahead, is flagged OVERRUN and is placed again six frames
@@ -223,7 +229,8 @@ cycles the reset goes ahead and sets STATUS.RESET_CUT. Before a soft reset
 clears the host or TDM side, it stops ``host_ready`` or the highways on their
 own clock, so these pins change only just after a rising edge of
 ``host_clk`` or ``tdm_clk``, within the 12 ns clock-to-out, at a soft reset
-too. A core reset asserts two to four core cycles after ``host_ready`` has
+too, except at a core reset while ``host_clk`` is stopped (Clocks). A core
+reset asserts two to four core cycles after ``host_ready`` has
 fallen. Host messages still in the FIFO at a core or host reset are
 lost and must be sent again. A core reset also clears STATUS bits 3 to 0,
 EVENT_CALL, FRAMES, the LAT registers, IRQ_EN and REC_CALL. When CTRL starts
@@ -614,13 +621,11 @@ a row of ``signoff/pending`` (runs/release_1_1.rst).
 
 ECO 1 (release 1.2: STATUS.FILL_END and the mends of R31 to R35) is made on
 that database and signed off under ``signoff/oleander_eco1.toml`` on the
-working build (runs/eco1.rst, runs/eco1_mends.rst): in the whole run
-mends-whole-3 every check passes but the same two tool rows, tried again on
-the ECO's chip as ``oleander_eco1:routing:top_layer`` and
-``oleander_eco1:drc:rule/NW.b1``, and the goal on nets routed again, whose
-bound was then set from the project's own count and now holds sign-off's
-(run mends-goals-1). Setup is +0.054 ns and hold +0.010 ns. The release
-build of 1.2 is still to be made.
+working build (runs/eco1.rst, runs/eco1_mends.rst, runs/reset_cut.rst): in
+the whole run reset-cut-whole-1 every check passes but the same two tool
+rows, tried again on the ECO's chip as ``oleander_eco1:routing:top_layer``
+and ``oleander_eco1:drc:rule/NW.b1``. Setup is +0.054 ns and hold
++0.010 ns. The release build of 1.2 is still to be made.
 
 .. list-table:: Open items of the chip
    :header-rows: 1
@@ -639,8 +644,11 @@ build of 1.2 is still to be made.
      - top-final-2, top-eco-3 to top-eco-5, signoff-clean-2, release-1.0,
        signoff-hub-5, signoff-clean-3, signoff-clean-4, release-1.1
    * - ``mutants_unkillable``
-     - 2 top mutants survive that no reachable state shows
-     - mutants-4
+     - 2 top mutants survive release 1.1's bench, the shaper tail, which no
+       reachable state shows, and RESET_CUT's clear, which release 1.1 sets
+       only at a drain cut that no run reaches; release 1.2's bench catches
+       the second
+     - mutants-4, reset-cut-whole-1
    * - ``early/oleander:exceptions:paths``
      - the func bound on ``scan_out`` matches no path before the chains are
        stitched, and passes on the stitched chip

@@ -370,7 +370,10 @@ cycle, EVENT_CALL takes the call of the lowest lane. RESET_CUT is cleared only b
 reads 1 from the write until the core reset is asserted after the drain and
 the host stop. A soft reset stops ``host_ready`` on ``host_clk``, and the
 highways on ``tdm_clk``, before it clears their side, so at a soft reset too
-they change only just after a rising edge of their own clock. The highways
+they change only just after a rising edge of their own clock. The exception
+is a core reset while ``host_clk`` is stopped, which goes ahead at the drain's
+cut and clears ``host_ready`` at its assertion, 4,096 to 4,098 core cycles
+after the CTRL write takes effect, with no ``host_clk`` edge. The highways
 go idle at most four ``tdm_clk`` edges after a TDM reset starts. SPI transfers work as usual during the drain. A transfer that overlaps
 the core reset itself is ignored whole (MISO 0, no register changed), and the
 first transfer that starts after the release works from its first bit. A host

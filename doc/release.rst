@@ -15,14 +15,17 @@ the working build (runs/eco1.rst, runs/eco1_mends.rst):
   as released; ``eco/eco1.patch`` carries the RTL, model, bench and
   constraint change, and ``make eco1`` adds 86 cells (84 as sign-off counts them) to release 1.1's final
   database with every release 1.1 cell in its place.
-* **Sign-off on the working build** (run mends-whole-3,
-  ``signoff/oleander_eco1.toml``): ``SIGNOFF OPEN`` with 29 checks passed,
+* **A core reset with host_clk stopped** (runs/reset_cut.rst). The
+  patched bench's ``core_reset_host_stopped`` sets RESET_CUT from the pins
+  and checks its clear, and catches the mutant of that clear. The
+  specification now states that such a reset drops ``host_ready`` at its
+  assertion with no ``host_clk`` edge (R36), and that the host waits 41 us.
+* **Sign-off on the working build** (run reset-cut-whole-1,
+  ``signoff/oleander_eco1.toml``): ``SIGNOFF OPEN`` with 30 checks passed,
   setup +0.054 ns, hold +0.010 ns, clean antennas and LVS, clock-pin slew
-  74.2 ps, 32.97 mW. Open: the two tool rows, tried again on the ECO's chip,
-  and the goal on nets routed again, whose bound then held the project's
-  own count (400) where sign-off counts 413. The goals now hold sign-off's
-  counts of that run; with them the goals and the record check pass (run
-  mends-goals-1).
+  74.2 ps, 32.97 mW, mutants 29 of 30 and 20 of 20 by the main bench, faults
+  13 of 13. Open are only the two tool rows, tried again on the ECO's chip.
+  The goals hold sign-off's counts of the ECO's run (84 cells, 413 nets).
 * **Still to be made:** ``make signoff`` in a clean checkout of the release
   commit with the lock beside it, the hand-off, reports and latency runs of
   that build, ``signoff run --release`` on the lane and on

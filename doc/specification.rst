@@ -542,7 +542,9 @@ its drain until it sees ``host_stopped``, the host-clock register that changes
 at the edge where ``host_ready`` falls, through a synchronizer on the core
 clock (``u_host_stopped_sync``). It asserts two to four core cycles after
 ``host_ready`` falls. While ``host_clk`` is stopped the wait ends at the
-drain's cut, which sets RESET_CUT.
+drain's cut, which sets RESET_CUT. The reset then clears the host side with
+no ``host_clk`` edge, so ``host_ready`` falls at the assertion, the one
+change of that pin between two ``host_clk`` edges.
 
 .. list-table:: Resets
    :header-rows: 1

@@ -568,11 +568,14 @@ not been read yet.
        inside the design could catch it.
    * - top 103 (control)
      - the STATUS write no longer clears RESET_CUT
-     - RESET_CUT is set only by a drain that reaches the cut (2,048 cycles in
-       release 1.1, 4,096 in release 1.2), and a correct drain ends within
-       2,206 cycles (:doc:`budgets`), so no run of release 1.2 can set it.
-       The clear strobe has no name in sign-off's mutant build, so a check
-       inside the design could not watch it either.
+     - Release 1.1 sets RESET_CUT only when a drain reaches its cut at 2,048
+       cycles. The derived bound of a correct drain is 2,206 cycles
+       (:doc:`budgets`), above that cut, but no run of this bench brings a
+       drain to it. The clear strobe has no name in sign-off's mutant build,
+       so a check inside the design could not watch it either. Release 1.2
+       sets RESET_CUT at a core reset with ``host_clk`` stopped, and
+       ``core_reset_host_stopped`` catches the mutant there (106 on the
+       patched copy).
    * - lane 10
      - bit 19 of a carry term at level 2 of the squarer's tree inverted
      - That carry is 0 for every 14-bit error, so the mutant adds 2^20 to
@@ -622,10 +625,13 @@ Release 1.2 runs
 Release 1.2 adds STATUS.FILL_END and CTRL.FILL_IRQ_EN as ECO 1. Its bench is
 this bench with ``eco/eco1.patch`` applied to a copy (``make eco1-copy``),
 run by ``signoff run signoff/oleander_eco1.toml``. The patch adds three runs
-and eight opcodes (0x33 to 0x3A: waits on ``irq`` with a deadline, ``irq``
-edge counts, a register write started on a core edge, a TDM reset at a fixed
-``tdm_clk`` phase, the fill's calibration, a race write at a core-cycle
-offset, an offset coverage check and a random wait from ``+seed``). A
+and opcodes 0x33 to 0x41. For the fill end these are waits on ``irq`` with a
+deadline, ``irq`` edge counts, a register write started on a core edge, a TDM
+reset at a fixed ``tdm_clk`` phase, the fill's calibration, a race write at a
+core-cycle offset, an offset coverage check and a random wait from
+``+seed``. The others stop ``core_clk`` or ``host_clk``, read zeros, place
+``rst_n`` inside a transfer, set the pin window, wait for a ``host_clk`` edge
+and open the window for the fall of ``host_ready`` at a cut core reset. A
 monitor records every change of ``irq`` and ``host_ready`` by its core edge,
 and every STATUS read of every run checks that FILL_END is never read as 1
 while FILL_DONE reads 0. The nine runs above and their vectors are
@@ -690,15 +696,34 @@ against the prediction, so a wrong prediction fails the run.
        highway 0 sends 0 through slots 40 to 45 (six calls deciding 0x00
        octets), from the CTRL write's effect to the end of the pulse.
      -
+   * - ``core_reset_host_stopped``
+     - After the fill, with no call running and the host bus idle,
+       ``host_clk`` stops low and CTRL = 0x01 starts a core reset. The reset
+       cannot see ``host_ready`` stop, so it goes ahead at the drain's cut,
+       4,096 core cycles after the write takes effect, and sets RESET_CUT.
+       CTRL and STATUS are read in one transfer 20 us after the last rising
+       edge of the write's data byte (0x01 and 0x60) and 45 us after it
+       (0x00 and 0x30). The generator holds the first read's end 10 us
+       before the earliest cut and the second read's start 2 us after the
+       latest release. CTRL = 0x80 then raises ``irq`` from RESET_CUT, and a
+       write of 0x10 to STATUS leaves 0x20 and drops ``irq``. When
+       ``host_clk`` runs again ``host_ready`` rises, and two calls whose
+       masks were written before the reset get new call vectors and decide
+       one frame each, checked on the highways. Opcode 0x40 stops and
+       restarts ``host_clk`` low, as 0x3B does for ``core_clk``. Opcode 0x41
+       lets ``host_ready`` fall once while ``host_clk`` is stopped, within
+       the generator's span for the assertion, and later checks that it
+       fell there.
+     - R14, R35, R36
 
 Against the release 1.1 RTL the three fill runs fail (STATUS reads 0x20
-after a fill). Six faults of the new logic in ``tests/faults/`` are run by the
-sign-off command's ``faults`` check, and the bench fails on each.
+after a fill). Thirteen faults of the new logic in ``tests/faults/`` are run
+by the sign-off command's ``faults`` check, and the bench fails on each.
 
 Programs in one run
 ~~~~~~~~~~~~~~~~~~~
 
-Sign-off allows a bench twelve runs at most, and release 1.2 has sixteen
+Sign-off allows a bench twelve runs at most, and release 1.2 has seventeen
 programs, so one run can play several programs in turn. The run
 ``+test=fill_irq+fill_race+fill_resets`` plays ``fill_irq``, then
 ``fill_race``, then ``fill_resets``, each from its own program and highway
@@ -710,9 +735,9 @@ The bench starts each later program just after a falling edge of
 ``tdm_clk``, as a run starts at time 0, so its ``tdm_clk`` edge numbers and
 its reset fall where they would in a run of its own. Only the phase of
 ``core_clk`` and ``host_clk`` differs, which the generator's bounds allow for
-and the fill races measure from the pins. ``core_clk`` is restarted if the
-program before stopped it. The highway checker, the host driver, the SPI
-master, the watchdogs, the pin records, the fill measurements and the
+and the fill races measure from the pins. ``core_clk`` and ``host_clk`` are
+restarted if the program before stopped them. The highway checker, the host
+driver, the SPI master, the watchdogs, the pin records, the fill measurements and the
 ``+seed`` draws all start again, and nothing is judged before the program's
 own ``rst_n`` falls. A test-mode program must come last, because the bench
 cannot bring the functional clocks back.
@@ -727,7 +752,12 @@ after a rising edge of their own clock (``test_clk`` in test mode), or within
 ``rst_n``, and opcode 0x3E can set another window. All nine release 1.1 runs
 pass it on the release 1.2 RTL. On the ECO 1 RTL before the soft reset
 mend, ``resets`` and ``spi_reset`` fail it, because ``host_ready`` falls 17 to
-35 ns after a ``host_clk`` edge.
+35 ns after a ``host_clk`` edge. The one change allowed outside the window
+is the fall of ``host_ready`` at a core reset cut while ``host_clk`` is
+stopped (R36), which ``core_reset_host_stopped`` opens with opcode 0x41.
+Without that opening the program fails the monitor on the release 1.2 RTL,
+with ``host_ready`` falling 42.4 us after the last ``host_clk`` edge, and
+passes every other check.
 
 .. list-table:: Runs of the release 1.2 bench
    :header-rows: 1
@@ -744,12 +774,13 @@ mend, ``resets`` and ``spi_reset`` fail it, because ``host_ready`` falls 17 to
    * - ``drain_writer``
      - 3.3 ms
      - 4.9 to 6.7 s
-   * - ``spi_pin_reset+spi_core_stopped+soft_reset_edges``
-     - 1.6 ms
-     - 2.3 to 2.8 s
+   * - ``spi_pin_reset+spi_core_stopped+soft_reset_edges+core_reset_host_stopped``
+     - 3.0 ms
+     - 4.0 to 4.4 s
 
 Sign-off reported 70 and 81 s for all twelve runs together on a shared
-machine, well over the 40 s after which gate-level and mutant runs slow down.
+machine, and 72 s with ``core_reset_host_stopped`` added, well over the 40 s
+after which gate-level and mutant runs slow down.
 
 Not covered
 -----------
@@ -762,8 +793,8 @@ of the highways after reset to the Icarus run. That run judges
 reset. The ``testmode`` run covers
 ``test_mode`` with ``scan_en`` low only. The bench
 reads no latency of a read that waited for arbitration, since the LAT
-registers do not record them. RESET_CUT is only checked to stay low, because
-no correct chip can be made to cut a drain short from its pins. After a core
+registers do not record them. The release 1.1 runs check only that
+RESET_CUT stays low, because no run of theirs reaches the cut. After a core
 or host reset the playout buffer is kept, so the highways carry the octets
 decided before it and not 0xFF.
 

@@ -282,3 +282,13 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/eco1_core_reset_no_wait.patch"
 fails = "bench"
+
+# Faults of the drain's cut and of RESET_CUT, which a core reset with
+# host_clk stopped reaches from the pins
+[[fault]]
+patch = "tests/faults/eco1_reset_cut_kept.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco1_cut_first_pass.patch"
+fails = "bench"

@@ -43,6 +43,11 @@ RELEASE_CYCLES = (16, 20)
 # A correct drain ends within 4 x 480 cycles of the hold.
 DRAIN_CYCLES = 4 * STAGE_CYCLES
 
+# With host_clk stopped a core reset cannot see host_ready stop, so it is
+# asserted at the drain's cut, this many cycles after the CTRL write takes
+# effect, and sets RESET_CUT.
+CUT_CYCLES = 4096
+
 # A wait for irq that reads STATUS meanwhile sees irq up to one read and a
 # 10 us pause late.
 IRQ_POLL_NS = 15000.0
@@ -117,6 +122,7 @@ OP = {
     "IRQ_WAIT": 0x33, "IRQ_COUNT": 0x34, "WRITE_ALIGNED": 0x35, "FILL_TRIGGER": 0x36,
     "FILL_LEARN": 0x37, "FILL_RACE": 0x38, "RACE_COVER": 0x39, "WAIT_RANDOM": 0x3A,
     "CORE_CLOCK": 0x3B, "SPI_ZEROS": 0x3C, "SPI_PIN_RESET": 0x3D, "PIN_WINDOW": 0x3E, "WAIT_HOST_EDGE": 0x3F,
+    "HOST_CLOCK": 0x40, "READY_CUT": 0x41,
 }
 
 # fill races of tb/oleander_tb.sv
@@ -565,7 +571,7 @@ class Chip:
             self.states[job.call] = unique(list(job.before) + list(job.after))
         self.history[job.call].append((job.done, list(self.states[job.call])))
 
-    def core_reset(self, effect: Span, restart_tdm: bool = False):
+    def core_reset(self, effect: Span, restart_tdm: bool = False, host_stopped: bool = False):
         """Drain, then reset. Jobs dispatched before the stop finish, later ones are lost."""
         # Messages that the dispatcher has not taken when it stops fill the
         # FIFO and are lost. Once the FIFO is full the host waits on the bus,
@@ -606,6 +612,12 @@ class Chip:
         if drain_end.hi - effect.lo > DRAIN_LIMIT_NS and not (self.drain_bound and drain_end.hi <= latest):
             raise ScheduleError("the drain would run past 2,048 cycles")
         asserted = Span(drain_end.lo, drain_end.hi + 2 * CORE_NS)
+        if host_stopped:
+            cut = Span(effect.lo + CUT_CYCLES * CORE_NS, effect.hi + (CUT_CYCLES + 2) * CORE_NS)
+            if asserted.hi >= cut.lo:
+                raise ScheduleError("the drain would reach the cut")
+            asserted = cut
+            self.events.append(Event(cut, "set", RESET_CUT))
         if self.track_fill_end:
             held = Span(effect.lo, asserted.hi + RELEASE_CYCLES[1] * CORE_NS + 10 * CORE_NS)
             for event in self.events:
@@ -853,6 +865,7 @@ class Run:
         self.rec_call = None
         self.host_done = []
         self.ctrl = 0
+        self.host_stopped = False
         self.emit("WATCHDOG", 0, 0)
         self.emit("TDM_START", 0, FIRST_EDGE, f"frame j starts at tdm_clk edge {FIRST_EDGE} + 1024 j")
 
@@ -1011,6 +1024,30 @@ class Run:
         self.emit("CORE_CLOCK", int(running), 0, comment)
         self.advance(0, 2 * CORE_NS)
 
+    def host_clock(self, running: bool, comment: str) -> Span:
+        """Stops or restarts host_clk. After a restart host_ready may rise
+        within the span returned, and no byte moves before it."""
+        self.emit("HOST_CLOCK", int(running), 0, comment)
+        self.advance(0, HOST_NS)
+        self.host_stopped = not running
+        ready = Span(self.now.lo + 2 * HOST_NS, self.now.hi + 5 * HOST_NS)
+        if running:
+            self.host = self.host.at_least(ready)
+        return ready
+
+    def ready_cut(self, asserted: Span | None, comment: str):
+        """Opens the window in which host_ready may fall with host_clk
+        stopped, at the assertion of a core reset cut short, or with None
+        checks that it fell there."""
+        if asserted is None:
+            self.emit("READY_CUT", 1, 0, comment)
+            return
+        earliest = math.floor(asserted.lo - self.now.hi) - 1
+        latest = math.ceil(asserted.hi - self.now.lo) + 1
+        if earliest < 0:
+            raise ScheduleError(f"{self.name}: the cut's window opens before the program reaches it")
+        self.emit("READY_CUT", 0, (latest << 32) | earliest, comment)
+
     def wait_host_edge(self, offset_ns: float, comment: str | None = None):
         self.emit("WAIT_HOST_EDGE", 0, int(round(offset_ns * 1000)), comment)
         self.advance(offset_ns, HOST_NS + offset_ns)
@@ -1134,13 +1171,17 @@ class Run:
 
     def soft_reset(self, bits: int, comment: str):
         """Writes CTRL, then waits for host_ready to drop and rise where a
-        reset of the host FIFO follows."""
+        reset of the host FIFO follows. With host_clk stopped, host_ready
+        rises only after the clock runs again, so ready is None."""
         written = self.spi_write(REG_CTRL, [bits], comment)
         effect = Span(written.lo, written.hi)
         epoch = None
+        if self.host_stopped and bits != 1:
+            raise ScheduleError(f"{self.name}: only a core reset alone is modelled with host_clk stopped")
         if bits & 1:
-            asserted, released, epoch = self.chip.core_reset(effect, restart_tdm=bool(bits & 4))
-            ready = released.shift(2 * HOST_NS, 5 * HOST_NS)
+            asserted, released, epoch = self.chip.core_reset(effect, restart_tdm=bool(bits & 4),
+                                                             host_stopped=self.host_stopped)
+            ready = None if self.host_stopped else released.shift(2 * HOST_NS, 5 * HOST_NS)
             self.rec_call = None
             self.ctrl = 0
         else:
@@ -1150,7 +1191,7 @@ class Run:
                 epoch = self.chip.tdm_reset(effect, effect.shift(64 * CORE_NS, 64 * CORE_NS + 4 * TDM_NS))
         if bits & 2 and not bits & 1:
             self.chip.host_side_reset(Span(effect.lo, ready.hi))
-        if bits & 3:
+        if bits & 3 and ready:
             self.host = Span(self.host.lo, max(self.host.hi, ready.hi) + (ready.hi - effect.lo))
         return effect, asserted, ready, epoch
 
@@ -2613,6 +2654,86 @@ def soft_reset_edges() -> Run:
     return run
 
 
+def core_reset_host_stopped() -> Run:
+    run = Run("core_reset_host_stopped", seed=17)
+    run.chip.track_fill_end = True
+    epoch = start_run(run)
+    calls = [37, 300]
+
+    def ctrl_and_status(ctrl: int, comment: str):
+        span = run.fetch_span()
+        status, open_bits = run.chip.status_at(Span(span.lo, span.hi + spi_ns(1)))[:2]
+        if open_bits & 0x7F:
+            raise ScheduleError(f"{run.name}: STATUS bits {open_bits:#04x} are open at {span.lo:.0f} ns")
+        run.spi_read(REG_CTRL, (ctrl << 8) | status, 0xFF7F, count=2,
+                     comment=f"{comment}: CTRL {ctrl:#04x}, STATUS {status:#04x}")
+
+    run.note(1, "records of two calls while the fill runs")
+    for call in calls:
+        run.write_record(call, new_record(run.random, lookahead=0))
+    run.host_sync()
+    run.wait_fill_end(epoch)
+    run.check_status(bits=0x7F, comment="FILL_END and FILL_DONE")
+
+    run.note(2, "a core reset with host_clk stopped goes ahead at the drain's cut and sets RESET_CUT")
+    run.host_clock(False, "host_clk stops low, the host bus idle")
+    start = run.now
+    effect, asserted, _, _ = run.soft_reset(0x01, "CTRL.CORE_RST")
+    run.ready_cut(asserted, "host_ready falls at the assertion, with no host_clk edge")
+    released = asserted.shift(RELEASE_CYCLES[0] * CORE_NS, RELEASE_CYCLES[1] * CORE_NS)
+
+    # Reads are timed from the last rising edge of the write's data byte.
+    # The first must end well before the cut and the second must start well
+    # after the release, so that neither can meet the reset itself. Each
+    # reads CTRL and STATUS in one transfer, so a STATUS byte that is not
+    # zero shows that the CTRL byte was served.
+    edge = start.shift(spi_ns(3) - 2 * SPI_BIT_NS)
+    run.wait_ns(edge.lo + 20000.0 - run.now.lo)
+    if run.now.hi + spi_ns(5) > asserted.lo - 10000.0:
+        raise ScheduleError(f"{run.name}: the read in the drain ends near the cut")
+    ctrl_and_status(0x01, "in the drain, CORE_RST still running")
+    run.wait_ns(edge.lo + 45000.0 - run.now.lo)
+    if run.now.lo < released.hi + 2000.0:
+        raise ScheduleError(f"{run.name}: the read after the cut starts near the release")
+    ctrl_and_status(0x00, "after the release, RESET_CUT set and FILL_END cleared")
+    run.ready_cut(None, "host_ready fell once, at the cut")
+    run.expect_irq("irq low, IRQ_EN cleared")
+
+    run.note(3, "IRQ_EN raises irq from RESET_CUT, and a write of 1 clears it")
+    run.irq_mark(0)
+    run.set_ctrl(IRQ_EN)
+    run.spi_read(REG_CTRL, IRQ_EN, comment="CTRL reads IRQ_EN")
+    run.expect_irq("irq from RESET_CUT")
+    run.irq_count(0, 1, "one irq rise")
+    run.clear_status(RESET_CUT)
+    run.check_status(bits=0x7F, comment="RESET_CUT cleared, FILL_DONE stays")
+    run.expect_irq("irq falls with RESET_CUT")
+
+    # The masks written before the reset stay in the banks, so only the call
+    # vectors are written again, with P two frames ahead.
+    run.note(4, "host_clk runs again: host_ready rises and the calls decide with the records kept")
+    ready = run.host_clock(True, "host_clk runs again")
+    run.wait_ready(1, ready)
+    send = frame_at(run.now.hi) + 1
+    run.wait_frame(send, phase=10, comment="call vectors and one frame a call")
+    pointer = (send - epoch.first_frame + 2) % model.FRAME_MODULUS
+    for call in calls:
+        kept = model.Record.from_words(list(run.chip.states[call][0]))
+        vector = new_record(run.random, lookahead=0, pointer=pointer, active=True)
+        vector.masks, vector.k_bits = kept.masks, kept.k_bits
+        run.send_words(call, {word: vector.to_words()[word] for word in range(12, 16)}, f"call {call}: P = {pointer}, A = 1")
+    for call in calls:
+        magnitude, signs = random_frame(run.random, run.chip.states[call][0])
+        run.send_frame(call, magnitude, signs)
+    run.host_sync()
+    run.wait_frame(send + 2 + model.SYMBOLS)
+    run.check_status(bits=0x7F, comment="no flag", frames=True)
+    run.expect_irq()
+    run.irq_count(0, 1, "no irq since RESET_CUT")
+    run.finish()
+    return run
+
+
 def cross_check(run: Run):
     """Replays a run without mid-run resets through the model's own ChipModel
     and compares records and octets with the generator's bookkeeping."""
@@ -2652,6 +2773,7 @@ RUNS = {
     "spi_core_stopped": spi_core_stopped,
     "spi_pin_reset": spi_pin_reset,
     "soft_reset_edges": soft_reset_edges,
+    "core_reset_host_stopped": core_reset_host_stopped,
 }
 
 

@@ -1,0 +1,137 @@
+RESET_CUT at the pins: a core reset with host_clk stopped
+=========================================================
+
+Release 1.2's core reset waits after its drain until it sees ``host_ready``
+stop on ``host_clk``. With ``host_clk`` stopped it never sees that, so it
+goes ahead at the drain's cut, 4,096 cycles after the CTRL write takes
+effect, and sets STATUS.RESET_CUT. The sign-off mutant of RESET_CUT's clear
+(106 on ECO 1's patched copy, 103 on release 1.1) had been listed as
+unkillable on the grounds that no pin sequence sets RESET_CUT. That was no
+longer true, so the patched bench gets a program that sets it and checks its
+clear, ``core_reset_host_stopped``. No RTL, constraint or layout changed.
+
+The program
+-----------
+
+After the fill, with no call running and the host bus idle, ``host_clk``
+stops low (opcode 0x40) and CTRL = 0x01 starts a core reset. CTRL and STATUS
+are read 20 us after the last rising edge of the write's data byte (0x01 and
+0x60) and 45 us after it (0x00 and 0x30). CTRL = 0x80 must then raise
+``irq``, and a write of 0x10 to STATUS must leave 0x20 and drop ``irq``. When
+``host_clk`` runs again ``host_ready`` rises, and two calls decide one frame
+each, checked on the highways. It joins the last run,
+``+test=spi_pin_reset+spi_core_stopped+soft_reset_edges+core_reset_host_stopped``,
+since sign-off allows twelve runs.
+
+The pin monitor's finding (R36)
+-------------------------------
+
+The first version of the program (cut-bench-1, sign-off's bench build) failed
+on the design at one check only, the pin monitor:
+
+.. code-block:: text
+
+   BENCH FAIL 306794.0 ns, program core_reset_host_stopped line 49: host_ready
+   changed to 0000 42414.007 ns after the last rising edge of host_clk,
+   outside the 12.0 ns window
+
+That is 40.04 us after the write's last rising edge, the cut. The core
+reset's clear reaches the host side through ``u_host_crossing_sync`` and
+``u_host_sync``, which clear ``host_ready`` asynchronously, and with the
+clock stopped there is no edge to stop it on first. The specification had
+said that at every soft reset ``host_ready`` changes only just after a
+``host_clk`` edge. We keep the RTL, since nothing samples the pin while the
+clock is stopped and it is low at the first edge once the clock returns, and
+state the exception in the specification, the interface and the integration
+notes, with a rule for a host that restarts the clock near the cut
+(doc/design_review.rst, R36). sign-off's bench on that version
+(tb35-bench) failed 18 of 19 items for the same line.
+
+The monitor now allows that one fall only while ``host_clk`` is stopped and
+only within the generator's span for the assertion, which opcode 0x41 opens
+right after the write (39,769 to 40,301 ns after it), and a second 0x41 checks
+that ``host_ready`` fell there exactly once and is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Design
+     - Result
+   * - cut-bench-1
+     - release 1.2 RTL, first program
+     - BENCH FAIL, the pin monitor alone (above)
+   * - cut-bench-2
+     - release 1.2 RTL, LANES = 4
+     - BENCH PASS, the program alone (2.0 s) and the whole last run (5.9 s,
+       3.0 ms simulated); ``host_ready`` fell 39,843 and 39,849 ns after the
+       window opened
+   * - cut-bench-2 (LANES = 6)
+     - a scratch copy with LANES = 6
+     - BENCH PASS, the fall 39,843 ns after the window opened
+   * - cut-fault-1
+     - fault ``eco1_reset_cut_kept``: the STATUS write no longer clears
+       RESET_CUT (mutant 106 exactly)
+     - BENCH FAIL, 4 errors: STATUS reads 0x30 where 0x20 is due, ``irq`` is
+       1 where 0 is due, after each clear
+   * - cut-fault-2
+     - fault ``eco1_cut_first_pass``: the cut on the drain count's first
+       pass (2,048 cycles)
+     - BENCH FAIL, 3 errors: ``host_ready`` fell 22,419 ns after the last
+       ``host_clk`` edge, CTRL read 0x00 at 20 us, and no fall in the cut's
+       window
+   * - cut-synth-1
+     - ``make eco1-synth`` on the new copy, whose digest covers the bench
+     - the netlist byte for byte as before (sha256 d8d34880...)
+
+Sign-off (reset-cut-whole-1)
+----------------------------
+
+``signoff run signoff/oleander_eco1.toml --record`` on the working build
+(mends-eco-4), with the two faults above added under ``[[fault]]``.
+
+The verdict is ``SIGNOFF OPEN`` with 30 checks passed. Open are only the two
+tool rows of ``signoff/pending`` (36 bond pads read as routing above Metal5,
+260 NW.b1 markers in the black-boxed SRAMs), as in mends-whole-3. The figures
+written to ``runs/signoff.csv`` are those of mends-whole-3, digit for digit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - mends-whole-3
+     - reset-cut-whole-1
+   * - bench
+     - 19 of 19, 16 programs
+     - 19 of 19, 17 programs (the runs took 100 s in all)
+   * - mutants, main bench (all, control)
+     - 29 of 30, 19 of 20; 106 survives
+     - 29 of 30, 20 of 20; 106 caught by the last run
+   * - mutants with the extra bench (all)
+     - 30 of 30
+     - 30 of 30
+   * - faults
+     - 11 of 11
+     - 13 of 13
+   * - coverage (lines, branches)
+     - 98.4%, 98.1%
+     - 98.6%, 98.3%
+   * - gatesim
+     - 24 of 24
+     - 24 of 24
+   * - goals
+     - 7 of 8 (nets_rerouted 413 against 400)
+     - 8 of 8 (84 cells, 413 nets)
+   * - setup, hold, power, IR, clock-pin slew
+     - +0.054003 ns, +0.01032 ns, 32.97 mW, 0.323%, 74.2 ps
+     - the same
+
+The main bench alone still misses mutant 0 in the general draw (lane 0's
+low-count gate), which only the extra bench catches and which does not count
+at a release, as in release 1.1 (doc/design_review.rst, R14). Excerpt:
+runs/excerpts/reset_cut_whole_1.txt.
+
+Not run again: the own checks, the hand-off rehearsal, the reports and the
+latency run, whose inputs (netlist, layout, SDC) did not change. The restart
+rule for a host that restarts ``host_clk`` within 39 to 41 us of the write is
+derived, not simulated.

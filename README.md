@@ -34,15 +34,14 @@ change, and `eco/eco1.tcl` adds 86 cells (84 as sign-off counts them) to release
 every release 1.1 cell in its place (runs/eco1.rst, runs/eco1_mends.rst).
 Release 1.1's database was rebuilt here byte for byte as released. The
 ECO's whole sign-off run (`signoff run signoff/oleander_eco1.toml --record`,
-run mends-whole-3) gives `SIGNOFF OPEN` with 29 checks passed: every check of
-function, netlist, constraints and layout passes, with setup +0.054 ns and
-hold +0.010 ns, no antenna net, clock-pin slew 74.2 ps and clean LVS. Open
-are the two tool rows of `signoff/pending`, on which the command itself is
-wrong for this design (below), and the goal on nets routed again, whose
-bound then held the project's own count of changed wires (400) where
-sign-off counts 413. The goals now hold sign-off's counts of that run (84
-cells, 413 nets), which a rebuild must repeat, and with them the goals and the record check
-pass (run mends-goals-1: goals 8 of 8, record 18 of 18). The release build of 1.2 (`make signoff`
+run reset-cut-whole-1) gives `SIGNOFF OPEN` with 30 checks passed: every check
+of function, netlist, constraints and layout passes, with setup +0.054 ns and
+hold +0.010 ns, no antenna net, clock-pin slew 74.2 ps and clean LVS, and the
+patched bench now sets RESET_CUT from the pins and catches the mutant of its
+clear (runs/reset_cut.rst). Open are only the two tool rows of
+`signoff/pending`, on which the command itself is wrong for this design
+(below). The goals hold sign-off's counts of the ECO's run (84 cells, 413
+nets), which a rebuild must repeat. The release build of 1.2 (`make signoff`
 in a clean checkout of the release commit) and its hand-off, reports,
 latency and release runs are still to be made; until then the release below
 is 1.1 (commit 747b817).
@@ -97,10 +96,11 @@ These figures come from this work's rebuild from committed files: `make
 lane-final top-final` wrote release 1.1's database byte for byte as the
 release build did, and `make eco1 eco1-gds` (run mends-eco-4) made the ECO's
 chip on it. The whole sign-off run on that chip, `signoff run
-signoff/oleander_eco1.toml --record`, is mends-whole-3; `make
-own-checks-eco1` is own-mends-2, whose current density and summed IR drop
-were read again on mends-whole-3 (own-mends-2b). The function checks were
-first passed on the final patch in mends-function-2. Earlier runs of the
+signoff/oleander_eco1.toml --record`, is reset-cut-whole-1, made after the
+bench gained `core_reset_host_stopped`; the run before it, mends-whole-3, gave
+the same layout and timing figures. `make own-checks-eco1` is own-mends-2,
+whose current density and summed IR drop were read on mends-whole-3
+(own-mends-2b). Earlier runs of the
 ECO, mends-eco-1 to mends-eco-3, and why its script changed are in
 runs/eco1_mends.rst. The release build of 1.2 is still to be made.
 
@@ -108,20 +108,21 @@ runs/eco1_mends.rst. The release build of 1.2 is still to be made.
 |---|---|---|---|
 | Release 1.1's database as the ECO's start | byte for byte the release build's | `6_final.def` and `6_final.odb` match `eco/release_1_1.sha256` | mends-eco-4 |
 | New bench programs against the faults | each fails on the unmended RTL | all four fail, each for its fault | mends-tests-1 |
-| Patched bench on the RTL and on the ECO's netlist | pass, at most twelve runs | 12 runs, 16 programs, the pin monitor in every run; gate-level 24 of 24 | mends-whole-3 |
-| Coverage, mutants on the patched copy (all, control), planted faults of the new logic | 90% lines, 26 of 30, 14 of 20; all caught | 98.4% lines, 98.1% branches; 29 of 30, 19 of 20 (the survivor is the listed RESET_CUT clear); 11 of 11 | mends-whole-3 |
-| Equivalence with the patched synthesis; comparison with the patched RTL | pass | 6 of 6, 6 of 6 | mends-whole-3 |
-| Crossings, with the three new synchronizers and the restated `rst_n` entry | pass | 15 of 15 | mends-whole-3 |
-| Frozen: ports, pins, pin order, outline, placement, clock tree, TopMetal1 and TopMetal2 | unchanged but the new registers and their four clock leaves | 9 of 9 | mends-whole-3 |
-| Cells added, removed, resized, moved | at most 84, 0, 0, 0 (the counts of this run; the estimate before mends-eco-1 was 67) | 84, 0, 0, 0 | mends-whole-3 |
-| Nets routed again | at most 413 (the count of this run; the estimate before mends-eco-1 was 240, which mends-eco-1 missed with 1,367) | 413: the ECO's 173 nets and those that the detailed router moved | mends-whole-3, mends-goals-1 |
-| Chip setup and hold, func and shift, extracted, 5% OCV | at least 0 | setup +0.054 ns, hold +0.010 ns (release 1.1: +0.056, +0.011) | mends-whole-3 |
-| The ECO's own timing against sign-off | within 10 ps | +0.0540 / +0.0104 ns against sign-off's +0.054003 / +0.01032 ns | mends-eco-4, mends-whole-3 |
-| Chip slew, capacitance, fanout | Liberty's limits | met (the pad pins that face the board are judged by their delay tables) | mends-whole-3 |
-| Clock-pin slew | 150 ps | 74.2 ps at worst, as at release 1.1 | mends-whole-3 |
-| Antennas | clean | clean, after one antenna round of two diodes | mends-eco-4, mends-whole-3 |
-| LVS, grid, IR drop (2%), power | clean, 2%, at most 45.80 mW | clean (26 of 26), 0.323%, 32.97 mW, clock 6.36 mW (release 1.1: 32.87, 6.32) | mends-whole-3 |
-| Chip routing, DRC | clean | the two tool rows only: 36 bond pads read as routing above Metal5, and 260 NW.b1 markers in the black-boxed SRAMs with every other rule clean | mends-whole-3 |
+| A core reset with `host_clk` stopped: RESET_CUT set, its clear, `host_ready` falling at the cut | pass; fails with RESET_CUT's clear cut and with the cut at 2,048 cycles | pass at LANES = 4 and 6; both faults fail | cut-bench-2, cut-fault-1, cut-fault-2 |
+| Patched bench on the RTL and on the ECO's netlist | pass, at most twelve runs | 12 runs, 17 programs, the pin monitor in every run; gate-level 24 of 24 | reset-cut-whole-1 |
+| Coverage, mutants on the patched copy (all, control), planted faults of the new logic | 90% lines, 26 of 30, 14 of 20; all caught | 98.6% lines, 98.3% branches; 29 of 30, 20 of 20 by the main bench (30 of 30 with the extra bench, as at release 1.1); 13 of 13 | reset-cut-whole-1 |
+| Equivalence with the patched synthesis; comparison with the patched RTL | pass | 6 of 6, 6 of 6 | reset-cut-whole-1 |
+| Crossings, with the three new synchronizers and the restated `rst_n` entry | pass | 15 of 15 | reset-cut-whole-1 |
+| Frozen: ports, pins, pin order, outline, placement, clock tree, TopMetal1 and TopMetal2 | unchanged but the new registers and their four clock leaves | 9 of 9 | reset-cut-whole-1 |
+| Cells added, removed, resized, moved | at most 84, 0, 0, 0 (the counts of mends-whole-3; the estimate before mends-eco-1 was 67) | 84, 0, 0, 0 | reset-cut-whole-1 |
+| Nets routed again | at most 413 (the count of mends-whole-3; the estimate before mends-eco-1 was 240, which mends-eco-1 missed with 1,367) | 413: the ECO's 173 nets and those that the detailed router moved | reset-cut-whole-1 |
+| Chip setup and hold, func and shift, extracted, 5% OCV | at least 0 | setup +0.054 ns, hold +0.010 ns (release 1.1: +0.056, +0.011) | reset-cut-whole-1 |
+| The ECO's own timing against sign-off | within 10 ps | +0.0540 / +0.0104 ns against sign-off's +0.054003 / +0.01032 ns | mends-eco-4, reset-cut-whole-1 |
+| Chip slew, capacitance, fanout | Liberty's limits | met (the pad pins that face the board are judged by their delay tables) | reset-cut-whole-1 |
+| Clock-pin slew | 150 ps | 74.2 ps at worst, as at release 1.1 | reset-cut-whole-1 |
+| Antennas | clean | clean, after one antenna round of two diodes | mends-eco-4, reset-cut-whole-1 |
+| LVS, grid, IR drop (2%), power | clean, 2%, at most 45.80 mW | clean (26 of 26), 0.323%, 32.97 mW, clock 6.36 mW (release 1.1: 32.87, 6.32) | reset-cut-whole-1 |
+| Chip routing, DRC | clean | the two tool rows only: 36 bond pads read as routing above Metal5, and 260 NW.b1 markers in the black-boxed SRAMs with every other rule clean | reset-cut-whole-1 |
 | Scan shift, four-state, utilization, current density, summed IR drop, clock report, boxes, flat timing, signal layers, SRAM wells, pads | as at release 1.1 | pass; 51.65%; 37.70%; 0.389%; core clock insertion 4.628 ns, spread with the lanes 0.895 ns | own-mends-2, own-mends-2b |
 | Floorplan budget | met | **not met**, as release 1.1 (listed, `floorplan_budget`) | own-mends-2 |
 | Flat timing of both netlists; bank read paths; hand-off timing models read back (rehearsals on the working build) | met; met; within 0.05 ns | setup +0.054 ns, hold +0.001 ns; +0.201 to +1.646 ns; 33 of 33 within 0.001 ns | reports-mends-1, handoff-mends-1 |
