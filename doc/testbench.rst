@@ -776,11 +776,12 @@ passes every other check.
      - 4.9 to 6.7 s
    * - ``spi_pin_reset+spi_core_stopped+soft_reset_edges+core_reset_host_stopped``
      - 3.0 ms
-     - 4.0 to 4.4 s
+     - 4.0 to 5.9 s
 
 Sign-off reported 70 and 81 s for all twelve runs together on a shared
-machine, and 72 s with ``core_reset_host_stopped`` added, well over the 40 s
-after which gate-level and mutant runs slow down.
+machine, and 72 s (tb35-bench) and 100 s (reset-cut-whole-1) with
+``core_reset_host_stopped`` added, well over the 40 s after which gate-level
+and mutant runs slow down.
 
 Not covered
 -----------
