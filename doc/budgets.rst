@@ -185,8 +185,8 @@ RESET_CUT also marks a core reset that went ahead without seeing
 asserted at the cut, 4,096 cycles (40.0 us) after the CTRL write takes
 effect, which is within 200 ns of the last rising edge of its data byte. It
 is held 14 cycles and released through the two-stage synchronizer, 40.4 us
-after that edge at most, so a host waits 41 us while ``host_clk`` is
-stopped.
+after that edge at most, so a host waits 41 us unless ``host_clk`` runs
+from the write until the reset is asserted.
 
 Floorplan and utilization
 -------------------------

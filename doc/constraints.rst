@@ -346,8 +346,8 @@ own.
        (``u_host_sync``, both stages) and the host stop
        (``u_host_stop_sync`` first stage)
      - func
-     - crossings, as above. No ``core_clk`` path reaches another host-side
-       register or the ``host_ready`` pad, which keeps its 12 ns
+     - crossings, as above. No timed ``core_clk`` data path reaches another
+       host-side register or the ``host_ready`` pad, which keeps its 12 ns
        clock-to-out on ``host_clk`` (release 1.2's SDC; release 1.1 bounds
        every ``core_clk`` to ``host_clk`` path)
    * - ``set_max_delay 9.765625`` and ``set_false_path -hold`` from

@@ -20,7 +20,8 @@ ECO 1's patch left in place, and R35 is a fault in the specification's drain
 bound, all found by reading the patched RTL against the specification after
 ECO 1 was signed off on its working build. Release 1.2 mends all five. R36 is
 a fault in the specification, found by the pin monitor on the release 1.2
-bench's run of a core reset with ``host_clk`` stopped. Bench
+bench's run of a core reset with ``host_clk`` stopped and widened by a
+reading of the RTL against the corrected documents. Bench
 runs are named by their ``+test`` argument
 (:doc:`testbench`), and the runs of release 1.2 are those of the patched
 bench.
@@ -501,21 +502,29 @@ bench.
      - the derivation in :doc:`budgets`, Resets. No run brings a drain to
        the cut. ``+test=core_reset_host_stopped`` reaches it with
        ``host_clk`` stopped and checks that ``host_ready`` falls within the
-       span of 4,096 to 4,098 cycles after the write takes effect; fault
+       generator's span for the assertion, 4,096 cycles after CTRL.CORE_RST
+       first reads 1; fault
        ``eco1_cut_first_pass`` (the cut at 2,048 cycles)
    * - R36
-     - With ``host_clk`` stopped, a core reset goes ahead at the drain's cut
-       and clears the host side through its reset synchronizer, so
-       ``host_ready`` falls with no ``host_clk`` edge. The specification said
-       that at every soft reset it changes only just after an edge, and the
-       bench's pin monitor failed ``+test=core_reset_host_stopped`` on the
-       release 1.2 RTL, 42.4 us after the last edge.
+     - With its clock stopped, a soft reset cannot stop its pins first. A
+       core reset with ``host_clk`` stopped goes ahead at the drain's cut and
+       clears the host side through its reset synchronizer, so ``host_ready``
+       falls with no ``host_clk`` edge. A host reset does the same from its
+       25th cycle, and a TDM reset with ``tdm_clk`` stopped sets a highway
+       that holds 0 to 1 from its 57th. The specification said that at every
+       soft reset these pins change only just after an edge, and the bench's
+       pin monitor failed ``+test=core_reset_host_stopped`` on the release
+       1.2 RTL, 42.4 us after the last edge.
      - minor
-     - None in the RTL. With the clock stopped nothing samples the pin, and
-       it is low at the first edge once the clock returns. The specification
-       and the interface state the exception, and the integration notes ask
-       a host not to restart ``host_clk`` within 39 to 41 us of the CTRL
-       write, where the fall could come just before an edge.
-     - ``+test=core_reset_host_stopped``, whose monitor allows this one fall
-       only while ``host_clk`` is stopped and within the span of the
-       assertion (opcode 0x41); fault ``eco1_cut_first_pass``
+     - None in the RTL. With the clock stopped nothing samples the pins, and
+       they hold their new level at the first edge once the clock returns.
+       The specification, the interface and the integration notes state the
+       exceptions, and the integration notes ask a host not to restart
+       ``host_clk`` 39 to 41 us after the last rising edge of a core reset's
+       CTRL write, where the fall could come between two edges.
+     - ``+test=core_reset_host_stopped``, whose monitor allows the core
+       reset's fall only while ``host_clk`` is stopped and within the span
+       of the assertion (opcode 0x41); fault ``eco1_cut_first_pass``. The
+       host reset with ``host_clk`` stopped and the restart window were
+       simulated only in a probe outside the bench (runs/reset_cut.rst), and
+       the TDM case is read from the RTL and not simulated.

@@ -152,17 +152,20 @@ When a clock stops, the specified behaviour gives the following. Release
   whenever ``rst_n`` rises. A transfer that ``rst_n`` cuts is ignored to its
   end, even if the master finishes it.
 - ``test_clk`` may stop in normal operation.
-- When ``host_clk`` stops, no byte moves. Nothing else but a core reset is
-  affected, and the host bus goes on where it stopped once the clock
-  returns. A core reset started then cannot see ``host_ready`` stop, so it
-  goes ahead at the drain's cut (4,096 core cycles) and sets RESET_CUT.
-  ``host_ready`` then falls at the assertion with no ``host_clk`` edge, and
-  is low when the clock returns. A host that restarts ``host_clk`` during
-  such a reset should do so less than 39 us or more than 41 us after the
-  CTRL write, because near the cut ``host_ready`` can fall just before an
-  edge.
+- When ``host_clk`` stops, no byte moves. Nothing else but a core or host
+  reset is affected, and unless such a reset clears the host side meanwhile,
+  the host bus goes on where it stopped once the clock returns. A core reset
+  started then cannot see ``host_ready`` stop, so it goes ahead at the
+  drain's cut (4,096 core cycles) and sets RESET_CUT. ``host_ready`` then
+  falls at the assertion with no ``host_clk`` edge, and is low when the clock
+  returns. A host reset clears ``host_ready`` the same way, from its 25th
+  cycle. A host that restarts ``host_clk`` during a core reset should do so
+  less than 39 us or more than 41 us after the last rising edge of the
+  write's data byte, because near the cut ``host_ready`` can fall between two
+  ``host_clk`` edges.
 - When ``tdm_clk`` stops, the highways hold their last bit and the frame count
-  stands still. Decisions still arrive, so each running call soon runs more
+  stands still. A TDM reset then sets a highway that holds 0 to 1 from its
+  57th cycle, with no ``tdm_clk`` edge. Decisions still arrive, so each running call soon runs more
   than ten frames ahead, is flagged OVERRUN and is placed again six frames
   ahead of the stopped count.
 - When ``core_clk`` stops, no frame is decided. ``host_ready`` falls once the
@@ -208,7 +211,7 @@ first bit.
        core's view of TDM signals, ``FILL_END`` and ``FILL_IRQ_EN``
      - records, playout buffer, TDM timing, ``RESET_CUT``, the fill end
        crossing
-     - 25 us, or 41 us while ``host_clk`` is stopped
+     - 25 us if ``host_clk`` runs throughout, else 41 us
    * - host, CTRL bit 1
      - 32 core cycles, the host side cleared from cycle 25
      - ``host_if`` and both sides of the host FIFO
@@ -229,14 +232,14 @@ cycles the reset goes ahead and sets STATUS.RESET_CUT. Before a soft reset
 clears the host or TDM side, it stops ``host_ready`` or the highways on their
 own clock, so these pins change only just after a rising edge of
 ``host_clk`` or ``tdm_clk``, within the 12 ns clock-to-out, at a soft reset
-too, except at a core reset while ``host_clk`` is stopped (Clocks). A core
-reset asserts two to four core cycles after ``host_ready`` has
+too, except while their clock is stopped (Clocks). With ``host_clk`` running,
+a core reset asserts two to four core cycles after ``host_ready`` has
 fallen. Host messages still in the FIFO at a core or host reset are
 lost and must be sent again. A core reset also clears STATUS bits 3 to 0,
 EVENT_CALL, FRAMES, the LAT registers, IRQ_EN and REC_CALL. When CTRL starts
 a core and a host reset together, ``host_ready`` rises after the host reset,
 which can end during the drain, so it does not mark the end of the core
-reset. The host waits the 25 us instead.
+reset. The host waits instead, as the table gives.
 
 After ``rst_n`` and after a TDM reset, the TDM side writes the idle code to
 all 2,048 playout words (250 us) while the highways send 0xFF, and the core

@@ -370,15 +370,18 @@ cycle, EVENT_CALL takes the call of the lowest lane. RESET_CUT is cleared only b
 reads 1 from the write until the core reset is asserted after the drain and
 the host stop. A soft reset stops ``host_ready`` on ``host_clk``, and the
 highways on ``tdm_clk``, before it clears their side, so at a soft reset too
-they change only just after a rising edge of their own clock. The exception
-is a core reset while ``host_clk`` is stopped, which goes ahead at the drain's
-cut and clears ``host_ready`` at its assertion, 4,096 to 4,098 core cycles
-after the CTRL write takes effect, with no ``host_clk`` edge. The highways
+they change only just after a rising edge of their own clock while it runs.
+With the clock stopped there is no edge to stop them on. While ``host_clk``
+is stopped, a core reset goes ahead at the drain's cut and clears
+``host_ready`` at its assertion, 4,096 core cycles after CTRL.CORE_RST first
+reads 1, and a host reset clears it from its 25th cycle. While ``tdm_clk`` is
+stopped, a TDM reset sets a highway that holds 0 to 1 from its 57th cycle. The highways
 go idle at most four ``tdm_clk`` edges after a TDM reset starts. SPI transfers work as usual during the drain. A transfer that overlaps
 the core reset itself is ignored whole (MISO 0, no register changed), and the
 first transfer that starts after the release works from its first bit. A host
-should wait 25 us after starting a core reset, or 41 us while ``host_clk`` is
-stopped, 1 us after a host reset and 300 us after a TDM reset. ``host_ready`` does not mark the end of a core reset
+should wait after starting a core reset 25 us if ``host_clk`` runs
+throughout and 41 us otherwise, both from the last rising edge of the write's
+data byte, 1 us after a host reset and 300 us after a TDM reset. ``host_ready`` does not mark the end of a core reset
 that CTRL starts together with a host reset, since it rises after the host
 reset, which can end during the drain.
 

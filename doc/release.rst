@@ -10,8 +10,8 @@ the working build (runs/eco1.rst, runs/eco1_mends.rst):
   (doc/design_review.rst): a core reset waits for the playout writer and for
   ``host_ready``'s stop, a transfer cut by ``rst_n`` stays ignored, an SPI
   answer must belong to its own request, every soft reset stops
-  ``host_ready`` and the highways on their own clocks before it clears their
-  domain, and the drain is cut at 4,096 cycles. The frozen RTL and flow stay
+  ``host_ready`` and the highways on their own clocks, while those run,
+  before it clears their domain, and the drain is cut at 4,096 cycles. The frozen RTL and flow stay
   as released; ``eco/eco1.patch`` carries the RTL, model, bench and
   constraint change, and ``make eco1`` adds 86 cells (84 as sign-off counts them) to release 1.1's final
   database with every release 1.1 cell in its place.
@@ -19,7 +19,8 @@ the working build (runs/eco1.rst, runs/eco1_mends.rst):
   patched bench's ``core_reset_host_stopped`` sets RESET_CUT from the pins
   and checks its clear, and catches the mutant of that clear. The
   specification now states that such a reset drops ``host_ready`` at its
-  assertion with no ``host_clk`` edge (R36), and that the host waits 41 us.
+  assertion with no ``host_clk`` edge, as a host reset does with the clock
+  stopped (R36), and that the host then waits 41 us.
 * **Sign-off on the working build** (run reset-cut-whole-1,
   ``signoff/oleander_eco1.toml``): ``SIGNOFF OPEN`` with 30 checks passed,
   setup +0.054 ns, hold +0.010 ns, clean antennas and LVS, clock-pin slew

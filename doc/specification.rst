@@ -528,9 +528,9 @@ write until CTRL.TDM_RST reads 0, and that clear wins over a fill end, so a
 fill thrown away by the reset never sets FILL_END.
 
 A soft reset stops the pins of the domain that it clears, on that domain's
-own clock, before it clears the domain. So ``host_ready`` falls, and the
-highways go idle, just after a rising edge of ``host_clk`` or ``tdm_clk`` and
-never between two. The stop (``host_stopping``, or ``tdm_hold`` for the TDM
+own clock, before it clears the domain. So, while that clock runs,
+``host_ready`` falls, and the highways go idle, just after a rising edge of
+``host_clk`` or ``tdm_clk`` and never between two. The stop (``host_stopping``, or ``tdm_hold`` for the TDM
 side) is a level through a two-stage synchronizer on the domain's clock
 (``u_host_stop_sync``, ``u_tdm_stop_sync``). At the next edge ``host_ready``
 takes 0, and the last stage of each highway's serializer takes 1. That is at
@@ -543,8 +543,11 @@ at the edge where ``host_ready`` falls, through a synchronizer on the core
 clock (``u_host_stopped_sync``). It asserts two to four core cycles after
 ``host_ready`` falls. While ``host_clk`` is stopped the wait ends at the
 drain's cut, which sets RESET_CUT. The reset then clears the host side with
-no ``host_clk`` edge, so ``host_ready`` falls at the assertion, the one
-change of that pin between two ``host_clk`` edges.
+no ``host_clk`` edge, so ``host_ready`` falls at the assertion. In the same
+way a host reset with ``host_clk`` stopped clears ``host_ready`` from its
+25th cycle, and a TDM reset with ``tdm_clk`` stopped sets a highway that holds
+0 to 1 from its 57th. Apart from ``rst_n``, these are the only changes of the
+pins between two edges of their clock.
 
 .. list-table:: Resets
    :header-rows: 1

@@ -214,7 +214,8 @@ from the bench's timing and from limits that the specification sets:
    * - frame with the full search
      - at least 384 core cycles from dispatch to leaving the lane
    * - core reset release
-     - 16 to 20 core cycles after ``host_ready`` falls in the host stop
+     - 18 to 20 core cycles after ``host_ready`` falls in the host stop (the
+       generator allows 16 to 20)
 
 In the ``testmode`` and ``fill`` runs the core, host and TDM periods are all
 40 ns, the cycle counts above scale with them, the message crossing may take
@@ -814,4 +815,10 @@ first register access comes about 1 us after the release, not in its first
 cycle, because those resets last 32 and 64 core cycles while a register
 read needs a whole SPI transfer after the write that started them. A fill
 end during a core reset is placed at one position only.
+
+Only one soft reset with a stopped clock is in the bench, the core reset with
+``host_clk`` stopped, and there only with ``host_clk`` restarted well after
+the release. A host reset with ``host_clk`` stopped and a restart near the
+cut were run only in a probe outside the bench (runs/reset_cut.rst), and a
+TDM reset with ``tdm_clk`` stopped not at all.
 

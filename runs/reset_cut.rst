@@ -84,6 +84,32 @@ that ``host_ready`` fell there exactly once and is low.
      - ``make eco1-synth`` on the new copy, whose digest covers the bench
      - the netlist byte for byte as before (sha256 d8d34880...)
 
+Other stopped-clock cases (probe-r36-1)
+---------------------------------------
+
+A reading of the RTL against the corrected documents found that a host reset
+with ``host_clk`` stopped, and a TDM reset with ``tdm_clk`` stopped, cannot
+stop their pins first either. The probe ran short programs (the opening of
+``core_reset_host_stopped``, then one reset) on a scratch copy of the bench
+with a module that prints the reset sequencer's signals. Neither the programs
+nor the module are in the repository.
+
+* CTRL = 0x02 with ``host_clk`` stopped: the pin monitor failed with
+  ``host_ready`` falling 2,656.6 ns after the last ``host_clk`` edge, 244 ns
+  after the write took effect (cycle 25 of the host reset).
+* CTRL = 0x01, ``host_clk`` restarted 20 to 41 us after the last rising edge
+  of the write's data byte (10 ns steps from 39.6 to 40.1 us): ``host_ready``
+  fell between two edges, 14 ns after one, only for restarts 39,970 to
+  40,010 ns after that edge. Up to 39,930 ns it fell at an edge, and from
+  40,050 ns on while the clock was still stopped.
+* With ``host_clk`` stopped the assertion came 40,043 ns and the release
+  40,199 ns after that edge, 4,096 cycles after CTRL.CORE_RST first read 1.
+  With it running, the release came 18.16 to 18.72 cycles after the fall.
+
+The TDM case was read from the RTL and not simulated. The specification,
+the interface and the integration notes now state all three cases, and the
+restart rule counts from the last rising edge of the write's data byte.
+
 Sign-off (reset-cut-whole-1)
 ----------------------------
 

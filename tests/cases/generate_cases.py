@@ -36,8 +36,10 @@ SEARCH_CYCLES = 384
 FILL_EDGES = (2040, 2090)
 SOFT_EFFECT_NS = 200.0
 
-# A core reset holds the core for 16 cycles after its drain and releases it
-# through a two-stage synchronizer. host_ready falls as it is asserted.
+# A core reset holds the core for 14 cycles and releases it through a
+# two-stage synchronizer. host_ready falls in the host stop, two to four
+# cycles before the assertion, so the release comes 18 to 20 cycles after
+# the fall; the bounds allow 16 to 20.
 RELEASE_CYCLES = (16, 20)
 
 # A correct drain ends within 4 x 480 cycles of the hold.

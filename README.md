@@ -27,7 +27,7 @@ release 1.1's RTL and the drain bound (doc/design_review.rst, R31 to R35): a
 core reset now waits for the playout writer and for `host_ready`'s stop, a
 transfer cut by `rst_n` stays ignored, an SPI answer must belong to its own
 request, every soft reset stops `host_ready` and the highways on their own
-clocks before it clears their domain, and the drain is cut at 4,096 cycles,
+clocks, while those run, before it clears their domain, and the drain is cut at 4,096 cycles,
 above its derived bound of 2,206. The frozen design's RTL and flow stay as
 released, `eco/eco1.patch` carries the RTL, model, bench and constraint
 change, and `eco/eco1.tcl` adds 86 cells (84 as sign-off counts them) to release 1.1's final database with
