@@ -196,7 +196,8 @@ bench.
        with the extra bench, which does not count at a release. Release 1.2:
        ``+test=core_reset_host_stopped`` and fault ``eco1_reset_cut_kept``;
        on the patched copy 29 of 30 and 20 of 20 with the main bench, 30 of
-       30 with the extra bench (run reset-cut-whole-1)
+       30 with the extra bench (runs reset-cut-whole-1,
+       reset-cut-function-1)
    * - R15
      - On the eighth ECO round's chip, flat timing read fast hold -0.069 ns at
        bank 0's ``A_DIN[20]`` where sign-off read it met. The flat script
@@ -522,9 +523,9 @@ bench.
        exceptions, and the integration notes ask a host not to restart
        ``host_clk`` 39 to 41 us after the last rising edge of a core reset's
        CTRL write, where the fall could come between two edges.
-     - ``+test=core_reset_host_stopped``, whose monitor allows the core
-       reset's fall only while ``host_clk`` is stopped and within the span
-       of the assertion (opcode 0x41); fault ``eco1_cut_first_pass``. The
-       host reset with ``host_clk`` stopped and the restart window were
+     - ``+test=core_reset_host_stopped``, a core and then a host reset with
+       ``host_clk`` stopped, whose monitor allows each fall only while
+       ``host_clk`` is stopped and within the generator's span for it
+       (opcode 0x41); fault ``eco1_cut_first_pass``. The restart window was
        simulated only in a probe outside the bench (runs/reset_cut.rst), and
        the TDM case is read from the RTL and not simulated.

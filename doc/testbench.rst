@@ -710,11 +710,13 @@ against the prediction, so a wrong prediction fails the run.
        write of 0x10 to STATUS leaves 0x20 and drops ``irq``. When
        ``host_clk`` runs again ``host_ready`` rises, and two calls whose
        masks were written before the reset get new call vectors and decide
-       one frame each, checked on the highways. Opcode 0x40 stops and
-       restarts ``host_clk`` low, as 0x3B does for ``core_clk``. Opcode 0x41
-       lets ``host_ready`` fall once while ``host_clk`` is stopped, within
-       the generator's span for the assertion, and later checks that it
-       fell there.
+       one frame each, checked on the highways. Then ``host_clk`` stops
+       again and CTRL = 0x02 starts a host reset, whose late clear drops
+       ``host_ready`` from its 25th cycle. CTRL reads 0x00, and the calls
+       decide again once the clock runs. Opcode 0x40 stops and restarts
+       ``host_clk`` low, as 0x3B does for ``core_clk``. Opcode 0x41 lets
+       ``host_ready`` fall once while ``host_clk`` is stopped, within the
+       generator's span for the fall, and later checks that it fell there.
      - R14, R35, R36
 
 Against the release 1.1 RTL the three fill runs fail (STATUS reads 0x20
@@ -776,12 +778,12 @@ passes every other check.
      - 3.3 ms
      - 4.9 to 6.7 s
    * - ``spi_pin_reset+spi_core_stopped+soft_reset_edges+core_reset_host_stopped``
-     - 3.0 ms
-     - 4.0 to 5.9 s
+     - 4.1 ms
+     - 5.3 to 6.3 s
 
 Sign-off reported 70 and 81 s for all twelve runs together on a shared
-machine, and 72 s (tb35-bench) and 100 s (reset-cut-whole-1) with
-``core_reset_host_stopped`` added, well over the 40 s after which gate-level
+machine, and 72 s (tb35-bench), 100 s (reset-cut-whole-1) and 67 s
+(reset-cut-function-1) with ``core_reset_host_stopped`` added, well over the 40 s after which gate-level
 and mutant runs slow down.
 
 Not covered
@@ -816,9 +818,11 @@ cycle, because those resets last 32 and 64 core cycles while a register
 read needs a whole SPI transfer after the write that started them. A fill
 end during a core reset is placed at one position only.
 
-Only one soft reset with a stopped clock is in the bench, the core reset with
-``host_clk`` stopped, and there only with ``host_clk`` restarted well after
-the release. A host reset with ``host_clk`` stopped and a restart near the
-cut were run only in a probe outside the bench (runs/reset_cut.rst), and a
-TDM reset with ``tdm_clk`` stopped not at all.
+The bench stops ``host_clk`` for a core reset and a host reset, and restarts
+it only well after each reset has ended. A restart near the cut was run only
+in a probe outside the bench (runs/reset_cut.rst), and a TDM reset with
+``tdm_clk`` stopped not at all. The host reset's window for the fall of
+``host_ready`` is about 460 ns wide, because the generator knows the write's
+effect only to within 200 ns, so it does not pin the 25th cycle: a clear
+moved to cycle 29 passed it, and one moved to cycle 5 failed.
 

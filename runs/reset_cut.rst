@@ -110,11 +110,23 @@ The TDM case was read from the RTL and not simulated. The specification,
 the interface and the integration notes now state all three cases, and the
 restart rule counts from the last rising edge of the write's data byte.
 
+The host reset then joined the program as a fifth step (cut-bench-3): with
+``host_clk`` stopped again, CTRL = 0x02, a window for the fall from 43 to
+505 ns after the write's end, CTRL read as 0x00, and the calls decide once
+more after the restart. The fall came 91.5 ns into the window, and the
+program (2.6 ms simulated) and the whole last run pass. The window is wide,
+since the generator knows the write's effect only to within 200 ns: with the
+late clear moved in a scratch copy from cycle 25 to cycle 29 the program
+still passed, and moved to cycle 5 it failed (the monitor, and no fall in the
+window). The two faults fail the new program as before, and ``make
+eco1-synth`` again gave the same netlist.
+
 Sign-off (reset-cut-whole-1)
 ----------------------------
 
 ``signoff run signoff/oleander_eco1.toml --record`` on the working build
-(mends-eco-4), with the two faults above added under ``[[fault]]``.
+(mends-eco-4), with the two faults above added under ``[[fault]]``, before
+the host reset joined the program.
 
 The verdict is ``SIGNOFF OPEN`` with 30 checks passed. Open are only the two
 tool rows of ``signoff/pending`` (36 bond pads read as routing above Metal5,
@@ -161,3 +173,15 @@ Not run again: the own checks, the hand-off rehearsal, the reports and the
 latency run, whose inputs (netlist, layout, SDC) did not change. The restart
 rule for a host that restarts ``host_clk`` within 39 to 41 us of the write is
 derived, not simulated.
+
+Function checks with the host reset (reset-cut-function-1)
+----------------------------------------------------------
+
+After the host reset joined the program, ``signoff run
+signoff/oleander_eco1.toml --only lock,design,bench,coverage,mutants,gatesim,faults``
+ran again on the working build. Every check passes: bench 19 of 19 (the runs
+took 67 s in all), coverage 98.6% of lines and 98.3% of branches, gate-level
+24 of 24, mutants 29 of 30 and 20 of 20 by the main bench (30 of 30 with the
+extra bench, mutant 106 caught by the last run), faults 13 of 13. The other
+checks of reset-cut-whole-1 read only the netlist, layout and constraints,
+which did not change. Excerpt: runs/excerpts/reset_cut_function_1.txt.

@@ -50,6 +50,10 @@ DRAIN_CYCLES = 4 * STAGE_CYCLES
 # effect, and sets RESET_CUT.
 CUT_CYCLES = 4096
 
+# A host reset clears the host side from cycle 25 of its 32, one or two
+# cycles after its CTRL write takes effect.
+HOST_LATE_CYCLES = (24, 27)
+
 # A wait for irq that reads STATUS meanwhile sees irq up to one read and a
 # 10 us pause late.
 IRQ_POLL_NS = 15000.0
@@ -124,7 +128,7 @@ OP = {
     "IRQ_WAIT": 0x33, "IRQ_COUNT": 0x34, "WRITE_ALIGNED": 0x35, "FILL_TRIGGER": 0x36,
     "FILL_LEARN": 0x37, "FILL_RACE": 0x38, "RACE_COVER": 0x39, "WAIT_RANDOM": 0x3A,
     "CORE_CLOCK": 0x3B, "SPI_ZEROS": 0x3C, "SPI_PIN_RESET": 0x3D, "PIN_WINDOW": 0x3E, "WAIT_HOST_EDGE": 0x3F,
-    "HOST_CLOCK": 0x40, "READY_CUT": 0x41,
+    "HOST_CLOCK": 0x40, "READY_FALL": 0x41,
 }
 
 # fill races of tb/oleander_tb.sv
@@ -1037,18 +1041,18 @@ class Run:
             self.host = self.host.at_least(ready)
         return ready
 
-    def ready_cut(self, asserted: Span | None, comment: str):
+    def ready_fall(self, fall: Span | None, comment: str):
         """Opens the window in which host_ready may fall with host_clk
-        stopped, at the assertion of a core reset cut short, or with None
+        stopped, at a core reset cut short or a host reset, or with None
         checks that it fell there."""
-        if asserted is None:
-            self.emit("READY_CUT", 1, 0, comment)
+        if fall is None:
+            self.emit("READY_FALL", 1, 0, comment)
             return
-        earliest = math.floor(asserted.lo - self.now.hi) - 1
-        latest = math.ceil(asserted.hi - self.now.lo) + 1
+        earliest = math.floor(fall.lo - self.now.hi) - 1
+        latest = math.ceil(fall.hi - self.now.lo) + 1
         if earliest < 0:
-            raise ScheduleError(f"{self.name}: the cut's window opens before the program reaches it")
-        self.emit("READY_CUT", 0, (latest << 32) | earliest, comment)
+            raise ScheduleError(f"{self.name}: the fall's window opens before the program reaches it")
+        self.emit("READY_FALL", 0, (latest << 32) | earliest, comment)
 
     def wait_host_edge(self, offset_ns: float, comment: str | None = None):
         self.emit("WAIT_HOST_EDGE", 0, int(round(offset_ns * 1000)), comment)
@@ -1174,12 +1178,18 @@ class Run:
     def soft_reset(self, bits: int, comment: str):
         """Writes CTRL, then waits for host_ready to drop and rise where a
         reset of the host FIFO follows. With host_clk stopped, host_ready
-        rises only after the clock runs again, so ready is None."""
+        rises only after the clock runs again, so ready is None, and a host
+        reset's asserted span is the late clear, where host_ready falls."""
         written = self.spi_write(REG_CTRL, [bits], comment)
         effect = Span(written.lo, written.hi)
         epoch = None
-        if self.host_stopped and bits != 1:
-            raise ScheduleError(f"{self.name}: only a core reset alone is modelled with host_clk stopped")
+        if self.host_stopped and bits not in (1, 2):
+            raise ScheduleError(f"{self.name}: only a core or host reset alone is modelled with host_clk stopped")
+        if self.host_stopped and bits == 2:
+            asserted = effect.shift(HOST_LATE_CYCLES[0] * CORE_NS, HOST_LATE_CYCLES[1] * CORE_NS)
+            self.chip.host_side_reset(Span(effect.lo, effect.hi + 32 * CORE_NS))
+            self.ctrl = 0
+            return effect, asserted, None, None
         if bits & 1:
             asserted, released, epoch = self.chip.core_reset(effect, restart_tdm=bool(bits & 4),
                                                              host_stopped=self.host_stopped)
@@ -2681,7 +2691,7 @@ def core_reset_host_stopped() -> Run:
     run.host_clock(False, "host_clk stops low, the host bus idle")
     start = run.now
     effect, asserted, _, _ = run.soft_reset(0x01, "CTRL.CORE_RST")
-    run.ready_cut(asserted, "host_ready falls at the assertion, with no host_clk edge")
+    run.ready_fall(asserted, "host_ready falls at the assertion, with no host_clk edge")
     released = asserted.shift(RELEASE_CYCLES[0] * CORE_NS, RELEASE_CYCLES[1] * CORE_NS)
 
     # Reads are timed from the last rising edge of the write's data byte.
@@ -2698,7 +2708,7 @@ def core_reset_host_stopped() -> Run:
     if run.now.lo < released.hi + 2000.0:
         raise ScheduleError(f"{run.name}: the read after the cut starts near the release")
     ctrl_and_status(0x00, "after the release, RESET_CUT set and FILL_END cleared")
-    run.ready_cut(None, "host_ready fell once, at the cut")
+    run.ready_fall(None, "host_ready fell once, at the cut")
     run.expect_irq("irq low, IRQ_EN cleared")
 
     run.note(3, "IRQ_EN raises irq from RESET_CUT, and a write of 1 clears it")
@@ -2713,25 +2723,43 @@ def core_reset_host_stopped() -> Run:
 
     # The masks written before the reset stay in the banks, so only the call
     # vectors are written again, with P two frames ahead.
+    def restart_and_play():
+        ready = run.host_clock(True, "host_clk runs again")
+        run.wait_ready(1, ready)
+        send = frame_at(run.now.hi) + 1
+        run.wait_frame(send, phase=10, comment="call vectors and one frame a call")
+        pointer = (send - epoch.first_frame + 2) % model.FRAME_MODULUS
+        for call in calls:
+            kept = model.Record.from_words(list(run.chip.states[call][0]))
+            vector = new_record(run.random, lookahead=0, pointer=pointer, active=True)
+            vector.masks, vector.k_bits = kept.masks, kept.k_bits
+            run.send_words(call, {word: vector.to_words()[word] for word in range(12, 16)}, f"call {call}: P = {pointer}, A = 1")
+        for call in calls:
+            magnitude, signs = random_frame(run.random, run.chip.states[call][0])
+            run.send_frame(call, magnitude, signs)
+        run.host_sync()
+        run.wait_frame(send + 2 + model.SYMBOLS)
+
     run.note(4, "host_clk runs again: host_ready rises and the calls decide with the records kept")
-    ready = run.host_clock(True, "host_clk runs again")
-    run.wait_ready(1, ready)
-    send = frame_at(run.now.hi) + 1
-    run.wait_frame(send, phase=10, comment="call vectors and one frame a call")
-    pointer = (send - epoch.first_frame + 2) % model.FRAME_MODULUS
-    for call in calls:
-        kept = model.Record.from_words(list(run.chip.states[call][0]))
-        vector = new_record(run.random, lookahead=0, pointer=pointer, active=True)
-        vector.masks, vector.k_bits = kept.masks, kept.k_bits
-        run.send_words(call, {word: vector.to_words()[word] for word in range(12, 16)}, f"call {call}: P = {pointer}, A = 1")
-    for call in calls:
-        magnitude, signs = random_frame(run.random, run.chip.states[call][0])
-        run.send_frame(call, magnitude, signs)
-    run.host_sync()
-    run.wait_frame(send + 2 + model.SYMBOLS)
+    restart_and_play()
     run.check_status(bits=0x7F, comment="no flag", frames=True)
     run.expect_irq()
     run.irq_count(0, 1, "no irq since RESET_CUT")
+
+    # The host reset's late clear drops host_ready with no host_clk edge.
+    # Its CTRL write also clears IRQ_EN.
+    run.note(5, "a host reset with host_clk stopped clears host_ready at its 25th cycle")
+    run.host_clock(False, "host_clk stops low, the host bus idle")
+    effect, asserted, _, _ = run.soft_reset(0x02, "CTRL.HOST_RST")
+    run.ready_fall(asserted, "host_ready falls at the late clear, with no host_clk edge")
+    run.wait_ns(2000)
+    run.ready_fall(None, "host_ready fell once, at the late clear")
+    run.spi_read(REG_CTRL, 0x00, comment="CTRL after the host reset")
+    run.check_status(ignore=HOST_ERR, bits=0x7F, comment="FILL_DONE after the host reset")
+    run.clear_status(HOST_ERR)
+    restart_and_play()
+    run.check_status(bits=0x7F, comment="no flag after the host reset", frames=True)
+    run.expect_irq()
     run.finish()
     return run
 

@@ -98,7 +98,8 @@ release build did, and `make eco1 eco1-gds` (run mends-eco-4) made the ECO's
 chip on it. The whole sign-off run on that chip, `signoff run
 signoff/oleander_eco1.toml --record`, is reset-cut-whole-1, made after the
 bench gained `core_reset_host_stopped`; the run before it, mends-whole-3, gave
-the same layout and timing figures. `make own-checks-eco1` is own-mends-2,
+the same layout and timing figures. The function checks were run again as
+reset-cut-function-1 once the host reset joined that program. `make own-checks-eco1` is own-mends-2,
 whose current density and summed IR drop were read on mends-whole-3
 (own-mends-2b). Earlier runs of the
 ECO, mends-eco-1 to mends-eco-3, and why its script changed are in
@@ -108,9 +109,9 @@ runs/eco1_mends.rst. The release build of 1.2 is still to be made.
 |---|---|---|---|
 | Release 1.1's database as the ECO's start | byte for byte the release build's | `6_final.def` and `6_final.odb` match `eco/release_1_1.sha256` | mends-eco-4 |
 | New bench programs against the faults | each fails on the unmended RTL | all four fail, each for its fault | mends-tests-1 |
-| A core reset with `host_clk` stopped: RESET_CUT set, its clear, `host_ready` falling at the cut | pass; fails with RESET_CUT's clear cut and with the cut at 2,048 cycles | pass at LANES = 4 and 6; both faults fail | cut-bench-2, cut-fault-1, cut-fault-2 |
-| Patched bench on the RTL and on the ECO's netlist | pass, at most twelve runs | 12 runs, 17 programs, the pin monitor in every run; gate-level 24 of 24 | reset-cut-whole-1 |
-| Coverage, mutants on the patched copy (all, control), planted faults of the new logic | 90% lines, 26 of 30, 14 of 20; all caught | 98.6% lines, 98.3% branches; 29 of 30, 20 of 20 by the main bench (30 of 30 with the extra bench, as at release 1.1); 13 of 13 | reset-cut-whole-1 |
+| A core and a host reset with `host_clk` stopped: RESET_CUT set, its clear, `host_ready` falling with no edge | pass; fails with RESET_CUT's clear cut and with the cut at 2,048 cycles | pass at LANES = 4 and 6; both faults fail | cut-bench-3 |
+| Patched bench on the RTL and on the ECO's netlist | pass, at most twelve runs | 12 runs, 17 programs, the pin monitor in every run; gate-level 24 of 24 | reset-cut-function-1 |
+| Coverage, mutants on the patched copy (all, control), planted faults of the new logic | 90% lines, 26 of 30, 14 of 20; all caught | 98.6% lines, 98.3% branches; 29 of 30, 20 of 20 by the main bench (30 of 30 with the extra bench, as at release 1.1); 13 of 13 | reset-cut-function-1 |
 | Equivalence with the patched synthesis; comparison with the patched RTL | pass | 6 of 6, 6 of 6 | reset-cut-whole-1 |
 | Crossings, with the three new synchronizers and the restated `rst_n` entry | pass | 15 of 15 | reset-cut-whole-1 |
 | Frozen: ports, pins, pin order, outline, placement, clock tree, TopMetal1 and TopMetal2 | unchanged but the new registers and their four clock leaves | 9 of 9 | reset-cut-whole-1 |
