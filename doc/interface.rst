@@ -367,8 +367,8 @@ FILL_DONE reads 0.
 STATUS bits 3 to 0, FILL_END, EVENT_CALL, FRAMES, LAT, IRQ_EN, FILL_IRQ_EN and
 REC_CALL are cleared by a core reset and by ``rst_n``. When several lanes report an event in one
 cycle, EVENT_CALL takes the call of the lowest lane. RESET_CUT is cleared only by ``rst_n`` or a write of 1. CTRL bit 0
-reads 1 from the write until the core reset is asserted after the drain and
-the host stop. A soft reset stops ``host_ready`` on ``host_clk``, and the
+reads 1 from the write until the core reset is asserted, after the drain and
+the host stop or at the cut. A soft reset stops ``host_ready`` on ``host_clk``, and the
 highways on ``tdm_clk``, before it clears their side, so at a soft reset too
 they change only just after a rising edge of their own clock while it runs.
 With the clock stopped there is no edge to stop them on. While ``host_clk``
@@ -379,9 +379,9 @@ stopped, a TDM reset sets a highway that holds 0 to 1 from its 57th cycle. The h
 go idle at most four ``tdm_clk`` edges after a TDM reset starts. SPI transfers work as usual during the drain. A transfer that overlaps
 the core reset itself is ignored whole (MISO 0, no register changed), and the
 first transfer that starts after the release works from its first bit. A host
-should wait after starting a core reset 25 us if ``host_clk`` runs
-throughout and 41 us otherwise, both from the last rising edge of the write's
-data byte, 1 us after a host reset and 300 us after a TDM reset. ``host_ready`` does not mark the end of a core reset
+should wait 25 us after starting a core reset (41 us unless ``host_clk``
+runs throughout, both from the last rising edge of the write's data byte),
+1 us after a host reset and 300 us after a TDM reset. ``host_ready`` does not mark the end of a core reset
 that CTRL starts together with a host reset, since it rises after the host
 reset, which can end during the drain.
 
