@@ -77,9 +77,9 @@ ci-flow:
 # chip keeps its own targets (signoff-top, own-checks).
 signoff:
 	$(MAKE) lane-final top-final chip-gds
-	$(MAKE) eco1-synth eco1 eco1-gds
+	$(MAKE) eco1-synth eco1-lane eco1 eco1-gds
 	status=0; \
-	for step in signoff-lane signoff-eco1 own-checks-eco1; do \
+	for step in signoff-lane signoff-lane-eco1 signoff-eco1 own-checks-eco1 antenna-eco1; do \
 	  $(MAKE) $$step || { echo "make signoff: $$step failed"; status=1; }; \
 	done; \
 	exit $$status
@@ -268,13 +268,60 @@ ECO1_LOGS = $(ECO1_WORK_DIR)/logs/ihp-sg13g2/oleander/eco1
 ECO1_START := build/oleander/results/ihp-sg13g2/oleander/eco
 ECO1_SIGNOFF ?= build/signoff/oleander_eco1
 ECO1_THREADS ?= 8
+# ECO 1's lane: the released lane's routed database with a diode beside each
+# gate that a lane input drives (eco/lane_eco1.tcl), finished and given its
+# views by the lane's own flow. The ECO's chip, GDS and sign-off take it.
+ECO1_LANE_WORK := build/eco1/lane
+ECO1_LANE := $(ECO1_LANE_WORK)/results/ihp-sg13g2/lane/base
+ECO1_LANE_REPORTS := $(ECO1_LANE_WORK)/reports/ihp-sg13g2/lane/base
+ECO1_LANE_LOGS := $(ECO1_LANE_WORK)/logs/ihp-sg13g2/lane/base
+ECO1_LANE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/lane/config.mk) \
+  WORK_HOME=$(abspath $(ECO1_LANE_WORK)) NUM_CORES=$(LANE_THREADS)
+# what every target of the ECO's chip reads of the lane
+ECO1_LANE_VARS = LANE_RESULTS=$(ECO1_LANE) LANE_REPORTS=$(ECO1_LANE_REPORTS)
+ECO1_LANE_SIGNOFF ?= build/signoff/lane_eco1
 # the patched copy's constraints
 ECO1_SDC_DIR = $(abspath $(ECO1_SRC))/flow/constraints
 ECO1_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/oleander/config.mk) \
-  WORK_HOME=$(ECO1_WORK) NUM_CORES=$(ECO1_THREADS) FLOW_VARIANT=eco1 SDC_FILE=$(ECO1_SDC_DIR)/oleander_func.sdc
+  WORK_HOME=$(ECO1_WORK) NUM_CORES=$(ECO1_THREADS) FLOW_VARIANT=eco1 SDC_FILE=$(ECO1_SDC_DIR)/oleander_func.sdc \
+  LANE_VIEWS=$(abspath $(ECO1_LANE))
 
 .PHONY: eco1-copy eco1-synth eco1-start eco1 eco1-timing eco1-gds eco1-bench signoff-eco1 own-checks-eco1 \
-        eco1-images handoff-eco1 reports-eco1 latency-eco1
+        eco1-images handoff-eco1 reports-eco1 latency-eco1 eco1-lane signoff-lane-eco1 \
+        antenna-eco1 antenna-release-1-1 antenna-lane-eco1
+
+# the lane's ECO, from the released lane's final database
+eco1-lane:
+	rm -rf $(ECO1_LANE_WORK)
+	mkdir -p $(ECO1_LANE) $(ECO1_LANE_REPORTS) $(ECO1_LANE_LOGS)
+	cp $(LANE_RESULTS)/6_final.odb $(ECO1_LANE)/5_9_diodes_in.odb
+	cp $(LANE_RESULTS)/6_final.sdc $(ECO1_LANE)/5_9_diodes_in.sdc
+	cp $(LANE_RESULTS)/1_2_yosys.v $(ECO1_LANE)/1_2_yosys.v
+	cp $(LANE_REPORTS)/scan_order.txt $(ECO1_LANE_REPORTS)/scan_order.txt
+	$(ECO1_LANE_ORFS) --quiet run RUN_SCRIPT=$(abspath eco/lane_eco1.tcl) > $(ECO1_LANE_LOGS)/5_9_lane_eco1.log 2>&1 \
+	  || { tail -n 20 $(ECO1_LANE_LOGS)/5_9_lane_eco1.log; exit 1; }
+	grep "^lane ECO: [0-9]" $(ECO1_LANE_LOGS)/5_9_lane_eco1.log
+	$(ECO1_LANE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds \
+	  > $(ECO1_LANE_LOGS)/6_lane_eco1_finish.log 2>&1 || { tail -n 20 $(ECO1_LANE_LOGS)/6_lane_eco1_finish.log; exit 1; }
+	$(MAKE) -C flow/lane views WORK=$(abspath $(ECO1_LANE_WORK)) THREADS=$(LANE_THREADS)
+
+# strict antenna check of a chip GDS: a diffusion counts only from the metal
+# that joins it (doc/antenna.rst)
+ANTENNA_TIMEOUT ?= 10800
+antenna-eco1:
+	$(PYTHON) scripts/antenna_strict.py check --gds build/eco1/gds/oleander.gds --top oleander \
+	  --out build/antenna/eco1 --threads $(THREADS) --timeout $(ANTENNA_TIMEOUT)
+
+antenna-release-1-1:
+	$(PYTHON) scripts/antenna_strict.py check --gds build/oleander/gds/oleander.gds --top oleander \
+	  --out build/antenna/release-1-1 --threads $(THREADS) --timeout $(ANTENNA_TIMEOUT)
+
+antenna-lane-eco1:
+	$(PYTHON) scripts/antenna_strict.py check --gds $(ECO1_LANE)/6_final.gds --top lane \
+	  --out build/antenna/lane-eco1 --threads $(THREADS) --timeout $(ANTENNA_TIMEOUT)
+
+signoff-lane-eco1:
+	$(SIGNOFF) run signoff/lane.toml -D work=$(ECO1_LANE_WORK) -j $(JOBS) --out $(ECO1_LANE_SIGNOFF)
 
 # the patched copy; fails when the patch does not apply whole
 eco1-copy:
@@ -325,7 +372,7 @@ eco1-timing:
 	for mode in func shift; do \
 	  ECO1_MODE=$$mode ECO1_ODB=$(ECO1_ODB) ECO1_SPEF=$(ECO1_RESULTS)/5_9_eco1_$(ECO1_TAG).spef \
 	  ECO1_OUT=$(ECO1_REPORTS)/5_9_eco1_$(ECO1_TAG)_$$mode ECO1_CHANGES=$(ECO1_REPORTS)/5_9_eco1_changes.tsv \
-	  ECO1_THREADS=$(ECO1_THREADS) LANE_VIEWS=$(abspath $(LANE_RESULTS)) PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) \
+	  ECO1_THREADS=$(ECO1_THREADS) LANE_VIEWS=$(abspath $(ECO1_LANE)) PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) \
 	  ECO_SDC_DIR=$(ECO1_SDC_DIR) \
 	  openroad -no_init -no_splash -exit eco/eco1_timing.tcl > $(ECO1_LOGS)/5_9_eco1_$(ECO1_TAG)_$$mode.log 2>&1 \
 	    || { tail -n 20 $(ECO1_LOGS)/5_9_eco1_$(ECO1_TAG)_$$mode.log; exit 1; }; \
@@ -334,7 +381,8 @@ eco1-timing:
 
 # the ECO's GDS with seal ring and fill, beside the base chip's
 eco1-gds:
-	$(MAKE) -C flow/gds chip TOP_VARIANT=eco1 OUT=$(abspath build/eco1/gds) THREADS=$(THREADS)
+	$(MAKE) -C flow/gds chip TOP_VARIANT=eco1 OUT=$(abspath build/eco1/gds) THREADS=$(THREADS) \
+	  LANE_GDS=$(abspath $(ECO1_LANE))/6_final.gds
 
 signoff-eco1:
 	$(SIGNOFF) run signoff/oleander_eco1.toml -j $(JOBS) --out $(ECO1_SIGNOFF)
@@ -344,7 +392,8 @@ eco1-bench: eco1-copy
 	$(SIGNOFF) run signoff/oleander_eco1.toml --only lock,design,bench -j $(JOBS) --out build/signoff/ci-oleander_eco1-bench
 
 own-checks-eco1:
-	$(MAKE) own-checks TOP_VARIANT=eco1 TOP_SIGNOFF=$(ECO1_SIGNOFF) TOP_SDC_DIR=$(ECO1_SRC)/flow/constraints
+	$(MAKE) own-checks TOP_VARIANT=eco1 TOP_SIGNOFF=$(ECO1_SIGNOFF) TOP_SDC_DIR=$(ECO1_SRC)/flow/constraints \
+	  $(ECO1_LANE_VARS)
 
 # pictures of ECO 1's cells on the chip and where they stand (runs/images)
 eco1-images:
@@ -356,12 +405,12 @@ eco1-images:
 # hand-off views, reports and the latency run of ECO 1's chip
 handoff-eco1:
 	$(MAKE) handoff TOP_VARIANT=eco1 CHIP_GDS_DIR=build/eco1/gds HANDOFF_OUT=build/handoff-eco1 \
-	  TOP_SDC_DIR=$(ECO1_SRC)/flow/constraints
+	  TOP_SDC_DIR=$(ECO1_SRC)/flow/constraints $(ECO1_LANE_VARS)
 
 reports-eco1:
 	$(MAKE) reports TOP_VARIANT=eco1 TOP_SIGNOFF=$(ECO1_SIGNOFF) REPORTS_OUT=build/reports-eco1 \
-	  TOP_SDC_DIR=$(ECO1_SRC)/flow/constraints
+	  TOP_SDC_DIR=$(ECO1_SRC)/flow/constraints $(ECO1_LANE_VARS)
 
 latency-eco1: eco1-copy
 	$(PYTHON) scripts/latency_run.py --design $(ECO1_SRC)/design.json \
-	  --netlist $(ECO1_RESULTS)/6_final.v $(LANE_RESULTS)/6_final.v --out build/latency/eco1 --threads $(THREADS)
+	  --netlist $(ECO1_RESULTS)/6_final.v $(ECO1_LANE)/6_final.v --out build/latency/eco1 --threads $(THREADS)

@@ -502,6 +502,11 @@ close $order_out
 drive_far
 check_fanout
 
+# the TopMetal2 ring's bands 5 um apart, and antenna diodes beside the
+# SRAMs' inputs
+source [file join [file dirname [info script]] eco1_ring.tcl]
+source [file join [file dirname [info script]] eco1_diodes.tcl]
+
 eco1_close eco1
 orfs_write_db $results/5_9_eco1_route.odb
 orfs_write_db $results/5_route.odb

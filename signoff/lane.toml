@@ -1,10 +1,14 @@
 include = "signoff/lane.limits.toml"
 design = "designs/lane.json"
 
+# the released lane; ECO 1's lane with -D work=build/eco1/lane
+[vars]
+work = "build/lane"
+
 [files]
-synth = "build/lane/results/ihp-sg13g2/lane/base/1_2_yosys.v"
-odb = "build/lane/results/ihp-sg13g2/lane/base/6_final.odb"
-gds = "build/lane/results/ihp-sg13g2/lane/base/6_final.gds"
+synth = "$work/results/ihp-sg13g2/lane/base/1_2_yosys.v"
+odb = "$work/results/ihp-sg13g2/lane/base/6_final.odb"
+gds = "$work/results/ihp-sg13g2/lane/base/6_final.gds"
 
 [[mode]]
 name = "func"

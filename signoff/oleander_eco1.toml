@@ -175,12 +175,13 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
-# the hardened lane, placed LANES times; views from its own flow
+# the hardened lane, placed LANES times: ECO 1's lane (eco/lane_eco1.tcl),
+# views from the lane's own flow
 [[macro]]
 name = "lane"
-lef = "build/lane/results/ihp-sg13g2/lane/base/lane.lef"
-gds = "build/lane/results/ihp-sg13g2/lane/base/6_final.gds"
-lib = { slow = "build/lane/results/ihp-sg13g2/lane/base/lane_slow.lib", typical = "build/lane/results/ihp-sg13g2/lane/base/lane_typ.lib", fast = "build/lane/results/ihp-sg13g2/lane/base/lane_fast.lib" }
+lef = "build/eco1/lane/results/ihp-sg13g2/lane/base/lane.lef"
+gds = "build/eco1/lane/results/ihp-sg13g2/lane/base/6_final.gds"
+lib = { slow = "build/eco1/lane/results/ihp-sg13g2/lane/base/lane_slow.lib", typical = "build/eco1/lane/results/ihp-sg13g2/lane/base/lane_typ.lib", fast = "build/eco1/lane/results/ihp-sg13g2/lane/base/lane_fast.lib" }
 
 # White-box checkers that the pins cannot stand in for: lane 0's low-count
 # clock gate opens only while its encoder holds a frame (mutant 0). Sign-off
