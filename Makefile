@@ -71,15 +71,16 @@ ci-flow:
 	$(MAKE) -C flow/oleander ci THREADS=$(THREADS)
 
 # Every level from a clean checkout to GDS: the lane, release 1.1's chip and
-# ECO 1 on it, then the sign-off command on the lane and on the ECO's chip
-# and the project's own checks on the ECO's chip. A failing step does not
-# stop the others; the target fails at the end if any failed. Release 1.1's
-# chip keeps its own targets (signoff-top, own-checks).
+# ECO 1 on both, then the sign-off command on the ECO's lane and chip, and
+# the project's own checks and strict antenna check on the ECO's chip. A
+# failing step does not stop the others; the target fails at the end if any
+# failed. Release 1.1's lane and chip keep their own targets (signoff-lane,
+# signoff-top, own-checks); runs/signoff.csv records the ECO's lane.
 signoff:
 	$(MAKE) lane-final top-final chip-gds
 	$(MAKE) eco1-synth eco1-lane eco1 eco1-gds
 	status=0; \
-	for step in signoff-lane signoff-lane-eco1 signoff-eco1 own-checks-eco1 antenna-eco1; do \
+	for step in signoff-lane-eco1 signoff-eco1 own-checks-eco1 antenna-eco1 wide-space-eco1; do \
 	  $(MAKE) $$step || { echo "make signoff: $$step failed"; status=1; }; \
 	done; \
 	exit $$status
@@ -288,7 +289,8 @@ ECO1_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath
 
 .PHONY: eco1-copy eco1-synth eco1-start eco1 eco1-timing eco1-gds eco1-bench signoff-eco1 own-checks-eco1 \
         eco1-images handoff-eco1 reports-eco1 latency-eco1 eco1-lane signoff-lane-eco1 \
-        antenna-eco1 antenna-release-1-1 antenna-lane-eco1
+        antenna-eco1 antenna-release-1-1 antenna-lane-eco1 \
+        wide-space-eco1 wide-space-release-1-1
 
 # the lane's ECO, from the released lane's final database
 eco1-lane:
@@ -315,6 +317,16 @@ antenna-eco1:
 antenna-release-1-1:
 	$(PYTHON) scripts/antenna_strict.py check --gds build/oleander/gds/oleander.gds --top oleander \
 	  --out build/antenna/release-1-1 --threads $(THREADS) --timeout $(ANTENNA_TIMEOUT)
+
+# the chip's TopMetal2 against TM2.bR: 5 um beside a line wider than 5 um
+# over a run of more than 50 um (scripts/wide_space.py says why the kit's
+# form of the rule is not enough)
+PYTHON_EXE ?= python3
+wide-space-eco1:
+	$(PYTHON_EXE) scripts/wide_space.py --gds build/eco1/gds/oleander.gds --top oleander
+
+wide-space-release-1-1:
+	$(PYTHON_EXE) scripts/wide_space.py --gds build/oleander/gds/oleander.gds --top oleander
 
 antenna-lane-eco1:
 	$(PYTHON) scripts/antenna_strict.py check --gds $(ECO1_LANE)/6_final.gds --top lane \

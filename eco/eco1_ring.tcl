@@ -79,6 +79,7 @@ proc ring_via_fits {sbox box} {
 
 set rebuilt 0
 set via_count 0
+set moved_bands {}
 dict for {i box} $edges {
   lassign [lindex $bands $i] name swire sbox ox0 oy0 ox1 oy1
   if {$box eq [list $ox0 $oy0 $ox1 $oy1]} continue
@@ -86,6 +87,7 @@ dict for {i box} $edges {
   set type [$sbox getWireShapeType]
   odb::dbSBox_destroy $sbox
   odb::dbSBox_create $swire $tm2 $x0 $y0 $x1 $y1 $type
+  dict set moved_bands $name [list $ox0 $oy0 $ox1 $oy1] $box
   puts "ECO ring: $name band ([ord::dbu_to_microns $ox0] [ord::dbu_to_microns $oy0]) ([ord::dbu_to_microns $ox1]\
     [ord::dbu_to_microns $oy1]) now ([ord::dbu_to_microns $x0] [ord::dbu_to_microns $y0]) ([ord::dbu_to_microns $x1]\
     [ord::dbu_to_microns $y1])"
@@ -123,4 +125,21 @@ dict for {i box} $edges {
     incr rebuilt
   }
 }
-puts "ECO ring: $pairs band pairs 5 um apart, $rebuilt TopVia2 arrays rebuilt"
+# The grid's pins repeat the ring on TopMetal2, and the GDS draws both.
+set pin_boxes 0
+dict for {name bands_moved} $moved_bands {
+  foreach bpin [[$::block findBTerm $name] getBPins] {
+    foreach pin_box [$bpin getBoxes] {
+      if {[$pin_box getTechLayer] ne $tm2} continue
+      set old_box [list [$pin_box xMin] [$pin_box yMin] [$pin_box xMax] [$pin_box yMax]]
+      if {![dict exists $bands_moved $old_box]} continue
+      odb::dbBox_destroy $pin_box
+      odb::dbBox_create $bpin $tm2 {*}[dict get $bands_moved $old_box]
+      incr pin_boxes
+    }
+  }
+}
+if {$pin_boxes != $pairs * 2} {
+  error "ECO ring: $pin_boxes pin shapes of the bands found, against [expr {$pairs * 2}] bands moved"
+}
+puts "ECO ring: $pairs band pairs 5 um apart, $rebuilt TopVia2 arrays rebuilt, $pin_boxes pin shapes moved"

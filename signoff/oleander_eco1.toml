@@ -199,8 +199,8 @@ plusargs = ["+test=testmode"]
 start = "$work/results/ihp-sg13g2/oleander/eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["TopMetal1", "TopMetal2"]
-except = ["u_core.u_clock_reset.u_fill_crossing_sync.u_sync.meta$_DFF_PN0_", "u_core.u_clock_reset.u_fill_crossing_sync.u_sync.sync_out$_DFF_PN0_", "u_core.u_spi_regs.u_fill_end_sync.meta$_DFF_PN0_", "u_core.u_spi_regs.u_fill_end_sync.sync_out$_DFF_PN0_", "u_core.u_spi_regs.fill_end_last$_DFF_PN0_", "u_core.u_spi_regs.fill_end$_DFFE_PN0P_", "u_core.u_spi_regs.fill_irq_en$_DFFE_PN0P_", "u_core.u_clock_reset.core_stop$_DFF_PN0_", "u_core.u_clock_reset.drain_long$_DFF_PN0_", "u_core.u_clock_reset.u_host_stopped_sync.meta$_DFF_PN0_", "u_core.u_clock_reset.u_host_stopped_sync.sync_out$_DFF_PN0_", "u_core.u_clock_reset.host_stopping$_DFF_PN0_", "u_core.u_clock_reset.host_late$_DFF_PN0_", "u_core.u_clock_reset.tdm_late$_DFF_PN0_", "u_core.u_clock_reset.u_host_stop_sync.u_sync.meta$_DFF_PN0_", "u_core.u_clock_reset.u_host_stop_sync.u_sync.sync_out$_DFF_PN0_", "u_core.u_clock_reset.host_stopped$_DFF_PN0_", "u_core.u_clock_reset.u_tdm_stop_sync.u_sync.meta$_DFF_PN0_", "u_core.u_clock_reset.u_tdm_stop_sync.u_sync.sync_out$_DFF_PN0_", "u_core.u_spi_slave.rsp_moved$_DFFE_PN0P_", "u_core.eco1_clock_leaf_0", "u_core.eco1_clock_leaf_1", "u_core.eco1_clock_leaf_2", "u_core.eco1_clock_leaf_3"]
-reason = "the twenty new registers of release 1.2 and four new clock leaves for them. Seventeen registers are sinks of a new leaf buffer beside them, of the size of the leaves around it, on the net one level above those leaves (the leaves near them are full at the fanout limit of 8); the two on tdm_clk and the one on spi_sclk are new sinks of their tree's nearest leaf with room. The registers: ECO 1's seven on core_clk (the fill end crossing's reset synchronizer, the fill end synchronizer and edge register, FILL_END and FILL_IRQ_EN), and the mends' thirteen (on core_clk the host stop request, its seen synchronizer, the drain's stop and second-pass flags and the late parts of the host and TDM pulses; on host_clk the host stop synchronizer and the register at whose edge host_ready falls; on tdm_clk the TDM stop synchronizer; on spi_sclk the answer's echo flag). The leaves eco1_clock_leaf_0 to _2 are on core_clk and _3 on host_clk; no other tree cell or sink changes"
+except = ["u_core.u_clock_reset.u_fill_crossing_sync.u_sync.meta$_DFF_PN0_", "u_core.u_clock_reset.u_fill_crossing_sync.u_sync.sync_out$_DFF_PN0_", "u_core.u_spi_regs.u_fill_end_sync.meta$_DFF_PN0_", "u_core.u_spi_regs.u_fill_end_sync.sync_out$_DFF_PN0_", "u_core.u_spi_regs.fill_end_last$_DFF_PN0_", "u_core.u_spi_regs.fill_end$_DFFE_PN0P_", "u_core.u_spi_regs.fill_irq_en$_DFFE_PN0P_", "u_core.u_clock_reset.core_stop$_DFF_PN0_", "u_core.u_clock_reset.drain_long$_DFF_PN0_", "u_core.u_clock_reset.u_host_stopped_sync.meta$_DFF_PN0_", "u_core.u_clock_reset.u_host_stopped_sync.sync_out$_DFF_PN0_", "u_core.u_clock_reset.host_stopping$_DFF_PN0_", "u_core.u_clock_reset.host_late$_DFF_PN0_", "u_core.u_clock_reset.tdm_late$_DFF_PN0_", "u_core.u_clock_reset.u_host_stop_sync.u_sync.meta$_DFF_PN0_", "u_core.u_clock_reset.u_host_stop_sync.u_sync.sync_out$_DFF_PN0_", "u_core.u_clock_reset.host_stopped$_DFF_PN0_", "u_core.u_clock_reset.u_tdm_stop_sync.u_sync.meta$_DFF_PN0_", "u_core.u_clock_reset.u_tdm_stop_sync.u_sync.sync_out$_DFF_PN0_", "u_core.u_spi_slave.rsp_moved$_DFFE_PN0P_", "u_core.eco1_clock_leaf_0", "u_core.eco1_clock_leaf_1", "u_core.eco1_clock_leaf_2", "u_core.eco1_clock_leaf_3", "VDD", "VSS"]
+reason = "VDD and VSS change on TopMetal1 and TopMetal2 because the TopMetal2 ring's bands, 12 um wide and 3 um apart at release 1.1, each give up 1 um on the side that faces the other, so that they stand 5 um apart as TM2.bR requires. The 164 TopVia2 arrays from the TopMetal1 ring and straps that no longer fit in the bands are rebuilt with fewer cuts (eco/eco1_ring.tcl), and no other supply shape changes. The other names are the twenty new registers of release 1.2 and four new clock leaves for them. Seventeen registers are sinks of a new leaf buffer beside them, of the size of the leaves around it, on the net one level above those leaves (the leaves near them are full at the fanout limit of 8); the two on tdm_clk and the one on spi_sclk are new sinks of their tree's nearest leaf with room. The registers: ECO 1's seven on core_clk (the fill end crossing's reset synchronizer, the fill end synchronizer and edge register, FILL_END and FILL_IRQ_EN), and the mends' thirteen (on core_clk the host stop request, its seen synchronizer, the drain's stop and second-pass flags and the late parts of the host and TDM pulses; on host_clk the host stop synchronizer and the register at whose edge host_ready falls; on tdm_clk the TDM stop synchronizer; on spi_sclk the answer's echo flag). The leaves eco1_clock_leaf_0 to _2 are on core_clk and _3 on host_clk; no other tree cell or sink changes"
 
 # The estimate (runs/eco1.rst, runs/eco1_mends.rst). Before mends-eco-1 it
 # was ECO 1's 20 cells and the mends' 43 with up to four buffers, and up to
@@ -212,7 +212,10 @@ reason = "the twenty new registers of release 1.2 and four new clock leaves for 
 # counts of its run mends-eco-4 as sign-off counts them in mends-whole-3
 # (84 cells, where the ECO's own list names 86, a difference not traced;
 # 413 nets, where the project's own count of changed wires reads 398), which a rebuild must
-# repeat: no cell resized, moved or removed.
+# repeat: no cell resized, moved or removed. The 762 antenna diodes beside
+# the SRAM inputs, which sign-off does not count as cells, put their nets
+# among those routed again, and the bound on nets is the count of run
+# antenna-eco-1.
 [[goal]]
 figure = "cells_added"
 max = 84
@@ -231,7 +234,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 413
+max = 1167
 
 # Faults of ECO 1's new logic, each planted in the patched copy: the bench
 # must fail on every one (the draw of the mutants check may miss the new
