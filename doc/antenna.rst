@@ -34,7 +34,7 @@ there by rule, whatever the route.
      - 154 on 153 inputs
    * - beside each SRAM input that a logic cell drives
      - ``eco/eco1_diodes.tcl`` (release 1.2)
-     - 754
+     - 762
 
 A diode takes the nearest run of filler sites that holds it, so no cell
 moves. In the lane the input buffers stand in a column along the pin edge,
@@ -51,7 +51,7 @@ Three kinds of SRAM input get no diode:
   the net, and whose routes the ECO leaves as they are;
 * the 12 clock pins, whose nets are leaves of the clock tree that the ECO
   keeps unchanged;
-* the 38 inputs on nets that already have 8 sinks, the library's fanout
+* the 30 inputs on nets that already have 8 sinks, the library's fanout
   limit (the playout macros' byte masks, eight pins side by side on one
   driver).
 

@@ -760,7 +760,7 @@ Power grid
      - Joins
    * - TopMetal1, TopMetal2
      - core ring in the 40 um gap, 4 um from the core
-     - 12 each, 3 apart
+     - 12 each, 3 apart; from release 1.2 the TopMetal2 bands are 11 wide and 5 apart
      - every core supply pad's ``vdd`` or ``vss`` pin, the notch side too
    * - TopMetal1
      - straps north-south, stopping at the notch and at lane blocks
@@ -778,6 +778,13 @@ Power grid
      - rails along the rows
      - 0.44
      - standard cells
+
+TM2.bR asks 5 um of space beside a TopMetal2 line wider than 5 um over a run
+of more than 50 um, which the ring's 3 um gap breaks on the north and south
+sides. Release 1.2's ECO takes 1 um from each TopMetal2 band on the side
+that faces the other and rebuilds the TopVia2 arrays that no longer fit
+(``eco/eco1_ring.tcl``), and ``make wide-space-eco1`` checks the rule on the
+GDS. The TopMetal1 sides keep their 3 um, since TopMetal1 has no such rule.
 
 The SRAMs' supply pins run north-south on Metal4, and the strip of periphery
 supply next to the pin row is only 38.8 um tall, so the Metal5 pitch of 20 um

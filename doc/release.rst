@@ -21,6 +21,16 @@ the working build (runs/eco1.rst, runs/eco1_mends.rst):
   specification now states that such a reset drops ``host_ready`` at its
   assertion with no ``host_clk`` edge, as a host reset does with the clock
   stopped (R36), and that the host then waits 41 us.
+* **Antenna diodes by rule and the TopMetal2 ring** (runs/antenna.rst,
+  doc/antenna.rst). The lane gets its own ECO, a diode beside each of the
+  gates that its 153 inputs drive, and the chip's ECO puts a diode beside
+  each of 762 SRAM inputs that a logic cell drives, because the top's
+  antenna repair cannot see the gates behind a macro's pins. The core
+  ring's TopMetal2 bands stand 5 um apart, as TM2.bR requires. Two checks
+  of the project's own judge both on the GDS: ``make antenna-eco1``, the
+  kit's antenna deck with a diffusion counted only from the metal that
+  joins it, and ``make wide-space-eco1``, the TM2.bR space, which the
+  kit's deck does not find between two wide lines.
 * **Sign-off on the working build** (run reset-cut-whole-1,
   ``signoff/oleander_eco1.toml``): ``SIGNOFF OPEN`` with 30 checks passed,
   setup +0.054 ns, hold +0.010 ns, clean antennas and LVS, clock-pin slew

@@ -1,0 +1,166 @@
+Antenna diodes by rule and the TopMetal2 ring
+=============================================
+
+On the strict antenna check (doc/antenna.rst), release 1.1's chip has four
+gates over the limit, all behind a macro's pins. Three are lane input
+buffers, which the top's repair cannot see, and one is a playout macro's
+address input. The kit's deck passes them because it counts the top's diode
+beside the lane pin, or the net's driver, at every layer once any metal
+joins it. The same GDS has the core ring's TopMetal2 bands 3 um apart, where
+TM2.bR asks 5 um beside a line wider than 5 um. Neither shows in the
+sign-off command, whose antenna check is OpenROAD's and whose DRC leaves
+out the recommended rules.
+
+Both are mended in ECO 1. The lane gets its own ECO, a diode beside each
+gate that a lane input drives. The chip's ECO puts a diode beside each SRAM
+input that a logic cell drives and takes 1 um from each ring band on the
+side that faces the other.
+
+Release 1.1 on the new checks (strict-release-1, space-release-1)
+----------------------------------------------------------------
+
+``make antenna-release-1-1`` on the chip GDS that ``make chip-gds`` rebuilt
+(release 1.1 byte for byte) took 18 minutes on three threads:
+
+.. code-block:: text
+
+   FAIL Ant.b_Metal3 oleander ratio 388.52 over 220 at (1887.580, 2800.440) to (1887.710, 2801.280) um
+   FAIL Ant.b_Metal3 oleander ratio 240.11 over 220 at (1887.580, 2753.040) to (1887.710, 2753.880) um
+   ANTENNA STRICT FAIL: 38 failing, 96 standing up to 220 (via 22), limit 200 (via 20)
+
+.. list-table:: Gates over 220 on release 1.1
+   :header-rows: 1
+
+   * - Gate (um)
+     - First layer over
+     - Ratio
+   * - (1885.66, 2506), a lane input buffer
+     - Metal4
+     - 394.90
+   * - (1887.58, 2800), a lane input buffer
+     - Metal3
+     - 388.52
+   * - (1887.58, 2752), a lane input buffer
+     - Metal3
+     - 240.11
+   * - (2274.18, 699), in a playout macro
+     - Metal3
+     - 239.21
+
+Ten more gates stand between 200 and 218.83. The report names gate
+polygons, two for each gate, and each once for every layer from the first
+one over, hence 38 items for four gates. ``make wide-space-release-1-1``
+finds the ring's two gaps, with their centres at (1837.44, 345.38) and
+(1837.44, 3328.78) um:
+
+.. code-block:: text
+
+   space 3.000 um at (340.000, 343.880) to (3334.880, 346.880)
+   WIDE SPACE FAIL: 2 spaces under 5 um beside lines wider than 5 um over runs over 50 um on 134/0
+
+The kit's own TM2.bR passes this GDS, and passes two 12 um lines 3 um apart
+in a test layout too: it measures TopMetal2 against its own wide part, and
+KLayout reports no pair where both edges lie on that part.
+
+The lane's ECO (lane-diodes-1, lane-diodes-2)
+---------------------------------------------
+
+``make eco1-lane`` places 154 diodes on the lane's 153 inputs (the clock
+input drives two gates) and routes those nets again, in six minutes on
+three threads. The input buffers stand in a column along the pin edge, so
+a diode lands 45 um from its gate on average and 102 um at most.
+
+In lane-diodes-1 the input nets were routed on any layer, and 106 of 153
+then ran through Metal4, above the pins' Metal3, where a diode would count
+too late. lane-diodes-2 routes them again on Metal2 and Metal3 in the global
+router. The detailed router still takes 34 of them through Metal4, which is
+listed. Both left no routing violation and no antenna net, and the lane's
+GDS passes the strict check with nothing standing (133 s).
+
+.. list-table:: Lane sign-off
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+     - Setup, hold (ns)
+     - Wire length (um)
+   * - release 1.1's lane (signoff-clean-4)
+     - PASS, 28
+     - +0.401, +0.004
+     - 510,158
+   * - lane-diodes-1
+     - PASS, 28
+     - +0.405, +0.009
+     - 518,769
+   * - lane-diodes-2
+     - FAIL, record only
+     - +0.420, +0.009
+     - 521,959
+   * - lane-diodes-2, ``--record``
+     - PASS, 27 (record written)
+     - +0.420, +0.009
+     - 521,959
+
+lane-diodes-2's wire is 2.3% over the recorded figure, against the record
+check's 2%. The run with ``--record`` wrote the ECO's lane into
+``runs/signoff.csv``, since it is the lane of release 1.2. The lane's LEF is
+unchanged byte for byte. Its clock pin's capacitance goes from 0.0788 to
+0.0850 pF with the diode on ``clk``, and the arcs of its slow view move by
+-30 to +27 ps, which the chip's ECO timing and sign-off read.
+
+The chip's ECO (antenna-eco-1, antenna-eco-2)
+---------------------------------------------
+
+``make eco1`` now reads the ECO's lane views, moves the ring's bands and
+adds the SRAM diodes after ECO 1's own cells, before its one route:
+
+.. code-block:: text
+
+   ECO ring: 2 band pairs 5 um apart, 164 TopVia2 arrays rebuilt, 4 pin shapes moved
+   ECO diodes: 762 beside SRAM inputs; left out 2116 tied inputs, 12 clock pins and 30 inputs on nets at the fanout limit; 969 fillers removed, 912 fillers added
+   ECO: 845 cells added, 1162 fillers removed, 1021 fillers added, 903 nets to route
+
+The detailed router reached no violation in about 20 minutes, the repair
+round added one slew buffer as before, and the first antenna round put one
+diode on ``u_core/u_writer/net11386``, after which the second found none.
+The whole ECO took 32 minutes on eight threads. Its own timing of the new
+and changed nets, on the final database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - mends-eco-4
+     - antenna-eco-2
+   * - func setup, slow (ns)
+     - +0.0540
+     - +0.0429
+   * - hold, fast (ns)
+     - +0.0104
+     - +0.0190
+   * - endpoint checks met
+     - all
+     - 7,324 of 7,324
+
+antenna-eco-1 moved the ring's wires but not the PDN's VDD and VSS pins,
+which repeat the bands on TopMetal2, so its GDS still had both 3 um gaps
+(``make wide-space-eco1`` failed with the same two spaces). antenna-eco-2
+moves the four pin shapes too, and gave the same signal layout and timing.
+On its GDS:
+
+.. code-block:: text
+
+   WIDE SPACE PASS: no space under 5 um beside lines wider than 5 um over runs over 50 um on 134/0
+
+sign-off's ``frozen`` check then saw VDD and VSS change on TopMetal1 and
+TopMetal2 (a rebuilt via has both layers). ``signoff/oleander_eco1.toml``
+excepts them, with the reason, and its bound on rerouted nets is the 1,167
+of this ECO, where mends-eco-4 had 413. The diodes are physical cells, which
+sign-off does not count among the 84 added.
+
+The same space check written for Mn.e (0.24 um beside a line wider than
+0.39 um over more than 1 um) finds nothing on Metal4 and Metal5 of release
+1.1's chip, and 512 spaces on Metal2 and 3,816 on Metal3. Those are exactly
+the kit's SRAM layouts' own, eight 1024x64 banks at 64 and 229 and two
+playout macros at 0 and 992, found in their GDS alone. The project's
+routing has none, and the macros' layout was not judged further.

@@ -220,17 +220,17 @@ Both are rows of `signoff/pending`, after three placements of the hub
 | `tb/`, `tests/cases/` | the chip's self-checking testbench and its generated vectors |
 | `model/` | Python reference model; Murphi models of the record protocol (`make model`) |
 | `flow/` | constraints by mode and level, the lane and top flows, floorplan generation, scan insertion |
-| `eco/` | ECO 1: the patch of RTL, model and bench (`eco1.patch`), the ECO scripts on the routed database, its timing as sign-off reads it, and release 1.1's database checksums |
+| `eco/` | ECO 1: the patch of RTL, model and bench (`eco1.patch`), the ECO scripts on the routed databases of the chip and the lane, its timing as sign-off reads it, and release 1.1's database checksums |
 | `signoff/` | sign-off configuration, locked limits and the open items; `oleander_eco1.toml` is the ECO's chip |
-| `scripts/` | the project's own checks: floorplan, flow logs, four-state, scan shift, cell count, utilization, supply current density, summed IR drop, clock report, flat timing, signal layers, pad list, latency, hand-off views |
-| `doc/` | specification, interface, budgets, floorplan, constraints, testbench, design review, integration notes, release notes |
+| `scripts/` | the project's own checks: floorplan, flow logs, four-state, scan shift, cell count, utilization, supply current density, summed IR drop, clock report, flat timing, signal layers, pad list, latency, hand-off views, strict antennas, wide-line space |
+| `doc/` | specification, interface, budgets, floorplan, antenna protection, constraints, testbench, design review, integration notes, release notes |
 | `runs/` | the table of runs, their records, report excerpts and pictures |
 
 ## Tools
 
 The flow needs the IHP SG13G2 PDK (`$PDK_ROOT`), OpenROAD-flow-scripts
 (`$FLOW_HOME`), OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog,
-KLayout, Python 3 with pytest, rumur for the protocol models, and the
+KLayout with its Python module (`$PYTHON_EXE`), Python 3 with pytest, rumur for the protocol models, and the
 `signoff` command, which is the project's sign-off. Only `SIGNOFF PASS` from
 it counts as signed off.
 
@@ -255,14 +255,18 @@ whole run judges it on the stitched chip.
 lane-final`; `make top-final`, which places, builds the clock tree, routes
 globally with repair and diodes, routes in detail, extracts and runs the one
 post-route ECO stage, `flow/oleander/post_route_eco.tcl`; `make chip-gds`),
-which is release 1.1's chip, then ECO 1 on it (`make eco1-synth eco1
-eco1-gds`: the patched copy's synthesis, the check of release 1.1's database
-against the release build's checksums, the ECO script, its timing, its
-repair round for hold and slew, up to three antenna rounds, its timing again
-and the GDS). It runs `signoff run` on the lane and on the ECO's
-chip (`make signoff-eco1`), and then the project's own checks on the ECO's
-chip (`make own-checks-eco1`). Release 1.1's chip keeps its own targets
-(`make signoff-top`, `make own-checks`). It takes hours (217 minutes in run
+which is release 1.1's chip, then ECO 1 on both levels (`make eco1-synth
+eco1-lane eco1 eco1-gds`: the patched copy's synthesis, the lane's ECO with
+its diodes and views, the check of release 1.1's database against the
+release build's checksums, the ECO script, its timing, its repair round for
+hold and slew, up to three antenna rounds, its timing again and the GDS).
+It runs `signoff run` on the ECO's lane and chip (`make signoff-lane-eco1
+signoff-eco1`), then the project's own checks on the ECO's chip (`make
+own-checks-eco1`), the strict antenna check (`make antenna-eco1`, about 20
+minutes) and the TM2.bR space check (`make wide-space-eco1`). Release 1.1's
+lane and chip keep their own targets (`make signoff-lane`, `make
+signoff-top`, `make own-checks`), and `runs/signoff.csv` records the ECO's
+lane. It takes hours (217 minutes in run
 signoff-clean-4, for release 1.1) and runs outside CI. The Makefile pins each stage's thread
 count (`LANE_THREADS`, `TOP_THREADS`, `TOP_GRT_THREADS`, `TOP_ECO_THREADS`,
 `ECO1_THREADS`) to those of the recorded runs. A failing
