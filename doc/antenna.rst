@@ -81,3 +81,29 @@ kit's cells on which the check must give a known verdict. A Metal2 plate on
 an inverter's input at a ratio of 400 fails with no diode and passes with a
 diode joined on Metal2, but fails again with the diode joined only through
 Metal3. The kit's deck passes that last case.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Gates over 220
+     - Gates standing (200 to 220)
+     - Run
+   * - release 1.1's chip
+     - 4 (239.21 to 394.90)
+     - 10, up to 218.83
+     - strict-release-1
+   * - release 1.2's lane
+     - none
+     - none
+     - strict-lane-2
+   * - release 1.2's chip
+     - none
+     - 8, up to 207.78
+     - strict-eco-2
+
+The eight gates that stand on release 1.2's chip stood on release 1.1 as
+well. They are listed with their places in runs/antenna.rst.

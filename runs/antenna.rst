@@ -17,7 +17,7 @@ input that a logic cell drives and takes 1 um from each ring band on the
 side that faces the other.
 
 Release 1.1 on the new checks (strict-release-1, space-release-1)
-----------------------------------------------------------------
+-----------------------------------------------------------------
 
 ``make antenna-release-1-1`` on the chip GDS that ``make chip-gds`` rebuilt
 (release 1.1 byte for byte) took 18 minutes on three threads:
@@ -164,3 +164,49 @@ The same space check written for Mn.e (0.24 um beside a line wider than
 the kit's SRAM layouts' own, eight 1024x64 banks at 64 and 229 and two
 playout macros at 0 and 992, found in their GDS alone. The project's
 routing has none, and the macros' layout was not judged further.
+
+The strict check on release 1.2 (strict-lane-2, strict-eco-2)
+--------------------------------------------------------------
+
+``make antenna-lane-eco1`` on lane-diodes-2's GDS passes with nothing
+standing (133 s). ``make antenna-eco1`` on antenna-eco-2's chip GDS took
+18 minutes on four threads:
+
+.. code-block:: text
+
+   ANTENNA STRICT PASS: 0 failing, 76 standing up to 220 (via 22), limit 200 (via 20)
+
+.. list-table:: Gates that stand on release 1.2's chip
+   :header-rows: 1
+
+   * - Gate (um)
+     - First layer over
+     - Ratio
+   * - (544.31, 1818)
+     - Metal3
+     - 207.78
+   * - (2641.13, 1720)
+     - Metal3
+     - 204.52
+   * - (684.29, 1814)
+     - Metal3
+     - 203.26
+   * - (1767.69, 1767)
+     - Metal4
+     - 201.36
+   * - (2575.22, 1885)
+     - Metal3
+     - 201.18
+   * - (975.90, 1814)
+     - Metal3
+     - 200.99
+   * - (1954.30, 1419)
+     - Metal4
+     - 200.60
+   * - (735.86, 2500)
+     - Metal3
+     - 200.44
+
+All eight stood on release 1.1 too, and release 1.1's two others, at 218.83
+and 205.08, are gone. The report places each gate on the chip but does not
+name its cell, and the eight were not traced to their nets.
