@@ -101,6 +101,7 @@ signoff-top:
 # the project's own checks on the final databases and the sign-off reports
 LANE_RESULTS := build/lane/results/ihp-sg13g2/lane/base
 LANE_REPORTS := build/lane/reports/ihp-sg13g2/lane/base
+LANE_SIGNOFF := build/signoff/lane
 TOP_REPORTS := build/oleander/reports/ihp-sg13g2/oleander/$(TOP_VARIANT)
 TOP_FLOORPLAN := build/oleander/floorplan
 SLOW_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -119,9 +120,9 @@ own-checks:
 	$(PYTHON) scripts/four_state_sim.py --netlist $(TOP_RESULTS)/6_final.v $(LANE_RESULTS)/6_final.v \
 	  --out build/four_state_netlist || status=1; \
 	$(PYTHON) scripts/utilization.py --top $(TOP_RESULTS)/6_final.odb --min 51 --max 53 || status=1; \
-	$(PYTHON) scripts/current_density.py --run build/signoff/lane || status=1; \
+	$(PYTHON) scripts/current_density.py --run $(LANE_SIGNOFF) || status=1; \
 	$(PYTHON) scripts/current_density.py --run $(TOP_SIGNOFF) || status=1; \
-	$(PYTHON) scripts/ir_sum.py --top $(TOP_SIGNOFF)/report.json || status=1; \
+	$(PYTHON) scripts/ir_sum.py --top $(TOP_SIGNOFF)/report.json --lane $(LANE_SIGNOFF)/report.json || status=1; \
 	$(PYTHON) scripts/clock_report.py --odb $(LANE_RESULTS)/6_final.odb --sdc flow/constraints/lane_func.sdc \
 	  --spef $(LANE_RESULTS)/6_final.spef --liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib || status=1; \
 	$(PYTHON) scripts/clock_report.py --odb $(TOP_RESULTS)/6_final.odb --sdc $(TOP_SDC_DIR)/oleander_func.sdc \
@@ -157,7 +158,7 @@ reports:
 	  --lane-netlist $(LANE_RESULTS)/6_final.v --lane-spef $(LANE_RESULTS)/6_final.spef \
 	  --sdc func=$(TOP_SDC_DIR)/oleander_func.sdc --sdc shift=$(TOP_SDC_DIR)/oleander_shift.sdc \
 	  --out $(REPORTS_OUT)/timing --paths $(REPORT_PATHS) --path-list --threads $(THREADS) || status=1; \
-	$(PYTHON) scripts/ir_sum.py --top $(TOP_SIGNOFF)/report.json --lane build/signoff/lane/report.json \
+	$(PYTHON) scripts/ir_sum.py --top $(TOP_SIGNOFF)/report.json --lane $(LANE_SIGNOFF)/report.json \
 	  --top-odb $(TOP_RESULTS)/6_final.odb --lane-odb $(LANE_RESULTS)/6_final.odb --nets \
 	  > $(REPORTS_OUT)/ir_drop.txt || status=1; \
 	cat $(REPORTS_OUT)/ir_drop.txt; \
@@ -279,8 +280,8 @@ ECO1_LANE_LOGS := $(ECO1_LANE_WORK)/logs/ihp-sg13g2/lane/base
 ECO1_LANE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/lane/config.mk) \
   WORK_HOME=$(abspath $(ECO1_LANE_WORK)) NUM_CORES=$(LANE_THREADS)
 # what every target of the ECO's chip reads of the lane
-ECO1_LANE_VARS = LANE_RESULTS=$(ECO1_LANE) LANE_REPORTS=$(ECO1_LANE_REPORTS)
 ECO1_LANE_SIGNOFF ?= build/signoff/lane_eco1
+ECO1_LANE_VARS = LANE_RESULTS=$(ECO1_LANE) LANE_REPORTS=$(ECO1_LANE_REPORTS) LANE_SIGNOFF=$(ECO1_LANE_SIGNOFF)
 # the patched copy's constraints
 ECO1_SDC_DIR = $(abspath $(ECO1_SRC))/flow/constraints
 ECO1_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/oleander/config.mk) \

@@ -31,12 +31,17 @@ the working build (runs/eco1.rst, runs/eco1_mends.rst):
   kit's antenna deck with a diffusion counted only from the metal that
   joins it, and ``make wide-space-eco1``, the TM2.bR space, which the
   kit's deck does not find between two wide lines.
-* **Sign-off on the working build** (run reset-cut-whole-1,
-  ``signoff/oleander_eco1.toml``): ``SIGNOFF OPEN`` with 30 checks passed,
-  setup +0.054 ns, hold +0.010 ns, clean antennas and LVS, clock-pin slew
-  74.2 ps, 32.97 mW, mutants 29 of 30 and 20 of 20 by the main bench, faults
-  13 of 13. Open are only the two tool rows, tried again on the ECO's chip.
-  The goals hold sign-off's counts of the ECO's run (84 cells, 413 nets).
+* **Sign-off on the working build** (run antenna-whole-1,
+  ``signoff/oleander_eco1.toml``): ``SIGNOFF FAIL`` with 29 checks passed,
+  setup +0.043 ns, hold +0.019 ns, clean antennas and LVS, clock-pin slew
+  74.2 ps, 33.01 mW, mutants 29 of 30 and 20 of 20 by the main bench, faults
+  13 of 13. One pin is over its capacitance limit
+  (``u_core/u_hub/rsp_data[34]$_DFF_P_/Q``, 316.7 fF against 300 fF),
+  because the lane's ECO routed ``mem_rsp_data[34]`` 687 um to its diode
+  (README, known issues). Open besides are only the two tool rows, tried
+  again on the ECO's chip. The goals hold sign-off's counts of the ECO's run
+  (84 cells, 1,167 nets). The ECO's lane gives ``SIGNOFF PASS``
+  (lane-diodes-2).
 * **Still to be made:** ``make signoff`` in a clean checkout of the release
   commit with the lock beside it, the hand-off, reports and latency runs of
   that build, ``signoff run --release`` on the lane and on
