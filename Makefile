@@ -270,15 +270,18 @@ ECO1_LOGS = $(ECO1_WORK_DIR)/logs/ihp-sg13g2/oleander/eco1
 ECO1_START := build/oleander/results/ihp-sg13g2/oleander/eco
 ECO1_SIGNOFF ?= build/signoff/oleander_eco1
 ECO1_THREADS ?= 8
-# ECO 1's lane: the released lane's routed database with a diode beside each
-# gate that a lane input drives (eco/lane_eco1.tcl), finished and given its
-# views by the lane's own flow. The ECO's chip, GDS and sign-off take it.
+# ECO 1's lane: the released lane's database with a diode abutting each gate
+# that a lane input drives, routed again whole (eco/lane_diodes.tcl), then
+# finished and given its views by the lane's own flow. The ECO's chip, GDS
+# and sign-off take it.
 ECO1_LANE_WORK := build/eco1/lane
 ECO1_LANE := $(ECO1_LANE_WORK)/results/ihp-sg13g2/lane/base
 ECO1_LANE_REPORTS := $(ECO1_LANE_WORK)/reports/ihp-sg13g2/lane/base
 ECO1_LANE_LOGS := $(ECO1_LANE_WORK)/logs/ihp-sg13g2/lane/base
+# the lane's ECO routes the whole lane again, on 8 threads
+ECO1_LANE_THREADS ?= 8
 ECO1_LANE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/lane/config.mk) \
-  WORK_HOME=$(abspath $(ECO1_LANE_WORK)) NUM_CORES=$(LANE_THREADS)
+  WORK_HOME=$(abspath $(ECO1_LANE_WORK)) NUM_CORES=$(ECO1_LANE_THREADS)
 # what every target of the ECO's chip reads of the lane
 ECO1_LANE_SIGNOFF ?= build/signoff/lane_eco1
 ECO1_LANE_VARS = LANE_RESULTS=$(ECO1_LANE) LANE_REPORTS=$(ECO1_LANE_REPORTS) LANE_SIGNOFF=$(ECO1_LANE_SIGNOFF)
@@ -291,7 +294,7 @@ ECO1_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath
 .PHONY: eco1-copy eco1-synth eco1-start eco1 eco1-timing eco1-gds eco1-bench signoff-eco1 own-checks-eco1 \
         eco1-images handoff-eco1 reports-eco1 latency-eco1 eco1-lane signoff-lane-eco1 \
         antenna-eco1 antenna-release-1-1 antenna-lane-eco1 \
-        wide-space-eco1 wide-space-release-1-1
+        wide-space-eco1 wide-space-release-1-1 lane-diodes-eco1 tie-layers-eco1
 
 # the lane's ECO, from the released lane's final database
 eco1-lane:
@@ -301,12 +304,30 @@ eco1-lane:
 	cp $(LANE_RESULTS)/6_final.sdc $(ECO1_LANE)/5_9_diodes_in.sdc
 	cp $(LANE_RESULTS)/1_2_yosys.v $(ECO1_LANE)/1_2_yosys.v
 	cp $(LANE_REPORTS)/scan_order.txt $(ECO1_LANE_REPORTS)/scan_order.txt
-	$(ECO1_LANE_ORFS) --quiet run RUN_SCRIPT=$(abspath eco/lane_eco1.tcl) > $(ECO1_LANE_LOGS)/5_9_lane_eco1.log 2>&1 \
+	$(ECO1_LANE_ORFS) --quiet run RUN_SCRIPT=$(abspath eco/lane_diodes.tcl) > $(ECO1_LANE_LOGS)/5_9_lane_eco1.log 2>&1 \
 	  || { tail -n 20 $(ECO1_LANE_LOGS)/5_9_lane_eco1.log; exit 1; }
 	grep "^lane ECO: [0-9]" $(ECO1_LANE_LOGS)/5_9_lane_eco1.log
 	$(ECO1_LANE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds \
 	  > $(ECO1_LANE_LOGS)/6_lane_eco1_finish.log 2>&1 || { tail -n 20 $(ECO1_LANE_LOGS)/6_lane_eco1_finish.log; exit 1; }
 	$(MAKE) -C flow/lane views WORK=$(abspath $(ECO1_LANE_WORK)) THREADS=$(LANE_THREADS)
+	$(MAKE) --no-print-directory lane-diodes-eco1
+
+# The lane's diodes: each abuts its gate and joins it on Metal3 or below,
+# and no input pin of the lane's views is heavier than release 1.1's by more
+# than 10 fF, the diode's 1.12 fF and what the lane's new route moves.
+LANE_DIODES_RESULTS ?= $(ECO1_LANE)
+STDCELL_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef
+lane-diodes-eco1:
+	$(PYTHON_EXE) scripts/lane_diodes.py --def $(LANE_DIODES_RESULTS)/6_final.def --gds $(LANE_DIODES_RESULTS)/6_final.gds \
+	  --lef $(STDCELL_LEF)/sg13g2_tech.lef --lef $(STDCELL_LEF)/sg13g2_stdcell.lef --max-gap 0 --max-cap-rise 10 \
+	  $(foreach corner,slow typ fast,--lib $(LANE_DIODES_RESULTS)/lane_$(corner).lib $(LANE_RESULTS)/lane_$(corner).lib)
+
+# Tied SRAM inputs whose route rises above the pin's Metal2 to reach the tie
+# cell, which no diode guards (listed in doc/antenna.rst)
+SRAM_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+tie-layers-eco1:
+	$(PYTHON) scripts/tie_layers.py --def $(ECO1_RESULTS)/6_final.def \
+	  --lef $(SRAM_LEF)/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef --lef $(SRAM_LEF)/RM_IHPSG13_2P_1024x32_c2_bm_bist.lef
 
 # strict antenna check of a chip GDS: a diffusion counts only from the metal
 # that joins it (doc/antenna.rst)

@@ -29,34 +29,43 @@ there by rule, whatever the route.
    * - beside each lane input pin, and beside each gate that a lane output drives, at the top
      - ``flow/oleander/block_antennas.tcl`` (release 1.1)
      - one per pin and per gate
-   * - inside the lane, beside each gate that a lane input drives
-     - ``eco/lane_eco1.tcl`` (release 1.2)
+   * - inside the lane, abutting each gate that a lane input drives
+     - ``eco/lane_diodes.tcl`` (release 1.2)
      - 154 on 153 inputs
-   * - beside each SRAM input that a logic cell drives
+   * - beside each SRAM input that a logic cell or a clock buffer drives
      - ``eco/eco1_diodes.tcl`` (release 1.2)
-     - 762
+     - 804
 
-A diode takes the nearest run of filler sites that holds it, so no cell
-moves. In the lane the input buffers stand in a column along the pin edge,
-where the fillers are short, and a diode lands up to about 100 um from its
-gate (45 um on average). The lane's input nets are routed again at or below
-Metal3, the layer of the lane's pins, so that a diode joins its gate before
-the top's wire reaches the pin. The global router keeps to that, but the
-detailed router still takes 34 of the 153 nets through Metal4 somewhere.
+In the lane the input buffers stand in a column along the pin edge, with
+hardly a free site among them. We make room by legalising each row that
+holds a gate again: the gate and its diode, on the side of the gate's input
+pin, are one unit, and the row's cells keep their order and move as little
+as they can into the row's filler sites (596 cells, at most 8.64 um). The
+lane is then routed again whole with its own flow's settings, so the diode
+joins its gate on Metal1 or Metal2, below the pins' Metal3, and no input net
+goes out of its way. A gate that the new route puts over the rule gets a
+diode in the same way in a second round.
 
-Three kinds of SRAM input get no diode:
+``make lane-diodes-eco1`` (``scripts/lane_diodes.py``) checks the lane that
+comes out, and ``make eco1-lane`` ends with it. Every gate on a lane input
+must have a diode on its net that abuts it, the two pins must be joined in
+the lane's GDS on Metal3 and below, and no input pin of the lane's three
+timing views may be more than 10 fF heavier than in release 1.1's views.
+The 10 fF allow for the diode (1.12 fF) and for what a new route of the
+whole lane moves.
 
-* the 2,116 inputs that a tie cell drives (the byte masks, the BIST inputs
-  and ``A_DLY``), each with its own tie cell, whose drain is a diffusion on
-  the net, and whose routes the ECO leaves as they are;
-* the 12 clock pins, whose nets are leaves of the clock tree that the ECO
-  keeps unchanged;
-* the 30 inputs on nets that already have 8 sinks, the library's fanout
-  limit (the playout macros' byte masks, eight pins side by side on one
-  driver).
+At the top, each SRAM diode takes the nearest run of filler sites that
+holds it, so no cell of release 1.1 moves. A diode is no load that sign-off's
+fanout check counts (release 1.1 passed it with nine of the flow's own
+diodes on one net), so the playout macros' byte masks, eight pins on one
+driver, get a diode on every pin.
 
-None of these is safe by construction, so the strict check below is what
-decides for them.
+The 2,116 SRAM inputs that a tie cell drives get no diode. Each has its own
+tie cell, whose drain is a diffusion on the net, but that drain guards the
+pin only from the layer that joins them, and most of these routes climb
+above the pins' Metal2. ``make tie-layers-eco1`` (``scripts/tie_layers.py``)
+counts them on the chip's DEF, and the strict check below is what decides
+for them.
 
 The strict check
 ----------------

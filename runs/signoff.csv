@@ -8,13 +8,13 @@ lane,core_area_um2,268459
 lane,die_area_um2,277422
 lane,excepted_endpoints,0
 lane,exceptions,3
-lane,hold_slack_ns,0.009177
+lane,hold_slack_ns,0.002683
 lane,period_ns,9.76562
-lane,power_mw,4.25348
-lane,setup_slack_ns,0.420333
+lane,power_mw,4.25274
+lane,setup_slack_ns,0.428523
 lane,synth_cells,9332
 lane,timed_endpoints,7550
-lane,wire_length_um,521959
+lane,wire_length_um,510866
 oleander,bench_bank_read_latency_cycles,6
 oleander,bench_lane_frame_cycles,393
 oleander,bench_traffic_end_ns,5.81731e+06

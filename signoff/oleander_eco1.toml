@@ -175,7 +175,7 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
-# the hardened lane, placed LANES times: ECO 1's lane (eco/lane_eco1.tcl),
+# the hardened lane, placed LANES times: ECO 1's lane (eco/lane_diodes.tcl),
 # views from the lane's own flow
 [[macro]]
 name = "lane"
