@@ -210,3 +210,101 @@ standing (133 s). ``make antenna-eco1`` on antenna-eco-2's chip GDS took
 All eight stood on release 1.1 too, and release 1.1's two others, at 218.83
 and 205.08, are gone. The report places each gate on the chip but does not
 name its cell, and the eight were not traced to their nets.
+
+Diodes abutting the lane's gates (lane-abut-1, lane-abut-2)
+-----------------------------------------------------------
+
+antenna-whole-1 failed on one pin's capacitance because the lane's diodes
+stood up to 98 um from their gates and the input nets were routed to them
+on Metal2 and Metal3. ``eco/lane_diodes.tcl`` now legalises each gate's row
+again with the gate and its diode as one unit, so every diode abuts its
+gate on the side of its input pin. In the 56 rows that hold the 154 gates,
+596 cells moved, by at most 8.64 um.
+
+lane-abut-1 routed only the changed nets (1,100) with the other wires kept
+fixed for the global router, as the chip's ECO does. Its first attempt left
+one gate over the rule (``_07115_/A`` on ``answer_data[62]``, 208.09 on
+Metal4), which added the script's second round: a diode for such a gate in
+the same way, and a route of the nets that it changes. With that round the
+lane was clean, but the global router still went round the full pin edge:
+
+.. code-block:: text
+
+   largest capacitance rise 126.600 fF: mem_rsp_data[12] in lane_slow
+   LANE DIODES FAIL: 122 capacitances
+
+``mem_rsp_data[12]`` ran 713 um on Metal2 to Metal4, where release 1.1 has
+28 um. lane-abut-2 routes the whole lane again in the first round, with the
+flow's own global route settings (no overflow, 723,744 um against release
+1.1's 721,123 um) and 8 threads. Detailed routing ended with no violation
+and no antenna net, and no second round was needed.
+
+.. list-table:: The lane's input nets (lengths summed from the DEF's wire segments)
+   :header-rows: 1
+
+   * - Lane
+     - Largest gap, diode to gate
+     - Diodes joined only above Metal3
+     - Largest input pin rise
+     - Input nets longer than release 1.1
+   * - antenna-whole-1's lane (lane-diodes-2)
+     - 98.28 um
+     - 26
+     - 140.6 fF (``mem_rsp_data[34]``)
+     - up to 678 um (``mem_rsp_data[34]``)
+   * - lane-abut-1
+     - 0
+     - none
+     - 126.6 fF (``mem_rsp_data[12]``)
+     - 685 um on ``mem_rsp_data[12]``, the others not measured
+   * - lane-abut-2
+     - 0
+     - none
+     - 7.1 fF (``play_frame[0]``)
+     - up to 10.3 um (``mem_rsp_data[55]``)
+
+``make lane-diodes-eco1`` gives ``LANE DIODES FAIL: 141 gaps, 26 joins, 261
+capacitances`` on the lane of antenna-whole-1 and ``LANE DIODES PASS: 154
+gates, each with a joined diode within 0 um, capacitance rise at most 7.100
+fF (bound 10 fF)`` on lane-abut-2. The lane's sign-off run on lane-abut-2
+(``signoff run signoff/lane.toml -D work=build/eco1/lane --record``) gives
+``SIGNOFF PASS lane: 27 passed`` with setup +0.429 ns and hold +0.003 ns
+(lane-diodes-2: +0.420 and +0.009; release 1.1: +0.401 and +0.004), and the
+record's lane rows are rewritten. The strict check on its GDS passes with
+nothing standing (``make antenna-lane-eco1``, 86 s).
+
+The chip on the new lane (abut-eco-1)
+-------------------------------------
+
+``make eco1 eco1-gds`` on lane-abut-2's views. ``eco/eco1_diodes.tcl`` now
+also guards the 12 SRAM clock pins and the 30 byte mask pins that it had
+left out for the fanout count, 804 diodes in all: release 1.1 passed
+sign-off's fanout check with nine of the flow's diodes and five gates on
+``u_core/u_hub/net7430``, so a diode is not counted. The ECO added 889 cells
+(804 SRAM diodes, one diode of its antenna round on
+``u_core/u_writer/net11386``, and the logic, tree, drive and slew cells as
+before) and routed 918 nets, with no violation left. Its own timing at the
+end reads setup +0.0511 ns and hold +0.0124 ns, and every new or changed
+endpoint is met.
+
+The strict antenna check on its GDS passes, with the same eight gates
+standing at 200.44 to 207.78 as on antenna-eco-2 (strict-eco-3, about 18
+minutes), and the TM2.bR check passes (space-eco-3).
+
+``make tie-layers-eco1`` counts the tied SRAM inputs by the highest layer of
+their route (tie-eco-1):
+
+.. code-block:: text
+
+   pin on Metal2, route up to Metal2: 376
+   pin on Metal2, route up to Metal3: 1153
+   pin on Metal2, route up to Metal4: 311
+   pin on Metal2, route up to Metal5: 256
+   TIE LAYERS FAIL: 1720 of 2116 tied SRAM inputs without a diode join their tie cell above the pin's layer
+
+These routes are release 1.1's, which the ECO keeps, so the count is the
+same on antenna-whole-1's chip (1,719; one tie net of it carries a diode
+now). They are a listed miss.
+
+The hand-off rehearsal on abut-eco-1 (handoff-abut-1) read 33 timing model
+figures back against flat timing, all within 0.001 ns.

@@ -185,25 +185,15 @@ Each run is recorded in `runs/runs.rst`.
 
 ### Known issues of release 1.2
 
-- **Capacitance on one pin** (`oleander_eco1:electrical`, items
-  `capacitance/func/slow_1p08V_125C` and `capacitance/shift/slow_1p08V_125C`).
-  The hub register `u_core/u_hub/rsp_data[34]$_DFF_P_` (`sdfrbpq_1`) drives
-  316.7 fF against the Liberty limit of 300 fF, at the slow corner, in
-  antenna-whole-1. It drives one lane's `mem_rsp_data[34]`, whose pin
-  capacitance in the ECO's lane view is 144.1 fF (3.5 fF at release 1.1):
-  the lane's ECO routed that input net 687 um on Metal2 and Metal3 to its
-  diode, where lane-diodes-1, free to use Metal4, routed it 54 um. Setup and
-  hold are met on it. The fix is in the lane's ECO, not the chip's: place
-  the diodes nearer to their gates, or take the Metal3 bound off a net whose
-  route it lengthens, and run the chip's ECO and sign-off again. Not done
-  here, for want of time.
-- The lane's diodes stand up to 102 um from their gates (45 um on average),
-  and 34 of the lane's 153 input nets still run through Metal4 above the
-  pins. The strict check passes the chip as built, but does not hold for a
-  new route by construction.
-- 2,116 tied SRAM inputs, 12 SRAM clock pins and 30 SRAM inputs on nets at
-  the fanout limit have no diode (doc/antenna.rst); only the strict check
-  judges them.
+- **Tied SRAM inputs joined above their pin's layer.** 1,720 of the 2,116
+  SRAM inputs that a tie cell drives reach it through Metal3 to Metal5,
+  above the pins' Metal2, and have no diode (`make tie-layers-eco1` fails,
+  run tie-eco-1). Their routes are release 1.1's, which the ECO keeps with
+  every release 1.1 cell in its place. The strict antenna check passes on
+  them as built, but the protection does not hold for a new route by
+  construction.
+- The SRAM diodes take the nearest filler sites, and whether each joins its
+  pin on Metal2 was not checked.
 - Eight gates stand at 200.44 to 207.78 on the strict check, under the 220
   that may stand, and were not traced to their nets.
 - The kit's TM2.bR passes two wide lines side by side, and its Mn.e is
@@ -211,11 +201,14 @@ Each run is recorded in `runs/runs.rst`.
   Run for Mn.e on release 1.1's Metal2 to Metal5, it finds only the kit's
   SRAM layouts' own spaces (512 on Metal2 and 3,816 on Metal3), which the
   project does not judge.
-- The hand-off rehearsal, the report run and the latency run were made on
-  the ECO's chip before the diodes and the ring and not again. The own
-  checks were run again (own-antenna-1). In that run the lane's scan shift
-  failed to build its Verilator model (`ar` found no object file), and
-  passed when run again alone; the cause was not traced.
+- The lane's hold slack is +0.003 ns after its new route (lane-abut-2),
+  thinner than release 1.1's +0.004 ns.
+- `scripts/lane_diodes.py` measures a diode's gap box to box, so a diode in
+  the row above its gate would pass, and one diode that abuts two gates of
+  a net counts for both. Its 10 fF bound on an input pin's rise was set
+  after the first whole route was seen (at most 7.1 fF).
+- The report run (`make reports-eco1`) was last made on the ECO's chip
+  before the diodes and the ring.
 
 ### Release 1.1 against release 1.0
 
@@ -268,7 +261,7 @@ Both are rows of `signoff/pending`, after three placements of the hub
 | `flow/` | constraints by mode and level, the lane and top flows, floorplan generation, scan insertion |
 | `eco/` | ECO 1: the patch of RTL, model and bench (`eco1.patch`), the ECO scripts on the routed databases of the chip and the lane, its timing as sign-off reads it, and release 1.1's database checksums |
 | `signoff/` | sign-off configuration, locked limits and the open items; `oleander_eco1.toml` is the ECO's chip |
-| `scripts/` | the project's own checks: floorplan, flow logs, four-state, scan shift, cell count, utilization, supply current density, summed IR drop, clock report, flat timing, signal layers, pad list, latency, hand-off views, strict antennas, wide-line space |
+| `scripts/` | the project's own checks: floorplan, flow logs, four-state, scan shift, cell count, utilization, supply current density, summed IR drop, clock report, flat timing, signal layers, pad list, latency, hand-off views, strict antennas, wide-line space, the lane's diodes, tied SRAM inputs' layers |
 | `doc/` | specification, interface, budgets, floorplan, antenna protection, constraints, testbench, design review, integration notes, release notes |
 | `runs/` | the table of runs, their records, report excerpts and pictures |
 
@@ -303,7 +296,8 @@ globally with repair and diodes, routes in detail, extracts and runs the one
 post-route ECO stage, `flow/oleander/post_route_eco.tcl`; `make chip-gds`),
 which is release 1.1's chip, then ECO 1 on both levels (`make eco1-synth
 eco1-lane eco1 eco1-gds`: the patched copy's synthesis, the lane's ECO with
-its diodes and views, the check of release 1.1's database against the
+its diodes, its new route and views and the lane diode check (`make
+lane-diodes-eco1`), the check of release 1.1's database against the
 release build's checksums, the ECO script, its timing, its repair round for
 hold and slew, up to three antenna rounds, its timing again and the GDS).
 It runs `signoff run` on the ECO's lane and chip (`make signoff-lane-eco1
@@ -334,6 +328,12 @@ rules on each SRAM's own GDS instead. Its routing check counts the chip's
 bond pads as signal routing above Metal5; `scripts/signal_layers.py` checks
 the final DEF instead (no signal wire or via above Metal5, and ports above it
 only on bond pads).
+
+`eco/lane_eco1.tcl`, the lane ECO that put each diode in the nearest
+filler sites and routed only the input nets, is no longer part of the build
+or of CI. It stays in the tree, and it runs at commit ada0ce0 (run
+antenna-whole-1). `make tie-layers-eco1` counts the tied SRAM inputs whose
+route climbs above the pin's layer, and fails while any does (Known issues of release 1.2).
 
 The ECO's hand-off views, reports and latency run are `make handoff-eco1`,
 `make reports-eco1` and `make latency-eco1`, and `make eco1-images` draws its
