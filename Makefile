@@ -132,6 +132,7 @@ own-checks:
 	  --regions $(TOP_FLOORPLAN)/floorplan.json || status=1; \
 	$(PYTHON) flow/floorplan/floorplan.py --out build/floorplan-budget --lane-lef $(LANE_RESULTS)/lane.lef --budget || status=1; \
 	$(PYTHON) scripts/flat_timing.py --top-netlist $(TOP_RESULTS)/6_final.v --top-spef $(TOP_RESULTS)/6_final.spef \
+	  --lane-netlist $(LANE_RESULTS)/6_final.v --lane-spef $(LANE_RESULTS)/6_final.spef \
 	  --sdc func=$(TOP_SDC_DIR)/oleander_func.sdc --sdc shift=$(TOP_SDC_DIR)/oleander_shift.sdc || status=1; \
 	$(PYTHON) scripts/signal_layers.py --def $(TOP_RESULTS)/6_final.def || status=1; \
 	$(MAKE) -C flow/gds sram-wells || status=1; \

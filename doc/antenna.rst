@@ -108,11 +108,12 @@ Results
    * - release 1.2's lane
      - none
      - none
-     - strict-lane-2
+     - lane-abut-2
    * - release 1.2's chip
      - none
      - 8, up to 207.78
-     - strict-eco-2
+     - strict-eco-3
 
 The eight gates that stand on release 1.2's chip stood on release 1.1 as
-well. They are listed with their places in runs/antenna.rst.
+well. The lane diode check passes on release 1.2's lane (lane-abut-2), and
+the tied-input count fails on its chip, 1,720 of 2,116 (tie-eco-1). They are listed with their places in runs/antenna.rst.

@@ -36,16 +36,16 @@ oleander_eco1,bench_bank_read_latency_cycles,6
 oleander_eco1,bench_lane_frame_cycles,393
 oleander_eco1,bench_traffic_end_ns,5.81731e+06
 oleander_eco1,bench_traffic_start_ns,3.56731e+06
-oleander_eco1,cell_area_um2,533702
+oleander_eco1,cell_area_um2,533931
 oleander_eco1,core_area_um2,8.71217e+06
 oleander_eco1,die_area_um2,1.35056e+07
 oleander_eco1,excepted_endpoints,417
 oleander_eco1,exceptions,22
-oleander_eco1,hold_slack_ns,0.018878
+oleander_eco1,hold_slack_ns,0.01233
 oleander_eco1,max_delays_ns,29.7656
 oleander_eco1,period_ns,9.76562
-oleander_eco1,power_mw,33.0086
-oleander_eco1,setup_slack_ns,0.04287
+oleander_eco1,power_mw,32.9972
+oleander_eco1,setup_slack_ns,0.051087
 oleander_eco1,synth_cells,18173
 oleander_eco1,timed_endpoints,18876
-oleander_eco1,wire_length_um,6.175e+06
+oleander_eco1,wire_length_um,6.17538e+06

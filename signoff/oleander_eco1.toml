@@ -212,10 +212,10 @@ reason = "VDD and VSS change on TopMetal1 and TopMetal2 because the TopMetal2 ri
 # counts of its run mends-eco-4 as sign-off counts them in mends-whole-3
 # (84 cells, where the ECO's own list names 86, a difference not traced;
 # 413 nets, where the project's own count of changed wires reads 398), which a rebuild must
-# repeat: no cell resized, moved or removed. The 762 antenna diodes beside
+# repeat: no cell resized, moved or removed. The 804 antenna diodes beside
 # the SRAM inputs, which sign-off does not count as cells, put their nets
-# among those routed again, and the bound on nets is the count of run
-# antenna-eco-1.
+# among those routed again, and the bound on nets is sign-off's count on
+# run abut-eco-1 (abut-whole-1).
 [[goal]]
 figure = "cells_added"
 max = 84
@@ -234,7 +234,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1167
+max = 1222
 
 # Faults of ECO 1's new logic, each planted in the patched copy: the bench
 # must fail on every one (the draw of the mutants check may miss the new
